@@ -47,6 +47,10 @@ if {$property ne "NULL"} {
   fail_if {abs($start - $core_utilization) > 0.01} \
     [format "starting utilization %.1f%%, target %.1f%%" [expr {100 * $start}] [expr {100 * $core_utilization}]]
 }
+if {[info exists core_size]} {
+  fail_if {abs($core_width - [lindex $core_size 0]) > 0.001 || abs($core_height - [lindex $core_size 1]) > 0.001} \
+    [format "core %.3f x %.3f um, frozen outline %.3f x %.3f um" $core_width $core_height {*}$core_size]
+}
 set aspect [expr {$core_height / $core_width}]
 fail_if {abs($aspect - $core_aspect) > 0.02} [format "core aspect %.3f, target %.2f with the long edge vertical" $aspect $core_aspect]
 set placed [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

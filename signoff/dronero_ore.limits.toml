@@ -77,3 +77,16 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline at RTL freeze: 53% starting utilization gives 143.4 x 229.0 um (32,838 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 32500
+max = 33000
+
+# about 1.6:1, long edge vertical
+[[goal]]
+figure = "outline_aspect"
+value = "die_height_um / die_width_um"
+min = 1.55
+max = 1.65

@@ -16,6 +16,12 @@ set cluster_size 25
 # The same run had 82 register clock pins over 60 ps behind BUFx12 leaves
 # (worst 114 ps), on leaf nets up to 50 um across.
 set cluster_diameter 35
+
+# Leaf nets are split until their worst clock-pin slew at the slow corner,
+# on placement estimates, is under this target. The second whole run had 39
+# pins over sign-off's 60 ps at TT (worst 82 ps), all on four leaves of 62 to
+# 97 um, two of them reaching out to SRAM clock pins.
+set clock_slew_target 45
 set buffer_distance 60
 set gate_group_size 8
 set gate_group_diameter 40
@@ -30,6 +36,7 @@ set gate_group_diameter 40
 set gate_master ICGx1_ASAP7_75t_R
 set gate_pattern *.u_cell
 set gate_cluster_max 12
+set gate_cluster_diameter 30
 set clone_master ICGx5_ASAP7_75t_L
 
 # SRAM clock pins, moved onto the register tree once it is built
@@ -45,6 +52,16 @@ set trunk_inset 3.0
 set trunk_step 110.0
 
 # post-tree repair
+# Hold drifted by up to 12 ps from global route to sign-off in the second
+# whole run, on paths with no cell to slow down (flop-to-flop scan stitches
+# and clk_core to clk_ctrl crossings), so the tree and global route both
+# repair to a 15 ps hold margin at every corner.
 set setup_margin 0
-set hold_margin 5
+set hold_margin 15
 set hold_buffer_percent 40
+
+# global-route repair
+# The setup margin is the 5th percentile of the drift from global route to
+# sign-off in the first whole run; the tail is left to the ECO stage.
+set groute_setup_margin 40
+set groute_hold_margin 15

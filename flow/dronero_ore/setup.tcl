@@ -3,6 +3,10 @@
 # floorplan
 set core_utilization 0.53
 set core_aspect 1.6
+
+# Outline frozen at RTL freeze from the two targets above (die 143.424 x
+# 228.96 um), so that a later netlist change cannot move it
+set core_size {139.104 224.64}
 set core_margin 2.16
 set ingress_width 5.4
 set channel_width 25.0

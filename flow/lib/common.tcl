@@ -53,6 +53,18 @@ proc apply_dont_use {} {
   }
 }
 
+# Hold repair, with the delay cells freed for it alone
+proc repair_hold {args} {
+  global delay_cells
+  set cells [get_lib_cells -quiet [lmap cell $delay_cells {string cat */ $cell}]]
+  if {[llength $cells] == 0} {
+    fail "no delay cells among $delay_cells"
+  }
+  unset_dont_use $cells
+  repair_timing -hold {*}$args
+  set_dont_use $cells
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

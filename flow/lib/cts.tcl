@@ -5,18 +5,18 @@ source $block_dir/clock.tcl
 source $out_dir/regions.tcl
 set input_stage [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "place"}]
 
-# Views at the slow and fast corners
+# Views at every corner
+# Sign-off times hold at TT too, so hold is repaired there from the tree on.
 source $platform_dir/liberty_suppressions.tcl
 suppress_message PPL 70
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-define_corners ss ff
-foreach lib [concat $libs_ss $macro_libs] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $libs_ff $macro_libs] {
-  read_liberty -corner ff $lib
+define_corners ss tt ff
+foreach corner {ss tt ff} {
+  foreach lib [concat [set libs_$corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $out_dir/$input_stage.odb
 set_parasitics
@@ -53,6 +53,19 @@ proc split_by_location {points count} {
     [split_by_location [lrange $sorted $cut end] [expr {$count - $first_count}]]]
 }
 
+# Largest half-perimeter among clusters of points
+proc widest {clusters} {
+  set widest 0
+  foreach cluster $clusters {
+    set xs [lmap point $cluster {lindex $point 0}]
+    set ys [lmap point $cluster {lindex $point 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set widest [expr {max($widest, $span)}]
+  }
+  return $widest
+}
+
 # Gate clones
 set gates {}
 foreach inst [$block getInsts] {
@@ -79,8 +92,13 @@ foreach gate $gates {
     }
   }
   set count [expr {max(1, int(ceil([llength $points] / double($gate_cluster_max))))}]
+  set clusters [split_by_location $points $count]
+  while {[widest $clusters] > [dbu $gate_cluster_diameter] && $count < [llength $points]} {
+    incr count
+    set clusters [split_by_location $points $count]
+  }
   set index 0
-  foreach cluster [split_by_location $points $count] {
+  foreach cluster $clusters {
     if {$index == 0} {
       set clone $gate
     } else {
@@ -217,6 +235,34 @@ proc ungated_leaf_nets {root_net} {
   return $leaves
 }
 
+# A copy of a leaf driver on the same inputs, at location, driving a new
+# clock net that is returned. A leaf net that reached out to a macro's clock
+# pin was up to 97 um long and broke the clock-pin slew limit, so macros and
+# split leaves get drivers of their own at the same tree level.
+proc sibling_driver {driver name location} {
+  global block
+  set master [$driver getMaster]
+  set sibling [odb::dbInst_create $block $master $name]
+  set output NULL
+  foreach iterm [$driver getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set output [$mterm getName]
+    } elseif {[$iterm getNet] ne "NULL"} {
+      [$sibling findITerm [$mterm getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$sibling findITerm $output] connect $net
+  $sibling setLocation {*}[lmap value $location {expr {round($value)}}]
+  $sibling setPlacementStatus PLACED
+  return $net
+}
+
 set leaf_nets [ungated_leaf_nets [[$block findBTerm $core_clock] getNet]]
 foreach iterm $sram_pins {
   set pin_box [$iterm getBBox]
@@ -236,8 +282,10 @@ foreach iterm $sram_pins {
   if {$best eq ""} {
     fail "no leaf net of $core_clock for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] [um $best_distance]]
+  set net [sibling_driver [[$best getFirstOutput] getInst] [[$iterm getInst] getName]_clock [list $pin_x $pin_y]]
+  $iterm connect $net
+  puts [format "cts: %s on its own driver beside %s, %.1f um from the pin" [[$iterm getInst] getName] \
+    [[[$best getFirstOutput] getInst] getName] [um $best_distance]]
 }
 
 # Propagated clocks
@@ -265,6 +313,67 @@ proc mean_latency {clock} {
 }
 
 unset_timing_derate
+
+# Leaf slew
+# A leaf net whose worst clock-pin slew at the slow corner passes the target
+# is split in two by location, the second half on a sibling of its driver.
+proc leaf_slews {} {
+  global sram_clock_pin
+  set worst [dict create]
+  set pins [concat [all_registers -edge_triggered -clock_pins] [get_pins -quiet -hierarchical */$sram_clock_pin]]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || ![string is double -strict $slew]} {
+      continue
+    }
+    if {![dict exists $worst $net] || $slew > [dict get $worst $net]} {
+      dict set worst $net $slew
+    }
+  }
+  return $worst
+}
+
+set split_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set over {}
+  dict for {net slew} [leaf_slews] {
+    if {$slew > $clock_slew_target} {
+      lappend over $net
+    }
+  }
+  puts [format "cts: leaf slew round %d, %d leaf nets over %.0f ps" $round [llength $over] $clock_slew_target]
+  if {[llength $over] == 0} {
+    break
+  }
+  foreach net $over {
+    set driver [[$net getFirstOutput] getInst]
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set box [$iterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+      }
+    }
+    if {[llength $points] < 2} {
+      continue
+    }
+    lassign [split_by_location $points 2] kept moved
+    set centre {}
+    foreach cluster [list $kept $moved] {
+      lappend centre [list [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 0}]] / double([llength $cluster])}] \
+        [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 1}]] / double([llength $cluster])}]]
+    }
+    set other [sibling_driver $driver [$driver getName]_split[incr split_count] [lindex $centre 1]]
+    foreach point $moved {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $other
+    }
+    $driver setLocation {*}[lmap value [lindex $centre 0] {expr {round($value)}}]
+  }
+  estimate_parasitics -placement
+}
 
 # Leaf balancing
 # The builder balances gated against free branches only roughly. A leaf
@@ -350,7 +459,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 proc report_slacks {label} {
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     set scene [sta::find_scene $corner]
     puts [format "%s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label $corner \
       [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
@@ -363,9 +472,9 @@ report_slacks "cts: after tree"
 # Each cloned gate's enable now fans out to every clone of that gate.
 repair_design
 
-# Setup and hold repair at both corners
+# Setup and hold repair at every corner
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 report_slacks "cts: after repair"
 
 # Legalization

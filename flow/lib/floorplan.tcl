@@ -20,11 +20,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] [lindex $macro_grid 0]]
-set core_height [snap_up [expr {$core_width * $core_aspect}] [lindex $macro_grid 1]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+# A block with a frozen outline sets core_size; otherwise the core follows
+# the synthesized area.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] [lindex $macro_grid 0]]
+  set core_height [snap_up [expr {$core_width * $core_aspect}] [lindex $macro_grid 1]]
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 odb::dbDoubleProperty_create [ord::get_db_block] synthesis_cell_area $cell_area
 

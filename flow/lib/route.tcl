@@ -1,6 +1,7 @@
 # Global and detailed routing
 
 source [file dirname [info script]]/common.tcl
+source $block_dir/clock.tcl
 set stage $::env(ROUTE_STAGE)
 set report_dir $out_dir/reports/$stage
 file mkdir $report_dir
@@ -61,17 +62,13 @@ if {$stage eq "groute"} {
   # 20% margin here.
   repair_design -slew_margin 20 -cap_margin 20
 
-  # Setup is repaired to a margin of 40 ps, the 5th percentile of the drift
-  # from global route to sign-off in the first whole run; the tail is left
-  # to the ECO stage.
-  set groute_setup_margin 40
-
   # Two rounds, because the incremental reroute after the first took 16 ps of
   # fast-corner hold back on the SRAM data inputs (-11.4 ps after a +5 ps
   # repair), which the second round puts right on the rerouted wires.
   for {set round 1} {$round <= 2} {incr round} {
     repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin 5
+    repair_hold -setup_margin $groute_setup_margin -hold_margin $groute_hold_margin \
+      -max_buffer_percent $hold_buffer_percent
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
@@ -93,7 +90,8 @@ if {$stage eq "groute"} {
   set setup_floor [expr {[info exists ::env(GROUTE_SETUP_FLOOR)] ? $::env(GROUTE_SETUP_FLOOR) : -50.0}]
   set hold_floor [expr {[info exists ::env(GROUTE_HOLD_FLOOR)] ? $::env(GROUTE_HOLD_FLOOR) : -10.0}]
   set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
-  set hold_worst [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene tt] min], [sta::worst_slack_scene [sta::find_scene ff] min])}]
+  set hold_worst [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene ss] min], \
+    [sta::worst_slack_scene [sta::find_scene tt] min], [sta::worst_slack_scene [sta::find_scene ff] min])}]
   if {$setup_worst < $setup_floor || $hold_worst < $hold_floor} {
     fail [format "timing at global route (setup %.1f ps, hold %.1f ps) is below the floors (%.1f, %.1f)" \
       $setup_worst $hold_worst $setup_floor $hold_floor]
