@@ -86,17 +86,27 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BENCH_OUT)
 
 # CI
-# Every step runs, so that one failure doesn't hide the next.
+# Every step runs, so that one failure doesn't hide the next. The bench and
+# the flow through placement share nothing, so they run side by side and
+# the flow's log follows the bench's.
+
+CI_FLOW_LOG := build/ci/flow.log
 
 ci:
+	@mkdir -p $(dir $(CI_FLOW_LOG))
 	@scripts/ci_steps.sh \
-	    bench "$(MAKE) bench" \
-	    pytest "python3 -m pytest -q tests/" \
-	    xcheck "scripts/xcheck.sh" \
 	    place "$(MAKE) ci-place" \
 	    early "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(CI_PLACED_DB) --out $(EARLY_OUT)" \
 	    slvt "$(MAKE) check-vt DB=$(CI_PLACED_DB)" \
-	    floorplan "$(MAKE) check-floorplan"
+	    floorplan "$(MAKE) check-floorplan" > $(CI_FLOW_LOG) 2>&1 & flow=$$!; \
+	scripts/ci_steps.sh \
+	    bench "$(MAKE) bench" \
+	    pytest "python3 -m pytest -q tests/" \
+	    xcheck "scripts/xcheck.sh"; \
+	checks=$$?; \
+	wait $$flow; flow_status=$$?; \
+	cat $(CI_FLOW_LOG); \
+	test $$checks -eq 0 -a $$flow_status -eq 0
 
 FORCE:
 

@@ -7,7 +7,7 @@ gives each one the next outbound sequence number of its session, formats it as
 a length-prefixed binary message of 40 to 128 bytes, and packs the messages into
 TCP segment payload beats for the offload block. It is one flat ASAP7 block,
 ``dronero_ore``, clocked at 850 MHz, with eight session-record SRAMs, one
-profile SRAM and about 50,000 placed instances.
+profile SRAM and about 54,000 placed instances at placement.
 
 This page is the specification of how the block is built: pipeline, memories,
 clocks, floorplan, power and the budgets behind them. What is seen at the ports
@@ -256,8 +256,11 @@ of macros, over the core. With an estimate of 8,000 um2 of cells the core is
    A = (8{,}000 + 9{,}005) / 0.53 \approx 32{,}100\ \mathrm{um^2},\quad
    W = \sqrt{A / 1.6} \approx 142\ \mathrm{um},\quad H \approx 227\ \mathrm{um}.
 
-The floorplan script computes the outline from the synthesized netlist, so the
-figures move with the design. The data flows west to east.
+The outline was computed this way from the synthesized netlist at RTL freeze
+(7,352 um2 of cells) and is now fixed in the block's set-up: die 143.424 x
+228.96 um (32,838 um2, aspect 1.596), core 139.104 x 224.64 um inside a 2.16 um
+margin. A later netlist change moves the starting utilization (52.3% on the
+frozen netlist), not the outline. The data flows west to east.
 
 .. list-table::
    :header-rows: 1
@@ -377,10 +380,12 @@ Budgets
    * - checksum
      - a stage of its own
    * - size
-     - about 55,000 placed instances with two lanes and 43,000 with one:
-       sequencer about 6,000 (half of it storage), each lane about 12,000,
-       packer about 10,000, control 3,000, about 6,000 hold buffers on SRAM
-       inputs and scan paths, then the tree and repair
+     - about 54,000 placed instances at placement (53,815 measured with two
+       lanes), held there within 10% by the size check. The first plan said
+       about 50,000, but one lane halves the event rate, so the size follows
+       the full function. The tree, hold repair and later repair then add
+       their cells, which the size check counts by class on the final
+       database
    * - SLVT
      - at most 25% of instances; LVT and RVT free
 

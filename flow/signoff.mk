@@ -18,7 +18,7 @@ signoff:
 	    signoff "$(MAKE) signoff-run" \
 	    scan-shift "$(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL_DB) SCAN_SHIFT_DIR=build/scan/final" \
 	    xcheck "scripts/xcheck.sh" \
-	    size "CHECK_ODB=$(FINAL_DB) $(OWN_OPENROAD) scripts/check_size.tcl" \
+	    size "CHECK_ODB=$(PNR_DIR)/place.odb BREAKDOWN_ODB=$(FINAL_DB) $(OWN_OPENROAD) scripts/check_size.tcl" \
 	    slvt "$(MAKE) check-vt DB=$(FINAL_DB)" \
 	    clocks "CLOCK_REPORT_DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/clock_report.tcl | tee $(PNR_DIR)/final_clock.rpt; grep -q 'every target met' $(PNR_DIR)/final_clock.rpt" \
 	    floorplan "CHECK_ODB=$(FINAL_DB) $(OWN_OPENROAD) scripts/check_floorplan.tcl" \

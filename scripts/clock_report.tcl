@@ -10,6 +10,12 @@ source $root/flow/$::env(BLOCK)/clock.tcl
 if {[info exists ::env(CLOCK_SKEW_TARGET)]} {
   set skew_target $::env(CLOCK_SKEW_TARGET)
 }
+# Sign-off holds clock pins to 60 ps at TT; the tree is built to meet that
+# at every corner.
+set clock_slew_limit 60.0
+if {[info exists ::env(CLOCK_SLEW_LIMIT)]} {
+  set clock_slew_limit $::env(CLOCK_SLEW_LIMIT)
+}
 if {[info exists ::env(CLOCK_INSERTION_TOLERANCE)]} {
   set insertion_tolerance $::env(CLOCK_INSERTION_TOLERANCE)
 }
@@ -66,7 +72,45 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
       lappend sram_pins [get_pins [$inst getName]/$sram_clock_pin]
     }
   }
+  # Every input pin on the clock network, from the port through buffers,
+  # inverters and gates' clock pins to the sinks
+  proc network_pins {clock} {
+    set pins {}
+    set queue [get_nets [[[[ord::get_db_block] findBTerm $clock] getNet] getName]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen [get_full_name $net]]} {
+        continue
+      }
+      dict set seen [get_full_name $net] 1
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lappend pins $pin
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] in {A CLK}} {
+          foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            foreach next [get_nets -quiet -of_objects $output] {
+              if {$next ne "NULL"} {
+                lappend queue $next
+              }
+            }
+          }
+        }
+      }
+    }
+    return $pins
+  }
+
   foreach clock [dict keys $insertion_target] {
+    set worst_slew 0.0
+    set worst_pin none
+    foreach pin [network_pins $clock] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
     set pins [all_registers -edge_triggered -clock_pins -clock $clock]
     if {$clock eq $core_clock} {
       set pins [concat $pins $sram_pins]
@@ -79,12 +123,12 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
       }
     }
     if {[llength $arrivals] == 0} {
-      puts "RESULT $clock $corner 0 0 0 0"
+      puts "RESULT $clock $corner 0 0 0 0 0 none"
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "RESULT %s %s %d %.1f %.1f %.1f" $clock $corner [llength $arrivals] $mean \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    puts [format "RESULT %s %s %d %.1f %.1f %.1f %.1f %s" $clock $corner [llength $arrivals] $mean \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $worst_slew [list $worst_pin]]
   }
   exit 0
 }
@@ -113,13 +157,17 @@ foreach corner {ss tt ff} {
   }
 }
 
-puts [format "%-9s %-6s %7s %9s %9s %9s %9s  %s" clock corner sinks mean_ps min_ps max_ps skew_ps verdict]
+puts [format "%-9s %-6s %7s %9s %9s %9s %9s %9s  %s" clock corner sinks mean_ps min_ps max_ps skew_ps slew_ps verdict]
+set slew_pins {}
 foreach row $rows {
-  lassign $row clock corner count mean minimum maximum
+  lassign $row clock corner count mean minimum maximum slew slew_pin
   set skew [expr {$maximum - $minimum}]
+  lappend slew_pins "$clock $corner worst slew at [join $slew_pin]"
   set verdict ok
   if {$count == 0} {
     set verdict "no sinks"
+  } elseif {$slew > $clock_slew_limit} {
+    set verdict "clock-pin slew over $clock_slew_limit"
   } elseif {$skew > $skew_target} {
     set verdict "skew over $skew_target"
   } elseif {$corner eq "ss" && abs($mean - [dict get $insertion_target $clock]) > $insertion_tolerance} {
@@ -128,8 +176,9 @@ foreach row $rows {
   if {$verdict ne "ok"} {
     incr failures
   }
-  puts [format "%-9s %-6s %7d %9.1f %9.1f %9.1f %9.1f  %s" $clock $corner $count $mean $minimum $maximum $skew $verdict]
+  puts [format "%-9s %-6s %7d %9.1f %9.1f %9.1f %9.1f %9.1f  %s" $clock $corner $count $mean $minimum $maximum $skew $slew $verdict]
 }
+puts [join $slew_pins \n]
 if {$failures > 0} {
   puts "clock report: $failures failures"
   exit 1

@@ -314,21 +314,40 @@ proc mean_latency {clock} {
 
 unset_timing_derate
 
-# Leaf slew
-# A leaf net whose worst clock-pin slew at the slow corner passes the target
-# is split in two by location, the second half on a sibling of its driver.
-proc leaf_slews {} {
-  global sram_clock_pin
+# Clock-net slew
+# Every net of a clock network whose worst input-pin slew at the slow corner
+# passes the target is split in two by location, the second half on a
+# sibling of its driver. Sign-off checks the sinks; internal nets of the
+# builder's tree reached 151 ps at TT in the second whole run.
+proc clock_net_slews {} {
+  global block insertion_target
   set worst [dict create]
-  set pins [concat [all_registers -edge_triggered -clock_pins] [get_pins -quiet -hierarchical */$sram_clock_pin]]
-  foreach pin $pins {
-    set slew [get_property $pin slew_max]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || ![string is double -strict $slew]} {
-      continue
-    }
-    if {![dict exists $worst $net] || $slew > [dict get $worst $net]} {
-      dict set worst $net $slew
+  foreach clock [dict keys $insertion_target] {
+    set queue [get_nets [[[$block findBTerm $clock] getNet] getName]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      set db_net [sta::sta_to_db_net $net]
+      if {[dict exists $seen $db_net]} {
+        continue
+      }
+      dict set seen $db_net 1
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && (![dict exists $worst $db_net] || $slew > [dict get $worst $db_net])} {
+          dict set worst $db_net $slew
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] in {A CLK}} {
+          foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            foreach next [get_nets -quiet -of_objects $output] {
+              if {$next ne "NULL"} {
+                lappend queue $next
+              }
+            }
+          }
+        }
+      }
     }
   }
   return $worst
@@ -337,12 +356,12 @@ proc leaf_slews {} {
 set split_count 0
 for {set round 0} {$round < 3} {incr round} {
   set over {}
-  dict for {net slew} [leaf_slews] {
-    if {$slew > $clock_slew_target} {
+  dict for {net slew} [clock_net_slews] {
+    if {$slew > $clock_slew_target && [$net getFirstOutput] ne "NULL"} {
       lappend over $net
     }
   }
-  puts [format "cts: leaf slew round %d, %d leaf nets over %.0f ps" $round [llength $over] $clock_slew_target]
+  puts [format "cts: clock-net slew round %d, %d nets over %.0f ps" $round [llength $over] $clock_slew_target]
   if {[llength $over] == 0} {
     break
   }
