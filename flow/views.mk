@@ -8,7 +8,7 @@ VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 
 VIEWS_STEM := $(VIEWS_DIR)/$(PNR_BLOCK)
-VIEWS_INPUTS := $(VIEWS_DB) $(PNR_COMMON) flow/lib/views.tcl
+VIEWS_INPUTS := $(VIEWS_DB) $(PNR_COMMON) flow/lib/views.tcl flow/$(PNR_BLOCK)/views.tcl
 VIEWS_ENV = BLOCK=$(PNR_BLOCK) BLOCK_DIR=flow/$(PNR_BLOCK) PNR_DIR=$(VIEWS_DIR) TECH_TCL=$(TECH_TCL) VIEWS_DB=$(VIEWS_DB)
 
 # A session fails on its exit status, on an error line in its log, or on an
@@ -44,27 +44,49 @@ $(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%.spef $(VIEWS_DIR)/check/arc_%.tcl: $(VIEWS_I
 	$(call views_session,$*,VIEW=corner CORNER=$*,$(VIEWS_STEM)_$*.lib $(VIEWS_STEM)_$*.spef $(VIEWS_DIR)/check/arc_$*.tcl)
 	! grep 'not found' $(VIEWS_DIR)/logs/$*.log
 
-# The flat figure stays for the record, although only the check reads it.
+# The flat figures stay for the record, although only the check reads them.
 .SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/arc_$(corner).tcl)
 
-$(VIEWS_DIR)/check/%.passed: $(VIEWS_STEM)_%.lib $(VIEWS_DIR)/check/arc_%.tcl $(VIEWS_STEM).lef
+$(VIEWS_DIR)/check/%.passed: $(VIEWS_STEM)_%.lib $(VIEWS_DIR)/check/arc_%.tcl $(VIEWS_STEM).lef flow/lib/views.tcl
 	rm -f $@
 	$(call views_session,$*_check,VIEW=model_check CORNER=$*,)
 	grep "^model" $(VIEWS_DIR)/logs/$*_check.log
 	touch $@
 
+# Each SPEF read back onto the hand-off netlist
+$(VIEWS_DIR)/check/spef_%.passed: $(VIEWS_STEM)_%.spef $(VIEWS_STEM).v flow/lib/views.tcl
+	rm -f $@
+	$(call views_session,spef_$*_check,VIEW=spef_check CORNER=$*,)
+	! grep 'not found' $(VIEWS_DIR)/logs/spef_$*_check.log
+	grep "^spef" $(VIEWS_DIR)/logs/spef_$*_check.log
+	touch $@
+
+# Sign-off's SPEF of the same database, when given as VIEWS_SPEF_REFERENCE=DIR
+# with DIR/SS.spef and so on, must match ours in every line but the date.
+VIEWS_SPEF_REFERENCE ?=
+$(VIEWS_DIR)/check/spef_%.same: $(VIEWS_STEM)_%.spef
+	rm -f $@
+	reference=$(VIEWS_SPEF_REFERENCE)/$$(echo $* | tr a-z A-Z).spef; test -s $$reference \
+	  && grep -v '^\*DATE' $$reference > $@.reference \
+	  && grep -v '^\*DATE' $< | cmp - $@.reference && echo "$< matches $$reference"
+	rm -f $@.reference
+	touch $@
+
 # Constraints, written against the hand-off netlist and slow-corner parasitics,
 # then read back onto the netlist alone
-$(VIEWS_STEM)_%.sdc: constraints/%.sdc $(PNR_SDC_SOURCES) $(VIEWS_STEM).v $(VIEWS_STEM)_ss.spef flow/lib/views.tcl
+$(VIEWS_STEM)_%.sdc: constraints/%.sdc $(PNR_SDC_SOURCES) $(VIEWS_STEM).v $(VIEWS_STEM)_ss.spef $(VIEWS_INPUTS)
 	$(call views_session,sdc_$*,VIEW=sdc SDC_MODE=$*,$@)
 	$(call views_session,sdc_$*_check,VIEW=sdc_check SDC_MODE=$*,)
 	! grep 'not found' $(VIEWS_DIR)/logs/sdc_$*.log $(VIEWS_DIR)/logs/sdc_$*_check.log
+	grep "^sdc" $(VIEWS_DIR)/logs/sdc_$*_check.log
 
 VIEWS := $(VIEWS_STEM).gds $(VIEWS_STEM).lef $(VIEWS_STEM).v \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc) \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib $(VIEWS_STEM)_$(corner).spef $(VIEWS_DIR)/check/$(corner).passed)
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib $(VIEWS_STEM)_$(corner).spef \
+    $(VIEWS_DIR)/check/$(corner).passed $(VIEWS_DIR)/check/spef_$(corner).passed \
+    $(if $(VIEWS_SPEF_REFERENCE),$(VIEWS_DIR)/check/spef_$(corner).same))
 
 .PHONY: views
 views: $(VIEWS)
-	@cd $(VIEWS_DIR) && ls -l $(notdir $(filter-out %.passed,$(VIEWS)))
+	@cd $(VIEWS_DIR) && ls -l $(notdir $(filter-out %.passed %.same,$(VIEWS)))
 	@cat $(VIEWS_DIR)/logs/*.time

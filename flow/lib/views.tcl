@@ -8,12 +8,7 @@ set stem $out_dir/$block
 set check_dir $out_dir/check
 file mkdir $check_dir
 
-# Arc that each timing view is compared on. The model's load table put it 1 to 3 ps
-# off flat timing on the clock-tree database.
-set arc_clock clk_core
-set arc_port {eg_data[0]}
-set arc_load 5
-set arc_tolerance 5.0
+source $block_dir/views.tcl
 
 proc read_lefs {} {
   global tech_lef cell_lefs macro_lefs
@@ -31,12 +26,12 @@ proc read_corner {corner} {
   }
 }
 
-proc worst_arrival {port} {
-  set path_end [find_timing_paths -to [get_ports $port] -path_delay max]
-  if {[llength $path_end] != 1} {
-    fail "no timed path ends at $port"
-  }
-  return [get_property [lindex [get_property $path_end points] end] arrival]
+proc read_netlist {corner} {
+  global stem block
+  read_lefs
+  read_corner $corner
+  read_verilog $stem.v
+  link_design $block
 }
 
 proc missing_from {names reference} {
@@ -49,7 +44,18 @@ proc missing_from {names reference} {
   return $missing
 }
 
-# Workaround: a net named like an instance (the clock trunk's nets share their
+proc read_file_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Workaround: a net named like an instance (a clock tree's nets can share their
 # buffers' names) loses its RC when a SPEF is read, because the reader takes its
 # nodes for that instance's pins. The netlist and SPEF sessions both rename it.
 proc rename_clashing_nets {} {
@@ -63,32 +69,107 @@ proc rename_clashing_nets {} {
   }
 }
 
-# scan_en is held low, as sign-off reads the functional mode.
+# SIGNOFF_MODE lets the constraints hold test inputs at their functional
+# values, as sign-off reads them.
 proc read_constraints_built {sdc} {
   set ::clock_tree_built 1
   set ::SIGNOFF_MODE 1
   read_sdc $sdc
 }
 
+# Arc figures
+# An output gives its latest and earliest arrival, an input its setup and hold.
+# Setup and hold are taken from the worst path into the block and count from
+# the clock at its port, so the port's own input delay drops out. The model
+# check works them out the same way on the model.
+proc port_arrival {port side} {
+  set path_end [find_timing_paths -to [get_ports $port] -path_delay $side]
+  if {[llength $path_end] != 1} {
+    fail "no timed path ends at $port"
+  }
+  return [get_property [lindex [get_property $path_end points] end] arrival]
+}
+
+proc input_check {clock port side} {
+  set path_end [find_timing_paths -from [get_ports $port] -path_delay $side]
+  if {[llength $path_end] != 1} {
+    fail "no timed path starts at $port"
+  }
+  set target [get_full_name [$path_end target_clk]]
+  if {$target ne $clock} {
+    fail "the worst $side path from $port is captured by $target, not $clock"
+  }
+  set points [get_property $path_end points]
+  set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  set margin [sta::time_sta_ui [$path_end margin]]
+  set latency [sta::time_sta_ui [$path_end target_clk_delay]]
+  if {$side eq "max"} {
+    return [expr {$data + $margin - $latency}]
+  }
+  return [expr {$latency + $margin - $data}]
+}
+
+proc arc_figures {clock direction port} {
+  if {$direction eq "output"} {
+    return [list [port_arrival $port max] [port_arrival $port min]]
+  }
+  return [list [input_check $clock $port max] [input_check $clock $port min]]
+}
+
+proc arc_outputs {} {
+  set ports {}
+  foreach arc $::views_arcs {
+    lassign $arc clock direction port
+    if {$direction eq "output"} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
 switch $view {
   lef {
     read_lefs
     read_db $views_db
-    write_abstract_lef -bloat_occupied_layers $stem.lef
+    write_abstract_lef -bloat_occupied_layers $check_dir/abstract.lef
+
+    # The writer also covers the implants and the supply layers. Only the
+    # routing layers stay obstructed, so that the M9 supply pins are not buried.
+    set lines {}
+    set keep 1
+    set in_obs 0
+    foreach line [split [string trimright [read_file_text $check_dir/abstract.lef] \n] \n] {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+      } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        set in_obs 0
+        set keep 1
+      } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set keep [expr {$layer in $signal_layers}]
+      }
+      if {!$in_obs || $keep} {
+        lappend lines $line
+      }
+    }
+    set channel [open $stem.lef w]
+    puts $channel [join $lines \n]
+    close $channel
 
     # Expected figures for the check session
     set db_block [ord::get_db_block]
     set pins {}
     foreach term [$db_block getBTerms] {
-      if {[$term getSigType] ni {POWER GROUND}} {
-        lappend pins [$term getName]
+      set shapes {}
+      foreach bpin [$term getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [concat [[$box getTechLayer] getName] [box_um $box]]
+        }
       }
+      lappend pins [list [$term getName] [$term getSigType] [lsort $shapes]]
     }
-    set die [$db_block getDieArea]
     set channel [open $check_dir/lef_expected.tcl w]
-    puts $channel "set expected_width [um [$die dx]]"
-    puts $channel "set expected_height [um [$die dy]]"
-    puts $channel "set expected_pins [list [lsort $pins]]"
+    puts $channel "set expected_die [list [box_um [$db_block getDieArea]]]"
+    puts $channel "set expected_pins [list $pins]"
     close $channel
   }
 
@@ -103,50 +184,106 @@ switch $view {
     if {[$master getType] ne "BLOCK"} {
       fail "$block is of class [$master getType], not BLOCK"
     }
+    lassign $expected_die x0 y0 x1 y1
     set microns [[ord::get_db_tech] getDbUnitsPerMicron]
     set width [expr {double([$master getWidth]) / $microns}]
     set height [expr {double([$master getHeight]) / $microns}]
-    if {abs($width - $expected_width) > 1e-3 || abs($height - $expected_height) > 1e-3} {
-      fail "$block is $width by $height um, the die $expected_width by $expected_height"
+    if {abs($width - ($x1 - $x0)) > 1e-3 || abs($height - ($y1 - $y0)) > 1e-3} {
+      fail "$block is $width by $height um, the die [expr {$x1 - $x0}] by [expr {$y1 - $y0}]"
     }
 
-    set pins {}
-    set supplies {}
+    # pins against the database
+    set lef_pins {}
     foreach mterm [$master getMTerms] {
-      set name [$mterm getName]
-      if {[$mterm getSigType] in {POWER GROUND}} {
-        lappend supplies $name
-      } else {
-        lappend pins $name
-      }
-      set shapes 0
+      set shapes {}
       foreach mpin [$mterm getMPins] {
-        incr shapes [llength [$mpin getGeometry]]
+        foreach box [$mpin getGeometry] {
+          lappend shapes [concat [[$box getTechLayer] getName] \
+            [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $microns}}]]
+        }
       }
-      if {$shapes == 0} {
+      dict set lef_pins [$mterm getName] [list [$mterm getSigType] [lsort $shapes]]
+    }
+    set supply_layer [lindex $power_layers end]
+    set signals 0
+    set supplies {}
+    foreach pin $expected_pins {
+      lassign $pin name type shapes
+      if {![dict exists $lef_pins $name]} {
+        fail "pin $name is missing"
+      }
+      lassign [dict get $lef_pins $name] lef_type lef_shapes
+      dict unset lef_pins $name
+      if {$lef_type ne $type} {
+        fail "pin $name is $lef_type, in the database $type"
+      }
+      if {[llength $lef_shapes] != [llength $shapes]} {
+        fail "pin $name has [llength $lef_shapes] shapes, in the database [llength $shapes]"
+      }
+      foreach lef_shape $lef_shapes shape $shapes {
+        if {[lindex $lef_shape 0] ne [lindex $shape 0]} {
+          fail "pin $name is on [lindex $lef_shape 0], in the database on [lindex $shape 0]"
+        }
+        foreach lef_value [lrange $lef_shape 1 end] value [lrange $shape 1 end] {
+          if {abs($lef_value - $value) > 1e-3} {
+            fail "pin $name is at [lrange $lef_shape 1 end], in the database at [lrange $shape 1 end]"
+          }
+        }
+      }
+      if {$type in {POWER GROUND}} {
+        foreach shape $lef_shapes {
+          if {[lindex $shape 0] ne $supply_layer} {
+            fail "supply pin $name has a shape on [lindex $shape 0]"
+          }
+        }
+        lappend supplies $name
+        continue
+      }
+      if {[llength $lef_shapes] == 0} {
         fail "pin $name has no shape"
       }
-    }
-    set missing [missing_from $expected_pins $pins]
-    set extra [missing_from $pins $expected_pins]
-    if {[llength $missing] > 0 || [llength $extra] > 0} {
-      fail "pins differ from the database: missing [lrange $missing 0 9], extra [lrange $extra 0 9]"
-    }
-    foreach net {VDD VSS} {
-      if {$net ni $supplies} {
-        fail "no $net pin"
+      foreach shape $lef_shapes {
+        lassign $shape layer px0 py0 px1 py1
+        if {$layer ni $signal_layers} {
+          fail "pin $name is on $layer, not a routing layer"
+        }
+        if {abs($px0 - $x0) > 1e-3 && abs($px1 - $x1) > 1e-3 && abs($py0 - $y0) > 1e-3 && abs($py1 - $y1) > 1e-3} {
+          fail "pin $name at [lrange $shape 1 end] touches no edge of the die"
+        }
       }
+      incr signals
+    }
+    if {[dict size $lef_pins] > 0} {
+      fail "pins not in the database: [lrange [dict keys $lef_pins] 0 9]"
+    }
+    if {[llength $supplies] == 0} {
+      fail "no supply pin"
     }
 
+    # Every routing layer is obstructed over the whole die, and no other layer.
     set obstructed {}
     foreach box [$master getObstructions] {
-      lappend obstructed [[$box getTechLayer] getName]
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $signal_layers} {
+        fail "obstruction on $layer"
+      }
+      set shape [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $microns}}]
+      set whole 1
+      foreach value $shape die_value $expected_die {
+        if {abs($value - $die_value) > 1e-3} {
+          set whole 0
+        }
+      }
+      if {$whole} {
+        lappend obstructed $layer
+      }
     }
-    if {[llength $obstructed] == 0} {
-      fail "$block has no obstruction"
+    set open [missing_from $signal_layers $obstructed]
+    if {[llength $open] > 0} {
+      fail "no obstruction over the die on $open"
     }
-    puts "lef: $block $width x $height um, [llength $pins] signal pins, supplies $supplies,\
-      obstructions on [lsort -unique $obstructed]"
+    puts "lef: $block $width x $height um, $signals signal pins and supplies [lsort $supplies] as in the database,\
+      supplies on $supply_layer, obstructions on [lsort -unique $obstructed]"
   }
 
   netlist {
@@ -179,7 +316,8 @@ switch $view {
     read_db $views_db
     rename_clashing_nets
 
-    # The platform's rules hold one process corner, so the three SPEF files carry the same RC.
+    # Sign-off's own extraction, with the platform's rules. They hold one
+    # process corner, so the three SPEF files carry the same RC.
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $stem\_$corner.spef
     read_spef $stem\_$corner.spef
@@ -188,9 +326,7 @@ switch $view {
 
     # No driving cell or output load left, as the constraints read
     write_sdc -no_timestamp $check_dir/views_$corner.sdc
-    set channel [open $check_dir/views_$corner.sdc]
-    set text [read $channel]
-    close $channel
+    set text [read_file_text $check_dir/views_$corner.sdc]
     set driven [regexp -all -line {^set_driving_cell .*$} $text]
     set loaded [regexp -all -line {^set_load .*$} $text]
     if {$driven > 0 || $loaded > 0} {
@@ -199,19 +335,97 @@ switch $view {
 
     write_timing_model -library_name ${block}_$corner -cell_name $block $stem\_$corner.lib
 
-    # Flat timing of the arc at the load it is checked at. The model leaves out the
-    # derates, so the figure it is held to does too.
-    set_load $arc_load [get_ports $arc_port]
-    set flat_derated [worst_arrival $arc_port]
-    report_checks -to [get_ports $arc_port] -path_delay max -format full_clock_expanded \
-      -fields {slew cap} -digits 1 > $check_dir/arc_$corner.rpt
+    # Flat figures of the arcs. The model leaves out the derates, so the
+    # figures it is held to do too.
     unset_timing_derate
-    set flat [worst_arrival $arc_port]
+    set_load $views_output_load [get_ports [arc_outputs]]
     set channel [open $check_dir/arc_$corner.tcl w]
-    puts $channel "set flat_arrival $flat"
-    puts $channel "set flat_derated $flat_derated"
+    foreach clock [all_clocks] {
+      puts $channel [list set period([get_full_name $clock]) [get_property $clock period]]
+    }
+    file delete $check_dir/arc_$corner.rpt
+    foreach arc $views_arcs {
+      lassign $arc clock direction port
+      lassign [arc_figures $clock $direction $port] late early
+      puts $channel [list set flat($arc) [list $late $early]]
+      puts [format "flat %s: %s %s %s %.1f %.1f ps" $corner $clock $direction $port $late $early]
+      if {$direction eq "output"} {
+        report_checks -to [get_ports $port] -path_delay min_max -format full_clock_expanded \
+          -fields {slew cap} -digits 1 >> $check_dir/arc_$corner.rpt
+      } else {
+        report_checks -from [get_ports $port] -path_delay min_max -format full_clock_expanded \
+          -fields {slew cap} -digits 1 >> $check_dir/arc_$corner.rpt
+      }
+    }
     close $channel
-    puts [format "flat %s: %s to %s %.1f ps, %.1f ps with derates" $corner $arc_clock $arc_port $flat $flat_derated]
+  }
+
+  spef_check {
+    set corner $::env(CORNER)
+    set spef $stem\_$corner.spef
+    read_netlist $corner
+
+    # Every net of the file must be a net of the netlist, and every driven
+    # net of the netlist must come back annotated.
+    set names {}
+    set missing {}
+    set count 0
+    set channel [open $spef]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+        dict set names *$index $name
+      } elseif {[regexp {^\*D_NET (\S+) } $line -> net]} {
+        incr count
+        if {[dict exists $names $net]} {
+          set net [dict get $names $net]
+        }
+        if {[get_nets -quiet [string map {\\ {}} $net]] eq ""} {
+          lappend missing $net
+        }
+      }
+    }
+    close $channel
+    if {[llength $missing] > 0} {
+      fail "[llength $missing] of $count nets in $spef are not in the netlist: [lrange $missing 0 4]"
+    }
+
+    read_spef $spef
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $report \
+        -> unannotated drivers partial]} {
+      fail "cannot read the annotation report"
+    }
+
+    # A driver with nothing to drive (an unread input, a clock tree's dummy
+    # load) has no wire, so it has no place in the SPEF either.
+    set unloaded 0
+    set lost {}
+    foreach name [split [string trim $drivers] \n] {
+      set name [string map {\\ {}} [string trim $name]]
+      if {[get_ports -quiet $name] ne ""} {
+        set nets [get_nets -quiet $name]
+      } else {
+        set nets [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      }
+      set nets [lsearch -all -inline -not -exact $nets NULL]
+      set loads 0
+      foreach net $nets {
+        incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      }
+      if {$loads == 0} {
+        incr unloaded
+      } else {
+        lappend lost $name
+      }
+    }
+    if {[llength $lost] > 0 || $partial > 0} {
+      fail "[llength $lost] loaded drivers unannotated ([lrange $lost 0 4]) and $partial partially annotated after reading $spef"
+    }
+    puts "spef $corner: $count nets, every one in the netlist, every loaded driver annotated\
+      ($unloaded drivers without a load have no parasitics)"
   }
 
   model_check {
@@ -245,53 +459,102 @@ switch $view {
       fail "pins differ from the abstract: missing [lrange $missing 0 9], extra [lrange $extra 0 9]"
     }
 
-    # The model inside a wrapper that brings out the clock and the arc's bus
-    regexp {^([^\[]+)} $arc_port -> bus
-    set width [llength [lsearch -all -glob $lef_pins "$bus\\\[*"]]
+    # The model inside a wrapper that brings out the clocks and each arc's bus
+    set buses {}
+    foreach arc $views_arcs {
+      lassign $arc clock direction port
+      regexp {^([^\[]+)} $port -> bus
+      dict set buses $clock input
+      dict set buses $bus $direction
+    }
     set wrapper $check_dir/wrapper_$corner.v
     set channel [open $wrapper w]
-    puts $channel "module views_top ($arc_clock, $bus);"
-    puts $channel "  input $arc_clock;"
-    puts $channel "  output \[[expr {$width - 1}]:0\] $bus;"
-    puts $channel "  $block block (.$arc_clock\($arc_clock\), .$bus\($bus\));"
+    puts $channel "module views_top ([join [dict keys $buses] {, }]);"
+    set connections {}
+    dict for {bus direction} $buses {
+      set width [llength [lsearch -all -glob $lef_pins "$bus\\\[*"]]
+      if {$width > 0} {
+        puts $channel "  $direction \[[expr {$width - 1}]:0\] $bus;"
+      } else {
+        puts $channel "  $direction $bus;"
+      }
+      lappend connections ".$bus\($bus\)"
+    }
+    puts $channel "  $block block ([join $connections {, }]);"
     puts $channel "endmodule"
     close $channel
     read_verilog $wrapper
     link_design views_top
 
     # The model carries the tree's insertion delay as clock tree path arcs, which only a propagated clock adds.
-    create_clock -name $arc_clock -period 1176 [get_ports $arc_clock]
+    foreach {clock clock_period} [array get period] {
+      create_clock -name $clock -period $clock_period [get_ports $clock]
+    }
     set_propagated_clock [all_clocks]
-    set_load $arc_load [get_ports $arc_port]
-    set_output_delay 0 -clock $arc_clock [get_ports $arc_port]
-    set model [worst_arrival $arc_port]
-    set difference [expr {$model - $flat_arrival}]
-    puts [format "model %s: %s to %s %.1f ps, flat %.1f ps, difference %+.1f ps (%.1f ps with derates)" \
-      $corner $arc_clock $arc_port $model $flat_arrival $difference $flat_derated]
-    if {abs($difference) > $arc_tolerance} {
-      fail "the $corner model's $arc_clock to $arc_port arc is [format %+.1f $difference] ps off flat timing"
+    foreach arc $views_arcs {
+      lassign $arc clock direction port
+      if {$direction eq "output"} {
+        set_load $views_output_load [get_ports $port]
+        set_output_delay 0 -clock $clock [get_ports $port]
+      } else {
+        set_input_delay 0 -clock $clock [get_ports $port]
+      }
+    }
+
+    # The model holds one arrival for each clock to output arc, the latest.
+    # The earliest is printed beside it, and is not held.
+    set failed 0
+    foreach arc $views_arcs {
+      lassign $arc clock direction port
+      lassign [arc_figures $clock $direction $port] late early
+      lassign $flat($arc) flat_late flat_early
+      set difference_late [expr {$late - $flat_late}]
+      set difference_early [expr {$early - $flat_early}]
+      if {$direction eq "output"} {
+        set held [list $difference_late]
+        set names {arrival "earliest arrival (not held)"}
+      } else {
+        set held [list $difference_late $difference_early]
+        set names {setup hold}
+      }
+      foreach name $names model [list $late $early] figure [list $flat_late $flat_early] \
+        difference [list $difference_late $difference_early] {
+        puts [format "model %s: %s to %s %s %.1f ps, flat %.1f ps, difference %+.1f ps" \
+          $corner $clock $port $name $model $figure $difference]
+      }
+      foreach difference $held {
+        if {abs($difference) > $views_tolerance} {
+          puts "ERROR: the $corner model's $clock to $port arc is [format %+.1f $difference] ps off flat timing"
+          set failed 1
+        }
+      }
+    }
+    if {$failed} {
+      exit 1
     }
   }
 
   sdc {
     set mode $::env(SDC_MODE)
-    read_lefs
-    read_corner ss
-    read_verilog $stem.v
-    link_design $block
+    read_netlist ss
     read_spef $stem\_ss.spef
     read_constraints_built constraints/$mode.sdc
     write_sdc -no_timestamp $stem\_$mode.sdc
   }
 
+  # The view is read onto the netlist alone and written again. Any object that
+  # did not match drops out of the second file, so the two must be the same.
   sdc_check {
     set mode $::env(SDC_MODE)
-    read_lefs
-    read_corner ss
-    read_verilog $stem.v
-    link_design $block
+    read_netlist ss
     read_sdc $stem\_$mode.sdc
-    puts "sdc $mode: [llength [all_clocks]] clocks, [llength [all_inputs]] inputs, [llength [all_outputs]] outputs"
+    write_sdc -no_timestamp $check_dir/sdc_$mode.sdc
+    if {[read_file_text $check_dir/sdc_$mode.sdc] ne [read_file_text $stem\_$mode.sdc]} {
+      fail "$stem\_$mode.sdc differs once read back onto the netlist, see $check_dir/sdc_$mode.sdc"
+    }
+    set lines [llength [split [string trim [read_file_text $stem\_$mode.sdc]] \n]]
+    puts "sdc $mode: [llength [all_clocks]] clocks, [llength [all_inputs]] inputs,\
+      [llength [all_outputs]] outputs, $lines lines, the same once read back"
   }
 
   default {
