@@ -129,9 +129,11 @@ Hand-off views
 --------------
 
 The block goes to the chip as one set of files, which ``make views`` builds
-from the final database into ``build/pnr/views/``. Each view is written in its
-own OpenROAD session, and each timing view in a session that holds only its
-own corner's Liberty, with the clocks propagated.
+from the final routed database into ``build/pnr/views/``. Each view is
+written in an OpenROAD session of its own, and each corner's timing model in
+a session that holds only that corner's Liberty. With several corners loaded
+at once, the fast model would be written with the slow delays and would hide
+hold misses at the top.
 
 .. list-table::
    :header-rows: 1
@@ -143,37 +145,101 @@ own corner's Liberty, with the clocks propagated.
      - layout, with the fakeram macros empty
      - the flow's stream of the final DEF, copied
    * - ``dronero_ore.lef``
-     - outline, signal pins on their layers, VDD and VSS on the M9 straps,
-       M1 to M9 obstructed over the whole block
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - abstract: outline, signal pins, VDD and VSS, obstructions
+     - ``write_abstract_lef -bloat_occupied_layers``, with the obstructions
+       kept on M1 to M7 only
    * - ``dronero_ore.v``
      - netlist without fill, decap and tap cells
      - ``write_verilog``
    * - ``dronero_ore_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model of each corner
+     - timing model of the functional mode at each corner
      - ``write_timing_model`` on the corner's extracted parasitics
    * - ``dronero_ore_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics
      - ``extract_parasitics`` with the platform's rcx rules
    * - ``dronero_ore_func.sdc``, ``dronero_ore_shift.sdc``
      - constraints of each mode with the tree built
-     - ``write_sdc`` after reading the mode's own SDC
+     - ``write_sdc`` after reading the mode's own SDC onto the netlist
 
-The timing models describe the functional mode with ``scan_en`` held low, as
+The corners are those of sign-off: SS at 0.63 V and 100 C, TT at 0.70 V and
+0 C, FF at 0.77 V and 25 C. The SRAMs have a typical view only, which every
+corner reads.
+
+Abstract
+~~~~~~~~
+
+The abstract is the die (143.424 by 228.96 um) with each signal pin exactly
+where the database has it: ``ev_`` on the west edge (M4), ``eg_`` on the east
+edge (M4 and M6), ``axi_``, clocks and resets on the south edge (M5) and
+``scan_`` on the north edge (M5). VDD and VSS are the 26 M9 straps of each
+rail, 1.6 um wide at a 5.4 um pitch. M1 to M7 are obstructed over the whole
+die. Note that M8 carries the block's own horizontal straps under the M9 pins
+and is neither a pin nor an obstruction in the abstract, so the top must keep
+its own M8 off the block. The abstract has no antenna data.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models describe the functional mode with ``scan_en`` held low, as
 sign-off reads it. They are written with no driving cell on any input and no
-load on any output, because ``write_timing_model`` counts both into the arcs
-and the top brings its own. The tool also leaves out the derates and the port
-delays, so the top applies its own.
+load on any output, because ``write_timing_model`` counts both into every arc
+and the top brings its own. The model also leaves out the derates and the
+clock uncertainty, so the top applies its own.
 
-Each clock pin of a model carries the tree's insertion delay as clock tree
-path arcs, so the top must propagate its clocks. A clock-to-output arc holds
-only the latest arrival at its port, so hold at the top on paths from this
-block's outputs is optimistic and needs flat timing. The three SPEF files carry
-the same RC, because the platform's rules hold one process corner.
+Each clock pin carries the tree's insertion delay as clock tree path arcs,
+so the top must propagate its clocks. The setup and hold of an input count
+from the clock at the block's pin. For example, the SS model gives
+``ev_valid`` a hold of 207 ps against ``clk_core``, because the tree reaches
+the capturing flops about 320 ps after the pin and the data path is shorter
+than that. The top must hold ``ev_valid`` for 207 ps after the clock edge at
+the pin, before its own margin.
 
-Each check of the views (the LEF read back alone, the Liberty's pins against the
-abstract, one clock-to-output arc within 5 ps of flat timing at its corner, the
-SPEF and SDC read back with every name found) fails the target. The GDS is not
-checked against the abstract or the netlist, and the abstract has no antenna
-data. The views were tested on a copy of the clock-tree database (run
-views-01), not yet on a final database.
+A clock-to-output arc holds a single arrival, the latest. On the final
+database the earliest arrival of flat timing came 8 to 32 ps before it on the
+arcs we compared (32 ps on ``ev_ready`` at SS), so hold at the top on paths
+from this block's outputs is optimistic by that much and needs flat timing or
+a margin of its own.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF comes from the same extraction as sign-off's: OpenROAD's
+``extract_parasitics`` with the platform's ``rcx_patterns.rules``, on the
+same database. On the final database the three files match sign-off's SPEF
+line for line, apart from the date. They also match each other, because the
+platform's rules hold one process corner.
+
+Checks
+~~~~~~
+
+Each view is read back in a session of its own, and any check that fails
+stops the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - check
+   * - abstract
+     - The outline is the die, and every pin has the database's layer and
+       rectangle. Signal pins touch a die edge and supplies lie on M9 only.
+       M1 to M7 are obstructed over the die, and no other layer is.
+   * - timing models
+     - The pins are the abstract's, and each arc in the block's view settings
+       is within 2 ps of flat timing without derates at its corner.
+   * - SPEF
+     - Read onto the hand-off netlist, every net is found, no node is lost
+       and every driver with a load is annotated.
+   * - SDC
+     - Read onto the hand-off netlist and written again, no line changes.
+   * - SPEF against sign-off
+     - Only when ``VIEWS_SPEF_REFERENCE`` names sign-off's parasitics folder,
+       each file must equal sign-off's line for line apart from the date.
+
+The arcs are listed in ``flow/dronero_ore/views.tcl``. Clock-to-output arcs
+are held at the latest arrival with 5 fF on the port, and input arcs on setup
+and hold with an ideal input edge. The 2 ps tolerance covers the model's
+load-table interpolation, which put the clock-to-output arcs 0.2 to 0.9 ps
+over flat timing on the final database, while setup and hold matched to
+0.1 ps. The run record "Hand-off views on the routed database" has every
+figure.
