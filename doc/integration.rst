@@ -158,7 +158,7 @@ hold misses at the top.
    * - ``dronero_ore.lef``
      - abstract: outline, signal pins, VDD and VSS, obstructions
      - ``write_abstract_lef -bloat_occupied_layers``, with the obstructions
-       kept on M1 to M7 only
+       kept on M1 to M8 only
    * - ``dronero_ore.v``
      - netlist without fill, decap and tap cells
      - ``write_verilog``
@@ -183,10 +183,8 @@ The abstract is the die (143.424 by 228.96 um) with each signal pin exactly
 where the database has it: ``ev_`` on the west edge (M4), ``eg_`` on the east
 edge (M4 and M6), ``axi_``, clocks and resets on the south edge (M5) and
 ``scan_`` on the north edge (M5). VDD and VSS are the 26 M9 straps of each
-rail, 1.6 um wide at a 5.4 um pitch. M1 to M7 are obstructed over the whole
-die. Note that M8 carries the block's own horizontal straps under the M9 pins
-and is neither a pin nor an obstruction in the abstract, so the top must keep
-its own M8 off the block. The abstract has no antenna data.
+rail. M1 to M8 are obstructed over the whole die, since M8 carries the block's
+own horizontal straps under the M9 pins. The abstract has no antenna data.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -234,7 +232,7 @@ stops the target.
    * - abstract
      - The outline is the die, and every pin has the database's layer and
        rectangle. Signal pins touch a die edge and supplies lie on M9 only.
-       M1 to M7 are obstructed over the die, and no other layer is.
+       M1 to M8 are obstructed over the die, and no other layer is.
    * - timing models
      - The pins are the abstract's, and each arc in the block's view settings
        is within 2 ps of flat timing without derates at its corner.

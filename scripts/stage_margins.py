@@ -11,6 +11,8 @@ import numpy as np
 
 STAGES = ["place", "cts", "groute", "signoff"]
 STEP_PS = 5.0
+PERIOD_PS = 1176.0
+WINDOW_PS = 0.2 * PERIOD_PS
 
 
 def read_slacks(path):
@@ -63,12 +65,20 @@ def main():
         row.update(statistics(drift))
         rows.append(row)
 
-    # A stage's margin covers the worst loss from that stage to sign-off,
-    # rounded up to the next 5 ps.
+    # A stage's margin covers the worst loss from that stage to sign-off among
+    # the endpoints that are near-critical there (slack under a fifth of the
+    # period), rounded up to the next 5 ps. An endpoint with more slack than
+    # that can lose more and still pass; the check below catches it if not.
     derived = {}
     for row in rows:
         if row["to"] == "signoff":
-            derived[row["from"]] = max(0.0, STEP_PS * math.ceil(-row["worst"] / STEP_PS))
+            column = STAGES.index(row["from"])
+            near = table[:, column] < WINDOW_PS
+            drift = table[near, STAGES.index("signoff")] - table[near, column]
+            worst = float(np.min(drift)) if drift.size else 0.0
+            row["near"] = int(near.sum())
+            row["near_worst"] = worst
+            derived[row["from"]] = max(0.0, STEP_PS * math.ceil(-worst / STEP_PS))
     for row in rows:
         row["margin"] = derived.get(row["from"], "") if row["to"] == "signoff" else ""
 
@@ -98,6 +108,11 @@ def main():
         margin = f"{row['margin']:.0f}" if row["margin"] != "" else ""
         print(f"{row['from'] + ' to ' + row['to']:20} {row['mean']:7.1f} {row['p5']:7.1f} {row['p95']:7.1f}"
               f" {row['worst']:7.1f} {margin:>7}")
+    for row in rows:
+        if row["to"] == "signoff":
+            print(f"{row['from']} margin {row['margin']:.0f} ps from {row['near']} endpoints under {WINDOW_PS:.0f} ps there"
+                  f" (worst loss {row['near_worst']:.1f} ps)"
+                  + (", over 10% of the period" if row["margin"] > 0.1 * PERIOD_PS else ""))
     for row in rows:
         if row["to"] != "signoff" or row["from"] == "groute":
             continue

@@ -36,7 +36,7 @@ set gate_group_diameter 40
 set gate_master ICGx1_ASAP7_75t_R
 set gate_pattern *.u_cell
 set gate_cluster_max 12
-set gate_cluster_diameter 30
+set gate_cluster_diameter 60
 set clone_master ICGx5_ASAP7_75t_L
 
 # SRAM clock pins, moved onto the register tree once it is built

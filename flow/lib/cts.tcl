@@ -288,6 +288,11 @@ foreach iterm $sram_pins {
     [[[$best getFirstOutput] getInst] getName] [um $best_distance]]
 }
 
+if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "built"} {
+  write_db $out_dir/cts_built.odb
+  exit 0
+}
+
 # Propagated clocks
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -127,14 +127,17 @@ proc arc_outputs {} {
   return $ports
 }
 
+set obstructed_layers [concat $signal_layers [lrange $power_layers 0 end-1]]
+
 switch $view {
   lef {
     read_lefs
     read_db $views_db
     write_abstract_lef -bloat_occupied_layers $check_dir/abstract.lef
 
-    # The writer also covers the implants and the supply layers. Only the
-    # routing layers stay obstructed, so that the M9 supply pins are not buried.
+    # The writer also covers the implants and the supply layers. The routing
+    # layers and the grid's lower strap layer stay obstructed, and the top
+    # strap layer carries the supply pins unburied.
     set lines {}
     set keep 1
     set in_obs 0
@@ -145,7 +148,7 @@ switch $view {
         set in_obs 0
         set keep 1
       } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        set keep [expr {$layer in $signal_layers}]
+        set keep [expr {$layer in $obstructed_layers}]
       }
       if {!$in_obs || $keep} {
         lappend lines $line
@@ -260,11 +263,12 @@ switch $view {
       fail "no supply pin"
     }
 
-    # Every routing layer is obstructed over the whole die, and no other layer.
+    # Every routing layer and the lower strap layer are obstructed over the
+    # whole die, and no other layer.
     set obstructed {}
     foreach box [$master getObstructions] {
       set layer [[$box getTechLayer] getName]
-      if {$layer ni $signal_layers} {
+      if {$layer ni $obstructed_layers} {
         fail "obstruction on $layer"
       }
       set shape [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $microns}}]
@@ -278,7 +282,7 @@ switch $view {
         lappend obstructed $layer
       }
     }
-    set open [missing_from $signal_layers $obstructed]
+    set open [missing_from $obstructed_layers $obstructed]
     if {[llength $open] > 0} {
       fail "no obstruction over the die on $open"
     }
