@@ -237,8 +237,8 @@ proc ungated_leaf_nets {root_net} {
 
 # A copy of a leaf driver on the same inputs, at location, driving a new
 # clock net that is returned. A leaf net that reached out to a macro's clock
-# pin was up to 97 um long and broke the clock-pin slew limit, so macros and
-# split leaves get drivers of their own at the same tree level.
+# pin was up to 97 um long and broke the clock-pin slew limit, so each macro
+# gets a driver of its own at the same tree level.
 proc sibling_driver {driver name location} {
   global block
   set master [$driver getMaster]
@@ -288,6 +288,15 @@ foreach iterm $sram_pins {
     [[[$best getFirstOutput] getInst] getName] [um $best_distance]]
 }
 
+# Long clock wires
+# The builder's upper levels left nets of 90 to 135 um with 10 to 13 loads,
+# at up to 156 ps of slew at SS (151 ps at TT on the routed wires of the
+# second whole run). Repeaters on every clock wire over clock_wire_max bring
+# the worst to about 80 ps on the placement estimate, for about 27 ps more
+# insertion.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_max
+
 if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "built"} {
   write_db $out_dir/cts_built.odb
   exit 0
@@ -318,86 +327,6 @@ proc mean_latency {clock} {
 }
 
 unset_timing_derate
-
-# Clock-net slew
-# Every net of a clock network whose worst input-pin slew at the slow corner
-# passes the target is split in two by location, the second half on a
-# sibling of its driver. Sign-off checks the sinks; internal nets of the
-# builder's tree reached 151 ps at TT in the second whole run.
-proc clock_net_slews {} {
-  global block insertion_target
-  set worst [dict create]
-  foreach clock [dict keys $insertion_target] {
-    set queue [get_nets [[[$block findBTerm $clock] getNet] getName]]
-    set seen [dict create]
-    while {[llength $queue] > 0} {
-      set queue [lassign $queue net]
-      set db_net [sta::sta_to_db_net $net]
-      if {[dict exists $seen $db_net]} {
-        continue
-      }
-      dict set seen $db_net 1
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set slew [get_property $pin slew_max]
-        if {[string is double -strict $slew] && (![dict exists $worst $db_net] || $slew > [dict get $worst $db_net])} {
-          dict set worst $db_net $slew
-        }
-        set cell [get_cells -of_objects $pin]
-        if {[regexp {^(BUF|INV|CKINV|ICG)} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] in {A CLK}} {
-          foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-            foreach next [get_nets -quiet -of_objects $output] {
-              if {$next ne "NULL"} {
-                lappend queue $next
-              }
-            }
-          }
-        }
-      }
-    }
-  }
-  return $worst
-}
-
-set split_count 0
-for {set round 0} {$round < 3} {incr round} {
-  set over {}
-  dict for {net slew} [clock_net_slews] {
-    if {$slew > $clock_slew_target && [$net getFirstOutput] ne "NULL"} {
-      lappend over $net
-    }
-  }
-  puts [format "cts: clock-net slew round %d, %d nets over %.0f ps" $round [llength $over] $clock_slew_target]
-  if {[llength $over] == 0} {
-    break
-  }
-  foreach net $over {
-    set driver [[$net getFirstOutput] getInst]
-    set points {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        set box [$iterm getBBox]
-        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-      }
-    }
-    if {[llength $points] < 2} {
-      continue
-    }
-    lassign [split_by_location $points 2] kept moved
-    set centre {}
-    foreach cluster [list $kept $moved] {
-      lappend centre [list [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 0}]] / double([llength $cluster])}] \
-        [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 1}]] / double([llength $cluster])}]]
-    }
-    set other [sibling_driver $driver [$driver getName]_split[incr split_count] [lindex $centre 1]]
-    foreach point $moved {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $other
-    }
-    $driver setLocation {*}[lmap value [lindex $centre 0] {expr {round($value)}}]
-  }
-  estimate_parasitics -placement
-}
 
 # Leaf balancing
 # The builder balances gated against free branches only roughly. A leaf
