@@ -431,15 +431,59 @@ through every chain, a four-state Icarus run after reset, placed instances,
 utilization, SLVT share, insertion delay and skew, port sides and layers, the
 layer RC fit and the stage margins.
 
-Mutation testing leaves one survivor, in the packer's funnel: a bit of the
+Mutation testing leaves one survivor, in the packer's funnel. Bit 6 of the
 zero that fills the bytes shifted in past the end of the 136-byte window
-(``ore_funnel``, the edge branch) can be inverted without any run failing. By
-reading the packer, this mutant cannot change a port. A beat keeps lane ``k``
-only when ``k`` is below the beat's end lane. The first beat of a part has a
-shift of ``8 - f mod 8`` and an end lane of at most ``f mod 8`` plus the cut,
-so a kept lane reads window byte ``8 + k - f mod 8``, below ``8 + 128``. A later
-beat starting at message byte ``a`` has a shift of ``a + 8`` and keeps fewer than
-``length - a`` lanes, so it reads below ``length + 8``, at most 136. No kept
-lane reaches the filled bytes, so no test can kill this mutant. The argument
-has not been proved by a tool; it stands as a listed weakness of the mutation
-score.
+(``ore_funnel``, the edge branch) can be inverted without any run failing. We
+have proved with SBY that it cannot change a port, so no test can kill it. A
+beat keeps lane ``k`` only when ``k`` is below the beat's end lane, and a kept
+lane never reads past window byte 135. The first beat of a part has a shift of
+``8 - f mod 8`` and an end lane of at most 64. A later beat starting at message
+byte ``a`` has a shift of ``a + 8`` and keeps at most ``length - a`` lanes, which
+holds while the cut is at most the length and the length at most 128.
+
+The proof is a miter of two packers fed by the same inputs. One has the
+original funnel. In the other, every fill byte of the edge branch (255 bytes
+over the eight stages) takes a free value in every cycle, which covers this
+mutant at any of the edge multiplexers and any other value of the constant.
+Every packer output (``disp_ready``, ``take``, ``sp_valid``, ``sp_data``,
+``sp_side`` and ``sp_ring_carry``) must match from the first clock edge on. The
+logic after the packer is the same in both designs, so equal packer outputs
+give equal ports. The clock gates use the behavioural model of the unit tests
+under ``multiclock``, and the clock is left free. The lane messages, the fill,
+split and segment-end fields, ``space`` and ``lane_busy`` are free as well.
+Four assumptions remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assumption
+     - where it comes from
+   * - ``rst`` is high until the first clock edge
+     - the block must be reset before use, with ``rst_core_n`` low for at least
+       4 core cycles
+   * - ``scan_en`` is low
+     - functional use, because in shift mode every clock gate is open
+   * - at a take, the length is at most 128
+     - ``message_length`` gives 40 to 128 bytes, and the dispatch queue carries
+       the length unchanged
+   * - at a take, the cut is at most the length
+     - UP's segment arithmetic, proved below
+
+A second proof covers UP (``ore_record_update``). The MSS is 0 or at least 128
+(loads of 1 to 127 are refused), and a record's fill is below its MSS when an
+event reads it. Under these two assumptions every message of an open session
+has a cut of at most its length and a length of at most 128, and the next fill
+stays below the MSS. A load clears the fill, so the bound holds from the load
+on. That each event sees the newest record and profile is a check of the Murphi
+pipeline model.
+
+ABC's PDR proves the packer miter without a bound, in about 3 minutes on one
+thread with helper invariants on the beat register. Without them it takes
+about 10 minutes. The UP proof is a one-step induction and takes under a
+second. Each proof has a twin that must fail. The packer twin also sets bit 6
+of window byte 7, which kept lanes read. PDR finds a counterexample of three
+cycles in about 2.5 minutes, with a reset, a take with a fill of 5 (shift 3,
+so lane 4 reads byte 7) and the cut, after which ``sp_data`` differs in lane 4.
+The UP twin drops the load refusal and fails on the next fill. All four run
+under ``make model`` (targets ``funnel-edge``, ``funnel-window``, ``cut-bound``
+and ``cut-small-mss``), and their output goes to ``build/formal``.
