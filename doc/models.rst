@@ -12,7 +12,7 @@ Everything here runs with ``make model`` (the Murphi models, about four minutes
 on four threads) and ``python3 -m pytest tests/test_model.py`` (the reference
 model, under a second). Build output goes to ``build/model``. ``make model``
 also runs the SBY proofs of the packer funnel and of UP's cut arithmetic, which
-take about six minutes on one thread and are described under Verification in
+take about seven minutes on one thread and are described under Verification in
 the Dronero-ORE implementation plan. Their output goes to ``build/formal``.
 
 Reference model

@@ -436,10 +436,11 @@ zero that fills the bytes shifted in past the end of the 136-byte window
 (``ore_funnel``, the edge branch) can be inverted without any run failing. We
 have proved with SBY that it cannot change a port, so no test can kill it. A
 beat keeps lane ``k`` only when ``k`` is below the beat's end lane, and a kept
-lane never reads past window byte 135. The first beat of a part has a shift of
-``8 - f mod 8`` and an end lane of at most 64. A later beat starting at message
-byte ``a`` has a shift of ``a + 8`` and keeps at most ``length - a`` lanes, which
-holds while the cut is at most the length and the length at most 128.
+lane never reads past window byte 135. The first beat of a message has a shift
+of ``8 - f mod 8`` and an end lane of at most 64. A later beat starting at
+message byte ``a`` has a shift of ``a + 8`` and keeps at most ``length - a``
+lanes, which holds while the cut is at most the length and the length at most
+128.
 
 The proof is a miter of two packers fed by the same inputs. One has the
 original funnel. In the other, every fill byte of the edge branch (255 bytes
@@ -477,13 +478,14 @@ stays below the MSS. A load clears the fill, so the bound holds from the load
 on. That each event sees the newest record and profile is a check of the Murphi
 pipeline model.
 
-ABC's PDR proves the packer miter without a bound, in about 3 minutes on one
-thread with helper invariants on the beat register. Without them it takes
-about 10 minutes. The UP proof is a one-step induction and takes under a
-second. Each proof has a twin that must fail. The packer twin also sets bit 6
-of window byte 7, which kept lanes read. PDR finds a counterexample of three
-cycles in about 2.5 minutes, with a reset, a take with a fill of 5 (shift 3,
-so lane 4 reads byte 7) and the cut, after which ``sp_data`` differs in lane 4.
-The UP twin drops the load refusal and fails on the next fill. All four run
-under ``make model`` (targets ``funnel-edge``, ``funnel-window``, ``cut-bound``
-and ``cut-small-mss``), and their output goes to ``build/formal``.
+ABC's PDR proves the packer miter without a bound, in 3 to 4 minutes on one
+thread with helper invariants on the beat register. Without them it took about
+10 minutes. The UP proof is a one-step induction and takes under a second.
+Each proof has a twin that must fail. The packer twin also sets bit 6 of window
+byte 7, which kept lanes read, and PDR finds a counterexample a few cycles long
+in about 3 minutes. In one such trace a message is taken after the reset with a
+fill of 5, so its first beat has a shift of 3 and kept lane 4 reads byte 7,
+and ``sp_data`` differs in that lane after the cut. The UP twin drops the load
+refusal and fails on the next fill. All four run under ``make model`` (targets
+``funnel-edge``, ``funnel-window``, ``cut-bound`` and ``cut-small-mss``), and
+their output goes to ``build/formal``.
