@@ -479,7 +479,7 @@ on. That each event sees the newest record and profile is a check of the Murphi
 pipeline model.
 
 ABC's PDR proves the packer miter without a bound, in 3 to 4 minutes on one
-thread with helper invariants on the beat register. Without them it took about
+thread with auxiliary invariants on the beat register. Without them it took about
 10 minutes. The UP proof is a one-step induction and takes under a second.
 Each proof has a twin that must fail. The packer twin also sets bit 6 of window
 byte 7, which kept lanes read, and PDR finds a counterexample a few cycles long

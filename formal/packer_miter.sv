@@ -97,7 +97,7 @@ module packer_miter
     end
   end
 
-  // Helper invariants
+  // Auxiliary invariants
   // These are proved along with the outputs and halve the PDR run. While a
   // message is owed, both copies hold the same beat, cut <= length <= 128, the
   // next beat starts at or below the length and no kept lane reaches window
