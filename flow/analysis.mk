@@ -4,7 +4,7 @@
 
 ANALYSIS_DIR ?= build/analysis
 ANALYSIS_THREADS ?= 4
-RC_RUN ?= rcfit-01
+RC_RUN ?= rcfit-02
 RC_ROUTED_DB ?= $(PNR_DIR)/final.odb
 RC_GROUTE_DB ?= $(PNR_DIR)/groute.odb
 MARGIN_PLACE_DB ?= $(PNR_DIR)/place.odb
@@ -15,6 +15,7 @@ LAYER_RC := flow/$(PNR_BLOCK)/layer_rc.tcl
 # the derived ones. A sign-off SPEF (RC_SPEF) replaces our own extraction, and a whole run's
 # report.json (SIGNOFF_REPORT) gives the sign-off WNS in place of our session.
 RC_SPEF ?=
+RC_SOURCE = $(if $(RC_SPEF),sign-off ($(RC_SPEF)),OpenROAD with the platform's rcx rules)
 SIGNOFF_REPORT ?=
 STAGE_MARGINS ?=
 
@@ -35,16 +36,29 @@ $(ANALYSIS_DIR)/routed_lengths.csv $(ANALYSIS_DIR)/extracted.spef &: $(RC_ROUTED
 	$(call analysis_run,RC_STEP=extract RC_ROUTED_DB=$(RC_ROUTED_DB) RC_SPEF=$(RC_SPEF),$(ANALYSIS_THREADS),scripts/rc_fit.tcl,extract)
 
 # Fit
-# The fit writes a candidate layer file in the analysis folder and checks it
-# there. make rc-fit-update carries it into the block's set-up; a file there
-# changes every stage's parasitics, so that step reruns the flow and is never
+# The fit on the routed lengths gives rc_fit.json, the resistance and the
+# figures on the wires. The candidate layer file comes from the refit, which
+# fits capacitance to the lengths that the global-route estimate sees, so it
+# needs that estimate with the flow's own values first. make rc-fit-update
+# carries the candidate into the block's set-up, which the global-route
+# stage reads, so that step reruns the flow from global route and is never
 # part of make signoff.
-$(ANALYSIS_DIR)/rc_fit.json: $(ANALYSIS_DIR)/routed_lengths.csv $(ANALYSIS_DIR)/extracted.spef scripts/rc_fit.py
+$(ANALYSIS_DIR)/flow_estimate/estimated.spef $(ANALYSIS_DIR)/flow_estimate/guide_lengths.csv &: $(RC_GROUTE_DB) \
+    $(wildcard $(LAYER_RC)) $(ANALYSIS_COMMON) scripts/rc_fit.tcl | $(ANALYSIS_DIR)
+	mkdir -p $(ANALYSIS_DIR)/flow_estimate
+	$(call analysis_run,RC_STEP=estimate RC_GROUTE_DB=$(RC_GROUTE_DB) PNR_DIR=$(ANALYSIS_DIR)/flow_estimate,1,scripts/rc_fit.tcl,flow_estimate)
+
+$(ANALYSIS_DIR)/rc_fit.json $(ANALYSIS_DIR)/layer_rc.tcl &: $(ANALYSIS_DIR)/routed_lengths.csv $(ANALYSIS_DIR)/extracted.spef \
+    $(ANALYSIS_DIR)/flow_estimate/estimated.spef scripts/rc_fit.py
 	python3 scripts/rc_fit.py fit --lengths $(ANALYSIS_DIR)/routed_lengths.csv \
-	  --extracted $(ANALYSIS_DIR)/extracted.spef --layer-file $(ANALYSIS_DIR)/layer_rc.tcl --summary $@ \
-	  --run $(RC_RUN) --routed-db $(RC_ROUTED_DB) \
-	  --source "$(if $(RC_SPEF),sign-off ($(RC_SPEF)),OpenROAD with the platform's rcx rules)" > $(ANALYSIS_DIR)/rc_fit.log; \
+	  --extracted $(ANALYSIS_DIR)/extracted.spef --layer-file $(ANALYSIS_DIR)/routed_fit.tcl --summary $(ANALYSIS_DIR)/rc_fit.json \
+	  --run $(RC_RUN) --routed-db $(RC_ROUTED_DB) --source "$(RC_SOURCE)" > $(ANALYSIS_DIR)/rc_fit.log; \
 	  status=$$?; cat $(ANALYSIS_DIR)/rc_fit.log; exit $$status
+	python3 scripts/rc_fit.py refit --lengths $(ANALYSIS_DIR)/routed_lengths.csv \
+	  --guides $(ANALYSIS_DIR)/flow_estimate/guide_lengths.csv --estimated $(ANALYSIS_DIR)/flow_estimate/estimated.spef \
+	  --estimate-layers "$(wildcard $(LAYER_RC))" --extracted $(ANALYSIS_DIR)/extracted.spef \
+	  --layer-file $(ANALYSIS_DIR)/layer_rc.tcl --run $(RC_RUN) --source "$(RC_SOURCE)" > $(ANALYSIS_DIR)/refit.log; \
+	  status=$$?; cat $(ANALYSIS_DIR)/refit.log; exit $$status
 
 # Global-route estimate with the fitted layers
 $(ANALYSIS_DIR)/estimated.spef $(ANALYSIS_DIR)/estimate_wns.txt &: $(RC_GROUTE_DB) $(ANALYSIS_DIR)/rc_fit.json $(ANALYSIS_COMMON) scripts/rc_fit.tcl

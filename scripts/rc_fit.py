@@ -92,6 +92,7 @@ def read_lengths(path):
             try:
                 rows[plain(row["net"])] = {
                     "kind": row["kind"],
+                    "pins": int(row["pins"]),
                     "length": np.array([float(row[m]) for m in METALS]),
                     "cuts": np.array([float(row[v]) for v in CUTS]),
                 }
@@ -100,6 +101,39 @@ def read_lengths(path):
     if not rows:
         raise Failure(f"{path} lists no nets")
     return rows
+
+
+def read_guides(path):
+    """Guide lengths by layer, and the pin count where the file gives one."""
+    if not Path(path).is_file():
+        raise Failure(f"guide lengths {path} not found")
+    rows = {}
+    pins = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            try:
+                name = plain(row["net"])
+                rows[name] = np.array([float(row[m]) for m in METALS])
+                if row.get("pins"):
+                    pins[name] = int(row["pins"])
+            except (KeyError, ValueError) as error:
+                raise Failure(f"{path}: unreadable row {row} ({error})")
+    if not rows:
+        raise Failure(f"{path} lists no nets")
+    return rows, pins
+
+
+def read_layer_file(path):
+    """Capacitance by layer (fF/um) from a set_layer_rc file, on top of the kit's."""
+    values = dict(PLATFORM_C)
+    if path:
+        if not Path(path).is_file():
+            raise Failure(f"layer file {path} not found")
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"set_layer_rc -layer (M\d)\b.*-capacitance (\S+)", line)
+            if match:
+                values[match.group(1)] = float(match.group(2))
+    return np.array([values[m] for m in METALS])
 
 
 def solve(matrix, target, weight, columns, fallback):
@@ -300,6 +334,164 @@ def check(args):
     return 1 if failures else 0
 
 
+def split(args):
+    """Split each long net's capacitance error into guide length and per-micron value."""
+    lengths = read_lengths(args.lengths)
+    guides, guide_pins = read_guides(args.guides)
+    extracted = read_spef(args.extracted)
+    estimated = read_spef(args.estimated)
+    values = read_layer_file(args.layer_file)
+
+    # A global route of another netlist is compared on the nets that kept
+    # their name and pin count.
+    names = [n for n, row in lengths.items()
+             if row["kind"] == "signal" and row["length"].sum() > args.min_length
+             and n in guides and n in extracted and n in estimated and extracted[n][1] > 0]
+    changed = [n for n in names if n in guide_pins and guide_pins[n] != lengths[n]["pins"]]
+    names = [n for n in names if n not in set(changed)]
+    if len(names) < 100:
+        raise Failure(f"only {len(names)} long signal nets have guides, wires and both SPEFs")
+    routed = np.array([lengths[n]["length"] for n in names])
+    guide = np.array([guides[n] for n in names])
+    pins = np.array([lengths[n]["cuts"][0] for n in names])
+    c_ext = np.array([extracted[n][1] for n in names])
+    c_est = np.array([estimated[n][1] for n in names])
+
+    # The estimate's own values on the routed wires, and on its guides. The
+    # estimate less its guides would be the wire from each pin to its gcell
+    # centre, but guide segments that overlap also show there.
+    c_routed = routed @ values
+    c_guide = guide @ values
+    c_access = c_est - c_guide
+    length_part = np.log(c_est / np.maximum(c_routed, 1e-6))
+    value_part = np.log(c_routed / c_ext)
+    error = c_est / c_ext - 1.0
+    outside = np.abs(error) > 0.10
+    length_rules = np.abs(length_part) >= np.abs(value_part)
+
+    def share(mask):
+        return f"{100 * mask.mean():.1f}%"
+
+    lines = [f"{len(names)} signal nets over {args.min_length:g} um; estimate within 10% on {share(~outside)}"
+             + (f" ({len(changed)} left out with another pin count)" if changed else ""),
+             "",
+             f"{'':34} {'all':>8} {'outside 10%':>12}",
+             f"{'length dominates':34} {int(length_rules.sum()):8d} {int((length_rules & outside).sum()):12d}",
+             f"{'per-micron value dominates':34} {int((~length_rules).sum()):8d} {int((~length_rules & outside).sum()):12d}",
+             "",
+             "median of estimate over extracted, as factors:",
+             f"  whole error      {100 * np.median(error):+6.1f}%",
+             f"  length part      {100 * (np.exp(np.median(length_part)) - 1):+6.1f}%"
+             f"   (5th to 95th {100 * (np.exp(np.percentile(length_part, 5)) - 1):+.1f}% to"
+             f" {100 * (np.exp(np.percentile(length_part, 95)) - 1):+.1f}%)",
+             f"  value part       {100 * (np.exp(np.median(value_part)) - 1):+6.1f}%"
+             f"   (5th to 95th {100 * (np.exp(np.percentile(value_part, 5)) - 1):+.1f}% to"
+             f" {100 * (np.exp(np.percentile(value_part, 95)) - 1):+.1f}%)",
+             f"  nets within 10% on length alone {share(np.abs(np.exp(length_part) - 1) <= 0.10)},"
+             f" on value alone {share(np.abs(np.exp(value_part) - 1) <= 0.10)}",
+             f"  estimate less its guides at the same values {100 * c_access.sum() / c_est.sum():+.1f}% of the estimate",
+             "",
+             f"{'layer':6} {'guide_um':>10} {'routed_um':>10} {'guide/routed':>13} {'value':>7} {'extracted/um':>13}"]
+    per_um = c_ext.sum() / routed.sum()
+    for i, m in enumerate(METALS):
+        g, r = guide[:, i].sum(), routed[:, i].sum()
+        if g == 0 and r == 0:
+            continue
+        ratio = f"{g / r:.2f}" if r > 0 else "-"
+        lines.append(f"{m:6} {g:10.0f} {r:10.0f} {ratio:>13} {values[i]:7.4f}")
+    detour = guide.sum(axis=1) / routed.sum(axis=1)
+    lines += [f"{'all':6} {guide.sum():10.0f} {routed.sum():10.0f} {guide.sum() / routed.sum():13.2f}"
+              f" {'':7} {per_um:13.4f}",
+              "",
+              f"guide over routed length per net: median {np.median(detour):.2f},"
+              f" 5th {np.percentile(detour, 5):.2f}, 95th {np.percentile(detour, 95):.2f}",
+              f"extracted fF per routed um per net: median {np.median(c_ext / routed.sum(axis=1)):.4f},"
+              f" 5th {np.percentile(c_ext / routed.sum(axis=1), 5):.4f},"
+              f" 95th {np.percentile(c_ext / routed.sum(axis=1), 95):.4f}"]
+
+    with open(args.nets_csv, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["net", "pins", "routed_um", "guide_um", "extracted_ff", "estimated_ff", "access_ff",
+                         "routed_at_estimate_ff", "error_pct", "length_pct", "value_pct"])
+        for k, n in enumerate(names):
+            writer.writerow([n, int(pins[k]), f"{routed[k].sum():.2f}", f"{guide[k].sum():.2f}", f"{c_ext[k]:.4f}",
+                             f"{c_est[k]:.4f}", f"{c_access[k]:.4f}", f"{c_routed[k]:.4f}",
+                             f"{100 * error[k]:.2f}", f"{100 * (np.exp(length_part[k]) - 1):.2f}",
+                             f"{100 * (np.exp(value_part[k]) - 1):.2f}"])
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+def refit(args):
+    """Capacitance by layer fitted to what the global-route estimate sees.
+
+    The lengths are the estimate's own: each net's guide lengths, scaled so
+    that at the values of that estimate they give its capacitance. Nets count
+    by their absolute relative error, which centres the fit on the median
+    net. The layers named in --upper-layers then take the given percentile
+    of extracted over fitted capacitance on nets routed mostly on them.
+    """
+    lengths = read_lengths(args.lengths)
+    guides, _ = read_guides(args.guides)
+    extracted = read_spef(args.extracted)
+    estimated = read_spef(args.estimated)
+    values = read_layer_file(args.estimate_layers)
+
+    names = [n for n, row in lengths.items()
+             if row["kind"] == "signal" and row["length"].sum() > args.min_length
+             and n in guides and n in extracted and n in estimated and extracted[n][1] > 0]
+    if len(names) < 1000:
+        raise Failure(f"only {len(names)} long signal nets have guides, wires and both SPEFs")
+    guide = np.array([guides[n] for n in names])
+    routed = np.array([lengths[n]["length"] for n in names])
+    c_ext = np.array([extracted[n][1] for n in names])
+    c_est = np.array([estimated[n][1] for n in names])
+    seen = guide * (c_est / np.maximum(guide @ values, 1e-9))[:, None]
+
+    # M1 carries no routing and keeps the kit's value.
+    columns = [m for m in METALS if m != "M1"]
+    matrix = seen[:, [METALS.index(m) for m in columns]]
+    weight = 1.0 / c_ext
+    fitted, *_ = np.linalg.lstsq(matrix * weight[:, None], c_ext * weight, rcond=None)
+    for _ in range(80):
+        error = np.abs(matrix @ fitted / c_ext - 1.0)
+        scaled = weight / np.sqrt(np.maximum(error, 0.02))
+        fitted, *_ = np.linalg.lstsq(matrix * scaled[:, None], c_ext * scaled, rcond=None)
+    if np.any(fitted <= 0):
+        raise Failure(f"a layer came out non-positive: {dict(zip(columns, fitted))}")
+    c_fit = dict(zip(columns, fitted))
+    c_fit["M1"] = PLATFORM_C["M1"]
+
+    # Upper layers
+    model = matrix @ fitted
+    notes = {}
+    for m in args.upper_layers.split(",") if args.upper_layers else []:
+        share = routed[:, METALS.index(m)] / routed.sum(axis=1)
+        mostly = share >= 0.7
+        if mostly.sum() < 50:
+            raise Failure(f"only {int(mostly.sum())} nets run mostly on {m}")
+        factor = float(np.percentile(c_ext[mostly] / model[mostly], args.upper_percentile))
+        notes[m] = (int(mostly.sum()), factor)
+        c_fit[m] *= factor
+
+    final = seen @ np.array([c_fit[m] for m in METALS])
+    within = float(np.mean(np.abs(final / c_ext - 1.0) <= 0.10))
+    lines = [f"# Capacitance fitted by scripts/rc_fit.py refit in run {args.run} to the global-route estimate of"
+             f" {len(names)} signal nets over {args.min_length:g} um, against {args.source}",
+             "# R stays at the kit's value. R in kohm/um, C in fF/um, as set_layer_rc takes them", ""]
+    for m in METALS[1:]:
+        note = ""
+        if m in notes:
+            note = f"  ;# {args.upper_percentile:g}th percentile of {notes[m][0]} nets mostly on {m}"
+        lines.append(f"set_layer_rc -layer {m} -resistance {PLATFORM_R[m]:.5e} -capacitance {c_fit[m]:.4e}{note}")
+    Path(args.layer_file).write_text("\n".join(lines) + "\n")
+    print(f"rc_fit refit: {len(names)} nets, {100 * within:.1f}% within 10% on the estimate's lengths")
+    for m in METALS[1:]:
+        extra = f" x{notes[m][1]:.3f} from {notes[m][0]} nets" if m in notes else ""
+        print(f"  {m} {c_fit[m]:.4f} fF/um (kit {PLATFORM_C[m]:.4f}){extra}")
+    print(f"wrote {args.layer_file}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="command", required=True)
@@ -327,10 +519,39 @@ def main():
     check_parser.add_argument("--min-share", type=float, default=0.90)
     check_parser.add_argument("--max-wns-gap", type=float, default=25.0)
 
+    split_parser = sub.add_parser("split")
+    split_parser.add_argument("--lengths", required=True)
+    split_parser.add_argument("--guides", required=True)
+    split_parser.add_argument("--extracted", required=True)
+    split_parser.add_argument("--estimated", required=True)
+    split_parser.add_argument("--layer-file", default="")
+    split_parser.add_argument("--report", required=True)
+    split_parser.add_argument("--nets-csv", required=True)
+    split_parser.add_argument("--min-length", type=float, default=20.0)
+
+    refit_parser = sub.add_parser("refit")
+    refit_parser.add_argument("--lengths", required=True)
+    refit_parser.add_argument("--guides", required=True)
+    refit_parser.add_argument("--extracted", required=True)
+    refit_parser.add_argument("--estimated", required=True)
+    refit_parser.add_argument("--estimate-layers", default="")
+    refit_parser.add_argument("--upper-layers", default="M5,M6,M7")
+    refit_parser.add_argument("--upper-percentile", type=float, default=75.0)
+    refit_parser.add_argument("--layer-file", required=True)
+    refit_parser.add_argument("--run", required=True)
+    refit_parser.add_argument("--source", required=True)
+    refit_parser.add_argument("--min-length", type=float, default=20.0)
+
     args = parser.parse_args()
     try:
         if args.command == "fit":
             fit(args)
+            return 0
+        if args.command == "split":
+            split(args)
+            return 0
+        if args.command == "refit":
+            refit(args)
             return 0
         return check(args)
     except Failure as failure:

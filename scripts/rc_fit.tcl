@@ -108,15 +108,21 @@ if {$step eq "extract"} {
 # session sees exactly what the flow will see once it sources them.
 if {$step eq "estimate"} {
   set groute_db $::env(RC_GROUTE_DB)
-  set layer_file $::env(RC_LAYER_FILE)
-  foreach path [list $groute_db $layer_file] {
+  set layer_file [expr {[info exists ::env(RC_LAYER_FILE)] ? $::env(RC_LAYER_FILE) : ""}]
+  foreach path [concat [list $groute_db] $layer_file] {
     if {![file exists $path]} {
       fail "$path not found"
     }
   }
   read_db $groute_db
   set_parasitics
-  source $layer_file
+  if {[file exists $block_dir/layer_rc.tcl]} {
+    source $block_dir/layer_rc.tcl
+  }
+  # An empty RC_LAYER_FILE leaves the flow's own values.
+  if {$layer_file ne ""} {
+    source $layer_file
+  }
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
   set_wire_rc -clock -layer M5
   set ::clock_tree_built 1
@@ -132,11 +138,38 @@ if {$step eq "estimate"} {
   }
   estimate_parasitics -global_routing -spef_file $out_dir/estimated.spef
 
+  # Guide lengths by layer
+  # These are the lengths the estimate was built from, to set against the
+  # routed wires of the same net.
+  set tech [ord::get_db_tech]
+  set metals {M1 M2 M3 M4 M5 M6 M7}
+  set layer_numbers {}
+  foreach metal $metals {
+    lappend layer_numbers [[$tech findLayer $metal] getNumber]
+  }
+  set channel [open $out_dir/guide_lengths.csv w]
+  puts $channel [join [concat net pins $metals] ,]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set lengths [grt::route_layer_lengths $net]
+    if {[llength $lengths] == 0} {
+      continue
+    }
+    set row [list [$net getName] [llength [$net getITerms]]]
+    foreach number $layer_numbers {
+      lappend row [format %.3f [um [lindex $lengths $number]]]
+    }
+    puts $channel [join $row ,]
+  }
+  close $channel
+
   set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
   set channel [open $out_dir/estimate_wns.txt w]
   puts $channel [format "groute_wns_ps %.1f" $wns]
   close $channel
-  puts [format "rc_fit: global-route WNS %.1f ps with the fitted layers" $wns]
+  puts [format "rc_fit: global-route WNS %.1f ps with %s" $wns [expr {$layer_file eq "" ? "the flow's layers" : $layer_file}]]
   exit 0
 }
 

@@ -31,6 +31,14 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(SDC)
 
+# Gate latencies measured on an earlier tree, for placement only
+if {$stage eq "place" && [info exists ::env(MARGIN_PLACE_SDC)] && $::env(MARGIN_PLACE_SDC) ne ""} {
+  if {![file exists $::env(MARGIN_PLACE_SDC)]} {
+    fail "placement SDC $::env(MARGIN_PLACE_SDC) not found"
+  }
+  source $::env(MARGIN_PLACE_SDC)
+}
+
 switch $stage {
   place - cts {
     estimate_parasitics -placement
