@@ -92,20 +92,41 @@ For example, a net with 30 um on M2 and 12 um on M3 is estimated at
 30 c\ :sub:`M2` + 12 c\ :sub:`M3`. With the kit's M2 and M3 values that is
 5.54 + 1.85 = 7.39 fF.
 
-The fit writes ``flow/dronero_ore/layer_rc.tcl``, whose first line names the
-run and the database it came from. Besides one ``set_layer_rc`` for each
-layer, it sets ``set_wire_rc -signal`` to the average of the layers weighted
-by the share of the routing that each one carries, because the placement
-estimate uses a single value for all signal wires. Via resistances are
-written only when vias carry at least 2% of the net resistance. The flow is
-to read the file in ``set_parasitics``, right after the platform's values, so
-that every estimate from placement on uses the fitted ones. Our own sessions
-read it already whenever it exists.
+This fit on the routed wires gives ``rc_fit.json`` and the resistances, and
+it tells us how far per-layer values can go. On the first whole routed run
+the fitted capacitance was within a few per cent of the kit's and only 56% of
+the long nets came within 10% even on their routed lengths. The estimate's
+error is mostly in the value per micron, not in the length: a net's
+extracted capacitance per micron spreads from 0.126 to 0.217 fF/um (5th to
+95th percentile) with the coupling to its actual neighbours, which no
+per-layer value can follow.
+
+The layer file that the flow reads comes from a second fit (``rc_fit.py
+refit``), made against what the global-route estimate sees rather than the
+routed wires. Its lengths are each net's guide lengths, scaled so that at the
+estimate's own values they give the estimate's capacitance. Nets count by
+their absolute relative error, which centres the values on the median net
+and lets the outliers pull less than a least-squares fit does. M5, M6 and M7
+then take the 75th percentile of extracted over fitted capacitance on the
+nets routed mostly on them. We set them high on purpose, because the long
+wires of the critical paths run there and their parallel neighbours add
+coupling that the median net does not have. Resistance stays at the kit's
+value. The values fitted to the routed wires are lower, and with them the
+global-route WNS moved further from sign-off.
+
+The refit writes ``flow/dronero_ore/layer_rc.tcl``, whose first line names
+the run. The global-route stage reads it right after ``set_parasitics``. It
+holds layer values only, which no estimate before global route uses, so a new
+file reruns the flow from global route on (its stage hash includes the file)
+and placement and the tree are untouched. ``make rc-fit-update`` copies the
+candidate from ``build/analysis`` into place. Our own sessions read the file
+whenever it exists.
 
 Estimate against extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The check reads the global-route database, sets the fitted layers and runs
+The check reads the global-route database, sets the candidate layers on top of
+the flow's own and runs
 ``estimate_parasitics -global_routing``, which gives each net's capacitance
 from its global-route guides. Every signal net with more than 20 um of
 detailed routing is compared with its extracted capacitance. The same session

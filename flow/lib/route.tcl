@@ -32,6 +32,10 @@ proc report_slacks {label} {
 if {$stage eq "groute"} {
   read_db $out_dir/cts.odb
   set_parasitics
+
+  # Layer capacitance fitted to this block's extraction. It holds layer
+  # values only, which no estimate before global route reads.
+  source $block_dir/layer_rc.tcl
   apply_dont_use
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
   set_wire_rc -clock -layer M5
