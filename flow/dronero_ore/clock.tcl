@@ -62,7 +62,10 @@ set hold_margin 15
 set hold_buffer_percent 40
 
 # global-route repair
-# The setup margin is the 5th percentile of the drift from global route to
-# sign-off in the first whole run; the tail is left to the ECO stage.
-set groute_setup_margin 40
+# With the fitted layer values the drift from global route to sign-off on the
+# second whole run's databases has its 5th percentile at -9.7 ps and its worst
+# at -53.8 ps, so setup is repaired to 15 ps here and the tail is left to the
+# ECO stage. With the kit's values the margin was 40 ps on a 45 ps more
+# optimistic estimate.
+set groute_setup_margin 15
 set groute_hold_margin 15
