@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export THREADS FLOW_HOME
 
 DESIGN := dronero_ore
+MACROS := fakeram_256x64 fakeram7_2048x39
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 STAMP := scripts/flow_stamp.sh
@@ -35,7 +36,7 @@ all: synth place cts gds
 # file with the same content redoes nothing.
 
 build/tech/inputs.sha: FORCE
-	@$(STAMP) $@ flow/tech/asap7.tcl $(PLATFORM_DIR) -s "tcl $$(echo 'puts [info patchlevel]' | tclsh)"
+	@$(STAMP) $@ flow/tech/asap7.tcl $(PLATFORM_DIR) -s "tcl $$(echo 'puts [info patchlevel]' | tclsh) $(MACROS)"
 
 build/synth/inputs.sha: $(TECH_YOSYS) FORCE
 	@$(STAMP) $@ flow/lib/synth.tcl flow/lib/abc.script flow/dronero_ore/synth.tcl $(TECH_YOSYS) design.json $(RTL_SOURCES) -s "$$(yosys -V)"
@@ -48,7 +49,7 @@ build/synth/report.sha: FORCE
 tech: $(TECH_TCL) $(TECH_YOSYS)
 
 $(TECH_TCL) $(TECH_YOSYS) &: build/tech/inputs.sha
-	tclsh flow/tech/asap7.tcl build/tech
+	tclsh flow/tech/asap7.tcl build/tech $(MACROS)
 
 # Synthesis
 # The flat run gives the netlist. A second run keeps the hierarchy for the area

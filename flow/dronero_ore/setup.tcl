@@ -46,8 +46,9 @@ set place_density 0.50
 set region_density_limit 0.60
 
 # scan
-set scan_chains 16
-set scan_chains_ctrl 1
+set scan_chains_by_clock {clk_core 15 clk_ctrl 1}
+set scan_chains [tcl::mathop::+ {*}[dict values $scan_chains_by_clock]]
+set scan_chains_ctrl [dict get $scan_chains_by_clock clk_ctrl]
 set scan_stitch 1
 set scan_band_rows 10
 set sync_first_pattern *sync*.first*

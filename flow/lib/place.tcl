@@ -87,12 +87,15 @@ proc stitch_chain {flops index} {
 }
 
 proc stitch_scan_chains {} {
-  global scan_chains scan_chains_ctrl scan_band_rows sync_first_pattern
+  global scan_chains_by_clock scan_band_rows sync_first_pattern
   set block [ord::get_db_block]
   set band [expr {$scan_band_rows * [[[lindex [$block getRows] 0] getBBox] dy]}]
 
   # Flops by clock, in bands
-  set domains [dict create clk_core {} clk_ctrl {}]
+  set domains [dict create]
+  foreach root [dict keys $scan_chains_by_clock] {
+    dict set domains $root {}
+  }
   set first_stages {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -116,7 +119,7 @@ proc stitch_scan_chains {} {
   }
 
   set chain 0
-  foreach {root count} [list clk_core [expr {$scan_chains - $scan_chains_ctrl}] clk_ctrl $scan_chains_ctrl] {
+  dict for {root count} $scan_chains_by_clock {
     set order {}
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $root]]] {
       set inst [lindex $entry 2]

@@ -1,11 +1,12 @@
 #!/usr/bin/env tclsh
 # ASAP7 technology set-up for OpenROAD and Yosys, from the installed platform
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: asap7.tcl OUT_DIR"
+if {[llength $argv] < 1} {
+    puts stderr "usage: asap7.tcl OUT_DIR \[MACRO ...\]"
     exit 2
 }
 set out_dir [lindex $argv 0]
+set macros [lrange $argv 1 end]
 
 if {![info exists env(FLOW_HOME)]} {
     puts stderr "error: FLOW_HOME is not set"
@@ -93,7 +94,7 @@ dict for {vt tag} $vt_tags {
 }
 must_exist $cell_lefs
 
-set macros {fakeram_256x64 fakeram7_2048x39}
+# Macros that the block names, from the platform's LEF and Liberty folders
 set macro_lefs {}
 set macro_libs {}
 foreach macro $macros {
@@ -112,7 +113,7 @@ dict for {corner platform_corner} $corner_names {
 }
 
 # GDS
-# The fakerams have no layout, so the merge must let them stay empty.
+# The platform's SRAM macros have no layout, so the merge must let them stay empty.
 set gds_files {}
 dict for {vt tag} $vt_tags {
     lappend gds_files [expand [lindex [config_value GDS_FILES] 0] $tag]
@@ -167,7 +168,7 @@ lappend lines "set macro_lefs [tcl_list $macro_lefs]"
 lappend lines "set lefs \[concat \[list \$tech_lef\] \$cell_lefs \$macro_lefs\]"
 lappend lines ""
 lappend lines "# Liberty"
-lappend lines "# libs_CORNER holds the standard cells of every Vt. The fakerams have a"
+lappend lines "# libs_CORNER holds the standard cells of every Vt. The platform SRAMs have a"
 lappend lines "# typical view only, which every corner reads from macro_libs."
 lappend lines "set corners {SS TT FF}"
 dict for {corner platform_corner} $corner_names {
