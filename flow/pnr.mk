@@ -25,7 +25,7 @@ endef
 
 $(eval $(call pnr_hash,floorplan,$(PNR_COMMON) $(NETLIST) flow/lib/floorplan.tcl flow/$(PNR_BLOCK)/floorplan.tcl))
 $(eval $(call pnr_hash,grid,$(PNR_COMMON) flow/lib/grid.tcl))
-$(eval $(call pnr_hash,place,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/place.tcl))
+$(eval $(call pnr_hash,place,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/place.tcl flow/lib/scan.tcl))
 $(eval $(call pnr_hash,report,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/report.tcl))
 
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.hash

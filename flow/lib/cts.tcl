@@ -1,6 +1,7 @@
 # Clock tree stage
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan.tcl
 source $block_dir/clock.tcl
 source $out_dir/regions.tcl
 set input_stage [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "place"}]
@@ -399,6 +400,11 @@ foreach clock [dict keys $insertion_target] {
     set stage_delay [expr {max(5.0, ($latency - $before) / $batch)}]
   }
   puts [format "cts: %s mean latency %.1f ps after %d pad buffers (target %d)" $clock $latency $added $target]
+}
+
+# Scan chains by clock leaf
+if {$scan_stitch} {
+  stitch_scan_chains 1
 }
 
 if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "tree"} {
