@@ -149,13 +149,15 @@ proc stitch_scan_chains {{after_tree 0}} {
       lassign [list $x $y] group_x group_y
     }
     set row [expr {$group_y / $band}]
-    dict lappend domains $root [list $row [expr {$row % 2 ? -$group_x : $group_x}] $group [expr {$row % 2 ? -$x : $x}] $inst]
+    set own_row [expr {$y / $band}]
+    dict lappend domains $root [list $row [expr {$row % 2 ? -$group_x : $group_x}] $group $own_row \
+      [expr {$own_row % 2 ? -$x : $x}] $inst]
   }
 
   set chain 0
   dict for {root count} $scan_chains_by_clock {
     set order {}
-    set entries [lsort -integer -index 3 [dict get $domains $root]]
+    set entries [lsort -integer -index 3 [lsort -integer -index 4 [dict get $domains $root]]]
     set entries [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $entries]]]
     foreach entry $entries {
       set inst [lindex $entry end]
