@@ -17,12 +17,6 @@ set cluster_size 25
 # (worst 114 ps), on leaf nets up to 50 um across.
 set cluster_diameter 35
 
-# Clock wires longer than this get repeaters after the tree is built. The
-# second whole run had 39 register clock pins over sign-off's 60 ps at TT
-# (worst 82 ps), all on four leaves of 62 to 97 um, two of which reached out
-# to SRAM clock pins; those now have drivers of their own. 60 um brought the
-# worst net under 70 ps but added 48 ps of insertion; 70 um adds 27 ps.
-set clock_wire_max 70
 set buffer_distance 60
 set gate_group_size 8
 set gate_group_diameter 40

@@ -289,15 +289,6 @@ foreach iterm $sram_pins {
     [[[$best getFirstOutput] getInst] getName] [um $best_distance]]
 }
 
-# Long clock wires
-# The builder's upper levels left nets of 90 to 135 um with 10 to 13 loads,
-# at up to 156 ps of slew at SS (151 ps at TT on the routed wires of the
-# second whole run). Repeaters on every clock wire over clock_wire_max bring
-# the worst to about 80 ps on the placement estimate, for about 27 ps more
-# insertion.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $clock_wire_max
-
 if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "built"} {
   write_db $out_dir/cts_built.odb
   exit 0
