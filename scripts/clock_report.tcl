@@ -2,9 +2,8 @@
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
-source $::env(TECH_TCL)
-source $root/flow/$::env(BLOCK)/setup.tcl
-source $root/flow/$::env(BLOCK)/clock.tcl
+source $root/flow/lib/common.tcl
+source $block_dir/clock.tcl
 
 # Targets can be tightened from the environment, to see the report fail.
 if {[info exists ::env(CLOCK_SKEW_TARGET)]} {
@@ -37,8 +36,8 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   source $rc_file
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
-  if {[file exists $root/flow/$::env(BLOCK)/layer_rc.tcl]} {
-    source $root/flow/$::env(BLOCK)/layer_rc.tcl
+  if {[file exists $block_dir/layer_rc.tcl]} {
+    source $block_dir/layer_rc.tcl
   }
   set_wire_rc -clock -layer M5
   set ::clock_tree_built 1
@@ -55,10 +54,8 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
     }
   }
   if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
     set spef [file rootname $::env(CLOCK_REPORT_DB)].clock_$corner.spef
-    write_spef $spef
+    extract_to_spef $spef
     read_spef $spef
     puts "clock report: $corner timed on extracted wires"
   } else {

@@ -96,9 +96,7 @@ if {$step eq "extract"} {
     file copy -force $::env(RC_SPEF) $out_dir/extracted.spef
     puts "rc_fit: using $::env(RC_SPEF)"
   } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $out_dir/extracted.spef
+    extract_to_spef $out_dir/extracted.spef
   }
   exit 0
 }

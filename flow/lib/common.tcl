@@ -53,6 +53,31 @@ proc apply_dont_use {} {
   }
 }
 
+# Extraction with the platform's rules, as sign-off extracts. They hold one
+# process corner, so every corner's SPEF carries the same RC.
+proc extract_to_spef {spef} {
+  global rcx_rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+}
+
+# A net named like an instance loses its RC when a SPEF is read, because the
+# reader takes its nodes for that instance's pins. The flow names no net so,
+# and a database that does is refused.
+proc check_net_names {} {
+  set db_block [ord::get_db_block]
+  set clashes {}
+  foreach net [$db_block getNets] {
+    if {[$db_block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes] > 0} {
+    fail "[llength $clashes] nets named like an instance: [lrange $clashes 0 9]"
+  }
+}
+
 # Hold repair, with the delay cells freed for it alone
 proc repair_hold {args} {
   global delay_cells

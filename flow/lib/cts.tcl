@@ -171,7 +171,9 @@ foreach point $trunk_points {
   $buffer setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
-  set net [odb::dbNet_create $block ${core_clock}_trunk_$index]
+  # A net named like an instance loses its RC in a SPEF reader, which takes
+  # its nodes for that instance's pins.
+  set net [odb::dbNet_create $block ${core_clock}_trunk_${index}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   lappend trunk_nets $net

@@ -55,20 +55,6 @@ proc box_um {box} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-# Workaround: a net named like an instance (a clock tree's nets can share their
-# buffers' names) loses its RC when a SPEF is read, because the reader takes its
-# nodes for that instance's pins. The netlist and SPEF sessions both rename it.
-proc rename_clashing_nets {} {
-  set db_block [ord::get_db_block]
-  foreach net [$db_block getNets] {
-    set name [$net getName]
-    if {[$db_block findInst $name] ne "NULL"} {
-      $net rename ${name}_net
-      puts "renamed net $name to ${name}_net"
-    }
-  }
-}
-
 # SIGNOFF_MODE lets the constraints hold test inputs at their functional
 # values, as sign-off reads them.
 proc read_constraints_built {sdc} {
@@ -309,7 +295,7 @@ switch $view {
         }
       }
     }
-    rename_clashing_nets
+    check_net_names
     write_verilog -remove_cells $physical_only $stem.v
   }
 
@@ -318,12 +304,8 @@ switch $view {
     read_lefs
     read_corner $corner
     read_db $views_db
-    rename_clashing_nets
-
-    # Sign-off's own extraction, with the platform's rules. They hold one
-    # process corner, so the three SPEF files carry the same RC.
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $stem\_$corner.spef
+    check_net_names
+    extract_to_spef $stem\_$corner.spef
     read_spef $stem\_$corner.spef
 
     read_constraints_built $block_dir/views.sdc
