@@ -112,6 +112,29 @@ together, leaves in the order of their drivers' location. A shift path then
 crosses leaves once per leaf. The chains grow from about 1,300 to about 4,000
 um of wire each.
 
+.. list-table:: Tree stage on the same placement, hold repaired to 15 ps at SS, TT and FF
+   :header-rows: 1
+
+   * - scan order
+     - hold cells
+     - of them on SI
+     - hold WNS SS / TT / FF (ps)
+     - placed instances
+   * - by location (placement)
+     - 11,361
+     - 10,446
+     - 16.3 / 8.5 / -7.5
+     - 68,687
+   * - by clock leaf (tree stage)
+     - 7,169
+     - 5,823
+     - 20.6 / 15.3 / 15.0
+     - 64,549
+
+The remaining SI cells serve flops of one leaf too: with no logic between QN
+and SI, the 15 ps margin and the 10 ps hold uncertainty take more than the
+flop's own clock-to-QN at FF.
+
 Not run
 -------
 
