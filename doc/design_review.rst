@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in
-writing it. Each finding below comes with a concrete failing case. The plan
+The plan was read against the requirements, apart from its writing. Each
+finding below comes with a concrete failing case. The plan
 was changed as the fix column says, and the last column names the test or run
 that shows the case. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another tool is named. The status of each test on the
@@ -166,3 +166,61 @@ These cases came from a second reading of the plan against the requirements.
        over 56 bytes. The hint enters the ``ev_ready`` logic in the cycle of
        acceptance and reserves the worst-case beats, which UP then corrects.
      - ``long_messages``
+
+Grid and feed after the first full pass
+---------------------------------------
+
+The first whole sign-off run measured 15.1% of drop on VDD and 28.5% on VSS,
+worst in the west strip and bank column A, where DR-8 had predicted about 4%.
+The grid and the feed plan were changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-8a
+     - serious
+     - With the VSS bump array offset 25 um on both axes, the west strip lies
+       30 to 40 um from any VSS bump. With the M8 straps cut around the
+       macros, it hangs on single M9 straps for about 100 um: 199 mV at bank 0
+       in signoff-02. Rail stacks rising through M8 straps of the other net
+       made a VDD-VSS short and four via and M8 rules fail.
+     - The VSS array is offset along the long edge only, so every bump column
+       carries both rails, and both arrays are centred on the die. The grid is
+       one design: M8 unbroken over the macros, no stack through a strap of
+       the other net, every rail reaching the grid, macro pins through
+       single-cut columns.
+     - sign-off's ir, routing, lvs and drc checks on the next whole run, with
+       each rail's drop map
+   * - DR-8b
+     - serious
+     - M8 runs parallel to the rails, so a strap centred on a rail of its own
+       net and clear of the other net's rails covers one rail. With 0.4 um
+       straps on a 3.78 um pitch, 357 of 416 rails per net got no stack and
+       their cells no supply.
+     - Either one narrow M8 strap on every rail, or rail stacks rising to M9
+       where no M8 lies overhead.
+     - sign-off's ir check, where an unconnected rail shows as unpowered
+       instances, and the grid's own check at the grid stage
+   * - DR-8c
+     - moderate
+     - With bump rows at 25 um plus multiples of 50, the top VDD row's 16 um pad
+       spans 217 to 233 um on a 228.96 um die, and the feed script still
+       credited it with all its feed points.
+     - The two arrays are centred on the die, so every pad lies wholly on it.
+     - the regenerated [power] sources
+   * - DR-8d
+     - serious
+     - Multi-cut arrays under one pad in the macro stacks gave 6,476
+       V4.M5.AUX.2 markers in a grid trial, because the deck wants each V4,
+       V5 and V6 cut as wide as the metal above it.
+     - Single-cut columns with their own M5 and M7 strips, V6 cuts 45 nm
+       apart, at least 30 columns per net on each bank and about 50 on the
+       profile SRAM.
+     - sign-off's drc check on the next whole run
+
