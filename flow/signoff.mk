@@ -8,8 +8,11 @@ FINAL_DB := $(PNR_DIR)/final.odb
 OWN_OPENROAD = $(PNR_ENV) openroad -exit -no_splash -threads $(PNR_THREADS)
 
 .PHONY: signoff signoff-run
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_ARGS ?=
+
 signoff-run: $(PNR_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT).log
 	tail -1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"
 
 signoff:
