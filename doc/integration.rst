@@ -102,19 +102,42 @@ Physical
    * - signal layers
      - M1 to M7
    * - supply
-     - VDD and VSS straps on M8 and M9 at a 5.4 um pitch
+     - VDD and VSS pins on the M9 straps (1.6 um wide, 5.4 um pitch for each
+       net, the nets alternating), M8 straps under them on every rail
    * - pins
      - ``ev_`` west (M4), ``eg_`` east (M4, M6), ``axi_`` south (M5), clocks and
        resets south at the west end (M5), ``scan_`` north (M5)
 
-The drop analysis assumes each rail fed from its own bump array on a 50 um
-pitch, the VSS array offset 25 um from the VDD array in both directions
-(VDD bumps at 25 + 50i um, VSS at 50 + 50i um from the die's south-west corner),
-with each bump's 16 um pad on the M9 straps. A different bump plan changes the
-drop figures.
-
 The SRAMs have only a typical timing view. Every figure that rests on them is an
 estimate, and their timing carries a 10% derate.
+
+Supply bumps
+------------
+
+The chip must feed each rail from its own bump array on a 50 um pitch in both
+directions, with the VSS rows 25 um above the VDD rows in the same columns and
+the two arrays together centred on the die. Every 16 um pad lies wholly on the
+die and must connect to all of the M9 straps of its net beneath it, three or
+four under each pad. Measured from the die's south-west corner, the bumps
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - columns, x (um)
+     - rows, y (um)
+   * - VDD
+     - 21.712, 71.712, 121.712
+     - 14.48, 64.48, 114.48, 164.48, 214.48
+   * - VSS
+     - 21.712, 71.712, 121.712
+     - 39.48, 89.48, 139.48, 189.48
+
+The block's drop (3% per rail at most) is signed off with these 27 bumps as
+ideal supplies, fed at the bottom, middle and top of each strap under a pad.
+A chip that leaves out a bump or moves the arrays must rerun the drop
+analysis with its own plan.
 
 Scan
 ----

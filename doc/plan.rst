@@ -344,14 +344,203 @@ balance with the neighbouring blocks.
 Power
 -----
 
-Signals route on M1 to M7. The grid has M1 and M2 rails and straps on M8 and M9
-only, joined by via stacks, and it carries the macros' M4 supply pins through
-the same stacks. The drop limit is 3% per rail at the workload's power with 3 mW
-for each bank and 5 mW for the profile SRAM. Each rail is fed from its own bumps
-on a 50 um pitch in both directions, the VDD and VSS arrays offset by 25 um, and
-each bump is taken as feed points across its 16 um pad on the M9 straps. The
-eight banks put about 2.4 W/mm2 on the macro columns, so the strap pitch over
-them is set from the drop map.
+Signals route on M1 to M7, so the supply has the M1 and M2 rails and, above
+them, straps on M8 and M9 only. The grid is one design from the rails up: every
+rail has an M8 strap of its own net directly over it, M9 crosses every M8
+strap, and short single-cut stacks join each rail to its strap and each SRAM
+supply pin to the strap of its net above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - what
+     - size
+   * - M1, M2 rails
+     - on every row edge, VDD and VSS alternating every 0.27 um, cut around
+       the macros
+     - 18 nm
+   * - M8 straps
+     - one centred on every rail, of the rail's net, across the whole core and
+       without a break over the macros
+     - 0.144 um wide, 0.27 um pitch, 126 nm apart
+   * - M9 straps
+     - vertical, VDD and VSS alternating
+     - 1.6 um wide, 5.4 um pitch for each net, 1.1 um apart
+   * - V8
+     - one row of cuts at every crossing of an M9 strap with an M8 strap of
+       its net
+     - 15 cuts of 40 nm on a 100 nm pitch
+   * - rail stacks
+     - M2 to M8, one cut on each level, under every second M9 strap of the
+       net, shifted by one strap from one rail of the net to the next
+     - 10.8 um apart along a rail, at least one on every piece of rail
+   * - macro columns
+     - M4 pin to M8, one cut on each level, with their own M5 strip
+     - 48 for each net on a bank, 80 on the profile SRAM
+
+M8 runs parallel to the rails, and that decides its width. A strap wider than
+about 0.15 um would lie over a rail of the other net, and a stack rising from
+that rail would pass through it. That is how the first grid shorted VDD to VSS
+on M8. With one 0.144 um strap on every rail, the nets alternate on M8 exactly
+as on the rails, and every stack ends on the strap of its own net right above
+it. The 126 nm gap keeps the deck's 120 nm spacing for straps of this width.
+The M8 straps are drawn across the macros, which block only M1 to M4, so no
+part of the core hangs on a single M9 strap.
+
+pdngen builds the rails and their V1 arrays. The straps, V8 rows, stacks and
+macro columns are drawn as special wires by procedures of the grid stage,
+because pdngen cannot end a stack on a chosen strap, its default via arrays
+break the deck's spacing above M6, and in a grid with the rails it takes the
+gaps between parallel M8 straps for unpowered channels. The M9 straps carry
+the block's supply pins.
+
+Current and drop
+~~~~~~~~~~~~~~~~
+
+The limit is 3% per rail, 21 mV at 0.7 V, at the workload's power with 3 mW for
+each bank and 5 mW for the profile SRAM: about 82 mA per rail, of which the
+SRAMs draw 41 mA and the standard cells the rest. Sign-off's own figure for the
+same window is higher, 5.45 mW for a bank, 7.4 mW for the profile SRAM and
+113 mA in all, so the sizes below are checked at both. The sign-off solver
+takes these resistances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resistance
+   * - M1, M2
+     - 1.268 and 0.832 ohm a square, 28 ohm/um for an 18 nm rail pair
+   * - M8, M9
+     - 0.40 ohm a square, 2.8 ohm/um for an M8 strap, 0.25 ohm/um for an M9
+       strap
+   * - V1 to V3, V4 and V5, V6 and V7, V8
+     - 17.2, 11.8, 8.2 and 6.3 ohm a cut
+
+The standard cells' 41 mA over 416 rails of a net and 139 um of rail is
+0.7 uA/um along a rail. We allow three times that in the packer and the
+channel, 2.1 uA/um. The drop then adds up as follows, at the worst spot of
+each path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - worked out
+     - drop
+   * - rail between two stacks 10.8 um apart
+     - 2.1 uA/um x 28 ohm/um x 10.8² / 8
+     - 0.9 mV
+   * - rail stack, V2 to V7
+     - 23 uA through 2 x 17.2 + 2 x 11.8 + 2 x 8.2 = 74 ohm
+     - 1.7 mV
+   * - V8 row and M8 to the next M9 strap
+     - the stacks sit under an M9 strap of their net, so M8 carries little
+     - under 0.2 mV
+   * - M8 and M9 from the bump
+     - each net's M8 straps make a sheet of 1.5 ohm a square across and its M9
+       straps 1.35 ohm a square along, and one bump feeds a tile of 50 x 50 um
+       (VDD) or 50 x 57 um (VSS), about 9 mA at sign-off's power
+     - 2 to 3 mV
+   * - macro column
+     - V4 + V5 + V6 + V7 = 40 ohm plus about 5 ohm of M5 strip, 162 uA in each
+       of a bank's 48 columns at sign-off's 5.45 mW, 89 uA at 3 mW
+     - 7.3 mV, 4.0 mV
+
+The worst path is a bank's, about 11 mV or 1.6% at sign-off's power. At the
+plan's 3 mW a bank needs 30 columns for each net to keep its columns under
+6 mV, and the profile SRAM at 5 mW needs 50. We take 48 and 80, which keep the
+columns near 7 mV at sign-off's higher figures (133 uA each on the profile
+SRAM).
+
+Stacks and via rules
+~~~~~~~~~~~~~~~~~~~~
+
+Every stack and column is one cut on each level, stacked at one point, because
+the deck wants each V4, V5 and V6 cut exactly as wide as the metal above it,
+and arrays under one pad break that. The kit's single-cut vias leave pads under
+the minimum area on M3 to M7, so each level gets a patch along its own
+direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - how the grid meets it
+   * - V4, V5, V6 as wide as the metal above
+     - the M5 strip is 24 nm wide like V4, the M6 patch 32 nm tall like V5,
+       the M7 patch 32 nm wide like V6
+   * - V6 at least 45 nm apart
+     - one V6 in each stack, and stacks are at least 0.27 um apart
+   * - V8 spacing and exact width
+     - 40 nm cuts 60 nm apart, only in the rows at M9 crossings; stacks end on
+       M8 and add no V8
+   * - M8 feature length 40 nm
+     - the V7 pad (54 x 40 nm) lies well inside its 144 nm strap, so no pad
+       touches a strap edge
+   * - minimum area, M3 to M7
+     - patches of 18 x 44 (M3), 88 x 24 (M4), 24 x 88 (M5), 72 x 32 (M6) and
+       32 x 72 nm (M7)
+
+A rail stack sits on the M3 track nearest the centre of its M9 strap, so it
+takes one M3 track for 80 nm. Neighbouring rails of a net rise under
+different M9 straps, so on any one track the stacks are 1.08 um apart, and
+the two nets' stacks are never closer than 2.7 um across.
+
+Track loss
+~~~~~~~~~~
+
+A track is counted lost where a minimum-width wire on it would break the
+spacing to a grid shape, over the shape's length and one spacing at each end.
+Over the whole core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - first grid (14,366 two-cut rail stacks, 3,939 SRAM stacks)
+     - this grid (7,145 rail stacks, 928 macro columns)
+   * - M3
+     - 0.56%
+     - 0.06%
+   * - M4
+     - 3.78%
+     - 0.30%
+   * - M5
+     - 1.20%
+     - 0.32%
+   * - M6
+     - 1.92%
+     - 0.43%
+   * - M7
+     - 1.57%
+     - 0.44%
+
+Macro columns
+~~~~~~~~~~~~~
+
+The SRAMs' supply pins are M4 strips across the macro, VDD and VSS alternating
+every 0.384 um, 55 of each net on a bank and 217 on the profile SRAM. A
+column starts with a V4 on a pin of its net and climbs an M5 strip of the
+cut's width to the nearest M8 strap of that net, at most 0.27 um away, where
+V5, V6 and V7 stack on it. The columns share out over the pins from bottom to
+top and over the M9 straps of the net that cross the macro, on the M5 track
+nearest each strap's centre, so each column's current goes straight up into
+the V8 row above it. Two or three M9 straps of each net lie wholly over a
+bank, so 16 to 24 of a bank's columns stand under each.
+
+Feed
+~~~~
+
+Each rail has its own bump array on a 50 um pitch in both directions. The VSS
+rows sit 25 um above the VDD rows in the same columns, so each 50 um column of
+bumps carries both rails, and the two arrays together are centred on the die
+with every 16 um pad wholly on it. On this die that gives three columns, five
+VDD rows and four VSS rows. Each bump is fed at the bottom, middle and top of
+every M9 strap of its net under its pad, three or four straps. The feed
+points in sign-off's configuration are generated from the grid database, and
+the integration notes state the plan as the chip's obligation.
 
 Budgets
 -------

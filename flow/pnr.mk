@@ -24,7 +24,7 @@ $(PNR_DIR)/$(1).hash: $(2) pnr-force
 endef
 
 $(eval $(call pnr_hash,floorplan,$(PNR_COMMON) $(NETLIST) flow/lib/floorplan.tcl flow/$(PNR_BLOCK)/floorplan.tcl))
-$(eval $(call pnr_hash,grid,$(PNR_COMMON) flow/lib/grid.tcl))
+$(eval $(call pnr_hash,grid,$(PNR_COMMON) flow/lib/grid.tcl flow/lib/power_wires.tcl))
 $(eval $(call pnr_hash,place,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/place.tcl))
 $(eval $(call pnr_hash,report,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/report.tcl))
 
@@ -45,10 +45,13 @@ $(PNR_DIR)/reports/%/passed: $(PNR_DIR)/%.odb $(PNR_DIR)/report.hash
 	REPORT_STAGE=$* $(PNR_OPENROAD) flow/lib/report.tcl > $(PNR_DIR)/report-$*.log 2>&1 || (tail -40 $(PNR_DIR)/report-$*.log; exit 1)
 	touch $@
 
-.PHONY: floorplan grid place check-floorplan ci-place pnr-force
+.PHONY: floorplan grid place check-grid check-floorplan ci-place pnr-force
 floorplan: $(PNR_DIR)/floorplan.odb
 grid: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/reports/place/passed
+
+check-grid: $(PNR_DIR)/grid.odb
+	GRID_DB=$< $(PNR_OPENROAD) scripts/check_grid.tcl
 
 check-floorplan: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb
 	CHECK_ODB=$< $(PNR_OPENROAD) scripts/check_floorplan.tcl

@@ -7,25 +7,42 @@ read_db $::env(BUMP_DB)
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $unit}]
-set die_height [expr {double([$die yMax]) / $unit}]
+set die_width [expr {double([$die xMax] - [$die xMin]) / $unit}]
+set die_height [expr {double([$die yMax] - [$die yMin]) / $unit}]
 
-# Each rail has its own array on a 50 um pitch, and the VSS array sits 25 um
-# off the VDD array in both directions. A bump's 16 um pad covers several M9
-# straps, and each strap under the pad is fed at three points along it.
+# Bump plan
+# Each rail has its own array on a 50 um pitch. The VSS rows sit 25 um above
+# the VDD rows in the same columns, and the two arrays together are centred
+# on the die with every 16 um pad wholly on it.
 set pitch 50.0
 set pad 16.0
-set origin(VDD) {25.0 25.0}
-set origin(VSS) {50.0 50.0}
+set columns [expr {int(floor(($die_width - $pad) / $pitch)) + 1}]
+set rows [expr {int(floor(($die_height - $pad) / ($pitch / 2))) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $pitch) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $pitch / 2) / 2}]
+set bumps(VDD) {}
+set bumps(VSS) {}
+for {set row 0} {$row < $rows} {incr row} {
+  set net_name [lindex {VDD VSS} [expr {$row % 2}]]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$first_x + $column * $pitch}]
+    set y [expr {$first_y + $row * $pitch / 2}]
+    if {$x - $pad / 2 < 0 || $x + $pad / 2 > $die_width || $y - $pad / 2 < 0 || $y + $pad / 2 > $die_height} {
+      puts stderr "ERROR: $net_name pad at $x $y um leaves the die"
+      exit 1
+    }
+    lappend bumps($net_name) [list $x $y]
+  }
+}
 
+# Feed points
+# Every M9 strap of the bump's net under its pad is fed at the bottom, middle
+# and top of the part under the pad.
 foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      if {[[$box getTechLayer] getName] ne "M9"} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
       lappend straps [list [expr {double([$box xMin]) / $unit}] [expr {double([$box yMin]) / $unit}] \
@@ -38,40 +55,29 @@ foreach net_name {VDD VSS} {
   }
 
   set points {}
-  set bumps 0
-  lassign $origin($net_name) x0 y0
-  for {set bx $x0} {$bx < $die_width} {set bx [expr {$bx + $pitch}]} {
-    for {set by $y0} {$by < $die_height} {set by [expr {$by + $pitch}]} {
-      set pad_left [expr {max(0.0, $bx - $pad / 2)}]
-      set pad_right [expr {min($die_width, $bx + $pad / 2)}]
-      set pad_bottom [expr {max(0.0, $by - $pad / 2)}]
-      set pad_top [expr {min($die_height, $by + $pad / 2)}]
-      set fed 0
-      foreach strap $straps {
-        lassign $strap left bottom right top
-        set overlap_left [expr {max($left, $pad_left)}]
-        set overlap_right [expr {min($right, $pad_right)}]
-        set overlap_bottom [expr {max($bottom, $pad_bottom)}]
-        set overlap_top [expr {min($top, $pad_top)}]
-        if {$overlap_left >= $overlap_right || $overlap_bottom >= $overlap_top} {
-          continue
-        }
-        set fed 1
-        if {($right - $left) > ($top - $bottom)} {
-          set y [expr {($overlap_bottom + $overlap_top) / 2}]
-          foreach x [list $overlap_left [expr {($overlap_left + $overlap_right) / 2}] $overlap_right] {
-            lappend points [format {["M9", %.3f, %.3f]} $x $y]
-          }
-        } else {
-          set x [expr {($overlap_left + $overlap_right) / 2}]
-          foreach y [list $overlap_bottom [expr {($overlap_bottom + $overlap_top) / 2}] $overlap_top] {
-            lappend points [format {["M9", %.3f, %.3f]} $x $y]
-          }
-        }
+  foreach bump $bumps($net_name) {
+    lassign $bump bump_x bump_y
+    set fed 0
+    foreach strap $straps {
+      lassign $strap left bottom right top
+      set overlap_left [expr {max($left, $bump_x - $pad / 2)}]
+      set overlap_right [expr {min($right, $bump_x + $pad / 2)}]
+      set overlap_bottom [expr {max($bottom, $bump_y - $pad / 2)}]
+      set overlap_top [expr {min($top, $bump_y + $pad / 2)}]
+      if {$overlap_left >= $overlap_right || $overlap_bottom >= $overlap_top} {
+        continue
       }
-      incr bumps $fed
+      incr fed
+      set x [expr {($overlap_left + $overlap_right) / 2}]
+      foreach y [list $overlap_bottom [expr {($overlap_bottom + $overlap_top) / 2}] $overlap_top] {
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      }
+    }
+    if {$fed == 0} {
+      puts stderr "ERROR: the $net_name bump at $bump_x $bump_y um has no M9 strap of its net"
+      exit 1
     }
   }
-  puts "# $net_name: $bumps bumps, [llength $points] feed points"
+  puts "# $net_name: [llength $bumps($net_name)] bumps, [llength $points] feed points"
   puts "sources.$net_name = \[[join $points {, }]\]"
 }

@@ -33,9 +33,13 @@ set pin_layers_north {M5}
 set clock_corner_width 12.0
 
 # grid
-set strap_width 1.6
-set strap_pitch 5.4
-set stack_columns 2
+# M8 straps sit one on each rail, so their pitch is the rows'. Stacks rise
+# under every second M9 strap of their net.
+set m8_width 0.144
+set m9_width 1.6
+set m9_pitch 5.4
+set stack_pitch 10.8
+set macro_columns [list $bank_master 48 $profile_master 80]
 
 # placement
 set place_density 0.50
