@@ -130,3 +130,13 @@ figure. Each run has a record of its own in this folder.
      - 0 router, 6,367 deck (grid only)
      - 9,690
      - signoff-02.rst
+   * - grid-01
+     - 6a61ff4
+     - grid on copies of signoff-02's databases, ir check and global route
+     - -
+     - -
+     - -
+     - 0
+     - 0 in judged rules (grid only)
+     - -
+     - grid-01.rst

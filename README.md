@@ -105,6 +105,7 @@ cleaner figure. Other targets:
 |---|---|
 | `make synth` | technology set-up and synthesis |
 | `make place` | floorplan, grid, placement and placed timing |
+| `make check-grid` | the grid's own check: no VDD shape on a VSS shape, a stack on every piece of rail, stack counts and the M3 to M7 track share |
 | `make bench` | the testbench under the sign-off command |
 | `make model` | the two Murphi models (outside CI) |
 | `make gds` | clock tree, routing, the timing ECO by threshold-voltage swaps, fill, final database and GDS |
