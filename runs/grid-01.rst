@@ -39,8 +39,8 @@ the grid's:
 
 The drop maps of the new grid (``doc/img/drop_vdd_grid01.png`` and
 ``doc/img/drop_vss_grid01.png``, by ``scripts/drop_map.py``) have no pixel
-over 3%. What drop there is sits in short marks at the macros' edges and
-along the rows just outside the bank columns.
+over 3%. What drop there is sits in short marks near the macros' edges and
+near the east edge of the die.
 
 Before and after
 ----------------
