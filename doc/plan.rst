@@ -448,6 +448,13 @@ each path:
        of a bank's 48 columns at sign-off's 5.45 mW, 89 uA at 3 mW
      - 7.3 mV, 4.0 mV
 
+Per strap, an M8 strap carries at most its own rail's current, 98 uA on
+average and about 0.3 mA where the cells are three times as dense, and only as
+far as the nearest M9 strap of its net, 2.7 um on either side. An M9 strap
+carries 113 mA / 26, about 4.3 mA at sign-off's power, of which each bump row
+takes the part from 25 um on either side, 0.43 mA each way. Along 25 um of
+strap at 0.25 ohm/um that is 1.3 mV, which is part of the bump figure above.
+
 The worst path is a bank's, about 11 mV or 1.6% at sign-off's power. At the
 plan's 3 mW a bank needs 30 columns for each net to keep its columns under
 6 mV, and the profile SRAM at 5 mW needs 50. We take 48 and 80, which keep the
