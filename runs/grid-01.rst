@@ -24,6 +24,11 @@ databases:
   layers, adjustment and pin access (``scripts/grid_groute.tcl``, 4 threads).
   The old grid was routed the same way on the original ``place.odb``.
 
+The flow's own floorplan, grid and placement stages then ran at 41837bd from
+the synthesized netlist of signoff-02 (4 threads). The grid stage took 9 s,
+placement 7 minutes at 1.3 GB, and the placement report and the floorplan and
+scan check both passed.
+
 Sign-off's ir check on the old grid, with the old feed points, gave signoff-02's
 figures again (15.059% and 28.451%), so the copy and the method agree with the
 run. With the new bump plan the old grid still fails, so most of the gain is
@@ -107,9 +112,9 @@ the grid stage exits 1 when 300 columns are asked of the profile SRAM (it has
 Not run
 -------
 
-* The flow from the floorplan with this grid, detailed routing, and sign-off's
-  drc, routing, lvs and grid checks on a routed block. The router's own checks
-  of the stacks and patches are therefore untested.
+* The tree, routing and the later stages with this grid, and sign-off's drc,
+  routing, lvs and grid checks on a routed block. The router's own checks of
+  the stacks and patches are therefore untested.
 * The deck on the full-chip GDS. Markers between the grid and signal wires can
   only be judged after detailed routing.
 * The deck on M1 and V1, which the grid leaves as they were.
