@@ -13,6 +13,7 @@ mkdir -p "$2"
 out=$(realpath "$2")
 tech_tcl=$(realpath "${TECH_TCL:-build/tech/tech.tcl}")
 deck=${DRC_DECK:-/opt/orfs/flow/platforms/asap7/drc/asap7.lydrc}
+threads=${DRC_THREADS:-4}
 
 # Placed cells and signal wires would bury the grid's markers, so only the
 # supply nets' special wiring and the macros go into the DEF.
@@ -52,7 +53,9 @@ layout.write(out_file)  # noqa: F821
 PY
 klayout -zz -r "$out/strip.py" -rd in_file="$out/grid.gds" -rd out_file="$out/upper.gds" > "$out/strip.log" 2>&1
 
-klayout -b -r "$deck" -rd in_gds="$out/upper.gds" -rd report_file="$out/drc.lyrdb" > "$out/drc.log" 2>&1
+# The kit's deck asks for 8 threads, so a copy with our own count is run.
+sed "s/^threads(.*)/threads($threads)/" "$deck" > "$out/deck.lydrc"
+klayout -b -r "$out/deck.lydrc" -rd in_gds="$out/upper.gds" -rd report_file="$out/drc.lyrdb" > "$out/drc.log" 2>&1
 
 # Markers by rule
 python3 - "$out/drc.lyrdb" > "$out/drc_counts.txt" <<'PY'
