@@ -29,6 +29,58 @@ the synthesized netlist of signoff-02 (4 threads). The grid stage took 9 s,
 placement 7 minutes at 1.3 GB, and the placement report and the floorplan and
 scan check both passed.
 
+The tree and the flow's global route (``ROUTE_STAGE=groute``) followed on
+that placement, so the first global route of the stage compares directly with
+signoff-02's ``groute.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resources, signoff-02
+     - resources, new grid
+     - usage, signoff-02
+     - usage, new grid
+   * - M2
+     - 584,167
+     - 585,124
+     - 34.97%
+     - 35.07%
+   * - M3
+     - 811,161
+     - 849,977
+     - 54.42%
+     - 53.65%
+   * - M4
+     - 627,629
+     - 634,905
+     - 15.77%
+     - 15.66%
+   * - M5
+     - 702,636
+     - 744,152
+     - 35.82%
+     - 32.95%
+   * - M6
+     - 599,314
+     - 601,885
+     - 6.21%
+     - 5.64%
+   * - M7
+     - 572,217
+     - 603,250
+     - 9.73%
+     - 8.35%
+   * - all
+     - 3,897,124
+     - 4,019,293
+     - 27.95%, no overflow
+     - 27.12%, no overflow
+
+Wire length was 749,795 um against 749,137, and SS setup before repair
+-32.1 ps against -62.2 ps. The placement differs from signoff-02's, so only
+the resources follow from the grid alone.
+
 Sign-off's ir check on the old grid, with the old feed points, gave signoff-02's
 figures again (15.059% and 28.451%), so the copy and the method agree with the
 run. With the new bump plan the old grid still fails, so most of the gain is
@@ -112,8 +164,8 @@ the grid stage exits 1 when 300 columns are asked of the profile SRAM (it has
 Not run
 -------
 
-* The tree, routing and the later stages with this grid, and sign-off's drc,
-  routing, lvs and grid checks on a routed block. The router's own checks of
+* Repair after global route, detailed routing and the later stages with this
+  grid, and sign-off's drc, routing, lvs and grid checks on a routed block. The router's own checks of
   the stacks and patches are therefore untested.
 * The deck on the full-chip GDS. Markers between the grid and signal wires can
   only be judged after detailed routing.
