@@ -132,7 +132,8 @@ figure. Each run has a record of its own in this folder.
      - signoff-02.rst
    * - grid-01
      - 6a61ff4
-     - grid on copies of signoff-02's databases, ir check and global route
+     - grid on copies of signoff-02's databases for the ir check, and the flow
+       from the floorplan to global route
      - -
      - -
      - -
