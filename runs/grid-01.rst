@@ -78,8 +78,10 @@ signoff-02's ``groute.log``:
      - 27.12%, no overflow
 
 Wire length was 749,795 um against 749,137, and SS setup before repair
--32.1 ps against -62.2 ps. The placement differs from signoff-02's, so only
-the resources follow from the grid alone.
+-32.1 ps against -62.2 ps. After the stage's repair, SS setup was +40.1 ps and
+hold +5.7 ps (signoff-02: +40.1 and +6.1 ps), in 17 minutes at 3.2 GB. The
+placement differs from signoff-02's, so only the resources follow from the
+grid alone.
 
 Sign-off's ir check on the old grid, with the old feed points, gave signoff-02's
 figures again (15.059% and 28.451%), so the copy and the method agree with the
