@@ -130,3 +130,14 @@ figure. Each run has a record of its own in this folder.
      - 0 router, 6,367 deck (grid only)
      - 9,690
      - signoff-02.rst
+   * - grid-01
+     - 6a61ff4
+     - grid on copies of signoff-02's databases for the ir check, and the flow
+       from the floorplan to global route
+     - -
+     - -
+     - -
+     - 0
+     - 0 in judged rules (grid only)
+     - -
+     - grid-01.rst
