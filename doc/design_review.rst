@@ -223,4 +223,55 @@ The grid and the feed plan were changed as below.
        apart, at least 30 columns per net on each bank and about 50 on the
        profile SRAM.
      - sign-off's drc check on the next whole run
+   * - DR-8e
+     - moderate
+     - Each macro M4 supply pin is fed only where a column stands. With 48 of a
+       bank's 55 pins and 80 of the profile SRAM's 217 given a column, a pin's
+       far end lay up to 18.7 um from its column, adding 2.9 to 3.9 mV to the
+       column's own 4.0 mV at 3 mW.
+     - A column on every supply pin: 55 for each net on a bank, 217 on the
+       profile SRAM.
+     - the grid stage's column count and sign-off's ir check on the next whole
+       run
+   * - DR-8f
+     - moderate
+     - The sizes were said to be checked at sign-off's higher SRAM power too
+       (5.45 mW for a bank), but only one ir run existed.
+     - The plan gives the column drop at both powers; sign-off's ir check runs
+       at the limits' 3 and 5 mW.
+     - not run at the higher power
+   * - DR-8g
+     - moderate
+     - The feed plan asks for a combined bump grid of 50 by 25 um with 9 um
+       between pads, which no document stated as the chip's obligation.
+     - The integration notes state the combined pitch and the pad gap.
+     - the chip's bump rules, outside this block
+   * - DR-8h
+     - moderate
+     - The kit's deck flags M8.S.8 on every pair of neighbouring M8 straps (832)
+       and V5.M6.AUX.2 and V7.M8.AUX.2 once in every stack (8,073 each when
+       flattened). The plan claimed the M8 spacing met the deck.
+     - The plan lists the three rules and why they stand; sign-off's drc check
+       does not judge them.
+     - the kit's deck on a flattened grid GDS (not part of the flow)
+   * - DR-8i
+     - minor
+     - The feed script credited straps that a pad touched by 2 nm, 15 VDD and
+       12 VSS feed points with no room for a via.
+     - A strap is credited only with 1 um of overlap; 135 VDD and 108 VSS
+       points remain.
+     - the regenerated [power] sources
+   * - DR-8j
+     - minor
+     - A rail's end ran up to 10.9 um past its last stack, 3.5 mV at three
+       times the mean current, against the plan's 0.9 mV between stacks.
+     - A rail whose end passes its last stack by more than one M9 pitch gets a
+       stack under the outermost strap there.
+     - the grid stage's stack count (8,615 rail stacks in place of 7,145)
+   * - DR-8k
+     - minor
+     - The documents counted 26 M9 straps for each net (VSS has 25) and put the
+       worst M9 strap current at 0.43 mA each way, against about 0.9 mA.
+     - The plan and the integration notes give the counts and currents.
+     - the grid stage's log
 

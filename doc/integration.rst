@@ -127,9 +127,11 @@ Supply bumps
 
 The chip must feed each rail from its own bump array on a 50 um pitch in both
 directions, with the VSS rows 25 um above the VDD rows in the same columns and
-the two arrays together centred on the die. Every 16 um pad lies wholly on the
-die and must connect to all of the M9 straps of its net beneath it, three or
-four under each pad. Measured from the die's south-west corner, the bumps
+the two arrays together centred on the die. Together the two arrays form a
+grid of 50 um by 25 um, with 9 um between neighbouring 16 um pads of a column,
+and the chip's bump rules must allow that. Every pad lies wholly on the die
+and must connect to each M9 strap of its net that crosses at least 1 um of it,
+three under each pad. Measured from the die's south-west corner, the bumps
 are:
 
 .. list-table::
@@ -205,8 +207,8 @@ Abstract
 The abstract is the die (143.424 by 228.96 um) with each signal pin exactly
 where the database has it: ``ev_`` on the west edge (M4), ``eg_`` on the east
 edge (M4 and M6), ``axi_``, clocks and resets on the south edge (M5) and
-``scan_`` on the north edge (M5). VDD and VSS are the 26 M9 straps of each
-rail. M1 to M8 are obstructed over the whole die, since M8 carries the block's
+``scan_`` on the north edge (M5). VDD and VSS are the rails' M9 straps, 26 for
+VDD and 25 for VSS. M1 to M8 are obstructed over the whole die, since M8 carries the block's
 own horizontal straps under the M9 pins. The abstract has no antenna data.
 
 Timing models

@@ -387,7 +387,12 @@ about 0.15 um would lie over a rail of the other net, and a stack rising from
 that rail would pass through it. That is how the first grid shorted VDD to VSS
 on M8. With one 0.144 um strap on every rail, the nets alternate on M8 exactly
 as on the rails, and every stack ends on the strap of its own net right above
-it. The 126 nm gap keeps the deck's 120 nm spacing for straps of this width.
+it. The 126 nm gap is wide enough for the technology LEF's spacing table
+(40 nm at this width). The kit's deck adds M8.S.8, which wants 1 um beside any
+edge of 1 um or more, and every pair of neighbouring straps breaks it (832
+markers on the grid alone). Sign-off's drc check does not judge that rule, nor
+V5.M6.AUX.2 and V7.M8.AUX.2, which the kit's own VIA56 and VIA78 cells break
+once in every stack; a chip-level run of the full deck will show all three.
 The M8 straps are drawn across the macros, which block only M1 to M4, so no
 part of the core hangs on a single M9 strap.
 
@@ -454,15 +459,20 @@ each path:
 Per strap, an M8 strap carries at most its own rail's current, 98 uA on
 average and about 0.3 mA where the cells are three times as dense, and only as
 far as the nearest M9 strap of its net, 2.7 um on either side. An M9 strap
-carries 113 mA / 26, about 4.3 mA at sign-off's power, of which each bump row
-takes the part from 25 um on either side, 0.43 mA each way. Along 25 um of
-strap at 0.25 ohm/um that is 1.3 mV, which is part of the bump figure above.
+carries 113 mA / 25 (VSS has 25 M9 straps and VDD 26), about 4.5 mA at
+sign-off's power. With bump rows 50 um apart and uneven loads along the strap,
+the worst strap carries about 0.9 mA each way out of its bump at the plan's
+power and 1.3 mA at sign-off's, 2.2 and 2.5 mV along 25 um of strap at 0.25
+ohm/um, which is part of the bump figure above.
 
 The worst path is a bank's, about 11 mV or 1.6% at sign-off's power. At the
 plan's 3 mW a bank needs 30 columns for each net to keep its columns under
-6 mV, and the profile SRAM at 5 mW needs 50. We take 48 and 80, which keep the
-columns near 7 mV at sign-off's higher figures (133 uA each on the profile
-SRAM).
+6 mV, and the profile SRAM at 5 mW needs 50. Each M4 pin is fed only where
+its column stands, so its far end adds up to 3.3 mV (about 15 um of pin at
+5.08 ohm/um) when only some pins have a column. Every supply pin therefore has
+a column of its own: 55 for each net on a bank and 217 on the profile SRAM.
+A bank column then carries 78 uA at 3 mW and 148 uA at sign-off's 5.45 mW,
+3.5 and 6.7 mV.
 
 Stacks and via rules
 ~~~~~~~~~~~~~~~~~~~~

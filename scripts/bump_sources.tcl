@@ -38,6 +38,7 @@ for {set row 0} {$row < $rows} {incr row} {
 # Feed points
 # Every M9 strap of the bump's net under its pad is fed at the bottom, middle
 # and top of the part under the pad.
+set min_overlap 1.0
 foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -64,7 +65,9 @@ foreach net_name {VDD VSS} {
       set overlap_right [expr {min($right, $bump_x + $pad / 2)}]
       set overlap_bottom [expr {max($bottom, $bump_y - $pad / 2)}]
       set overlap_top [expr {min($top, $bump_y + $pad / 2)}]
-      if {$overlap_left >= $overlap_right || $overlap_bottom >= $overlap_top} {
+      # A strap that the pad only grazes holds no via array under the pad,
+      # so it is credited only with a micron of overlap across it.
+      if {$overlap_right - $overlap_left < $min_overlap || $overlap_bottom >= $overlap_top} {
         continue
       }
       incr fed

@@ -43,7 +43,10 @@ set m8_width 0.144
 set m9_width 1.6
 set m9_pitch 5.4
 set stack_pitch 10.8
-set macro_columns [list $bank_master 48 $profile_master 80]
+# One column on every M4 supply pin of a macro: the pins are fed at one point
+# each, and with 48 of a bank's 55 pins the far end of a pin added up to 3.3
+# mV to the column's own 4 mV at 3 mW.
+set macro_columns [list $bank_master 55 $profile_master 217]
 
 # placement
 set place_density 0.50

@@ -99,6 +99,23 @@ foreach net_name {VDD VSS} {
         set chosen [list [power_snap [expr {($x0 + $x1) / 2}] $m3_tracks]]
       }
     }
+
+    # An end of the rail longer than one M9 pitch past its last stack gets
+    # one more under the outermost strap there, so no end runs past about
+    # 5.4 um (up to 10.9 um otherwise, 3.5 mV at three times the mean
+    # current).
+    if {[llength $others] > 0} {
+      set first [tcl::mathfunc::min {*}$chosen]
+      set last [tcl::mathfunc::max {*}$chosen]
+      set low [tcl::mathfunc::min {*}$others]
+      set high [tcl::mathfunc::max {*}$others]
+      if {$first - $x0 > [dbu $m9_pitch] && $low < $first} {
+        lappend chosen $low
+      }
+      if {$x1 - $last > [dbu $m9_pitch] && $high > $last} {
+        lappend chosen $high
+      }
+    }
     foreach x $chosen {
       power_rail_stack $swire($net_name) $x $y
       incr stacks($net_name)
