@@ -277,3 +277,74 @@ load-table interpolation, which put the clock-to-output arcs 0.2 to 0.9 ps
 over flat timing on the final database, while setup and hold matched to
 0.1 ps. The run record "Hand-off views on the routed database" has every
 figure.
+
+Flow library
+------------
+
+The flow in ``flow/lib`` and the technology set-up in ``flow/tech`` name no
+object of this block. A new block on the same kit adds its own folder
+``flow/BLOCK/``, its constraints, its sign-off configuration and two lines of
+the Makefile, and then gets every make target listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it sets
+   * - ``Makefile``
+     - ``DESIGN`` (the top module and folder name) and ``MACROS`` (the
+       platform macros that the technology set-up reads)
+   * - ``design.json``
+     - the RTL files, read by synthesis and by sign-off
+   * - ``flow/BLOCK/synth.tcl``
+     - synthesis settings sourced by ``flow/lib/synth.tcl``
+   * - ``flow/BLOCK/setup.tcl``
+     - outline (``core_size``, or ``core_utilization`` and ``core_aspect``;
+       ``core_margin``), macro masters and patterns, halos, pin layers by
+       edge, grid (``m8_width``, ``m9_width``, ``m9_pitch``, ``stack_pitch``,
+       ``macro_columns``), placement densities, scan
+       (``scan_chains_by_clock``, ``scan_stitch``, ``scan_band_rows``,
+       ``sync_first_pattern``)
+   * - ``flow/BLOCK/floorplan.tcl``
+     - macro placement, regions, keep-outs and pins, sourced by the floorplan
+       stage; it writes ``regions.tcl`` for the later stages
+   * - ``flow/BLOCK/clock.tcl``
+     - clock names, insertion targets and tolerance, skew target, tree cells,
+       clustering, stage gates and their clones, trunk, and the setup and hold
+       margins of the tree and global-route repairs
+   * - ``flow/BLOCK/eco.tcl``
+     - the ECO's margins and cells
+   * - ``flow/BLOCK/layer_rc.tcl``
+     - fitted layer capacitance for the global-route estimate, written by
+       ``make rc-fit`` (optional)
+   * - ``flow/BLOCK/views.tcl``, ``flow/BLOCK/views.sdc``
+     - the arcs that each timing model is held to, and the constraints that
+       the views are written from
+   * - ``constraints/*.sdc``
+     - one SDC for each mode; the flow reads ``constraints/func.sdc``
+   * - ``signoff/BLOCK.toml``
+     - sign-off's configuration, including the locked limits
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make synth``
+     - technology set-up and the synthesized netlist
+   * - ``make place``, ``make check-grid``, ``make check-floorplan``
+     - floorplan, grid and placement, and their own checks
+   * - ``make cts``, ``make clock-report``
+     - clock tree with repair, and the insertion, skew and slew report
+   * - ``make gds``
+     - global and detailed route, ECO, fill, final database and GDS
+   * - ``make views``
+     - the hand-off views and their checks
+   * - ``make signoff``
+     - everything above from a clean checkout, the sign-off run and the
+       block's own checks
+   * - ``make rc-fit``, ``make stage-margins``
+     - the layer RC fit and the stage-margin table on the final run
+
+Each stage keeps its database under ``build/pnr`` and runs again only when the
+content of its inputs changes.
