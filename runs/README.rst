@@ -141,3 +141,13 @@ figure. Each run has a record of its own in this folder.
      - 0 in judged rules (grid only)
      - -
      - grid-01.rst
+   * - eco-01
+     - d83a6a0
+     - ECO with delay cells and a reroute of 235 nets on the routed database of signoff-02
+     - +6.5
+     - 0
+     - -16.0 (FF)
+     - -
+     - 4 router
+     - -
+     - eco-01.rst

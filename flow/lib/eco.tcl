@@ -17,13 +17,15 @@ set step $::env(ECO_STEP)
 set report_dir $out_dir/reports/eco_$step
 file mkdir $report_dir
 
-# Setup margin in ps
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
-
-# Hold margin in ps, and the setup slack that a cell must keep at the pin
-# that it drives before it may become slower
-set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0}]
-set eco_hold_setup_guard 25.0
+# Margins and the setup guard of a slower cell come from the block's ECO
+# settings; the environment can override the margins.
+source $block_dir/eco.tcl
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Hold is repaired at every corner in one session, so that a slower cell is
 # also judged for setup at SS.
