@@ -7,7 +7,7 @@ $(eval $(call pnr_hash,cts,$(PNR_COMMON) $(PNR_SDC) flow/lib/cts.tcl flow/$(PNR_
 $(eval $(call pnr_hash,clock_report,$(PNR_COMMON) $(PNR_SDC) scripts/clock_report.tcl flow/$(PNR_BLOCK)/clock.tcl))
 $(eval $(call pnr_hash,groute,$(PNR_COMMON) $(PNR_SDC) flow/lib/route.tcl))
 $(eval $(call pnr_hash,route,$(PNR_COMMON) flow/lib/route.tcl))
-$(eval $(call pnr_hash,eco,$(PNR_COMMON) $(PNR_SDC) flow/lib/eco.tcl))
+$(eval $(call pnr_hash,eco,$(PNR_COMMON) $(PNR_SDC_SOURCES) $(wildcard constraints/*.sdc) flow/lib/eco.tcl flow/$(PNR_BLOCK)/eco.tcl))
 $(eval $(call pnr_hash,final,$(PNR_COMMON) flow/lib/finish.tcl))
 $(eval $(call pnr_hash,gds,$(TECH_TCL) flow/lib/stream.py))
 
@@ -36,13 +36,24 @@ ROUTE_THREADS := 14
 $(PNR_DIR)/route.odb: $(PNR_DIR)/groute.odb $(PNR_DIR)/route.hash
 	$(call backend_run,route,ROUTE_STAGE=route $(PNR_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/route.tcl)
 
-# Timing ECO on the routed wires by threshold-voltage swaps: setup at the
-# slow corner, then a hold report at the typical and fast corners, each in a
-# session of its own.
+# Timing ECO on the routed database: extraction, repair with incremental
+# global route, detailed route of the changed nets, extraction again and
+# timing at every corner and mode. eco.odb is written only when that timing
+# meets. A detailed route that stops on DRT-1231 names the nets it could not
+# reach, and a second session routes them as well.
+ECO_THREADS := 4
+ECO_OPENROAD = $(PNR_ENV) openroad -exit -no_splash -threads $(ECO_THREADS) flow/lib/eco.tcl
+
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/route.odb $(PNR_DIR)/eco.hash
-	$(call backend_run,eco_setup,ECO_STEP=setup $(PNR_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl)
-	$(call backend_run,eco_hold,ECO_STEP=hold $(PNR_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl)
-	cat $(PNR_DIR)/reports/eco_setup/summary.txt $(PNR_DIR)/reports/eco_hold/summary.txt
+	rm -f $@
+	$(call backend_run,eco_extract,ECO_STEP=extract ECO_DB=route $(ECO_OPENROAD))
+	$(call backend_run,eco_repair,ECO_STEP=repair $(ECO_OPENROAD))
+	$(call backend_run,eco_route,ECO_STEP=route $(ECO_OPENROAD)) || \
+	  (test -s $(PNR_DIR)/reports/eco/reroute_access.txt && $(call backend_run,eco_route_again,ECO_STEP=route $(ECO_OPENROAD)))
+	$(call backend_run,eco_extract_after,ECO_STEP=extract ECO_DB=eco_routed $(ECO_OPENROAD))
+	$(call backend_run,eco_check,ECO_STEP=check ECO_DB=eco_routed $(ECO_OPENROAD))
+	cat $(PNR_DIR)/reports/eco/summary.txt $(PNR_DIR)/reports/eco/route.txt $(PNR_DIR)/reports/eco/check_eco_routed.txt
+	cp $(PNR_DIR)/eco_routed.odb $@
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def &: $(PNR_DIR)/eco.odb $(PNR_DIR)/final.hash
 	$(call backend_run,final,$(PNR_OPENROAD) flow/lib/finish.tcl)

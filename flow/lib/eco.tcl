@@ -1,326 +1,470 @@
-# Timing ECO on the routed database, by threshold-voltage swaps
-#
-# ECO_STEP=setup reads route.odb with the slow corner alone, swaps cells on
-# failing setup paths to a faster flavour of the same cell and writes
-# eco_setup.odb; ECO_STEP=hold reads that at every corner, swaps a cell of
-# each failing hold path to a slower flavour and writes eco.odb. The flavours
-# of a cell share its outline and pins, so no wire changes and the routing
-# stays as it is.
-#
-# A reroute of the changed nets did not work on this database. The
-# incremental global router stops with GRT-0703 (no segment at a pin
-# position) at the first change, and after a full global route the detailed
-# router routed every net again over the old wires (889,497 violations).
+# Timing ECO on the routed database
 
 source [file dirname [info script]]/common.tcl
+source $block_dir/eco.tcl
 set step $::env(ECO_STEP)
-set report_dir $out_dir/reports/eco_$step
+set report_dir $out_dir/reports/eco
 file mkdir $report_dir
-
-# Setup margin in ps
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
-
-# Hold margin in ps, and the setup slack that a cell must keep at the pin
-# that it drives before it may become slower
-set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0}]
-set eco_hold_setup_guard 25.0
-
-# Hold is repaired at every corner in one session, so that a slower cell is
-# also judged for setup at SS.
-switch -- $step {
-  setup { set corners {ss}; set input route; set output eco_setup }
-  hold  { set corners {ss tt ff}; set input eco_setup; set output eco }
-  default { fail "ECO_STEP must be setup or hold, not '$step'" }
-}
-set corner [join $corners +]
 
 source $platform_dir/liberty_suppressions.tcl
 suppress_message PPL 70
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-if {[llength $corners] > 1} {
+
+proc read_corners {corners} {
+  global macro_libs
   define_corners {*}$corners
-  foreach name $corners {
-    foreach lib [concat [set libs_$name] $macro_libs] {
-      read_liberty -corner $name $lib
+  foreach corner $corners {
+    foreach lib [concat [set ::libs_$corner] $macro_libs] {
+      read_liberty -corner $corner $lib
     }
   }
-} else {
-  foreach lib [concat [set libs_$corners] $macro_libs] {
-    read_liberty $lib
-  }
 }
-if {![file exists $out_dir/$input.odb]} {
-  fail "$out_dir/$input.odb not found"
-}
-
-# Runs body on a copy of database in a session of its own and writes output
-proc database_session {name database body output} {
-  global tech_lef cell_lefs macro_lefs report_dir
-  set channel [open $report_dir/$name.tcl w]
-  foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-    puts $channel [list read_lef $lef]
-  }
-  puts $channel [list read_db $database]
-  puts $channel {set block [ord::get_db_block]}
-  puts $channel $body
-  puts $channel [list write_db $output]
-  close $channel
-  exec openroad -exit -no_splash -threads 1 $report_dir/$name.tcl > $report_dir/$name.log 2>@1
-}
-
-# Global-route guides
-# A database read with guides makes the resizer mark nets for the global
-# router on every swap, which crashes without a router session (addDirtyNet,
-# signal 11), even once the guides are cleared. So a session of its own
-# writes a copy without them. Nothing after this stage reads guides.
-set database $out_dir/$input.odb
-if {$step eq "setup"} {
-  set database $out_dir/eco_input.odb
-  database_session strip_guides $out_dir/$input.odb {foreach net [$block getNets] { $net clearGuides }} $database
-}
-read_db $database
-set_parasitics
-apply_dont_use
-set block [ord::get_db_block]
 
 # Nets named like an instance
 # The SPEF reader takes a node of such a net (clk_core_trunk_0:23) for a pin
 # of that instance and drops the net's RC, so they get a suffix.
-set rename_nets {
+proc rename_nets {} {
+  set block [ord::get_db_block]
   foreach net [$block getNets] {
     set name [$net getName]
     if {[$block findInst $name] ne "NULL"} {
       $net rename ${name}_net
-      puts "net $name renamed ${name}_net"
     }
   }
 }
-eval $rename_nets
+
+proc slack_lines {label corners} {
+  set lines {}
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "eco %s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  return $lines
+}
 
 # Extraction
-# The SDC is read after the SPEF, so that the port budgets count from the
-# extracted tree's mean arrival.
-proc extract {name} {
-  global rcx_rules out_dir
+# This session extracts and writes SPEF, never the database.
+# extract_parasitics rewrites every net's wire in memory as an ordered tree
+# (on route.odb, 3,086,986 shapes before and 578,452 after), which drops the
+# router's patches, and a database written after it failed sign-off's M2
+# min-area and M3 spacing rules on most nets.
+if {$step eq "extract"} {
+  set name $::env(ECO_DB)
+  read_db $out_dir/$name.odb
+  rename_nets
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $out_dir/$name.spef
-  read_spef $out_dir/$name.spef
+  exit 0
+}
+
+# Timing of one corner and mode
+# Sign-off times each corner alone, and with several corners loaded some
+# clock latencies mix, so the figures of record come from here.
+if {$step eq "check" && [info exists ::env(ECO_CORNER)]} {
+  set name $::env(ECO_DB)
+  set corner $::env(ECO_CORNER)
+  set mode $::env(ECO_MODE)
+  read_corners [list $corner]
+  read_db $out_dir/$name.odb
+  rename_nets
+  set_parasitics
+  if {[info exists ::env(ECO_SPEF)]} {
+    estimate_parasitics -placement
+    read_spef -corner $corner $out_dir/${name}_kept.spef
+  } else {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  set ::SIGNOFF_MODE 1
+  read_sdc [dict get $eco_modes $mode]
+  set scene [sta::find_scene $corner]
+  puts [format "eco check: %s %s %s setup %.1f ps, hold %.1f ps, hold TNS %.1f ps" $name $mode $corner \
+    [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $report_dir/hold_${name}_${mode}_$corner.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $report_dir/setup_${name}_${mode}_$corner.rpt
+  exit 0
 }
 
-proc slack_line {label} {
-  return [format "eco %s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $::step $label \
-    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
-    [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+# Timing at every corner and mode
+# One session for each, all running at once. The stage fails on a negative
+# slack, or when a session gives no figure.
+if {$step eq "check"} {
+  set name $::env(ECO_DB)
+
+  # Timing before detailed route
+  # With ECO_SPEF, the database is timed on that SPEF less the nets to
+  # reroute, which get placement estimates, so a repair can be judged
+  # without its detailed route.
+  if {[info exists ::env(ECO_SPEF)]} {
+    set dropped [dict create]
+    set channel [open $report_dir/reroute.txt]
+    foreach net [split [string trim [read $channel]] \n] {
+      dict set dropped [string map {\\ {}} $net] 1
+    }
+    close $channel
+    set input [open $out_dir/$::env(ECO_SPEF).spef]
+    set output [open $out_dir/${name}_kept.spef w]
+    set section header
+    set keep 1
+    set indices [dict create]
+    while {[gets $input line] >= 0} {
+      if {$line eq "*NAME_MAP"} {
+        set section map
+      } elseif {[string match {\*PORTS*} $line] || [string match {\*D_NET *} $line]} {
+        set section nets
+      }
+      if {$section eq "map" && [regexp {^(\*[0-9]+) (\S+)$} $line all index net_name] && [dict exists $dropped [string map {\\ {}} $net_name]]} {
+        dict set indices $index 1
+      }
+      if {$section eq "nets" && [regexp {^\*D_NET (\S+)} $line all index]} {
+        set keep [expr {![dict exists $indices $index]}]
+      }
+      if {$keep} {
+        puts $output $line
+      }
+      if {$section eq "nets" && $line eq "*END"} {
+        set keep 1
+      }
+    }
+    close $input
+    close $output
+    puts "eco check: [dict size $indices] of [dict size $dropped] nets to reroute dropped from $::env(ECO_SPEF).spef"
+  }
+
+  set sessions {}
+  foreach mode [dict keys $eco_modes] {
+    foreach corner {ss tt ff} {
+      set ::env(ECO_MODE) $mode
+      set ::env(ECO_CORNER) $corner
+      lappend sessions $mode $corner [open "|openroad -exit -no_splash -threads 1 [info script] 2>@1" r]
+    }
+  }
+  unset ::env(ECO_MODE) ::env(ECO_CORNER)
+  set lines {}
+  set failed {}
+  foreach {mode corner channel} $sessions {
+    set log [read $channel]
+    if {[catch {close $channel} message]} {
+      lappend failed "$mode $corner: session failed"
+    }
+    set channel [open $report_dir/check_${name}_${mode}_$corner.log w]
+    puts -nonewline $channel $log
+    close $channel
+    if {![regexp -line {^eco check: .* setup (\S+) ps, hold (\S+) ps.*$} $log line setup hold]} {
+      lappend failed "$mode $corner: no timing figure"
+      continue
+    }
+    puts $line
+    lappend lines $line
+    if {$setup < 0 || $hold < 0} {
+      lappend failed "$mode $corner: setup $setup ps, hold $hold ps"
+    }
+  }
+  set channel [open $report_dir/check_$name.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  if {[llength $failed] > 0} {
+    fail "timing of $name: [join $failed {; }]"
+  }
+  exit 0
 }
 
-extract ${output}_before
-set before [slack_line "before, $corner"]
-puts $before
-report_checks -path_delay [expr {$step eq "setup" ? "max" : "min"}] -group_path_count 10 \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/paths_before.rpt
+# Detailed route of the changed nets
+# A session of its own, so that the timing data of the repair is freed. The
+# router routes every net that has guides again, on top of its old wire, and
+# the database keeps global route's guides on every net. So only the nets to
+# reroute keep theirs.
+if {$step eq "route"} {
+  read_db $out_dir/eco_unrouted.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
+  set reroute [dict create]
+  foreach list {reroute reroute_access} {
+    if {[file exists $report_dir/$list.txt]} {
+      set channel [open $report_dir/$list.txt]
+      foreach name [split [string trim [read $channel]] \n] {
+        dict set reroute $name 1
+      }
+      close $channel
+    }
+  }
 
-proc box_of {mterm} {
-  set box [$mterm getBBox]
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  # Nets added after a stop on DRT-1231, which keep global route's guides
+  # and lose their wires
+  set wire_shapes [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    if {[dict exists $reroute $name]} {
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    } else {
+      $net clearGuides
+      if {$wire ne "NULL"} {
+        dict set wire_shapes $name [list [$wire length] [$wire count]]
+      }
+    }
+  }
+  puts "eco route: [dict size $reroute] nets to route, [dict size $wire_shapes] wires kept"
+
+  # The router can stop with DRT-1231 (a pin without access point) on nets
+  # that were not edited, whose old wires cover the access. Their names are
+  # kept for the next session, which routes them again as well.
+  if {[catch {detailed_route -output_drc $report_dir/violations.rpt -droute_end_iter 64 -verbose 1} message]} {
+    set names {}
+    if {[regexp {DRT-1231} $message]} {
+      foreach {all inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/]+)} $message] {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+          lappend names [[[$inst findITerm $pin_name] getNet] getName]
+        }
+      }
+      set channel [open $report_dir/reroute_access.txt a]
+      puts $channel [join $names \n]
+      close $channel
+    }
+    fail "detailed route: $message (nets kept for the next session: [join $names])"
+  }
+  set violations 0
+  if {[file exists $report_dir/violations.rpt]} {
+    set channel [open $report_dir/violations.rpt]
+    set violations [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+  }
+
+  # Nothing else rerouted
+  set broken {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $wire_shapes $name]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne [dict get $wire_shapes $name]} {
+      lappend broken $name
+    }
+  }
+  set unrouted 0
+  dict for {name value} $reroute {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  set line "eco route: [dict size $reroute] nets rerouted, $unrouted left without wire, [llength $broken] other wires changed, $violations violations"
+  puts $line
+  set channel [open $report_dir/route.txt w]
+  puts $channel $line
+  close $channel
+  foreach name [lrange $broken 0 19] {
+    puts "ERROR: net $name changed its wire although it was not rerouted"
+  }
+  if {[llength $broken] > 0 || $violations > 0 || $unrouted > 0} {
+    write_db $out_dir/eco_routed.failed.odb
+    fail "the ECO's detailed route left $violations violations, $unrouted unrouted nets and [llength $broken] changed wires"
+  }
+  write_db $out_dir/eco_routed.odb
+  exit 0
 }
 
-# Masters before the repair
+if {$step ne "repair"} {
+  fail "ECO_STEP must be extract, repair, route or check, not '$step'"
+}
+
+# Repair session
+set corners {ss tt ff}
+read_corners $corners
+read_db $out_dir/route.odb
+set_parasitics
+apply_dont_use
+rename_nets
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/route.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
+
+set before [slack_lines before $corners]
+puts [join $before \n]
+
+# Placement and wires before the repair
 set known [dict create]
 foreach inst [$block getInsts] {
-  dict set known [$inst getName] [$inst getMaster]
+  dict set known [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
-
-# Threshold-voltage flavours
-# The next flavour of a master in the given order, or NULL. The resizer's own
-# vt_swap move crashes on a routed database (addDirtyNet, signal 11), so the
-# swaps below are made here.
-proc flavour_master {master order} {
-  global db dont_use
-  set name [$master getName]
-  foreach {from to} $order {
-    if {[string match *75t$from $name]} {
-      set other_name [regsub "75t$from\$" $name "75t$to"]
-      set other [$db findMaster $other_name]
-      foreach pattern $dont_use {
-        if {[string match $pattern $other_name]} {
-          set other NULL
-        }
-      }
-      if {$other ne "NULL"} {
-        return $other
-      }
-    }
-  }
-  return NULL
-}
-
-proc faster_master {master} {
-  return [flavour_master $master {_R _L _L _SL}]
-}
-
-proc slower_master {master} {
-  return [flavour_master $master {_SL _L _L _R}]
-}
-
-set db [ord::get_db]
-
-# A hold miss moves one cell of its path to a slower flavour (SLVT to LVT
-# to RVT): the cell whose output has the most setup slack, if that is more
-# than the guard. The launching flop counts too, since many hold paths have
-# no gate between the flops.
-if {$step eq "hold"} {
-  for {set pass 1} {$pass <= 10} {incr pass} {
-    set paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 2000 -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-      break
-    }
-    # The pins are read off every path before any slack query or swap,
-    # because either invalidates the paths found (a crash in Path::prevArc).
-    set path_pins [lmap path $paths {lmap point [get_property $path points] {get_property $point pin}}]
-    set taken [dict create]
-    foreach pins $path_pins {
-      set best NULL
-      set best_slack $eco_hold_setup_guard
-      foreach pin $pins {
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        set master [$inst getMaster]
-        if {[$master getType] ne "CORE" || [string match ICG* [$master getName]] || [dict exists $taken [$inst getName]]} {
-          continue
-        }
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack] && $slack > $best_slack && [slower_master $master] ne "NULL"} {
-          set best $inst
-          set best_slack $slack
-        }
-      }
-      if {$best ne "NULL"} {
-        dict set taken [$best getName] $best
-      }
-    }
-    set moved 0
-    dict for {name inst} $taken {
-      $inst swapMaster [slower_master [$inst getMaster]]
-      incr moved
-    }
-    puts [format "eco hold: pass %d, %d paths under %.1f ps, %d cells swapped, hold WNS %.1f ps, setup WNS %.1f ps" $pass \
-      [llength $paths] $eco_hold_margin $moved [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
-    if {$moved == 0} {
-      break
-    }
+set wire_shapes [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set wire_shapes [$net getName] [$wire length]
   }
 }
 
-# Cells on failing setup paths move to a faster flavour of the same cell
-# (RVT to LVT to SLVT), until every endpoint has the margin or no cell on the
-# failing paths can move.
-if {$step eq "setup"} {
-  for {set pass 1} {$pass <= 20} {incr pass} {
-    set paths [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 2000 -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-      break
-    }
-    set chosen [dict create]
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} {
-          continue
-        }
-        dict set chosen [$inst getName] $inst
-      }
-    }
-    set moved 0
-    dict for {name inst} $chosen {
-      set faster [faster_master [$inst getMaster]]
-      if {$faster ne "NULL"} {
-        $inst swapMaster $faster
-        incr moved
-      }
-    }
-    puts [format "eco setup: pass %d, %d paths under %.1f ps, %d cells swapped, WNS %.1f ps" $pass [llength $paths] \
-      $eco_setup_margin $moved [expr {1e12 * [sta::worst_slack_cmd max]}]]
-    if {$moved == 0} {
-      break
-    }
+# Incremental global route
+# The router's session must be open before the first edit. Every edit
+# marks its nets dirty for the router, and without a session the resizer's
+# first swap crashed in addDirtyNet (signal 11).
+remove_fillers
+global_route -start_incremental
+
+# Setup repair
+# Only swaps and sizing: the resizer's buffering moves build each net's tree
+# from the global route, and the guides of this database fail that on nets
+# whose pins share the driver's gcell (RSZ-0074).
+repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves \
+  -max_utilization $eco_max_utilization
+
+# Hold repair
+# The delay cells are freed for this repair only.
+foreach cell $eco_delay_cells {
+  unset_dont_use [get_lib_cells */$cell]
+}
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_guard \
+  -max_buffer_percent $eco_max_buffer_percent -max_utilization $eco_max_utilization
+
+# Endpoints left by repair_timing
+# repair_timing -hold gives up on some endpoints (RSZ-0064) where the
+# driver's other loads cannot take more delay. A delay cell in front of the
+# endpoint pin alone mends them, if the pin keeps the setup guard.
+set delay_cell [lindex [get_lib_cells */[lindex $eco_delay_cells 0]] 0]
+set endpoint_fixes 0
+set paths [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_margin * 1e-12}] \
+  -group_path_count $eco_endpoint_fix_limit -endpoint_path_count 1]
+set endpoints [lmap path $paths {get_property $path endpoint}]
+foreach pin $endpoints {
+  set setup_slack [get_property $pin slack_max]
+  if {![string is double -strict $setup_slack] || $setup_slack < $eco_hold_setup_guard * 1e-12} {
+    puts "eco: [get_full_name $pin] keeps its hold miss, setup slack [expr {1e12 * $setup_slack}] ps"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set location [[$iterm getInst] getLocation]
+  insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+    -location [list [um [lindex $location 0]] [um [lindex $location 1]]] \
+    -buffer_name eco_hold_$endpoint_fixes -net_name eco_hold_net_$endpoint_fixes
+  incr endpoint_fixes
+}
+puts "eco: $endpoint_fixes delay cells at endpoint pins"
+
+# Incremental placement
+# Cells that kept their width are locked, so the legaliser moves only new
+# and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $known $name] && [[lindex [dict get $known $name] 0] getWidth] == [[$inst getMaster] getWidth] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-# Nothing but masters may have changed, and each swap must keep the outline
-# and the pins of the cell it replaces.
-set swapped 0
-set swaps {}
-set broken {}
+# Changes
+set added {}
+set swapped {}
+set resized {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $known $name]} {
-    lappend broken "$name is new"
+    lappend added $inst
     continue
   }
-  set old [dict get $known $name]
-  set new [$inst getMaster]
-  if {$old eq $new} {
-    continue
+  lassign [dict get $known $name] master location orient
+  if {$master ne [$inst getMaster]} {
+    if {[$master getWidth] == [[$inst getMaster] getWidth] && [$master getName] ne [[$inst getMaster] getName]
+        && [string map {_R "" _L "" _SL ""} [$master getName]] eq [string map {_R "" _L "" _SL ""} [[$inst getMaster] getName]]} {
+      lappend swapped $inst
+    } else {
+      lappend resized $inst
+    }
   }
-  incr swapped
-  lappend swaps $name [$new getName]
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    lappend broken "$name: [$new getName] has another outline than [$old getName]"
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    lappend moved $inst
   }
-  foreach mterm [$old getMTerms] {
-    set other [$new findMTerm [$mterm getName]]
-    if {$other eq "NULL" || [box_of $other] ne [box_of $mterm]} {
-      lappend broken "$name: pin [$mterm getName] differs between [$old getName] and [$new getName]"
+}
+set removed [expr {[dict size $known] + [llength $added] - [llength [$block getInsts]]}]
+
+# Nets to reroute
+# A threshold-voltage swap keeps the outline and the pins, so its wires
+# stand. Every net on a new, resized or moved cell loses its wire and is
+# routed again.
+set reroute [dict create]
+foreach inst [concat $added $resized $moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
     }
   }
 }
-if {[dict size $known] != [llength [$block getInsts]]} {
-  lappend broken "[expr {[llength [$block getInsts]] - [dict size $known]}] instances added or removed"
-}
-if {[llength $broken] > 0} {
-  foreach line [lrange $broken 0 19] {
-    puts "ERROR: $line"
+foreach net [$block getNets] {
+  if {![dict exists $wire_shapes [$net getName]] && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 0} {
+    dict set reroute [$net getName] $net
   }
-  fail "the ECO changed more than threshold voltages"
 }
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $added] cells added, $removed removed, [llength $swapped] swapped, [llength $resized] resized, [llength $moved] moved, [dict size $reroute] nets to reroute"
 
-# Timing after the swaps
-# The wires are unchanged, so the extraction stands; the SDC is read again
-# so that the port budgets follow any change in the tree's mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set after [slack_line "after, $corner"]
-puts $after
-report_checks -path_delay [expr {$step eq "setup" ? "max" : "min"}] -group_path_count 10 \
-  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/paths_after.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+# Database before detailed route
+set channel [open $report_dir/reroute.txt w]
+puts $channel [join [lsort [dict keys $reroute]] \n]
+close $channel
+file delete $report_dir/reroute_access.txt
+write_db $out_dir/eco_unrouted.odb
+
+set after [slack_lines "after, placement parasitics on changed nets" $corners]
+puts [join $after \n]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 
 set channel [open $report_dir/summary.txt w]
-puts $channel $before
-puts $channel $after
-puts $channel "eco $step: $swapped cells swapped to another threshold voltage"
+puts $channel [join $before \n]
+puts $channel [join $after \n]
+puts $channel "eco: [llength $added] cells added ($endpoint_fixes at endpoint pins), [llength $swapped] swapped, [llength $resized] resized, $removed removed, [dict size $reroute] nets to reroute"
+close $channel
+set channel [open $report_dir/changes.txt w]
+foreach inst $added {
+  puts $channel "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst [concat $swapped $resized] {
+  puts $channel "changed [$inst getName] [[lindex [dict get $known [$inst getName]] 0] getName] [[$inst getMaster] getName]"
+}
 close $channel
 
-# Database
-# A session that has extracted must not write the database: the extractor
-# reorders the wires in memory, and the first database written so lost
-# segments of most nets (22,520 M2 min-area and 4,195 M3 corner-spacing
-# violations at sign-off). A fresh session applies the same renames and
-# swaps to the database that this one read.
-set apply_swaps {
-  foreach {name master} $swaps {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+# Nothing else moved
+set broken {}
+foreach inst $moved {
+  if {[lsearch -exact $resized $inst] < 0} {
+    lappend broken "[$inst getName] moved although its master did not change"
   }
 }
-database_session apply $database [join [list $rename_nets [list set swaps $swaps] $apply_swaps] \n] $out_dir/$output.odb
+foreach line [lrange $broken 0 19] {
+  puts "ERROR: $line"
+}
+if {[llength $broken] > 0} {
+  fail "[llength $broken] cells outside the ECO moved"
+}

@@ -1,0 +1,29 @@
+# Dronero-ORE timing ECO settings
+
+# setup moves, in the resizer's order
+set eco_setup_moves vt_swap,sizeup
+
+# margins in ps
+set eco_setup_margin 5
+set eco_hold_margin 3
+
+# A hold fix may not take a path's setup slack below this guard at any
+# corner, because the extracted wires of the new cells can cost a few ps more
+# than the estimate that the repair sees.
+set eco_hold_setup_guard 10
+
+# The platform bars the HB delay cells together with the weak drives (*xp*).
+# The ECO frees the RVT ones, because the last hold misses are a few ps on
+# flop-to-flop paths and want delay in little area, not drive.
+set eco_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Endpoints that repair_timing leaves (RSZ-0064) get one delay cell at the
+# load pin, at most this many in one run.
+set eco_endpoint_fix_limit 200
+
+# repair limits
+set eco_max_buffer_percent 1
+set eco_max_utilization 75
+
+# Sign-off modes, each with its own constraints
+set eco_modes {func constraints/func.sdc shift constraints/shift.sdc}

@@ -107,7 +107,7 @@ cleaner figure. Other targets:
 | `make place` | floorplan, grid, placement and placed timing |
 | `make bench` | the testbench under the sign-off command |
 | `make model` | the two Murphi models (outside CI) |
-| `make gds` | clock tree, routing, the timing ECO by threshold-voltage swaps, fill, final database and GDS |
+| `make gds` | clock tree, routing, the timing ECO (swaps, sizing and delay cells with a reroute of the changed nets), fill, final database and GDS |
 | `make rc-fit-update` | carries the candidate layer RC of the last fit into the block's set-up (reruns the flow) |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, and our own checks (scan shift, four-state run, size, SLVT share, clock insertion and skew, floorplan and pins, layer RC fit, stage margins); it fails until the verdict is SIGNOFF PASS |
 
