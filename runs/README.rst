@@ -130,3 +130,13 @@ figure. Each run has a record of its own in this folder.
      - 0 router, 6,367 deck (grid only)
      - 9,690
      - signoff-02.rst
+   * - eco-01
+     - d83a6a0
+     - ECO repair with delay cells on the routed database of signoff-02, detailed route stopped at 18 GB
+     - +6.0 (estimate)
+     - 0
+     - -36.5 (FF, estimate)
+     - -
+     - not routed
+     - -
+     - eco-01.rst

@@ -132,6 +132,14 @@ repair and route sessions never extract. The SPEF is the one that the ECO used
 before, so the timing is unchanged: the extraction session and sign-off agree
 on ``route.odb`` (table below).
 
+A script edited during its run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's ``source`` reads a script as it runs it. One repair stopped after
+legalisation with ``[ERROR STA-0341] incomplete command at end of file``,
+because ``flow/lib/eco.tcl`` had been edited meanwhile. Runs by hand now start
+from a copy of ``flow``.
+
 GRT-0703
 ~~~~~~~~
 
@@ -184,7 +192,9 @@ stopped it each time:
      - 10.6 / 16.3 GB
      - 28.8 GB peak, not stopped
 
-The thread count does not change the figure, and neither did freeing the
+The smallest sequence is ``read_db eco_unrouted.odb``, ``set_routing_layers
+-signal M2-M7 -clock M4-M7`` and ``detailed_route``. The thread count does
+not change the figure, and neither did freeing the
 timing data (3 GB) by routing in a session of its own. Limiting the router to
 M2 to M5 to shrink its grid failed at once (DRT-0415, ``Net eg_data[101]
 already has routes``), because nets that keep their wires use M6 and M7. The
@@ -324,4 +334,6 @@ What was not run
   The estimate above meets everywhere but on the one split port net.
 * Of our own checks, the timing check was seen to fail on ``route.odb``
   (hold -6.1, -6.3 and -1.2 ps). The check that no cell outside the ECO moved
-  passed on the repair, and was not seen to fail.
+  passed on the repair, and failed as it should on a copy of the script
+  (outside the repository) that moved one locked cell by a row after
+  legalisation (``ERROR: _46391_ moved although its master did not change``).

@@ -402,6 +402,20 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $known] + [llength $added] - [llength [$block getInsts]]}]
 
+# Nothing else moved
+set broken {}
+foreach inst $moved {
+  if {[lsearch -exact $resized $inst] < 0} {
+    lappend broken "[$inst getName] moved although its master did not change"
+  }
+}
+foreach line [lrange $broken 0 19] {
+  puts "ERROR: $line"
+}
+if {[llength $broken] > 0} {
+  fail "[llength $broken] cells outside the ECO moved"
+}
+
 # Nets to reroute
 # A threshold-voltage swap keeps the outline and the pins, so its wires
 # stand. Every net on a new, resized or moved cell loses its wire and is
@@ -454,17 +468,3 @@ foreach inst [concat $swapped $resized] {
   puts $channel "changed [$inst getName] [[lindex [dict get $known [$inst getName]] 0] getName] [[$inst getMaster] getName]"
 }
 close $channel
-
-# Nothing else moved
-set broken {}
-foreach inst $moved {
-  if {[lsearch -exact $resized $inst] < 0} {
-    lappend broken "[$inst getName] moved although its master did not change"
-  }
-}
-foreach line [lrange $broken 0 19] {
-  puts "ERROR: $line"
-}
-if {[llength $broken] > 0} {
-  fail "[llength $broken] cells outside the ECO moved"
-}
