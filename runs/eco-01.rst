@@ -194,13 +194,26 @@ stopped it each time:
 
 The smallest sequence is ``read_db eco_unrouted.odb``, ``set_routing_layers
 -signal M2-M7 -clock M4-M7`` and ``detailed_route``. The thread count does
-not change the figure, and neither did freeing the
-timing data (3 GB) by routing in a session of its own. Limiting the router to
-M2 to M5 to shrink its grid failed at once (DRT-0415, ``Net eg_data[101]
-already has routes``), because nets that keep their wires use M6 and M7. The
-full run can give the router the 28 GB that the route stage already takes,
-so the stage keeps ``detailed_route`` as it is, but no detailed route of the
-ECO finished here.
+not change the figure, and neither did freeing the timing data (3 GB) by
+routing in a session of its own. Limiting the router to M2 to M5 to shrink its
+grid failed at once (DRT-0415, ``Net eg_data[101] already has routes``),
+because nets that keep their wires use M6 and M7.
+
+The router makes its workers 7 by 7 gcells, so the gcell grid sets their
+number and size. The route session now doubles the gcell width for the
+detailed route (1,140 nm in place of global route's 570 nm, ``eco_gcell_scale``
+in the block settings) and puts global route's grid back before it writes the
+database. The first iteration then held 5.7 GB at 10% and 8.8 GB at 20%, and
+the session peaked at 12.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 164.
+    [INFO DRT-0199]   Number of violations = 18.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 4.
+
+From the fourth iteration on, 4 violations stayed, each iteration took about
+3.5 minutes over the whole die, and the session's memory rose by about 1 GB an
+iteration (16.3 GB in the fifth).
 
 Results
 -------

@@ -21,6 +21,10 @@ set eco_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 # load pin, at most this many in one run.
 set eco_endpoint_fix_limit 200
 
+# The detailed route of the ECO works on gcells this many times as wide as
+# global route's (0.57 um), to keep its memory under 18 GB on this die.
+set eco_gcell_scale 2
+
 # repair limits
 set eco_max_buffer_percent 1
 set eco_max_utilization 75

@@ -216,6 +216,31 @@ if {$step eq "route"} {
   }
   puts "eco route: [dict size $reroute] nets to route, [dict size $wire_shapes] wires kept"
 
+  # GCell grid of the detailed route
+  # The router's first iteration builds a worker of 7 by 7 gcells on every
+  # part of the die, however few nets it routes, and holds a whole batch of
+  # them in memory. On global route's grid that passed 18 GB on this die.
+  # Coarser gcells make fewer, larger workers with less overlap. The database
+  # gets global route's grid back before it is written.
+  set grid [$block getGCellGrid]
+  set patterns_x {}
+  for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+    lappend patterns_x [$grid getGridPatternX $index]
+  }
+  set patterns_y {}
+  for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+    lappend patterns_y [$grid getGridPatternY $index]
+  }
+  $grid resetGrid
+  foreach pattern $patterns_x {
+    lassign $pattern origin count step
+    $grid addGridPatternX $origin [expr {($count + $eco_gcell_scale - 1) / $eco_gcell_scale}] [expr {$step * $eco_gcell_scale}]
+  }
+  foreach pattern $patterns_y {
+    lassign $pattern origin count step
+    $grid addGridPatternY $origin [expr {($count + $eco_gcell_scale - 1) / $eco_gcell_scale}] [expr {$step * $eco_gcell_scale}]
+  }
+
   # The router can stop with DRT-1231 (a pin without access point) on nets
   # that were not edited, whose old wires cover the access. Their names are
   # kept for the next session, which routes them again as well.
@@ -233,6 +258,13 @@ if {$step eq "route"} {
       close $channel
     }
     fail "detailed route: $message (nets kept for the next session: [join $names])"
+  }
+  $grid resetGrid
+  foreach pattern $patterns_x {
+    $grid addGridPatternX {*}$pattern
+  }
+  foreach pattern $patterns_y {
+    $grid addGridPatternY {*}$pattern
   }
   set violations 0
   if {[file exists $report_dir/violations.rpt]} {
