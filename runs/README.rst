@@ -132,11 +132,11 @@ figure. Each run has a record of its own in this folder.
      - signoff-02.rst
    * - eco-01
      - d83a6a0
-     - ECO repair with delay cells on the routed database of signoff-02, detailed route stopped at 18 GB
-     - +6.0 (estimate)
+     - ECO with delay cells and a reroute of 235 nets on the routed database of signoff-02
+     - +6.5
      - 0
-     - -36.5 (FF, estimate)
+     - -16.0 (FF)
      - -
-     - not routed
+     - 4 router
      - -
      - eco-01.rst

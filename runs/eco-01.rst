@@ -204,7 +204,7 @@ number and size. The route session now doubles the gcell width for the
 detailed route (1,140 nm in place of global route's 570 nm, ``eco_gcell_scale``
 in the block settings) and puts global route's grid back before it writes the
 database. The first iteration then held 5.7 GB at 10% and 8.8 GB at 20%, and
-the session peaked at 12.6 GB::
+the router reported at most 12.2 GB::
 
     [INFO DRT-0199]   Number of violations = 164.
     [INFO DRT-0199]   Number of violations = 18.
@@ -212,70 +212,109 @@ the session peaked at 12.6 GB::
     [INFO DRT-0199]   Number of violations = 4.
 
 From the fourth iteration on, 4 violations stayed, each iteration took about
-3.5 minutes over the whole die, and the session's memory rose by about 1 GB an
-iteration (16.3 GB in the fifth).
+3.5 minutes over the whole die, and the session's memory rose slowly to
+17.0 GB. We stopped it after the twelfth iteration. With 64 iterations that
+route would have taken about four hours and still failed the stage, so the
+ECO's route now stops after 12 (``eco_route_iterations``).
+
+A second route stopped after six iterations (``-droute_end_iter 5`` in a copy
+of the script) and took 27.5 minutes, with a peak of 16.2 GB. It routed all 235 nets and left
+4 violations, and the route step failed it, as it should, on those and on
+three nets outside the list whose wires the router had changed::
+
+    eco route: 235 nets rerouted, 0 left without wire, 3 other wires changed, 4 violations
+    ERROR: net clk_core_trunk_0_net changed its wire although it was not rerouted
+    ERROR: net clk_core_trunk_1_net changed its wire although it was not rerouted
+    ERROR: net clk_core_trunk_2_net changed its wire although it was not rerouted
+
+Three violations are M2 spacing between those clock trunk nets and VSS (at
+95.5, 14.0 and at 95.5 and 95.8, 114.5 um), and one is an M2 short between two
+ECO nets (``_10017_`` and ``net8507`` at 41.1, 82.5 um). The router touched the
+trunk wires although they have no guides, so keeping guides off a net does not
+protect its wire. Why it reaches the clock trunks is open.
 
 Results
 -------
 
 Our timing of record is one session for each corner and mode, on extracted
-wires, as sign-off times them. On ``route.odb`` it gives sign-off's own
-figures for the functional mode (setup +168.9 and +226.7 ps at TT and FF, hold
--6.1 ps at SS and -6.3 ps at FF). Because the ECO's detailed route did not
-finish, the figures after the ECO are for ``eco_unrouted.odb``: the 123
-changed nets that ``route.spef`` holds are dropped from it, and those and the
-112 new nets get placement estimates (``ECO_STEP=check ECO_DB=eco_unrouted
-ECO_SPEF=route``). Slacks in ps:
+wires, as sign-off times them. The routed figures are from the route that
+stopped after six iterations with 4 violations (``eco_short.failed.odb``,
+extracted and timed by the stage's own steps). On ``route.odb`` the timing
+gives sign-off's own figures for the functional mode (setup +168.9 and
++226.7 ps at TT and FF, hold -6.1 ps at SS and -6.3 ps at FF). The estimated
+figures are for ``eco_unrouted.odb``, where the 123 changed nets that
+``route.spef`` holds are dropped from it, and those and the 112 new nets get
+placement estimates (``ECO_STEP=check ECO_DB=eco_unrouted ECO_SPEF=route``).
+Slacks in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - mode, corner
      - setup before
-     - setup after
+     - setup estimated
+     - setup routed
      - hold before
-     - hold after
+     - hold estimated
+     - hold routed
    * - func, SS
      - -53.5
      - +6.0
+     - +6.5
      - -6.1
      - -23.2
+     - -2.8
    * - func, TT
      - +168.9
      - +168.9
+     - +169.8
      - +0.1
      - -32.6
+     - -11.9
    * - func, FF
      - +226.7
      - +226.7
+     - +227.7
      - -6.3
      - -36.5
+     - -16.0
    * - shift, SS
+     - +1131.9
      - +1131.9
      - +1131.9
      - -1.2
      - +3.1
+     - +2.6
    * - shift, TT
+     - +1145.4
      - +1145.4
      - +1145.4
      - +2.2
      - +6.0
+     - +5.6
    * - shift, FF
+     - +1152.0
      - +1152.0
      - +1152.0
      - +0.4
      - +1.9
+     - +1.7
 
-Every endpoint that missed before now meets in this estimate, and the next
-worst functional hold slacks are +5.5 (SS), +6.8 (TT) and +0.7 ps (FF). The
-misses after are two endpoints alone, ``u_seq.skid_data[255]`` and
-``u_seq.in_data[255]``, both loads of the port net ``ev_data[255]``. The hold
-repair put a buffer (``hold18693``, BUFx2 RVT) beside the port. On extracted
-wires the port net and the buffer after it took 37.8 and 50.5 ps at SS, and
-the path met by 7.1 ps. With the net split and estimated from placement, the
-two pieces take 29.6 and 28.2 ps. We expect the routed wires to give back
-most of that, but only the extraction of the routed ECO can tell. In
-the repair session, with all three corners loaded and the placement estimate
+On the routed wires every endpoint that missed before meets, and setup meets
+at every corner. One endpoint misses, in the functional mode only, at all
+three corners: the scan stitch ``u_seq.mx_ev[72]`` QN to
+``u_seq.bank[0].buffer.entry[1].stored_record[43]`` SI, which the ECO did not
+touch. Its capture clock comes through the trunk nets whose wires the router
+changed, and the clock reconvergence pessimism of the path grew to -10.2 ps at
+FF. We take the miss to come from those changed trunk wires, which the route
+must not touch in the first place. The next worst functional hold slacks are
++5.1 (SS), +6.5 (TT) and +1.9 ps (FF).
+
+In the estimate, the misses are two endpoints alone, ``u_seq.skid_data[255]``
+and ``u_seq.in_data[255]``, loads of the port net ``ev_data[255]``, on which
+the hold repair put a buffer (``hold18693``, BUFx2 RVT) beside the port. The
+placement estimate of the split net is 30 ps short of the extracted wire, and
+on the routed wires both endpoints meet. In the repair session, with all three corners loaded and the placement estimate
 on the changed nets, the resizer's own figures after repair were setup +5.3
 (SS) and hold +3.1, +6.0 and +3.0 ps (SS, TT, FF).
 
@@ -327,9 +366,12 @@ Time and memory
    * - route: pin access of all 68,482 cells, 4 threads
      - 7:58
      - 4.0 GB
-   * - route: first iteration, stopped at 20%
+   * - route on global route's gcells, first iteration, stopped at 20%
      - 6:18
      - 19.1 GB when stopped
+   * - route on gcells twice as wide, six iterations
+     - 27:30
+     - 16.2 GB
    * - timing, six sessions at once
      - 1:47
      - 1.3 GB each
@@ -337,16 +379,18 @@ Time and memory
 What was not run
 ----------------
 
-* No detailed route of the ECO finished, so ``eco_routed.odb`` and
-  ``eco.odb`` were not written and the route step's own checks (no other wire
-  changed, no net left unrouted, no violation) were never reached. The
+* No detailed route of the ECO passed: the one that finished left 4
+  violations and changed the three clock trunk wires, so the route step
+  failed it and ``eco_routed.odb`` and ``eco.odb`` were not written. The
   DRT-1231 second session is untested, as that stop did not occur.
-* The extraction and timing of the routed ECO, the final stage and sign-off's
-  timing did not run.
-* Hold at or above zero in both modes on the routed database is not shown.
-  The estimate above meets everywhere but on the one split port net.
+* Hold at or above zero is not met: on the routed database it misses by 2.8,
+  11.9 and 16.0 ps (func SS, TT, FF) on one untouched scan stitch. Shift
+  meets at every corner.
+* The final stage and sign-off's timing did not run.
 * Of our own checks, the timing check was seen to fail on ``route.odb``
   (hold -6.1, -6.3 and -1.2 ps). The check that no cell outside the ECO moved
   passed on the repair, and failed as it should on a copy of the script
   (outside the repository) that moved one locked cell by a row after
   legalisation (``ERROR: _46391_ moved although its master did not change``).
+  The route step's check of untouched wires failed on the real route, as
+  above.

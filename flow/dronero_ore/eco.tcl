@@ -25,6 +25,11 @@ set eco_endpoint_fix_limit 200
 # global route's (0.57 um), to keep its memory under 18 GB on this die.
 set eco_gcell_scale 2
 
+# Each iteration of the ECO's detailed route sweeps the whole die (about
+# 3.5 minutes after the first three), so a route that keeps a few violations
+# stops after this many and fails the stage.
+set eco_route_iterations 12
+
 # repair limits
 set eco_max_buffer_percent 1
 set eco_max_utilization 75

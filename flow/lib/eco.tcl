@@ -244,7 +244,7 @@ if {$step eq "route"} {
   # The router can stop with DRT-1231 (a pin without access point) on nets
   # that were not edited, whose old wires cover the access. Their names are
   # kept for the next session, which routes them again as well.
-  if {[catch {detailed_route -output_drc $report_dir/violations.rpt -droute_end_iter 64 -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $report_dir/violations.rpt -droute_end_iter $eco_route_iterations -verbose 1} message]} {
     set names {}
     if {[regexp {DRT-1231} $message]} {
       foreach {all inst_name pin_name} [regexp -all -inline {([^\s/]+)/([^\s/]+)} $message] {
