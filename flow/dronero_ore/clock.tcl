@@ -62,4 +62,10 @@ set hold_buffer_percent 40
 # ECO stage. With the kit's values the margin was 40 ps on a 45 ps more
 # optimistic estimate.
 set groute_setup_margin 15
-set groute_hold_margin 15
+
+# The third whole run's routed wires took one event-input path (ev_data[255]
+# to u_seq.skid_data[255]) from +15 ps of hold at global route to -5.9 ps at
+# FF, and the scan-enable nets of the gate clones from within the 20% slew
+# margin to 327 ps against the 320 ps limit (2% over), so both margins widen.
+set groute_hold_margin 25
+set groute_slew_margin 30

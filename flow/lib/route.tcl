@@ -61,10 +61,9 @@ if {$stage eq "groute"} {
   report_slacks "groute: before repair"
 
   # Global-route wires left 89 slew misses on the lanes' scan-enable nets,
-  # which the tree stage's placement estimate did not show, and the routed
-  # wires of the first whole run 25 more, so slew and capacitance keep a
-  # 20% margin here.
-  repair_design -slew_margin 20 -cap_margin 20
+  # which the tree stage's placement estimate did not show, and routed wires
+  # add more, so slew and capacitance keep the block's margin here.
+  repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 
   # Two rounds, because the incremental reroute after the first took 16 ps of
   # fast-corner hold back on the SRAM data inputs (-11.4 ps after a +5 ps
