@@ -6,7 +6,11 @@ set ctrl_clock clk_ctrl
 set insertion_target [dict create clk_core 350 clk_ctrl 420]
 set skew_target 80
 set insertion_tolerance 25
-set skew_goal 50
+# Leaves are padded to within skew_goal of the latest sink on the placement
+# estimate. With 50 ps the third whole run routed to 92.4 ps of skew at SS
+# (gated queue slots at 309 ps against gated bank buffers at 402 ps), since
+# routing moved the earliest gated leaves 25 ps earlier than estimated.
+set skew_goal 30
 
 # tree cells
 set tree_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
