@@ -151,3 +151,24 @@ figure. Each run has a record of its own in this folder.
      - 4 router
      - -
      - eco-01.rst
+   * - cts-03
+     - d6b4687
+     - clock tree on copies, no route
+     - +0.1
+     - 0
+     - +15.0 (FF)
+     - -
+     - -
+     - -
+     - cts-03.rst
+   * - signoff-03
+     - ea003b7
+     - sign-off, SIGNOFF FAIL (hold on one endpoint, slew 2% over on 4 to 6 pins)
+     - +6.0
+     - 0
+     - -5.9
+     - 0
+     - 0
+     - 10,122
+     - signoff-03.rst
+
