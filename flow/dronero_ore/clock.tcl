@@ -67,9 +67,10 @@ set hold_buffer_percent 40
 # optimistic estimate.
 set groute_setup_margin 15
 
-# The third whole run's routed wires took one event-input path (ev_data[255]
-# to u_seq.skid_data[255]) from +15 ps of hold at global route to -5.9 ps at
-# FF, and the scan-enable nets of the gate clones from within the 20% slew
-# margin to 327 ps against the 320 ps limit (2% over), so both margins widen.
-set groute_hold_margin 25
+# Hold keeps the tree's 15 ps: at 25 ps the repair at global route found
+# 8,119 endpoints under the margin (447 at 15 ps) and had not finished its
+# first pass after half an hour. The third whole run's routed wires took the
+# scan-enable nets of the gate clones from within a 20% slew margin to 327 ps
+# against the 320 ps limit (2% over), so that margin widens.
+set groute_hold_margin 15
 set groute_slew_margin 30
