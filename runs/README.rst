@@ -171,4 +171,14 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 10,122
      - signoff-03.rst
+   * - signoff-04 (release 1.0)
+     - 3d145e8, ace0cc3
+     - sign-off, SIGNOFF PASS
+     - +5.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 10,283
+     - signoff-04.rst
 

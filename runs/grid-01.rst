@@ -96,8 +96,8 @@ the grid's:
           ir  drop/VDD: 1.6384 % (at most 3), 11.5 mV at u_seq.bank[6].ram.macro (58.472, 135.648)
               drop/VSS: 1.6516 % (at most 3), 11.6 mV at delaybuf_1_clk_core (47.358, 114.48)
 
-The drop maps of the new grid (``doc/img/drop_vdd_grid01.png`` and
-``doc/img/drop_vss_grid01.png``, by ``scripts/drop_map.py``) have no pixel
+The drop maps of the new grid (drawn by ``scripts/drop_map.py``, since
+replaced in doc/img by the release run's) had no pixel
 over 3%. What drop there is sits in short marks near the macros' edges and
 near the east edge of the die.
 

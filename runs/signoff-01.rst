@@ -181,8 +181,8 @@ Gated clock pins miss the 60 ps slew limit at TT because each RVT ICGx5 clone
 drives 25 flops (1,642 of the 1,724 pins over are behind clones; mean 50 ps).
 The worst skew is between the dispatch queue's gated flops, which arrive last.
 
-The drop maps (``doc/img/drop_vdd_signoff01.png`` and
-``doc/img/drop_vss_signoff01.png``, drawn by ``scripts/drop_map.py`` from the
+The drop maps (drawn by ``scripts/drop_map.py``, since replaced in doc/img by
+the release run's, from the
 check's per-instance voltages) show the drop confined to the ingress strip
 west of the first bank column and to the rows above and below the bank
 columns. Everywhere else it is under 1%. The strip's rails reach the bumps
