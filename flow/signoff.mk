@@ -12,6 +12,7 @@ OWN_OPENROAD = $(PNR_ENV) openroad -exit -no_splash -threads $(PNR_THREADS)
 SIGNOFF_ARGS ?=
 
 signoff-run: $(PNR_DIR)/final.gds
+	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT).log
 	tail -1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"
 
