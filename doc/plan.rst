@@ -337,12 +337,24 @@ The ``clk_core`` tree is built from a trunk on the upper signal layers that
 runs from the south-west corner to the packer first, because the packer's flops
 are the farthest loads. It is balanced to a mean insertion delay of 350 ps at
 the slow corner with no more than 80 ps of skew, SRAM clock pins included. Each
-stage clock gate is cloned at leaf level, one for each cluster of 20 to 30
-flops, and every gated net is built and balanced with the tree. The SRAM clock
-pins are moved onto the register tree after it is built, because the stock
-builder puts them on a macro tree that arrives about 150 ps early. The
-``clk_ctrl`` tree stays in the south-west corner and is padded to 420 ps, to
-balance with the neighbouring blocks.
+stage clock gate is cloned at leaf level, one clone for each cluster of at most
+12 flops within 60 um (half-perimeter), placed at the centre of its flops, and
+every gated net is built and balanced with the tree. With 25 flops on an RVT
+gate the first whole run had 1,642 gated clock pins over sign-off's 60 ps, so
+the clones are LVT ICGx5 with 12 flops. The SRAM clock pins are taken off the
+stock builder's macro tree, which arrives about 150 ps early, and each gets a
+driver of its own: a copy of the nearest leaf driver on the same input net,
+placed at the pin. Hung on a leaf net, the pin stretched that net to 97 um and
+its flops' clock slew to 82 ps. Leaves are padded with BUFx12f buffers to
+within 30 ps of the latest sink on the placement estimate, because routing
+moved the earliest gated leaves about 25 ps earlier than estimated (92 ps of
+skew at SS with 50 ps). The ``clk_ctrl`` tree stays in the south-west corner and
+is padded to 420 ps, to balance with the neighbouring blocks.
+
+Once the tree is built, the scan chains are stitched again, the flops of each
+leaf driver together and the leaves in the order of their drivers' location,
+so that a shift path crosses leaves once per leaf. This halved the hold cells
+on SI pins (10,446 to 5,823 at the tree stage).
 
 Power
 -----
@@ -597,6 +609,37 @@ Budgets
 
 The macros have only a typical timing view, so their timing gets a 10% derate
 and every figure that rests on them is an estimate.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each stage repairs to a margin taken from the drift that the whole runs
+measured from that stage to sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin
+     - derived from
+   * - tree
+     - setup 0, hold 15 ps at SS, TT and FF
+     - hold drifted by up to 12 ps from global route to sign-off in the second
+       whole run, on flop-to-flop paths with no cell to slow down
+   * - global route
+     - setup 15 ps, hold 15 ps, slew and capacitance 30%
+     - with the fitted layer capacitance the setup drift to sign-off has its
+       5th percentile at -9.7 ps; a 25 ps hold margin found 8,119 endpoints
+       and did not finish, and 20% of slew left four pins 2% over
+   * - ECO
+     - setup 5 ps, hold 3 ps, 10 ps setup guard on a slower cell
+     - the tail left by global route (-37.5 to -53.5 ps of setup on the routed
+       wires in the last runs) is met by threshold-voltage swaps
+   * - stage-margin check
+     - the worst loss to sign-off among endpoints under 235 ps (a fifth of the
+       period) at each stage
+     - endpoints with more slack can lose more and still pass; the check fails
+       any endpoint that met its margin and misses at sign-off
 
 Verification
 ------------
