@@ -34,7 +34,8 @@ The drop maps of both rails from the same run are `doc/img/drop_vdd.png` and
   again on the same database (runs/signoff-04.rst).
 * Verdict: `SIGNOFF PASS dronero_ore: 28 passed; not applicable: frozen,
   antenna, rebuilt, levels, faults, record`. `runs/signoff.csv` holds the
-  recorded figures.
+  recorded figures. `make signoff` itself ended with 8 of its 10 steps
+  passed: our clock report and the RC fit fail, as below.
 * `make views` built every hand-off view from the release database, and each
   passed its check (timing models within 0.6 ps of flat timing on the listed
   arcs).
