@@ -171,7 +171,7 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 10,122
      - signoff-03.rst
-   * - signoff-04 (release 1.0)
+   * - signoff-04 (candidate)
      - 3d145e8, ace0cc3
      - sign-off, SIGNOFF PASS
      - +5.0
@@ -181,4 +181,14 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 10,283
      - signoff-04.rst
+   * - signoff-05 (release 1.0)
+     - 3ffa559
+     - sign-off, SIGNOFF PASS
+     - +5.4
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 10,664
+     - signoff-05.rst
 

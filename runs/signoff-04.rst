@@ -1,7 +1,8 @@
-Release run
-===========
+Release candidate
+=================
 
-This is the run behind release 1.0. ``make signoff THREADS=8
+This run was the first candidate for release 1.0; signoff-05 replaced it,
+because this one missed the skew target at SS. ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` ran in a clean clone of commit 3d145e8 with an empty
 build folder, from 22:42 to 00:06 UTC. Every check of the sign-off run passed
 except ``record``, which failed only because the pending list still held a row
@@ -137,5 +138,5 @@ flat timing's at FF.
 Not run
 -------
 
-Signoff-05, with the leaves padded to 30 ps and a 30% slew margin at global
-route, is not part of this release.
+Nothing else; signoff-05 took the leaves padded to 30 ps and a 30% slew
+margin at global route.

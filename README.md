@@ -10,9 +10,9 @@ block, `dronero_ore`, at 850 MHz, with eight 256x64 record SRAMs, one 2048x39
 profile SRAM and an AXI4-Lite control port.
 
 Release 1.0 is signed off: the sign-off command ended **SIGNOFF PASS** on
-the release database. Three of the project's own checks still miss their
-targets (clock skew at SS, slew inside the clock tree, the layer RC fit); they
-are listed below and in `signoff/pending`.
+the release database, built by one `make signoff` from a clean clone. Two of
+the project's own checks still miss their targets (slew inside the clock tree,
+the layer RC fit); they are listed below and in `signoff/pending`.
 
 ![Dronero-ORE, release 1.0](doc/img/layout_routed.png)
 
@@ -25,62 +25,58 @@ The drop maps of both rails from the same run are `doc/img/drop_vdd.png` and
 
 ## Release 1.0
 
-* Commit ace0cc3 on the branch `release-1.0`. `make signoff THREADS=8
-  SIGNOFF_ARGS=--record` ran in a clean clone of 3d145e8 with an empty build
-  folder on 2026-12-25 (22:42 to 00:06 UTC); ace0cc3 changes only the sign-off
-  step's log folder and removes a stale pending row for `record`, so `make
-  signoff` at ace0cc3 in that clone on 2026-12-26 (00:17 UTC) reused every
-  stage by its content hash and ran the sign-off command and our own checks
-  again on the same database (runs/signoff-04.rst).
+* Commit 3ffa559 (tag `v1.0`). `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+  ran once in a clean clone of it with an empty build folder on 2026-12-26,
+  00:13 to 01:52 UTC (runs/signoff-05.rst).
 * Verdict: `SIGNOFF PASS dronero_ore: 28 passed; not applicable: frozen,
   antenna, rebuilt, levels, faults, record`. `runs/signoff.csv` holds the
-  recorded figures. `make signoff` itself ended with 8 of its 10 steps
-  passed: our clock report and the RC fit fail, as below.
-* `make views` built every hand-off view from the release database, and each
-  passed its check (timing models within 0.6 ps of flat timing on the listed
-  arcs).
-* Still open, in `signoff/pending` and our own checks:
-  * clock skew: 86.6 ps at SS against 80 (78.0 at TT, 73.4 at FF). Routing
-    moved the earliest gated leaves about 25 ps earlier than the tree stage
-    estimated; the next run pads leaves to within 30 ps in place of 50.
-  * slew inside the clock tree: 175.7 ps at SS on the builder's upper levels
+  figures that run recorded. `make signoff` itself ended with 8 of its 10
+  steps passed: our clock report and the RC fit fail, as below.
+* `make views` in the same clone built every hand-off view from the release
+  database, and each passed its check (timing models within 0.6 ps of flat
+  timing on the listed arcs, against 2 ps).
+* Still open, in `signoff/pending`:
+  * slew inside the clock tree: 188.3 ps at SS on the builder's upper levels
     against our 60 ps limit at every pin. Three attempts failed (runs/cts-03.rst):
     net splitting, builder settings, and repeaters, which cost the insertion
-    and skew targets. Sign-off's own bar on the sink pins passes (58.1 ps at TT).
-  * layer RC fit: 57.8% of nets over 20 um within 10% against 90%, because
+    and skew targets. Sign-off's own bar on the sink pins passes (51.3 ps at TT).
+  * layer RC fit: 57.1% of nets over 20 um within 10% against 90%, because
     coupling to each net's own neighbours spreads the capacitance per um from
     0.126 to 0.217 fF/um (runs/rcfit-02.rst). Its second target passes.
   * the delay-cell ECO with a reroute (`make eco-reroute`) left 4 router
     violations on signoff-02's database and is not in the default chain
     (runs/eco-01.rst).
 
+An earlier candidate, signoff-04 (branch `release-1.0`, commit ace0cc3), also
+ended SIGNOFF PASS but missed the skew target at SS (86.6 ps).
+
 ## Targets and measured results
 
-All figures are from the release run (runs/signoff-04.rst, commit ace0cc3 on
-the database built at 3d145e8) unless another run is named. SRAM figures rest
-on the typical-only macro models.
+All figures are from the release run (runs/signoff-05.rst, commit 3ffa559)
+unless another run is named. SRAM figures rest on the typical-only macro
+models.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +5.0 (SS), +166.5 (TT), +223.9 (FF) ps; hold +1.6, +2.9, +4.8 ps; shift mode met | release, ace0cc3 |
-| control clock | 2.352 ns | met in the same run | release, ace0cc3 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | release, ace0cc3 |
-| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 46.9 ps against 58.8 | release, ace0cc3 |
-| insertion delay | 350 ps core, 420 ps control, at SS, within 25 ps | 350.6 ps and 411.5 ps (our clock report, extracted wires) | release, ace0cc3 |
-| skew | 80 ps at every corner | core 86.6 (SS, over), 78.0 (TT), 73.4 (FF); control 7.1, 7.9, 8.7 | release, ace0cc3 |
-| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin | sign-off 58.1 ps, no pin over; ours 175.7 ps at SS on the tree's upper levels (over) | release, ace0cc3 |
-| starting utilization | 53% | 52.3% on the frozen outline; 62.2% after routing (sign-off) | release, ace0cc3 |
-| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596 | release, ace0cc3 |
-| static IR drop | 3% per rail | VDD 1.50% (10.5 mV at bank 6), VSS 1.41% (9.85 mV) | release, ace0cc3 |
-| DRC, LVS, routing | no violation | 0 DRC, LVS and routing pass, 0 router violations | release, ace0cc3 |
-| event to first beat | at most 12 cycles without backpressure | 8 | release, ace0cc3 |
-| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | release, ace0cc3 |
-| egress beat rate | 1,000 per 1,000 cycles | 1,000 | release, ace0cc3 |
-| size | about 54,000 placed instances at placement (corrected from 50,000; doc/plan.rst) | 54,694 at placement (+1.3%); 64,994 in the final database: 7,468 hold cells, 1,361 tree buffers, 1,093 gate clones, 968 port buffers, 959 tree and route repair | release, ace0cc3 |
-| SLVT share | at most 25% of instances | 1.1% (692 of 64,985) | release, ace0cc3 |
-| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 57.8% of 7,983 nets (over); +11.2 ps against +5.0 ps (met; -37.5 ps on the routed wires before the ECO) | release, ace0cc3 |
-| stage margins | no endpoint that met its margin fails at sign-off | 185 ps (placement), 130 ps (tree), 55 ps (global route); 23,569, 23,809 and 25,828 endpoints meet them, none fails | release, ace0cc3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release, ace0cc3 |
+| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +5.4 (SS), +161.5 (TT), +218.0 (FF) ps; hold +10.3, +10.3, +5.6 ps; shift mode met | signoff-05, 3ffa559 |
+| control clock | 2.352 ns | met in the same run | signoff-05, 3ffa559 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-05, 3ffa559 |
+| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 29.3 ps against 58.8 | signoff-05, 3ffa559 |
+| insertion delay | 350 ps core, 420 ps control, at SS, within 25 ps | 368.8 ps and 412.7 ps (our clock report, extracted wires) | signoff-05, 3ffa559 |
+| skew | 80 ps at every corner | core 71.1 (SS), 68.2 (TT), 66.2 (FF); control 7.5, 7.9, 8.7 | signoff-05, 3ffa559 |
+| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin | sign-off 51.3 ps, no pin over; ours 188.3 ps at SS on the tree's upper levels (over) | signoff-05, 3ffa559 |
+| starting utilization | 53% | 52.3% on the frozen outline; 63.4% after routing (sign-off) | signoff-05, 3ffa559 |
+| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596 | signoff-05, 3ffa559 |
+| static IR drop | 3% per rail | VDD 1.51% (10.6 mV at bank 6), VSS 1.42% (9.92 mV at bank 7) | signoff-05, 3ffa559 |
+| DRC, LVS, routing | no violation | 0 DRC, LVS and routing pass, 0 router violations | signoff-05, 3ffa559 |
+| event to first beat | at most 12 cycles without backpressure | 8 | signoff-05, 3ffa559 |
+| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-05, 3ffa559 |
+| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-05, 3ffa559 |
+| size | about 54,000 placed instances at placement (corrected from 50,000; doc/plan.rst) | 54,694 at placement (+1.3%); 66,741 in the final database: 7,927 hold cells, 2,571 tree buffers, 1,093 gate clones, 1,037 tree and route repair, 968 port buffers | signoff-05, 3ffa559 |
+| SLVT share | at most 25% of instances | 1.2% (785 of 66,732) | signoff-05, 3ffa559 |
+| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 57.1% of 8,049 nets (over); +8.1 ps against +5.4 ps (met; -39.9 ps on the routed wires before the ECO) | signoff-05, 3ffa559 |
+| stage margins | no endpoint that met its margin fails at sign-off | 190 ps (placement), 120 ps (tree), 45 ps (global route); 23,497, 24,201 and 25,899 endpoints meet them, none fails | signoff-05, 3ffa559 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-05, 3ffa559 |
 
 ## RTL freeze
 
