@@ -151,7 +151,7 @@ The block's drop (3% per rail at most) is signed off with these 27 bumps as
 ideal supplies, fed at the bottom, middle and top of each strap under a pad.
 That 3% is the block's own share: the chip's bumps, package and its own grid
 above M9 add their drop on top, and the chip's budget must leave the block its
-3% (release 1.0 measured 1.50% on VDD and 1.41% on VSS).
+3% (release 1.0 measured 1.51% on VDD and 1.42% on VSS).
 A chip that leaves out a bump or moves the arrays must rerun the drop
 analysis with its own plan.
 

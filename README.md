@@ -47,7 +47,7 @@ The drop maps of both rails from the same run are `doc/img/drop_vdd.png` and
     violations on signoff-02's database and is not in the default chain
     (runs/eco-01.rst).
 
-An earlier candidate, signoff-04 (branch `release-1.0`, commit ace0cc3), also
+An earlier candidate, signoff-04 (branch `candidate-04`, commit ace0cc3), also
 ended SIGNOFF PASS but missed the skew target at SS (86.6 ps).
 
 ## Targets and measured results
