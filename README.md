@@ -47,6 +47,14 @@ The drop maps of both rails from the same run are `doc/img/drop_vdd.png` and
     violations on signoff-02's database and is not in the default chain
     (runs/eco-01.rst).
 
+Known limits that no check fails: the flow repairs to 15 ps at global route
+and leaves the tail to the ECO, rather than repairing to each stage's derived
+margin; the timing models hold only the latest clock-to-output arrival (flat
+timing's earliest is 8 to 32 ps sooner); the GDS view is copied, not compared;
+there is no shift-mode Liberty; and the kit's full deck flags M8.S.8,
+V5.M6.AUX.2 and V7.M8.AUX.2 in the grid, which sign-off does not judge
+(DR-8h). The producer must set the long-message hint (doc/integration.rst).
+
 An earlier candidate, signoff-04 (branch `candidate-04`, commit ace0cc3), also
 ended SIGNOFF PASS but missed the skew target at SS (86.6 ps).
 
