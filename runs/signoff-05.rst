@@ -137,6 +137,19 @@ within 0.6 ps of flat timing on the listed arcs against a 2 ps tolerance. The
 models' earliest clock-to-output arrivals, which they do not hold, are 8 to 32
 ps later than flat timing's.
 
+New checks seen to fail
+-----------------------
+
+* The floorplan check, with the block's frozen outline set 2.16 um taller in a
+  copy of the set-up, failed on this run's database: ``FAIL: core 139.104 x
+  224.640 um, frozen outline 139.104 x 226.800 um``.
+* The views' net-name check failed on signoff-02's routed database, whose trunk
+  nets share their buffers' names: ``ERROR: 3 nets named like an instance:
+  clk_core_trunk_0 clk_core_trunk_1 clk_core_trunk_2``.
+* The size check failed when given a final database as the placement one
+  (63,323 instances, +17.3% against 54,000), and the clock report fails on
+  this run's tree slew.
+
 Not run
 -------
 
