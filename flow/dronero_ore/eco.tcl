@@ -12,11 +12,6 @@ set eco_hold_margin 3
 # estimate that the repair sees; a slower flavour of a cell changes no wire.
 set eco_hold_setup_guard 10
 
-# The platform bars the HB delay cells together with the weak drives (*xp*).
-# The ECO frees the RVT ones, because the last hold misses are a few ps on
-# flop-to-flop paths and want delay in little area, not drive.
-set eco_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-
 # Endpoints that repair_timing leaves (RSZ-0064) get one delay cell at the
 # load pin, at most this many in one run.
 set eco_endpoint_fix_limit 200

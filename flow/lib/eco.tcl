@@ -87,28 +87,14 @@ set_parasitics
 apply_dont_use
 set block [ord::get_db_block]
 
-# Nets named like an instance
-# The SPEF reader takes a node of such a net (clk_core_trunk_0:23) for a pin
-# of that instance and drops the net's RC, so they get a suffix.
-set rename_nets {
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      $net rename ${name}_net
-      puts "net $name renamed ${name}_net"
-    }
-  }
-}
-eval $rename_nets
+check_net_names
 
 # Extraction
 # The SDC is read after the SPEF, so that the port budgets count from the
 # extracted tree's mean arrival.
 proc extract {name} {
-  global rcx_rules out_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out_dir/$name.spef
+  global out_dir
+  extract_to_spef $out_dir/$name.spef
   read_spef $out_dir/$name.spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
@@ -318,11 +304,11 @@ close $channel
 # A session that has extracted must not write the database: the extractor
 # reorders the wires in memory, and the first database written so lost
 # segments of most nets (22,520 M2 min-area and 4,195 M3 corner-spacing
-# violations at sign-off). A fresh session applies the same renames and
-# swaps to the database that this one read.
+# violations at sign-off). A fresh session applies the same swaps to the
+# database that this one read.
 set apply_swaps {
   foreach {name master} $swaps {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
 }
-database_session apply $database [join [list $rename_nets [list set swaps $swaps] $apply_swaps] \n] $out_dir/$output.odb
+database_session apply $database [join [list [list set swaps $swaps] $apply_swaps] \n] $out_dir/$output.odb

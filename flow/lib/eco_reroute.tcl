@@ -22,19 +22,6 @@ proc read_corners {corners} {
   }
 }
 
-# Nets named like an instance
-# The SPEF reader takes a node of such a net (clk_core_trunk_0:23) for a pin
-# of that instance and drops the net's RC, so they get a suffix.
-proc rename_nets {} {
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      $net rename ${name}_net
-    }
-  }
-}
-
 proc slack_lines {label corners} {
   set lines {}
   foreach corner $corners {
@@ -55,10 +42,8 @@ proc slack_lines {label corners} {
 if {$step eq "extract"} {
   set name $::env(ECO_DB)
   read_db $out_dir/$name.odb
-  rename_nets
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out_dir/$name.spef
+  check_net_names
+  extract_to_spef $out_dir/$name.spef
   exit 0
 }
 
@@ -71,7 +56,7 @@ if {$step eq "check" && [info exists ::env(ECO_CORNER)]} {
   set mode $::env(ECO_MODE)
   read_corners [list $corner]
   read_db $out_dir/$name.odb
-  rename_nets
+  check_net_names
   set_parasitics
   if {[info exists ::env(ECO_SPEF)]} {
     estimate_parasitics -placement
@@ -318,7 +303,7 @@ read_corners $corners
 read_db $out_dir/route.odb
 set_parasitics
 apply_dont_use
-rename_nets
+check_net_names
 set block [ord::get_db_block]
 set db [ord::get_db]
 foreach corner $corners {
@@ -360,7 +345,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves 
 
 # Hold repair
 # The delay cells are freed for this repair only.
-foreach cell $eco_delay_cells {
+foreach cell $delay_cells {
   unset_dont_use [get_lib_cells */$cell]
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_guard \
@@ -370,7 +355,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_
 # repair_timing -hold gives up on some endpoints (RSZ-0064) where the
 # driver's other loads cannot take more delay. A delay cell in front of the
 # endpoint pin alone mends them, if the pin keeps the setup guard.
-set delay_cell [lindex [get_lib_cells */[lindex $eco_delay_cells 0]] 0]
+set delay_cell [lindex [get_lib_cells */[lindex $delay_cells 0]] 0]
 set endpoint_fixes 0
 set paths [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_margin * 1e-12}] \
   -group_path_count $eco_endpoint_fix_limit -endpoint_path_count 1]

@@ -104,7 +104,12 @@ proc stitch_chain {flops index after_tree} {
 # The net behind a chain of single-load buffers from net
 proc behind_buffers {net} {
   while {1} {
-    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
     if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       return $net
     }
