@@ -334,19 +334,25 @@ def check(args):
     return 1 if failures else 0
 
 
-def split(args):
-    """Split each long net's capacitance error into guide length and per-micron value."""
+def long_nets(args, layer_path):
+    """The inputs of split and refit, and the long signal nets found in all of them."""
     lengths = read_lengths(args.lengths)
     guides, guide_pins = read_guides(args.guides)
     extracted = read_spef(args.extracted)
     estimated = read_spef(args.estimated)
-    values = read_layer_file(args.layer_file)
-
-    # A global route of another netlist is compared on the nets that kept
-    # their name and pin count.
+    values = read_layer_file(layer_path)
     names = [n for n, row in lengths.items()
              if row["kind"] == "signal" and row["length"].sum() > args.min_length
              and n in guides and n in extracted and n in estimated and extracted[n][1] > 0]
+    return lengths, guides, guide_pins, extracted, estimated, values, names
+
+
+def split(args):
+    """Split each long net's capacitance error into guide length and per-micron value."""
+    lengths, guides, guide_pins, extracted, estimated, values, names = long_nets(args, args.layer_file)
+
+    # A global route of another netlist is compared on the nets that kept
+    # their name and pin count.
     changed = [n for n in names if n in guide_pins and guide_pins[n] != lengths[n]["pins"]]
     names = [n for n in names if n not in set(changed)]
     if len(names) < 100:
@@ -431,15 +437,7 @@ def refit(args):
     net. The layers named in --upper-layers then take the given percentile
     of extracted over fitted capacitance on nets routed mostly on them.
     """
-    lengths = read_lengths(args.lengths)
-    guides, _ = read_guides(args.guides)
-    extracted = read_spef(args.extracted)
-    estimated = read_spef(args.estimated)
-    values = read_layer_file(args.estimate_layers)
-
-    names = [n for n, row in lengths.items()
-             if row["kind"] == "signal" and row["length"].sum() > args.min_length
-             and n in guides and n in extracted and n in estimated and extracted[n][1] > 0]
+    lengths, guides, _, extracted, estimated, values, names = long_nets(args, args.estimate_layers)
     if len(names) < 1000:
         raise Failure(f"only {len(names)} long signal nets have guides, wires and both SPEFs")
     guide = np.array([guides[n] for n in names])
