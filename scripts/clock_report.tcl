@@ -160,17 +160,23 @@ foreach row $rows {
   lassign $row clock corner count mean minimum maximum slew slew_pin
   set skew [expr {$maximum - $minimum}]
   lappend slew_pins "$clock $corner worst slew at [join $slew_pin]"
-  set verdict ok
+  # Every miss of a row is named, so that one does not hide another.
+  set misses {}
   if {$count == 0} {
-    set verdict "no sinks"
-  } elseif {$slew > $clock_slew_limit} {
-    set verdict "clock-pin slew over $clock_slew_limit"
-  } elseif {$skew > $skew_target} {
-    set verdict "skew over $skew_target"
-  } elseif {$corner eq "ss" && abs($mean - [dict get $insertion_target $clock]) > $insertion_tolerance} {
-    set verdict "mean off [dict get $insertion_target $clock] by more than $insertion_tolerance"
+    lappend misses "no sinks"
+  } else {
+    if {$slew > $clock_slew_limit} {
+      lappend misses "clock-pin slew over $clock_slew_limit"
+    }
+    if {$skew > $skew_target} {
+      lappend misses "skew over $skew_target"
+    }
+    if {$corner eq "ss" && abs($mean - [dict get $insertion_target $clock]) > $insertion_tolerance} {
+      lappend misses "mean off [dict get $insertion_target $clock] by more than $insertion_tolerance"
+    }
   }
-  if {$verdict ne "ok"} {
+  set verdict [expr {[llength $misses] > 0 ? [join $misses {, }] : "ok"}]
+  if {[llength $misses] > 0} {
     incr failures
   }
   puts [format "%-9s %-6s %7d %9.1f %9.1f %9.1f %9.1f %9.1f  %s" $clock $corner $count $mean $minimum $maximum $skew $slew $verdict]
