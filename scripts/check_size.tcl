@@ -18,7 +18,7 @@ proc counted {inst} {
 
 # Classes by the names that the flow's steps give their cells
 set classes {
-  {clock tree buffers}       {^clkbuf_|^clkload|_trunk_[0-9]+$|_pad_[0-9]+$|_skew_[0-9]+_[0-9]+$|_split[0-9]+$|_clock$}
+  {clock tree buffers}       {^clkbuf_|^clkload|_trunk_[0-9]+$|_pad_[0-9]+$|_skew_[0-9]+_[0-9]+$|_clock$}
   {hold buffers}             {^hold[0-9]+$}
   {placement repair}         {^place[0-9]+$}
   {tree and route repair}    {^(load_slew|wire|rebuffer|split|gate_clone|max_cap|max_length|fanout)[0-9]+$}
@@ -32,7 +32,7 @@ proc classify {inst} {
     return ties
   }
   if {[string match ICG* $master]} {
-    return [expr {[string match *_leaf* [$inst getName]] || [string match *_split* [$inst getName]] ? "gate clones" : "clock gates"}]
+    return [expr {[string match *_leaf* [$inst getName]] ? "gate clones" : "clock gates"}]
   }
   foreach {class pattern} $classes {
     if {[regexp $pattern [$inst getName]]} {
