@@ -111,7 +111,7 @@ proc snap_up {value step} {
 }
 
 # Instances of one master, sorted by the index in their names, so that
-# bank 2 comes before bank 10 whatever the hierarchy calls them.
+# instance 2 comes before instance 10 whatever the hierarchy calls them.
 proc macros_of {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -20,7 +20,7 @@ if {$scan_stitch} {
 }
 
 # The legalizer takes a density-limited blockage for a full one and then
-# searches for hours, so the packer's limit binds global placement only.
+# searches for hours, so density limits bind global placement only.
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage
