@@ -122,10 +122,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design and bench checks, the model tests
 and the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, and the floorplan and
-scan check. On a fresh clone of commit ea003b7, `.ci/run` with HOME set to a
-folder that did not exist ended `7 passed, 0 failed` in 714 s (bench 158 s,
-flow through global placement 610 s), while a whole flow run shared the
-machine. Other targets:
+scan check. On a fresh clone of commit 6556cd4, `.ci/run` with HOME set to a
+folder that did not exist ended with both step groups passed (7 steps) in 755
+s, while an ECO route shared the machine; on ea003b7 it took 714 s. Other targets:
 
 | target | what it does |
 |---|---|
