@@ -44,8 +44,9 @@ The drop maps of both rails from the same run are `doc/img/drop_vdd.png` and
     coupling to each net's own neighbours spreads the capacitance per um from
     0.126 to 0.217 fF/um (runs/rcfit-02.rst). Its second target passes.
   * the delay-cell ECO with a reroute (`make eco-reroute`) left 4 router
-    violations on signoff-02's database and is not in the default chain
-    (runs/eco-01.rst).
+    violations on signoff-02's database (runs/eco-01.rst) and again on the
+    release database (41 nets rerouted, 4 violations through its 4th
+    iteration, then stopped), so it is not in the default chain.
 
 Known limits that no check fails: the flow repairs to 15 ps at global route
 and leaves the tail to the ECO, rather than repairing to each stage's derived
