@@ -168,10 +168,10 @@ Hand-off views
 --------------
 
 The block goes to the chip as one set of files, which ``make views`` builds
-from the final routed database into ``build/pnr/views/``. Each view is
-written in an OpenROAD session of its own, and each corner's timing model in
+from the final routed database into ``build/eco/views/``. Each view is
+written in an OpenROAD session of its own, and each corner's timing models in
 a session that holds only that corner's Liberty. With several corners loaded
-at once, the fast model would be written with the slow delays and would hide
+at once, the fast models would be written with the slow delays and would hide
 hold misses at the top.
 
 .. list-table::
@@ -191,8 +191,12 @@ hold misses at the top.
      - netlist without fill, decap and tap cells
      - ``write_verilog``
    * - ``dronero_ore_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model of the functional mode at each corner
+     - late timing model of the functional mode at each corner, for setup
      - ``write_timing_model`` on the corner's extracted parasitics
+   * - ``dronero_ore_ss_min.lib``, ``_tt_min.lib``, ``_ff_min.lib``
+     - early timing model at each corner, for hold
+     - the late model with its clock-to-output delay tables moved to the
+       earliest arrival of flat timing
    * - ``dronero_ore_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics
      - ``extract_parasitics`` with the platform's rcx rules
@@ -225,17 +229,40 @@ clock uncertainty, so the top applies its own.
 
 Each clock pin carries the tree's insertion delay as clock tree path arcs,
 so the top must propagate its clocks. The setup and hold of an input count
-from the clock at the block's pin. For example, the SS model gives
-``ev_valid`` a hold of 207 ps against ``clk_core``, because the tree reaches
-the capturing flops about 320 ps after the pin and the data path is shorter
-than that. The top must hold ``ev_valid`` for 207 ps after the clock edge at
-the pin, before its own margin.
+from the clock at the block's pin. For example, on the release 1.0 database
+(the final database of signoff-05) the SS model gives a falling ``ev_valid``
+a hold of 241 ps against ``clk_core``, because the tree reaches the capturing
+flop about 350 ps after the pin and the data path is shorter than that. The
+top must hold ``ev_valid`` for 241 ps after the clock edge at the pin, before
+its own margin.
 
-A clock-to-output arc holds a single arrival, the latest. On the final
-database the earliest arrival of flat timing came 8 to 32 ps before it on the
-arcs we compared (32 ps on ``ev_ready`` at SS), so hold at the top on paths
-from this block's outputs is optimistic by that much and needs flat timing or
-a margin of its own.
+Each corner has two models. ``write_timing_model`` keeps a single arrival in
+each clock-to-output arc, the latest, and that file is the late model (for
+example ``dronero_ore_ss.lib``). The early model (``dronero_ore_ss_min.lib``)
+is the same file with every clock-to-output delay table moved down to the
+earliest arrival of flat timing, for a rising and a falling output
+separately. The two files differ nowhere else, so their setup, hold and clock
+tree path arcs are the same. On the release 1.0 database the earliest arrival
+came 15 to 32 ps before the latest at SS, 10 to 22 ps at TT and 7 to 17 ps at
+FF, over all 633 clocked outputs. The early model keeps the late model's
+output slews. At an unloaded output, flat timing's slew differs by at most
+0.8 ps between the earliest and the latest path (SS, same database).
+
+At each corner the top reads the late model as its max library and the early
+model as its min library, for example at SS::
+
+    read_liberty -max dronero_ore_ss.lib
+    read_liberty -min dronero_ore_ss_min.lib
+
+A top with a scene for each corner puts the late model among the
+``-liberty_max`` files of ``define_scene`` and the early one among the
+``-liberty_min`` files. Setup then takes the latest arrivals and the setup
+arcs from the late model, and hold takes the earliest arrivals and the hold
+arcs from the early one. Both files must be named as max and min. If they are
+read without ``-max`` and ``-min``, OpenSTA uses the file read last for both,
+so setup would see the early arrivals. A top that reads the late model alone
+is optimistic on hold on paths from this block's outputs, by up to 32 ps at
+SS.
 
 Parasitics
 ~~~~~~~~~~
@@ -262,8 +289,12 @@ stops the target.
        rectangle. Signal pins touch a die edge and supplies lie on M9 only.
        M1 to M8 are obstructed over the die, and no other layer is.
    * - timing models
-     - The pins are the abstract's, and each arc in the block's view settings
-       is within 2 ps of flat timing without derates at its corner.
+     - The pins are the abstract's, and the early model differs from the
+       late one only in its library name and clock-to-output delay tables.
+       With the two read as max and min libraries, each arc in the block's
+       view settings is within 2 ps of flat timing without derates at its
+       corner, on the late and on the early side. An arc that cannot be
+       timed fails the check.
    * - SPEF
      - Read onto the hand-off netlist, every net is found, no node is lost
        and every driver with a load is annotated.
@@ -273,13 +304,33 @@ stops the target.
      - Only when ``VIEWS_SPEF_REFERENCE`` names sign-off's parasitics folder,
        each file must equal sign-off's line for line apart from the date.
 
-The arcs are listed in ``flow/dronero_ore/views.tcl``. Clock-to-output arcs
-are held at the latest arrival with 5 fF on the port, and input arcs on setup
-and hold with an ideal input edge. The 2 ps tolerance covers the model's
-load-table interpolation, which put the clock-to-output arcs 0.2 to 0.9 ps
-over flat timing on the final database, while setup and hold matched to
-0.1 ps. The run record "Hand-off views on the routed database" has every
-figure.
+The arcs are listed in ``flow/dronero_ore/views.tcl``. Each arc is compared
+for a rising and a falling edge at the port, clock-to-output arcs at the
+latest and the earliest arrival with 5 fF on the port, and input arcs on
+setup and hold with an ideal input edge. That gives four figures for each arc
+and 24 for each corner. The 2 ps tolerance covers the model's load-table
+interpolation. On the release 1.0 database the models came out as below, with
+the clock-to-output arcs just over flat timing and setup and hold matching to
+0.1 ps.
+
+.. list-table:: Largest difference from flat timing on the release 1.0 database, in ps
+   :header-rows: 1
+
+   * - corner
+     - late side (latest arrival, setup)
+     - early side (earliest arrival, hold)
+   * - SS
+     - +0.6
+     - +0.6
+   * - TT
+     - +0.4
+     - +0.4
+   * - FF
+     - +0.3
+     - +0.3
+
+The run record "Hand-off views on the routed database" has the figures of an
+earlier database, from before the early models.
 
 Flow library
 ------------

@@ -1,8 +1,8 @@
 # Hand-off views from the final database
 
-VIEWS_DB ?= $(PNR_DIR)/final.odb
-VIEWS_GDS ?= $(PNR_DIR)/final.gds
-VIEWS_DIR ?= $(PNR_DIR)/views
+VIEWS_DB ?= $(ECO_DIR)/final.odb
+VIEWS_GDS ?= $(ECO_DIR)/final.gds
+VIEWS_DIR ?= $(ECO_DIR)/views
 VIEWS_THREADS ?= $(PNR_THREADS)
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
@@ -38,19 +38,24 @@ $(VIEWS_STEM).v: $(VIEWS_INPUTS) | $(VIEWS_DIR)/logs
 	$(call views_session,netlist,VIEW=netlist,$@)
 
 # Timing and parasitics by corner. A SPEF node that its own session can't place
-# fails the step, because that net's RC is then lost to the timing.
-$(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%.spef $(VIEWS_DIR)/check/arc_%.tcl: $(VIEWS_INPUTS) flow/$(PNR_BLOCK)/views.sdc \
-    $(PNR_SDC_SOURCES) | $(VIEWS_DIR)/logs
-	$(call views_session,$*,VIEW=corner CORNER=$*,$(VIEWS_STEM)_$*.lib $(VIEWS_STEM)_$*.spef $(VIEWS_DIR)/check/arc_$*.tcl)
+# fails the step, because that net's RC is then lost to the timing. The early
+# model's name (BLOCK_ss_min.lib) matches both library patterns, and make
+# takes the one with the shorter stem (ss).
+$(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%_min.lib $(VIEWS_STEM)_%.spef $(VIEWS_DIR)/check/arc_%.tcl: $(VIEWS_INPUTS) \
+    flow/$(PNR_BLOCK)/views.sdc $(PNR_SDC_SOURCES) | $(VIEWS_DIR)/logs
+	$(call views_session,$*,VIEW=corner CORNER=$*,$(VIEWS_STEM)_$*.lib $(VIEWS_STEM)_$*_min.lib \
+	  $(VIEWS_STEM)_$*.spef $(VIEWS_DIR)/check/arc_$*.tcl)
 	! grep 'not found' $(VIEWS_DIR)/logs/$*.log
 
 # The flat figures stay for the record, although only the check reads them.
 .SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/arc_$(corner).tcl)
 
-$(VIEWS_DIR)/check/%.passed: $(VIEWS_STEM)_%.lib $(VIEWS_DIR)/check/arc_%.tcl $(VIEWS_STEM).lef flow/lib/views.tcl
+$(VIEWS_DIR)/check/%.passed: $(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%_min.lib $(VIEWS_DIR)/check/arc_%.tcl \
+    $(VIEWS_STEM).lef flow/lib/views.tcl
 	rm -f $@
 	$(call views_session,$*_check,VIEW=model_check CORNER=$*,)
 	grep "^model" $(VIEWS_DIR)/logs/$*_check.log
+	grep -q "^model $*: .* figures of .* arcs within" $(VIEWS_DIR)/logs/$*_check.log
 	touch $@
 
 # Each SPEF read back onto the hand-off netlist
@@ -82,7 +87,7 @@ $(VIEWS_STEM)_%.sdc: constraints/%.sdc $(PNR_SDC_SOURCES) $(VIEWS_STEM).v $(VIEW
 
 VIEWS := $(VIEWS_STEM).gds $(VIEWS_STEM).lef $(VIEWS_STEM).v \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc) \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib $(VIEWS_STEM)_$(corner).spef \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib $(VIEWS_STEM)_$(corner)_min.lib $(VIEWS_STEM)_$(corner).spef \
     $(VIEWS_DIR)/check/$(corner).passed $(VIEWS_DIR)/check/spef_$(corner).passed \
     $(if $(VIEWS_SPEF_REFERENCE),$(VIEWS_DIR)/check/spef_$(corner).same))
 

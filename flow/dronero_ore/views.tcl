@@ -1,8 +1,8 @@
 # Dronero-ORE hand-off view settings, in ps and fF
 
 # arcs held to flat timing
-# Each is a clock, a direction and a port. An output is held on its clock to
-# output arrival, an input on its setup and hold.
+# Each is a clock, a direction and a port. An output is held on its latest
+# and earliest arrival, an input on its setup and hold.
 set views_arcs {
   {clk_core output eg_data[0]}
   {clk_core output ev_ready}

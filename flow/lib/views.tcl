@@ -64,22 +64,23 @@ proc read_constraints_built {sdc} {
 }
 
 # Arc figures
-# An output gives its latest and earliest arrival, an input its setup and hold.
-# Setup and hold are taken from the worst path into the block and count from
-# the clock at its port, so the port's own input delay drops out. The model
-# check works them out the same way on the model.
-proc port_arrival {port side} {
-  set path_end [find_timing_paths -to [get_ports $port] -path_delay $side]
+# An output gives its latest and earliest arrival, an input its setup and
+# hold, each for a rising and a falling edge at the port. Setup and hold are
+# taken from the worst path into the block and count from the clock at its
+# port, so the port's own input delay drops out. The model check works them
+# out the same way on the model.
+proc port_arrival {port side edge} {
+  set path_end [find_timing_paths -${edge}_to [get_ports $port] -path_delay $side]
   if {[llength $path_end] != 1} {
-    fail "no timed path ends at $port"
+    fail "no timed $side path ends at $port on a $edge edge"
   }
   return [get_property [lindex [get_property $path_end points] end] arrival]
 }
 
-proc input_check {clock port side} {
-  set path_end [find_timing_paths -from [get_ports $port] -path_delay $side]
+proc input_check {clock port side edge} {
+  set path_end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side]
   if {[llength $path_end] != 1} {
-    fail "no timed path starts at $port"
+    fail "no timed $side path starts at $port on a $edge edge"
   }
   set target [get_full_name [$path_end target_clk]]
   if {$target ne $clock} {
@@ -95,11 +96,19 @@ proc input_check {clock port side} {
   return [expr {$latency + $margin - $data}]
 }
 
+# late rise, late fall, early rise, early fall
 proc arc_figures {clock direction port} {
-  if {$direction eq "output"} {
-    return [list [port_arrival $port max] [port_arrival $port min]]
+  set figures {}
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      if {$direction eq "output"} {
+        lappend figures [port_arrival $port $side $edge]
+      } else {
+        lappend figures [input_check $clock $port $side $edge]
+      }
+    }
   }
-  return [list [input_check $clock $port max] [input_check $clock $port min]]
+  return $figures
 }
 
 proc arc_outputs {} {
@@ -111,6 +120,43 @@ proc arc_outputs {} {
     }
   }
   return $ports
+}
+
+# Delay tables of the clock-to-output arcs in a model, as a dict from line
+# number to port, clock, clock edge and output edge. The early model takes
+# everything else from the late one, so any other arc on an output stops it.
+proc clock_output_tables {lines} {
+  set tables {}
+  set number 0
+  lassign {} pin direction clock type table
+  foreach line $lines {
+    regexp {^\s*(\w+)\(\S*\) \{} $line -> table
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set direction ""
+    } elseif {[regexp {^\s*direction : (\w+);} $line -> value]} {
+      set direction $value
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set clock ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> value]} {
+      set clock $value
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> value]} {
+      set type $value
+    } elseif {[regexp {^\s*values\(} $line] && $direction eq "output"} {
+      if {$type ni {rising_edge falling_edge}} {
+        fail "$pin has a [expr {$type eq "" ? "combinational" : $type}] arc, which the early model cannot take"
+      }
+      if {$table in {cell_rise cell_fall}} {
+        if {![regexp {^\s*values\("[^"]*"\);\s*$} $line]} {
+          fail "line [expr {$number + 1}] holds more than one row of a delay table"
+        }
+        dict set tables $number [list $pin $clock [expr {$type eq "rising_edge" ? "rise" : "fall"}] \
+          [expr {$table eq "cell_rise" ? "rise" : "fall"}]]
+      }
+    }
+    incr number
+  }
+  return $tables
 }
 
 set obstructed_layers [concat $signal_layers [lrange $power_layers 0 end-1]]
@@ -321,9 +367,78 @@ switch $view {
 
     write_timing_model -library_name ${block}_$corner -cell_name $block $stem\_$corner.lib
 
-    # Flat figures of the arcs. The model leaves out the derates, so the
-    # figures it is held to do too.
+    # The model leaves out the derates, so the early model and the flat
+    # figures do too.
     unset_timing_derate
+
+    # Early model
+    # write_timing_model keeps only the latest arrival of each clock-to-output
+    # arc. The early model is the same file with each of those delay tables
+    # moved by the earliest arrival less the latest, for each output edge, as
+    # the clocked paths reach the unloaded port here. A top reads it as its
+    # min library, so hold sees the block's outputs change as early as they do.
+    sta::find_timing
+    set latest {}
+    set earliest {}
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach edge {rise fall} {
+        foreach side {max min} {
+          set paths [$vertex path_iterator $edge $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+
+            # The tag names the launching clock and its edge.
+            if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark]} {
+              continue
+            }
+            set clock_object [sta::find_clock $clock]
+            if {$clock_object eq "NULL"} {
+              continue
+            }
+            set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+            set arrival [sta::time_sta_ui [expr {[$path arrival] - [$clock_object time $clock_edge]}]]
+            set key [list $name $clock $clock_edge $edge]
+            if {$side eq "max"} {
+              if {![dict exists $latest $key] || $arrival > [dict get $latest $key]} {
+                dict set latest $key $arrival
+              }
+            } elseif {![dict exists $earliest $key] || $arrival < [dict get $earliest $key]} {
+              dict set earliest $key $arrival
+            }
+          }
+          $paths finish
+        }
+      }
+    }
+
+    set lines [split [string trimright [read_file_text $stem\_$corner.lib] \n] \n]
+    if {![regsub {^library \((\S+)\)} [lindex $lines 0] "library (\\1_min)" first]} {
+      fail "$stem\_$corner.lib does not begin with a library group"
+    }
+    lset lines 0 $first
+    set moves {}
+    dict for {number table} [clock_output_tables $lines] {
+      if {![dict exists $latest $table] || ![dict exists $earliest $table]} {
+        fail "no clocked arrival at [lindex $table 0] for the arc from [lrange $table 1 2], [lindex $table 3] edge"
+      }
+      set move [expr {[dict get $earliest $table] - [dict get $latest $table]}]
+      lappend moves $move
+      regexp {^(\s*values\(")([^"]*)(".*)$} [lindex $lines $number] -> head values tail
+      set values [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $move}]}]
+      lset lines $number $head[join $values ,]$tail
+    }
+    if {[llength $moves] == 0} {
+      fail "$stem\_$corner.lib has no clock-to-output arc"
+    }
+    set channel [open $stem\_$corner\_min.lib w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [format "early model %s: %d delay tables moved by %.1f to %.1f ps" $corner [llength $moves] \
+      [tcl::mathfunc::min {*}$moves] [tcl::mathfunc::max {*}$moves]]
+
+    # Flat figures of the arcs
     set_load $views_output_load [get_ports [arc_outputs]]
     set channel [open $check_dir/arc_$corner.tcl w]
     foreach clock [all_clocks] {
@@ -332,9 +447,9 @@ switch $view {
     file delete $check_dir/arc_$corner.rpt
     foreach arc $views_arcs {
       lassign $arc clock direction port
-      lassign [arc_figures $clock $direction $port] late early
-      puts $channel [list set flat($arc) [list $late $early]]
-      puts [format "flat %s: %s %s %s %.1f %.1f ps" $corner $clock $direction $port $late $early]
+      set figures [arc_figures $clock $direction $port]
+      puts $channel [list set flat($arc) $figures]
+      puts [format "flat %s: %s %s %s %.1f %.1f %.1f %.1f ps" $corner $clock $direction $port {*}$figures]
       if {$direction eq "output"} {
         report_checks -to [get_ports $port] -path_delay min_max -format full_clock_expanded \
           -fields {slew cap} -digits 1 >> $check_dir/arc_$corner.rpt
@@ -419,10 +534,40 @@ switch $view {
     source $check_dir/arc_$corner.tcl
     read_lef $tech_lef
     read_lef $stem.lef
-    read_liberty $stem\_$corner.lib
-    set cell [get_lib_cells -quiet ${block}_$corner/$block]
-    if {[llength $cell] != 1} {
-      fail "$stem\_$corner.lib has no cell $block"
+    set late_model $stem\_$corner.lib
+    set early_model $stem\_$corner\_min.lib
+
+    # The early model differs from the late one in its library name and the
+    # delay tables of clock-to-output arcs, and nowhere else.
+    set late_lines [split [read_file_text $late_model] \n]
+    set early_lines [split [read_file_text $early_model] \n]
+    if {[llength $late_lines] != [llength $early_lines]} {
+      fail "$early_model has [llength $early_lines] lines, $late_model [llength $late_lines]"
+    }
+    regsub {^library \((\S+)\)} [lindex $late_lines 0] "library (\\1_min)" early_first
+    if {[lindex $early_lines 0] ne $early_first} {
+      fail "$early_model begins with '[lindex $early_lines 0]', not '$early_first'"
+    }
+    set tables [clock_output_tables $late_lines]
+    set changed 0
+    for {set number 1} {$number < [llength $late_lines]} {incr number} {
+      if {[lindex $late_lines $number] eq [lindex $early_lines $number]} {
+        continue
+      }
+      if {![dict exists $tables $number]} {
+        fail "$late_model and $early_model differ on line [expr {$number + 1}], outside a clock-to-output delay table"
+      }
+      incr changed
+    }
+    puts "model $corner: $early_model is $late_model with $changed of [dict size $tables] clock-to-output delay tables moved"
+
+    # A top reads the late model for setup and the early one for hold.
+    read_liberty -max $late_model
+    read_liberty -min $early_model
+    foreach model [list $late_model $early_model] library [list ${block}_$corner ${block}_$corner\_min] {
+      if {[llength [get_lib_cells -quiet $library/$block]] != 1} {
+        fail "$model has no cell $library/$block"
+      }
     }
 
     # Liberty pins against the abstract
@@ -487,37 +632,41 @@ switch $view {
       }
     }
 
-    # The model holds one arrival for each clock to output arc, the latest.
-    # The earliest is printed beside it, and is not held.
+    # Every figure of every arc is held, the early ones on the early model.
+    set names(output) {"latest arrival" "earliest arrival"}
+    set names(input) {setup hold}
     set failed 0
+    set worst {late 0.0 early 0.0}
+    set count 0
     foreach arc $views_arcs {
       lassign $arc clock direction port
-      lassign [arc_figures $clock $direction $port] late early
-      lassign $flat($arc) flat_late flat_early
-      set difference_late [expr {$late - $flat_late}]
-      set difference_early [expr {$early - $flat_early}]
-      if {$direction eq "output"} {
-        set held [list $difference_late]
-        set names {arrival "earliest arrival (not held)"}
-      } else {
-        set held [list $difference_late $difference_early]
-        set names {setup hold}
+      set figures [arc_figures $clock $direction $port]
+      if {[llength $figures] != 4 || [llength $flat($arc)] != 4} {
+        fail "$clock to $port has [llength $figures] figures on the models and [llength $flat($arc)] in flat timing"
       }
-      foreach name $names model [list $late $early] figure [list $flat_late $flat_early] \
-        difference [list $difference_late $difference_early] {
+      set index 0
+      foreach model $figures figure $flat($arc) {
+        set side [lindex {late early} [expr {$index / 2}]]
+        set name "[lindex $names($direction) [expr {$index / 2}]], [lindex {rise fall} [expr {$index % 2}]]"
+        set difference [expr {$model - $figure}]
         puts [format "model %s: %s to %s %s %.1f ps, flat %.1f ps, difference %+.1f ps" \
           $corner $clock $port $name $model $figure $difference]
-      }
-      foreach difference $held {
+        if {abs($difference) > abs([dict get $worst $side])} {
+          dict set worst $side $difference
+        }
         if {abs($difference) > $views_tolerance} {
-          puts "ERROR: the $corner model's $clock to $port arc is [format %+.1f $difference] ps off flat timing"
+          puts "ERROR: the $corner model's $clock to $port $name is [format %+.1f $difference] ps off flat timing"
           set failed 1
         }
+        incr index
+        incr count
       }
     }
     if {$failed} {
       exit 1
     }
+    puts [format "model %s: %d figures of %d arcs within %.1f ps, worst late %+.1f ps, worst early %+.1f ps" \
+      $corner $count [llength $views_arcs] $views_tolerance [dict get $worst late] [dict get $worst early]]
   }
 
   sdc {
