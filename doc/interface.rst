@@ -404,6 +404,10 @@ one read may be in progress at a time, independently. A write to a read-only
 or unmapped address, and a read of a write-only or unmapped address, returns
 SLVERR and changes nothing; such a read returns zero.
 
+The low byte of ``ID`` is the revision. Revision 2 (release 1.1) adds
+``REJECTS`` at 0x118, which revision 1 left unmapped, so software can tell
+from ``ID`` whether that counter is there.
+
 .. list-table::
    :header-rows: 1
 
@@ -414,7 +418,7 @@ SLVERR and changes nothing; such a read returns zero.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F524501
+     - 0x4F524502 (revision 2)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -480,12 +484,19 @@ SLVERR and changes nothing; such a read returns zero.
      - RO
      - events of open sessions whose message is longer than 56 bytes and that
        came without the long hint
+   * - 0x118
+     - ``REJECTS``
+     - RO
+     - reject events (type 2) of open sessions
 
 RW fields take the write strobes by byte. Bits that no field names read as
 zero. The counters are 32 bits, wrap, and are cleared only by ``rst_core_n``. An
-event is counted in ``EVENTS`` when it is accepted, and in ``DROPPED`` or
-``HINT_MISSES`` when its record is updated, within eight core cycles of its
-acceptance. ``STALLS`` counts a stalled cycle one core cycle after it.
+event is counted in ``EVENTS`` when it is accepted, and in ``DROPPED``,
+``HINT_MISSES`` or ``REJECTS`` when its record is updated, within eight core
+cycles of its acceptance. A reject for a closed session is counted in
+``DROPPED`` alone, and a reject of an open session whose message is longer than
+56 bytes without the long hint is counted in both ``REJECTS`` and
+``HINT_MISSES``. ``STALLS`` counts a stalled cycle one core cycle after it.
 
 Commands
 ~~~~~~~~

@@ -95,6 +95,11 @@ Hand-worked cases
    * - ``closed``
      - events for closed sessions, loads refused for MSS 1 and 127 and dialect 4,
        closing a session, ``DROPPED`` and ``HINT_MISSES``
+   * - ``rejects``
+     - rejects of one session while it is closed, opened, re-loaded in dialect 2
+       and closed again, which ``REJECTS`` counts only while the session is
+       open, and an 80-byte reject without the hint, which also counts in
+       ``HINT_MISSES``
    * - ``buffer_hazard``, ``copy_distance4``, ``bank_wait``
      - the directed cases from the pipeline model
 

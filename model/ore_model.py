@@ -18,7 +18,7 @@ RING_MASK = (1 << 21) - 1
 SHORT_LIMIT = 56
 
 # register map
-ID_VALUE = 0x4F524501
+ID_VALUE = 0x4F524502
 REG_ID = 0x000
 REG_CONFIG = 0x004
 REG_LOAD_PROFILE = 0x010
@@ -37,6 +37,7 @@ COUNTER_ADDRESSES = {
     0x10C: "DROPPED",
     0x110: "STALLS",
     0x114: "HINT_MISSES",
+    0x118: "REJECTS",
 }
 OKAY, SLVERR = 0, 2
 
@@ -270,6 +271,8 @@ class Model:
         message = message_bytes(event, record, profile)
         if len(message) > SHORT_LIMIT and not event.long_hint:
             self.counters["HINT_MISSES"] = (self.counters["HINT_MISSES"] + 1) & SEQ_MASK
+        if event.type == REJECT:
+            self.counters["REJECTS"] = (self.counters["REJECTS"] + 1) & SEQ_MASK
         beats = cut_beats(message, event, record, profile)
 
         _, _, new_fill = segment(record.fill, len(message), profile.mss)

@@ -61,6 +61,7 @@ module dronero_ore
   logic      count_event;
   logic      count_dropped;
   logic      count_hint_miss;
+  logic      count_reject;
   logic      count_beat;
   logic      count_message;
 
@@ -70,6 +71,7 @@ module dronero_ore
   logic [31:0] dropped;
   logic [31:0] stalls;
   logic [31:0] hint_misses;
+  logic [31:0] rejects;
 
   // Scan insertion rewires these after synthesis.
   assign scan_out = '0;
@@ -110,7 +112,8 @@ module dronero_ore
     .stall(stall),
     .count_event(count_event),
     .count_dropped(count_dropped),
-    .count_hint_miss(count_hint_miss)
+    .count_hint_miss(count_hint_miss),
+    .count_reject(count_reject)
   );
 
   ore_emit u_emit (
@@ -138,12 +141,14 @@ module dronero_ore
     .count_dropped(count_dropped),
     .count_stall(stall),
     .count_hint_miss(count_hint_miss),
+    .count_reject(count_reject),
     .events(events),
     .messages(messages),
     .beats(beats),
     .dropped(dropped),
     .stalls(stalls),
-    .hint_misses(hint_misses)
+    .hint_misses(hint_misses),
+    .rejects(rejects)
   );
 
   // control domain
@@ -178,7 +183,8 @@ module dronero_ore
     .beats(beats),
     .dropped(dropped),
     .stalls(stalls),
-    .hint_misses(hint_misses)
+    .hint_misses(hint_misses),
+    .rejects(rejects)
   );
 
 endmodule

@@ -8,12 +8,14 @@ module ore_counters (
   input  logic        count_dropped,
   input  logic        count_stall,
   input  logic        count_hint_miss,
+  input  logic        count_reject,
   output logic [31:0] events,
   output logic [31:0] messages,
   output logic [31:0] beats,
   output logic [31:0] dropped,
   output logic [31:0] stalls,
-  output logic [31:0] hint_misses
+  output logic [31:0] hint_misses,
+  output logic [31:0] rejects
 );
 
   // The stall strobe comes straight from eg_ready, which leaves too little of
@@ -35,6 +37,7 @@ module ore_counters (
       dropped <= '0;
       stalls <= '0;
       hint_misses <= '0;
+      rejects <= '0;
     end else begin
       if (count_event) begin
         events <= events + 32'd1;
@@ -53,6 +56,9 @@ module ore_counters (
       end
       if (count_hint_miss) begin
         hint_misses <= hint_misses + 32'd1;
+      end
+      if (count_reject) begin
+        rejects <= rejects + 32'd1;
       end
     end
   end

@@ -43,7 +43,8 @@ module ore_ctrl
   input  logic [31:0] beats,
   input  logic [31:0] dropped,
   input  logic [31:0] stalls,
-  input  logic [31:0] hint_misses
+  input  logic [31:0] hint_misses,
+  input  logic [31:0] rejects
 );
 
   // word addresses
@@ -64,8 +65,9 @@ module ore_ctrl
   localparam logic [9:0] ADDR_DROPPED = 10'h043;
   localparam logic [9:0] ADDR_STALLS = 10'h044;
   localparam logic [9:0] ADDR_HINT_MISSES = 10'h045;
+  localparam logic [9:0] ADDR_REJECTS = 10'h046;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F52_4501;
+  localparam logic [31:0] ID_VALUE = 32'h4F52_4502;
   localparam logic [31:0] CONFIG_VALUE = {20'd0, 4'(QUEUE_DEPTH), 4'd0, 4'(LANES)};
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -315,6 +317,7 @@ module ore_ctrl
       ADDR_DROPPED: read_value = dropped;
       ADDR_STALLS: read_value = stalls;
       ADDR_HINT_MISSES: read_value = hint_misses;
+      ADDR_REJECTS: read_value = rejects;
       default: read_error = 1'b1;
     endcase
   end

@@ -28,7 +28,8 @@ module ore_record_update
   output profile_t    up_profile,
   output dispatch_t   up_disp,
   output logic        up_dropped,
-  output logic        up_hint_miss
+  output logic        up_hint_miss,
+  output logic        up_reject
 );
 
   record_t     current;
@@ -77,6 +78,7 @@ module ore_record_update
       up_write <= 1'b0;
       up_dropped <= 1'b0;
       up_hint_miss <= 1'b0;
+      up_reject <= 1'b0;
     end else begin
       up_valid <= mx_valid;
       up_load <= mx_valid && mx_load;
@@ -85,6 +87,7 @@ module ore_record_update
       up_write <= mx_valid && (mx_load || (mx_event && !closed));
       up_dropped <= mx_valid && mx_event && closed;
       up_hint_miss <= mx_valid && mx_event && !closed && (mx_length > 8'd56) && !mx_ev.long_hint;
+      up_reject <= mx_valid && mx_event && !closed && (mx_ev.ev_type == TYPE_REJECT);
     end
   end
 

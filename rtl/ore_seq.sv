@@ -26,7 +26,8 @@ module ore_seq
   input  logic        stall,
   output logic        count_event,
   output logic        count_dropped,
-  output logic        count_hint_miss
+  output logic        count_hint_miss,
+  output logic        count_reject
 );
 
   localparam int SWEEP_LAST = SESSIONS - 1;
@@ -344,7 +345,8 @@ module ore_seq
     .up_profile(up_profile),
     .up_disp(up_disp),
     .up_dropped(count_dropped),
-    .up_hint_miss(count_hint_miss)
+    .up_hint_miss(count_hint_miss),
+    .up_reject(count_reject)
   );
 
   // WB register

@@ -13,7 +13,7 @@ module dronero_ore_tb;
   localparam int DONE = 1;
   localparam int ABORTED = 2;
 
-  // cycles allowed for a reset to reach the outputs and for DROPPED and HINT_MISSES to count
+  // cycles allowed for a reset to reach the outputs and for DROPPED, HINT_MISSES and REJECTS to count
   localparam int CORE_RESET_REACH = 3;
   localparam int AXI_RESET_REACH = 6;
   localparam int CLASSIFY_LAG = 8;
@@ -91,7 +91,7 @@ module dronero_ore_tb;
   session_record_t ref_record [SESSIONS];
   session_profile_t ref_profile [SESSIONS];
 
-  // profile as seen by events at acceptance, for DROPPED and HINT_MISSES
+  // profile as seen by events at acceptance, for DROPPED, HINT_MISSES and REJECTS
   session_profile_t accept_profile [SESSIONS];
 
   class command_record;
@@ -137,8 +137,10 @@ module dronero_ore_tb;
   int unsigned count_dropped = 0;
   int unsigned count_stalls = 0;
   int unsigned count_hint = 0;
+  int unsigned count_rejects = 0;
   int unsigned history_dropped [64];
   int unsigned history_hint [64];
+  int unsigned history_rejects [64];
 
   // measurements
   int window_start = -1;
@@ -220,8 +222,8 @@ module dronero_ore_tb;
   bit read_across_reset = 1'b0;
   int ar_hold = 0;
   int ar_edge = 0;
-  int unsigned low_counts [6];
-  int unsigned high_counts [6];
+  int unsigned low_counts [7];
+  int unsigned high_counts [7];
   int read_next_id = 0;
   int read_state [int];
   logic [31:0] read_data [int];
@@ -472,9 +474,12 @@ module dronero_ore_tb;
     event_item.accepted = edge_index;
     event_item.bound = !hint_suspended;
     if (profile.mss == 0) count_dropped++;
-    else if (message_length(event_type(data), int'(profile.dialect)) > 56 && !event_hint(data)) begin
-      count_hint++;
-      hint_suspended = 1'b1;
+    else begin
+      if (event_type(data) == TYPE_REJECT) count_rejects++;
+      if (message_length(event_type(data), int'(profile.dialect)) > 56 && !event_hint(data)) begin
+        count_hint++;
+        hint_suspended = 1'b1;
+      end
     end
     accepted_q.push_back(event_item);
   endfunction
@@ -617,6 +622,7 @@ module dronero_ore_tb;
       ADDR_DROPPED: check_counter("DROPPED", 3, data);
       ADDR_STALLS: check_counter("STALLS", 4, data);
       ADDR_HINT_MISSES: check_counter("HINT_MISSES", 5, data);
+      ADDR_REJECTS: check_counter("REJECTS", 6, data);
       default: expect_resp = RESP_SLVERR;
     endcase
     if (resp != expect_resp) fail($sformatf("read of %h: response %0d, expected %0d", read_now.addr, resp, expect_resp));
@@ -711,14 +717,16 @@ module dronero_ore_tb;
       ar_edge = edge_index;
       low_counts = '{count_events, count_messages, count_beats,
                      history_dropped[(edge_index - 1 - CLASSIFY_LAG) & 63],
-                     count_stalls, history_hint[(edge_index - 1 - CLASSIFY_LAG) & 63]};
+                     count_stalls, history_hint[(edge_index - 1 - CLASSIFY_LAG) & 63],
+                     history_rejects[(edge_index - 1 - CLASSIFY_LAG) & 63]};
     end
     if (axi_rvalid) begin
       if (!read_busy || !ar_done) begin
         if (!grace) fail("axi_rvalid with no read in progress");
       end else if (!read_resp_seen) begin
         read_resp_seen = 1'b1;
-        high_counts = '{count_events, count_messages, count_beats, count_dropped, count_stalls, count_hint};
+        high_counts = '{count_events, count_messages, count_beats, count_dropped, count_stalls, count_hint,
+                        count_rejects};
       end
       if (axi_rready && read_busy && ar_done) complete_read(axi_rdata, axi_rresp);
     end
@@ -747,9 +755,11 @@ module dronero_ore_tb;
     count_dropped = 0;
     count_stalls = 0;
     count_hint = 0;
+    count_rejects = 0;
     for (int i = 0; i < 64; i++) begin
       history_dropped[i] = 0;
       history_hint[i] = 0;
+      history_rejects[i] = 0;
     end
   endfunction
 
@@ -934,6 +944,7 @@ module dronero_ore_tb;
 
     history_dropped[edge_index & 63] = count_dropped;
     history_hint[edge_index & 63] = count_hint;
+    history_rejects[edge_index & 63] = count_rejects;
     edge_index++;
     if (edge_index > max_cycles) begin
       fail($sformatf("watchdog: %0d cycles", max_cycles));
@@ -1035,6 +1046,7 @@ module dronero_ore_tb;
     id = read_start(ADDR_DROPPED);
     id = read_start(ADDR_STALLS);
     id = read_start(ADDR_HINT_MISSES);
+    id = read_start(ADDR_REJECTS);
     wait_read(id);
   endtask
 
@@ -1110,6 +1122,7 @@ module dronero_ore_tb;
 
   task automatic finish_test();
     wait_idle();
+    reject_probe();
     read_counters();
     wait_idle();
     if (source_q.size() > 0 || accepted_q.size() > 0 || current_beat >= 0) fail("events left unfinished");
@@ -1148,6 +1161,7 @@ module dronero_ore_tb;
     for (int i = 0; i < 64; i++) begin
       history_dropped[i] = 0;
       history_hint[i] = 0;
+      history_rejects[i] = 0;
     end
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     power_up();

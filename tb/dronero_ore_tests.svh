@@ -19,6 +19,59 @@
     while (!write_issue_at.exists(id) && write_state[id] == PENDING) @(ticked);
   endtask
 
+  // REJECTS, DROPPED and HINT_MISSES at idle against the counts that the test keeps
+  task automatic expect_counts(int unsigned rejects, int unsigned dropped, int unsigned misses);
+    logic [31:0] value;
+    axi_read(ADDR_REJECTS, value);
+    if (value != rejects) fail($sformatf("REJECTS reads %0d, expected %0d", value, rejects));
+    axi_read(ADDR_DROPPED, value);
+    if (value != dropped) fail($sformatf("DROPPED reads %0d, expected %0d", value, dropped));
+    axi_read(ADDR_HINT_MISSES, value);
+    if (value != misses) fail($sformatf("HINT_MISSES reads %0d, expected %0d", value, misses));
+  endtask
+
+  function automatic bit has_open_command(int session);
+    foreach (open_commands[i]) begin
+      if (open_commands[i].session == session) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Every run ends with rejects of an open and a closed session, so that each run judges REJECTS.
+  task automatic reject_probe();
+    int open_session;
+    int closed_session [$];
+    logic [31:0] rejects;
+    logic [31:0] dropped;
+    logic [31:0] misses;
+    open_session = -1;
+    for (int s = SESSIONS - 1; s >= 0 && (open_session < 0 || closed_session.size() < 2); s--) begin
+      if (has_open_command(s)) continue;
+      if (accept_profile[s].mss != 0) begin
+        if (open_session < 0) open_session = s;
+      end else if (closed_session.size() < 2) closed_session.push_back(s);
+    end
+    if (closed_session.size() < 2) begin
+      fail("bench: no closed session left for the reject probe");
+      return;
+    end
+    if (open_session < 0) begin
+      open_session = closed_session.pop_back();
+      load_session(open_session, 2047, 0, 24'h0, 32'h0);
+    end
+
+    axi_read(ADDR_REJECTS, rejects);
+    axi_read(ADDR_DROPPED, dropped);
+    axi_read(ADDR_HINT_MISSES, misses);
+    for (int t = 0; t < 4; t++) begin
+      push_event(open_session, t);
+      push_event(closed_session[0], t);
+    end
+    push_event(open_session, TYPE_REJECT);
+    wait_idle();
+    expect_counts(rejects + 2, dropped + 4, misses);
+  endtask
+
   task automatic wait_accepts(int count);
     int target;
     target = accept_total + count;
@@ -437,6 +490,8 @@
     int all [$];
     int mss_list [4];
     int worst_gap;
+    int reject_count;
+    logic [31:0] rejects_before;
     logic [31:0] value;
     mss_list = '{2047, 536, 130, 300};
     for (int b = 0; b < 8; b++) begin
@@ -499,11 +554,23 @@
     axi_read(ADDR_HINT_MISSES, value);
     if (value != 32'd2) fail($sformatf("HINT_MISSES reads %0d after two misses", value));
 
-    // enough misses to carry HINT_MISSES past bit 9
-    for (int i = 0; i < 520; i++) push_raw(make_event(long2[i % 8], random_type(), 1'b0));
+    // enough misses to carry HINT_MISSES past bit 9, the rejects among them counted in REJECTS too
+    axi_read(ADDR_REJECTS, rejects_before);
+    reject_count = 0;
+    for (int i = 0; i < 520; i++) begin
+      int ev_type;
+      ev_type = random_type();
+      if (ev_type == TYPE_REJECT) reject_count++;
+      push_raw(make_event(long2[i % 8], ev_type, 1'b0));
+    end
     wait_idle();
     axi_read(ADDR_HINT_MISSES, value);
     if (value != 32'd522) fail($sformatf("HINT_MISSES reads %0d after 522 misses", value));
+    axi_read(ADDR_REJECTS, value);
+    if (reject_count == 0) fail("bench: no reject among the 520 misses");
+    if (value != rejects_before + reject_count)
+      fail($sformatf("REJECTS reads %0d after %0d unhinted rejects of dialect 2, expected %0d",
+                     value, reject_count, rejects_before + reject_count));
 
     // bound in force again
     for (int i = 0; i < 200; i++) push_event(all[$urandom_range(all.size() - 1)], random_type());
@@ -804,10 +871,15 @@
   task automatic test_control();
     logic [31:0] value;
     logic [11:0] unmapped [8];
-    logic [11:0] read_only [12];
+    logic [11:0] read_only [13];
     int sessions [$];
     int target;
     int closed;
+    int reject_session;
+    int short_open [$];
+    int unsigned rejects;
+    int unsigned dropped;
+    int unsigned misses;
 
     // identity and configuration, low address bits ignored
     axi_read(ADDR_ID, value);
@@ -831,9 +903,9 @@
     end
 
     // SLVERR: writes to read-only and unmapped, reads of COMMAND and unmapped
-    unmapped = '{12'h008, 12'h00C, 12'h034, 12'h0FC, 12'h118, 12'h200, 12'h800, 12'hFFC};
+    unmapped = '{12'h008, 12'h00C, 12'h034, 12'h0FC, 12'h11C, 12'h200, 12'h800, 12'hFFC};
     read_only = '{ADDR_ID, ADDR_CONFIG, ADDR_READ_SEQ, ADDR_READ_RING, ADDR_READ_FILL, ADDR_READ_PROFILE,
-                  ADDR_READ_FIRM, ADDR_EVENTS, ADDR_MESSAGES, ADDR_BEATS, ADDR_DROPPED, ADDR_STALLS};
+                  ADDR_READ_FIRM, ADDR_EVENTS, ADDR_MESSAGES, ADDR_BEATS, ADDR_DROPPED, ADDR_STALLS, ADDR_REJECTS};
     foreach (unmapped[i]) begin
       axi_write(unmapped[i], 32'hFFFF_FFFF);
       axi_read(unmapped[i], value);
@@ -904,6 +976,75 @@
     load_session(closed, 256, 1, 24'h00C1C1, 32'h1);
     for (int i = 0; i < 10; i++) push_event(closed, random_type());
     wait_idle();
+
+    // rejects of one session while it is closed, opened, re-loaded and closed again
+    reject_session = spread_session(1, 240);
+    axi_read(ADDR_REJECTS, rejects);
+    axi_read(ADDR_DROPPED, dropped);
+    axi_read(ADDR_HINT_MISSES, misses);
+    for (int i = 0; i < 6; i++) push_raw(make_event(reject_session, TYPE_REJECT, 1'(i)));
+    push_event(reject_session, 0);
+    push_event(reject_session, 3);
+    wait_idle();
+    dropped += 8;
+    expect_counts(rejects, dropped, misses);
+
+    load_session(reject_session, 600, 1, 24'h00C2C2, 32'h10);
+    for (int i = 0; i < 5; i++) push_event(reject_session, TYPE_REJECT);
+    push_event(reject_session, 0);
+    push_event(reject_session, 1);
+    push_event(reject_session, 3);
+    wait_idle();
+    rejects += 5;
+    expect_counts(rejects, dropped, misses);
+
+    // dialect 2 makes a reject 80 bytes long, so one without the hint is also a hint miss
+    load_session(reject_session, 2047, 2, 24'h00C2C2, 32'h20);
+    for (int i = 0; i < 3; i++) push_event(reject_session, TYPE_REJECT);
+    for (int i = 0; i < 2; i++) push_raw(make_event(reject_session, TYPE_REJECT, 1'b0));
+    push_raw(make_event(reject_session, 0, 1'b0));
+    wait_idle();
+    rejects += 5;
+    misses += 3;
+    expect_counts(rejects, dropped, misses);
+
+    // re-loads with rejects in flight around each command
+    for (int k = 0; k < 4; k++) begin
+      int id;
+      for (int i = 0; i < 4; i++) push_event(reject_session, TYPE_REJECT);
+      axi_write(ADDR_LOAD_SEQ, 32'h3000_0000 + 32'h100 * k);
+      id = write_start(ADDR_COMMAND, {21'h0, 11'(reject_session)});
+      wait_issue(id);
+      step(k);
+      push_front_event(reject_session, TYPE_REJECT);
+      wait_write(id);
+      push_front_event(reject_session, TYPE_REJECT);
+      wait_source();
+    end
+    wait_idle();
+    rejects += 24;
+    expect_counts(rejects, dropped, misses);
+    read_session(reject_session);
+
+    load_session(reject_session, 0, 2, 24'h00C2C2, 32'h0);
+    for (int i = 0; i < 4; i++) push_raw(make_event(reject_session, TYPE_REJECT, 1'(i)));
+    wait_idle();
+    dropped += 4;
+    expect_counts(rejects, dropped, misses);
+
+    // enough rejects to carry REJECTS past bit 11
+    foreach (sessions[i]) begin
+      if (accept_profile[sessions[i]].mss != 0 && !profile_long(accept_profile[sessions[i]])) short_open.push_back(sessions[i]);
+    end
+    for (int i = 0; i < 2100; i++) push_event(short_open[i % short_open.size()], TYPE_REJECT);
+    wait_idle();
+    rejects += 2100;
+    expect_counts(rejects, dropped, misses);
+
+    // REJECTS is read-only, so these writes leave the count
+    axi_write(ADDR_REJECTS, 32'h0);
+    axi_write(ADDR_REJECTS + 12'd2, 32'hFFFF_FFFF);
+    expect_counts(rejects, dropped, misses);
 
     // every record and profile after the sweep
     core_reset();

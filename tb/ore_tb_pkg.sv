@@ -22,12 +22,14 @@ package ore_tb_pkg;
   localparam logic [11:0] ADDR_DROPPED = 12'h10C;
   localparam logic [11:0] ADDR_STALLS = 12'h110;
   localparam logic [11:0] ADDR_HINT_MISSES = 12'h114;
+  localparam logic [11:0] ADDR_REJECTS = 12'h118;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F52_4501;
+  localparam logic [31:0] ID_VALUE = 32'h4F52_4502;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   localparam int LATENCY_BOUND = 12;
+  localparam int TYPE_REJECT = 2;
 
   typedef struct packed {
     logic [31:0] seq;

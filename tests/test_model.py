@@ -166,10 +166,11 @@ def test_side_word_layout():
 
 def test_registers():
     model = om.Model()
-    assert model.read_register(0x000) == (0x4F524501, om.OKAY)
+    assert model.read_register(0x000) == (0x4F524502, om.OKAY)
     assert model.read_register(0x004) == (0x802, om.OKAY)
     assert model.write_register(0x000, 1) == om.SLVERR
     assert model.read_register(0x01C) == (0, om.SLVERR)
+    assert model.read_register(0x11C) == (0, om.SLVERR)
     assert model.read_register(0x200) == (0, om.SLVERR)
 
     assert model.write_register(0x010, 0xFFFFFFFF) == om.OKAY
@@ -200,3 +201,71 @@ def test_command_line(capsys):
     lines = capsys.readouterr().out.splitlines()
     beats = [line for line in lines if line.startswith("beat ")]
     assert len(beats) == 1 and "checksum=0x8006" in beats[0]
+
+
+# REJECTS
+
+def counts(model):
+    return {name: model.counters[name] for name in ("EVENTS", "DROPPED", "HINT_MISSES", "REJECTS")}
+
+
+def test_rejects_open_and_closed():
+    model = om.Model()
+    model.event(om.Event(session=40, type=om.REJECT))
+    model.event(om.Event(session=40, type=om.REJECT, long_hint=1))
+    assert counts(model) == {"EVENTS": 2, "DROPPED": 2, "HINT_MISSES": 0, "REJECTS": 0}
+
+    model.load(40, 600, 1, 0, 0)
+    for ev_type in (om.ACK, om.FILL, om.CANCEL):
+        model.event(om.Event(session=40, type=ev_type))
+    assert model.counters["REJECTS"] == 0
+    assert len(model.event(om.Event(session=40, type=om.REJECT))) == 1
+    assert counts(model) == {"EVENTS": 6, "DROPPED": 2, "HINT_MISSES": 0, "REJECTS": 1}
+
+
+def test_reject_without_long_hint():
+    model = om.Model()
+    model.load(41, 2047, 2, 0, 0)
+    model.event(om.Event(session=41, type=om.REJECT, long_hint=1))
+    assert counts(model) == {"EVENTS": 1, "DROPPED": 0, "HINT_MISSES": 0, "REJECTS": 1}
+    beats = model.event(om.Event(session=41, type=om.REJECT))
+    assert sum(beat.count for beat in beats) == 80
+    assert counts(model) == {"EVENTS": 2, "DROPPED": 0, "HINT_MISSES": 1, "REJECTS": 2}
+
+    # a closed session's reject has no message, so it is no hint miss either
+    model.load(41, 0, 2, 0, 0)
+    model.event(om.Event(session=41, type=om.REJECT))
+    assert counts(model) == {"EVENTS": 3, "DROPPED": 1, "HINT_MISSES": 1, "REJECTS": 2}
+
+
+def test_rejects_across_loads():
+    model = om.Model()
+    expected = []
+    for mss, dialect in ((0, 0), (128, 0), (300, 3), (0, 1), (2047, 1)):
+        model.load(42, mss, dialect, 0, 0)
+        for _ in range(3):
+            model.event(om.Event(session=42, type=om.REJECT, long_hint=dialect >= 2))
+        expected.append(model.counters["REJECTS"])
+    assert expected == [0, 3, 6, 6, 9]
+    assert model.counters["DROPPED"] == 6
+    assert model.counters["HINT_MISSES"] == 0
+
+
+def test_rejects_register():
+    model = om.Model()
+    model.load(43, 1460, 0, 0, 0)
+    for _ in range(5):
+        model.event(om.Event(session=43, type=om.REJECT))
+    assert model.read_register(0x118) == (5, om.OKAY)
+    assert model.read_register(0x11B) == (5, om.OKAY)
+    assert model.write_register(0x118, 0) == om.SLVERR
+    assert model.write_register(0x118, 0xFFFFFFFF) == om.SLVERR
+    assert model.read_register(0x118) == (5, om.OKAY)
+
+
+def test_rejects_wrap():
+    model = om.Model()
+    model.load(44, 1460, 0, 0, 0)
+    model.counters["REJECTS"] = 0xFFFFFFFF
+    model.event(om.Event(session=44, type=om.REJECT))
+    assert model.read_register(0x118) == (0, om.OKAY)

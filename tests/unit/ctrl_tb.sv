@@ -43,16 +43,18 @@ module ctrl_tb;
   logic        count_dropped;
   logic        count_stall;
   logic        count_hint_miss;
+  logic        count_reject;
   logic [31:0] events;
   logic [31:0] messages;
   logic [31:0] beats;
   logic [31:0] dropped;
   logic [31:0] stalls;
   logic [31:0] hint_misses;
+  logic [31:0] rejects;
 
   int errors = 0;
   int checks = 0;
-  logic [31:0] expected_id = 32'h4F52_4501;
+  logic [31:0] expected_id = 32'h4F52_4502;
 
   ore_ctrl u_ctrl (.*, .clk(clk_ctrl), .rst(rst_ctrl));
 
@@ -296,11 +298,12 @@ module ctrl_tb;
   // core-domain count pulses and their reference
   logic        counting = 1'b0;
   logic        force_beat = 1'b0;
-  logic [31:0] model_counts [0:5];
+  logic        force_reject = 1'b0;
+  logic [31:0] model_counts [0:6];
 
   always @(posedge clk_core) begin
     if (rst_core) begin
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 7; k++) begin
         model_counts[k] <= '0;
       end
     end else begin
@@ -310,6 +313,7 @@ module ctrl_tb;
       model_counts[3] <= model_counts[3] + 32'(count_dropped);
       model_counts[4] <= model_counts[4] + 32'(count_stall);
       model_counts[5] <= model_counts[5] + 32'(count_hint_miss);
+      model_counts[6] <= model_counts[6] + 32'(count_reject);
     end
     #50;
     count_event = counting && 1'($urandom);
@@ -318,6 +322,7 @@ module ctrl_tb;
     count_dropped = counting && ($urandom % 8 == 0);
     count_stall = counting && ($urandom % 3 == 0);
     count_hint_miss = counting && ($urandom % 16 == 0);
+    count_reject = force_reject || (counting && ($urandom % 4 == 0));
   end
 
   function automatic logic [31:0] counter_value(input int k);
@@ -327,7 +332,8 @@ module ctrl_tb;
       2: counter_value = beats;
       3: counter_value = dropped;
       4: counter_value = stalls;
-      default: counter_value = hint_misses;
+      5: counter_value = hint_misses;
+      default: counter_value = rejects;
     endcase
   endfunction
 
@@ -377,7 +383,7 @@ module ctrl_tb;
 
   initial begin
     if ($test$plusargs("wrong_id")) begin
-      expected_id = 32'h4F52_4502;
+      expected_id = 32'h4F52_4501;
     end
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
@@ -397,6 +403,7 @@ module ctrl_tb;
     count_dropped = 1'b0;
     count_stall = 1'b0;
     count_hint_miss = 1'b0;
+    count_reject = 1'b0;
     prev_req = 1'b0;
 
     // reset both domains
@@ -411,6 +418,7 @@ module ctrl_tb;
     check_outputs_known("after reset");
     expect32("events after reset", events, 32'd0);
     expect32("hint_misses after reset", hint_misses, 32'd0);
+    expect32("rejects after reset", rejects, 32'd0);
 
     // first access in the first cycle of arready
     section("first access in the first cycle of arready");
@@ -431,7 +439,7 @@ module ctrl_tb;
     for (int a = 12'h020; a <= 12'h030; a += 4) begin
       read_check(12'(a), 32'd0, OKAY);
     end
-    for (int a = 12'h100; a <= 12'h114; a += 4) begin
+    for (int a = 12'h100; a <= 12'h118; a += 4) begin
       read_check(12'(a), 32'd0, OKAY);
     end
 
@@ -441,7 +449,7 @@ module ctrl_tb;
     read_check(12'h008, 32'd0, SLVERR);
     read_check(12'h034, 32'd0, SLVERR);
     read_check(12'h0FC, 32'd0, SLVERR);
-    read_check(12'h118, 32'd0, SLVERR);
+    read_check(12'h11C, 32'd0, SLVERR);
     read_check(12'hFFC, 32'd0, SLVERR);
 
     // RW registers, unnamed bits read as zero, low address bits ignored
@@ -475,12 +483,16 @@ module ctrl_tb;
     write_ok(12'h024, 32'h1, 4'hF, SLVERR);
     write_ok(12'h100, 32'h55, 4'hF, SLVERR);
     write_ok(12'h114, 32'h55, 4'hF, SLVERR);
+    write_ok(12'h118, 32'h55, 4'hF, SLVERR);
+    write_ok(12'h11C, 32'h55, 4'hF, SLVERR);
     write_ok(12'h00C, 32'h55, 4'hF, SLVERR);
     write_ok(12'h800, 32'h55, 4'hF, SLVERR);
     read_check(12'h000, expected_id, OKAY);
     read_check(12'h004, 32'h0000_0802, OKAY);
     read_check(12'h024, 32'd0, OKAY);
     read_check(12'h100, 32'd0, OKAY);
+    read_check(12'h118, 32'd0, OKAY);
+    read_check(12'h11C, 32'd0, SLVERR);
     read_check(12'h010, 32'h0002_0580, OKAY);
 
     // load, then read back the same session
@@ -695,16 +707,24 @@ module ctrl_tb;
     section("counters against counting");
     counting = 1'b1;
     for (int n = 0; n < 4; n++) begin
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 7; k++) begin
         counter_read_bounded(k);
       end
     end
     counting = 1'b0;
     ctrl_cycles(2);
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 7; k++) begin
       expect32($sformatf("counter %0d against reference", k), counter_value(k), model_counts[k]);
       read_check(12'h100 + 12'(4 * k), model_counts[k], OKAY);
     end
+    checks++;
+    if (model_counts[6] == 32'd0) begin
+      fail("no reject counted");
+    end
+    write_ok(12'h118, 32'h0, 4'hF, SLVERR);
+    write_ok(12'h118, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    expect32("rejects after writes", rejects, model_counts[6]);
+    read_check(12'h118, model_counts[6], OKAY);
 
     // control reset leaves the counters, core reset clears them
     section("control reset leaves the counters, core reset clears them");
@@ -717,7 +737,7 @@ module ctrl_tb;
     repeat (4) @(posedge clk_core);
     #100 rst_core = 1'b0;
     core_busy = 1'b0;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 7; k++) begin
       expect32($sformatf("counter %0d after core reset", k), counter_value(k), 32'd0);
     end
 
@@ -731,6 +751,14 @@ module ctrl_tb;
     #100 expect32("beats wrap", beats, 32'd1);
     force_beat = 1'b0;
     count_beat = 1'b0;
+    @(posedge clk_core);
+    #100 u_counters.rejects = 32'hFFFF_FFFF;
+    force_reject = 1'b1;
+    count_reject = 1'b1;
+    repeat (2) @(posedge clk_core);
+    #100 expect32("rejects wrap", rejects, 32'd1);
+    force_reject = 1'b0;
+    count_reject = 1'b0;
 
     ctrl_cycles(2);
     if (errors == 0) begin

@@ -165,10 +165,11 @@ module ctrl_top_tb;
     end
   endtask
 
-  task automatic send_event(input logic [10:0] session);
+  task automatic send_event(input logic [10:0] session, input logic [1:0] ev_type = 2'd0);
     ev_valid = 1'b1;
     ev_data = '0;
     ev_data[10:0] = session;
+    ev_data[12:11] = ev_type;
     ev_data[79:16] = 64'h1111_2222_3333_4444;
     do begin
       @(posedge clk_core);
@@ -216,7 +217,7 @@ module ctrl_top_tb;
     end
     wait_ready;
     check_known("after the sweep");
-    read_check(12'h000, 32'h4F52_4501);
+    read_check(12'h000, 32'h4F52_4502);
 
     // load session 100, then read it back
     write_ok(12'h010, {12'd0, 4'd1, 5'd0, 11'd1460}, OKAY);
@@ -246,6 +247,22 @@ module ctrl_top_tb;
     read_check(12'h10C, 32'd1);
     read_check(12'h110, 32'd0);
     read_check(12'h114, 32'd0);
+    read_check(12'h118, 32'd0);
+
+    // rejects of an open session, a closed one and a dialect 2 session without the hint
+    write_ok(12'h010, {12'd0, 4'd2, 5'd0, 11'd1460}, OKAY);
+    write_ok(12'h01C, 32'd101, OKAY);
+    send_event(11'd100, 2'd2);
+    send_event(11'd100, 2'd2);
+    send_event(11'd7, 2'd2);
+    send_event(11'd101, 2'd2);
+    send_event(11'd101, 2'd3);
+    ctrl_cycles(12);
+    read_check(12'h118, 32'd3);
+    read_check(12'h10C, 32'd2);
+    read_check(12'h114, 32'd2);
+    write_ok(12'h118, 32'd0, SLVERR);
+    read_check(12'h118, 32'd3);
 
     // a refused load is answered without reaching the core
     write_ok(12'h010, {12'd0, 4'd0, 5'd0, 11'd100}, OKAY);

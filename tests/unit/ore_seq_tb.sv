@@ -21,6 +21,7 @@ module ore_seq_tb;
   logic        count_event;
   logic        count_dropped;
   logic        count_hint_miss;
+  logic        count_reject;
 
   always #0.588 clk = ~clk;
 
@@ -43,7 +44,8 @@ module ore_seq_tb;
     .stall(stall),
     .count_event(count_event),
     .count_dropped(count_dropped),
-    .count_hint_miss(count_hint_miss)
+    .count_hint_miss(count_hint_miss),
+    .count_reject(count_reject)
   );
 
   // Reference state
@@ -59,6 +61,8 @@ module ore_seq_tb;
   int        dropped_seen = 0;
   int        misses_expected = 0;
   int        misses_seen = 0;
+  int        rejects_expected = 0;
+  int        rejects_seen = 0;
   int        events_seen = 0;
   int        waits_in_row = 0;
   int        longest_wait = 0;
@@ -111,6 +115,8 @@ module ore_seq_tb;
     accept_cycle.push_back(cycles);
     if (message.length > 8'd56 && !ev.long_hint)
       misses_expected++;
+    if (ev.ev_type == 2'd2)
+      rejects_expected++;
     rec.next_seq = rec.next_seq + 32'd1;
     rec.ring = rec.ring + 21'(message.length);
     rec.fill = message.split ? 11'(sum - 12'(prof.mss)) : (message.seg_end ? 11'd0 : 11'(sum));
@@ -163,10 +169,12 @@ module ore_seq_tb;
         dropped_seen++;
       if (count_hint_miss)
         misses_seen++;
+      if (count_reject)
+        rejects_seen++;
       if (count_event)
         events_seen++;
-      if ((^{ev_ready, cmd_ack, busy, disp_valid, count_event, count_dropped, count_hint_miss}) === 1'bx)
-        fail($sformatf("control output unknown after reset: %b", {ev_ready, cmd_ack, busy, disp_valid, count_event, count_dropped, count_hint_miss}));
+      if ((^{ev_ready, cmd_ack, busy, disp_valid, count_event, count_dropped, count_hint_miss, count_reject}) === 1'bx)
+        fail($sformatf("control output unknown after reset: %b", {ev_ready, cmd_ack, busy, disp_valid, count_event, count_dropped, count_hint_miss, count_reject}));
       if (dut.in_wait) begin
         waits_in_row++;
         if (waits_in_row > longest_wait)
@@ -445,6 +453,7 @@ module ore_seq_tb;
       send(k % 16, 1);
     end
     send_unhinted(20, 0);
+    send_unhinted(20, 2);
     settle();
 
     // Full rate, unsplit short messages from sessions over every bank
@@ -543,10 +552,13 @@ module ore_seq_tb;
       fail($sformatf("dropped count %0d, expected %0d", dropped_seen, dropped_expected));
     if (misses_seen != misses_expected)
       fail($sformatf("hint-miss count %0d, expected %0d", misses_seen, misses_expected));
+    if (rejects_seen != rejects_expected)
+      fail($sformatf("reject count %0d, expected %0d", rejects_seen, rejects_expected));
     if (events_seen != accepted)
       fail($sformatf("event count %0d, expected %0d", events_seen, accepted));
 
-    $display("%0d events, %0d messages, %0d dropped, %0d hint misses", accepted, messages, dropped_seen, misses_seen);
+    $display("%0d events, %0d messages, %0d dropped, %0d hint misses, %0d rejects", accepted, messages, dropped_seen,
+             misses_seen, rejects_seen);
     $display("records taken from UP itself %0d, UP %0d, WB %0d, IN copy %0d, entry drained at its hit %0d",
              from_self, from_up, from_wb, from_copy, drained_on_hit);
     if (from_self == 0 || from_up == 0 || from_wb == 0 || from_copy == 0 || drained_on_hit == 0)
