@@ -28,7 +28,7 @@ EARLY_OUT ?= build/signoff/early
 .DELETE_ON_ERROR:
 .PHONY: all tech synth check-vt model bench ci FORCE
 
-all: synth place cts gds
+all: synth gds
 
 # Stamps
 # Each stage depends on a stamp that holds the hash of its inputs. The stamp
@@ -114,6 +114,7 @@ FORCE:
 PNR_THREADS := $(THREADS)
 include flow/pnr.mk
 include flow/backend.mk
+include flow/eco.mk
 include flow/scan.mk
 include flow/views.mk
 include flow/analysis.mk

@@ -275,3 +275,83 @@ The grid and the feed plan were changed as below.
      - The plan and the integration notes give the counts and currents.
      - the grid stage's log
 
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the ``REJECTS`` counter as an ECO on release 1.0's final
+database. These cases were found by reading the change against that
+database before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-17
+     - serious
+     - No reroute ECO has routed clean on this die. On signoff-02's database
+       the detailed router left 4 violations and rewired three ``clk_core``
+       trunk nets that were not on its list, and on the release database it
+       kept 4 after rerouting 41 nets. The new counter needs more rerouting,
+       in the south-west corner where the trunk starts.
+     - Only new and changed nets are routed, with every other wire held as
+       fixed shapes, so the router cannot touch them. Nets with metal over a
+       new cell's site join the route, and where markers remain the nets at
+       them lose their wires and are routed again. Every net whose wire
+       changes is listed, and the step fails on any marker left.
+     - the ECO's route step (no marker left), and sign-off's routing, drc and
+       lvs checks on the release 1.1 database; each attempt in run record
+       eco-02
+   * - DR-18
+     - serious
+     - The counters are not clock-gated and sit on plain leaves of up to 25
+       sinks. Putting the 32 new flops on the nearest leaf would give about
+       57 sinks on one BUFx12 and a long leaf net, like the SRAM pin whose
+       97 um leaf reached 82 ps of slew, against sign-off's 60 ps at TT.
+     - The new flops get a leaf driver of their own, a copy of a counter
+       leaf's driver on its input net, placed at their centre and padded to
+       match that leaf, and listed under ``[frozen]``.
+     - sign-off's clock-pin slew and our clock report (skew, insertion) on
+       the release 1.1 database
+   * - DR-19
+     - moderate
+     - The 15 ``clk_core`` chains hold about 820 flops each. All 33 new flops
+       in one chain make about 853, and the scan check fails chains of one
+       clock that differ by more than 2% of the longest.
+     - The new flops are split over the three ``clk_core`` chains nearest to
+       them, the shortest first.
+     - the floorplan and scan check and the scan shift through every chain
+       on the release 1.1 database
+   * - DR-20
+     - moderate
+     - ``[frozen]`` placement fails on any start cell that moves or goes.
+       Sweeping the old read-mux gates, freeing sites for the new cells and
+       legalising resized cells each do that, and the existing reroute target
+       starts from the database before the threshold-voltage swaps (-39.9 ps
+       at SS).
+     - The ECO starts from the signed-off final database. The read mux
+       changes by adding a gate ahead of each changed D pin, fillers go only
+       where a new cell lands and are listed, start cells are locked while the
+       new ones are legalised, and a start cell may only be resized in place.
+     - sign-off's frozen check, judged, on the release 1.1 database
+   * - DR-21
+     - minor
+     - The testbench and the control unit test expect SLVERR at 0x118 and an
+       ``ID`` of 0x4F524501, so they fail on the changed RTL, and no run
+       counts rejects, so counter mutants would survive.
+     - The specification, model and tests change with the RTL: the new
+       ``ID``, ``REJECTS`` in the counter checker, another unmapped address in
+       place of 0x118, a reject of a closed session (``DROPPED`` only) and of
+       an open dialect-2 session without the hint (``REJECTS`` and
+       ``HINT_MISSES``).
+     - the testbench, mutants and coverage in CI on the release 1.1 RTL
+
+Two figures could not be settled by reading: the free sites near the
+counters, and the hold delay that the new core-to-control read paths need
+(about 80 ps each was expected from the existing counter reads). Both are
+measured in run record eco-02.

@@ -70,11 +70,13 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/gds.hash
 	$(call backend_run,gds,$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech_tcl=$(TECH_TCL) \
 	  -rd def_file=$(PNR_DIR)/final.def -rd top=$(PNR_BLOCK) -rd out_file=$@)
 
-.PHONY: cts clock-report route eco eco-reroute final gds
+# The whole layout from the current netlist. Release 1.1's GDS is the ECO's
+# (flow/eco.mk), so this is no longer the default.
+.PHONY: cts clock-report route eco eco-reroute final layout
 cts: $(PNR_DIR)/cts.odb $(PNR_DIR)/reports/cts/clock.passed
 clock-report: $(PNR_DIR)/reports/cts/clock.passed
 route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
 eco-reroute: $(PNR_DIR)/eco_routed.odb
 final: $(PNR_DIR)/final.odb
-gds: $(PNR_DIR)/final.gds
+layout: $(PNR_DIR)/final.gds

@@ -1,6 +1,7 @@
 # Placed instances against the size target, on the placement database given
 # as CHECK_ODB, and a breakdown by class of the database given as
-# BREAKDOWN_ODB (the final one)
+# BREAKDOWN_ODB (the final one), with an ECO's cells apart when its start is
+# given as ECO_START_ODB
 
 # Two lanes measured 53,815 placed instances at placement; one lane halves the
 # event rate, so the target follows the full function.
@@ -72,6 +73,23 @@ if {$unplaced > 0 || abs($ratio - 1) > $tolerance} {
 }
 set at_placement $placed
 
+# Cells of an ECO
+# With ECO_START_ODB, a cell that the ECO's start database lacks is counted
+# in a class of its own, whatever its name.
+set start_names [dict create]
+if {[info exists ::env(ECO_START_ODB)]} {
+  if {![file exists $::env(ECO_START_ODB)]} {
+    puts "FAIL: ECO_START_ODB names no database"
+    exit 1
+  }
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(ECO_START_ODB)
+  foreach inst [[[$start_db getChip] getBlock] getInsts] {
+    dict set start_names [$inst getName] 1
+  }
+  odb::dbDatabase_destroy $start_db
+}
+
 # Breakdown
 # Read into a database of its own, since the session holds one already
 set final_db [odb::dbDatabase_create]
@@ -80,7 +98,11 @@ set counts [dict create]
 set total 0
 foreach inst [[[$final_db getChip] getBlock] getInsts] {
   if {[counted $inst]} {
-    dict incr counts [classify $inst]
+    if {[dict size $start_names] > 0 && ![dict exists $start_names [$inst getName]]} {
+      dict incr counts "ECO cells"
+    } else {
+      dict incr counts [classify $inst]
+    }
     incr total
   }
 }

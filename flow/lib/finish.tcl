@@ -14,7 +14,10 @@ foreach cell $fill_cells {
     lappend fill_masters [regsub {_L$} $cell _$flavour]
   }
 }
-filler_placement [lsort -unique $fill_masters]
+# An ECO's fill takes a prefix of its own, so that no new filler takes the
+# name of one that the start database placed or removed.
+set fill_prefix [expr {[info exists ::env(FILL_PREFIX)] ? $::env(FILL_PREFIX) : "FILLER_"}]
+filler_placement -prefix $fill_prefix [lsort -unique $fill_masters]
 check_placement -verbose
 
 # Supplies

@@ -75,6 +75,10 @@ select -assert-none t:DFFHQx4* t:DFFLQx4* t:DFFASRHQN*
 
 # Netlist and statistics
 write_verilog -noattr -noexpr -nohex -nodec [file join $out_dir $top.v]
+# An ECO patch is read back into the layout from its JSON netlist.
+if {[info exists ::env(SYNTH_JSON)] && $::env(SYNTH_JSON)} {
+  write_json [file join $out_dir $top.json]
+}
 
 set stat_args {}
 foreach lib [concat $synth(map_libs) $synth(macro_libs)] {

@@ -1,0 +1,137 @@
+# Release 1.1: the functional ECO on release 1.0's final database
+#
+# Release 1.0 is built by its own flow from its commit, in a folder of its
+# own, and never from a stored database. The ECO stages then work on a copy
+# of its final database in build/eco.
+
+BASE_COMMIT := 3ffa559
+BASE_DIR := build/release-1.0
+BASE_SRC := $(BASE_DIR)/src
+BASE_PNR := $(BASE_SRC)/build/pnr
+BASE_FINAL := $(BASE_PNR)/final.odb
+# The base runs its own make with nothing of ours on its command line.
+BASE_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u MFLAGS $(MAKE) -C $(BASE_SRC) THREADS=$(THREADS)
+
+ECO_DIR := build/eco
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH_TOP := eco_rejects
+ECO_PATCH := $(ECO_PATCH_DIR)/$(ECO_PATCH_TOP).json
+ECO_ROUTE_THREADS := 8
+
+ECO_ENV = BLOCK=$(PNR_BLOCK) BLOCK_DIR=flow/$(PNR_BLOCK) PNR_DIR=$(ECO_DIR) \
+  TECH_TCL=$(TECH_TCL) NETLIST=$(NETLIST) SDC=$(PNR_SDC)
+ECO_OPENROAD = $(ECO_ENV) openroad -exit -no_splash -threads $(PNR_THREADS)
+
+define eco_hash
+$(ECO_DIR)/$(1).hash: $(2) pnr-force
+	@mkdir -p $(ECO_DIR)
+	@cat $(2) | sha256sum | cmp -s - $$@ || (cat $(2) | sha256sum > $$@)
+endef
+
+define eco_run
+$(BACKEND_TIME) $(ECO_DIR)/$(1).time env $(2) > $(ECO_DIR)/$(1).log 2>&1 || (tail -40 $(ECO_DIR)/$(1).log; exit 1)
+endef
+
+# Release 1.0 source, from its commit
+$(BASE_DIR)/commit.txt: pnr-force
+	@mkdir -p $(BASE_DIR)
+	@echo $(BASE_COMMIT) | cmp -s - $@ || echo $(BASE_COMMIT) > $@
+
+$(BASE_SRC)/Makefile: $(BASE_DIR)/commit.txt
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_SRC)
+	git archive $(BASE_COMMIT) | tar -x -m -C $(BASE_SRC)
+
+# Release 1.0's own record, which its sign-off run compares its figures with
+runs/release-1.0/signoff.csv:
+	test -s $@
+
+.PHONY: gds base-gds base-record base-rc-fit base-stage-margins eco-patch eco-route eco-gds
+base-gds: $(BASE_SRC)/Makefile
+	$(BASE_MAKE) gds
+
+# The base is built first and on its own, so that the ECO's stages see its
+# final database as a plain file whose date changes only when it is rebuilt.
+gds:
+	$(MAKE) base-gds
+	$(MAKE) eco-gds
+
+# Sign-off of the rebuilt release 1.0 with its own configuration and its
+# recorded figures: SIGNOFF PASS there means the rebuild agrees with them.
+base-record: $(BASE_SRC)/Makefile runs/release-1.0/signoff.csv
+	mkdir -p $(BASE_SRC)/runs
+	cp runs/release-1.0/signoff.csv $(BASE_SRC)/runs/signoff.csv
+	$(BASE_MAKE) signoff-run
+
+# The layer RC fit and the stage margins are figures of a whole run, so
+# release 1.1 takes them from the rebuilt release 1.0.
+base-rc-fit: base-record
+	$(BASE_MAKE) rc-fit SIGNOFF_REPORT=build/signoff/dronero_ore/report.json
+
+base-stage-margins: base-gds
+	$(BASE_MAKE) stage-margins
+
+# Patch netlist
+$(ECO_PATCH_DIR)/inputs.sha: $(TECH_YOSYS) FORCE
+	@$(STAMP) $@ flow/lib/synth.tcl flow/lib/abc.script eco/synth.tcl eco/$(ECO_PATCH_TOP:eco_%=%).sv $(TECH_YOSYS) -s "$$(yosys -V)"
+
+$(ECO_PATCH): $(ECO_PATCH_DIR)/inputs.sha
+	TECH_YOSYS=$(TECH_YOSYS) BLOCK_SYNTH=eco/synth.tcl RTL_FILES=eco/$(ECO_PATCH_TOP:eco_%=%).sv RTL_DIRS=eco/ \
+	  SYNTH_OUT=$(ECO_PATCH_DIR) SYNTH_JSON=1 yosys -q -l $(ECO_PATCH_DIR)/yosys.log -c flow/lib/synth.tcl
+	grep -A3 "Chip area" $(ECO_PATCH_DIR)/stat.txt
+
+# Patch, placement, clock leaf, scan and hold
+$(eval $(call eco_hash,patch,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/eco_patch.tcl flow/$(PNR_BLOCK)/eco.tcl flow/$(PNR_BLOCK)/clock.tcl))
+
+$(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt &: $(BASE_FINAL) $(ECO_PATCH) $(NETLIST) $(ECO_DIR)/patch.hash
+	$(call eco_run,patch,ECO_START=$(BASE_FINAL) ECO_PATCH_JSON=$(ECO_PATCH) ECO_REFERENCE=$(NETLIST) \
+	  $(ECO_OPENROAD) flow/lib/eco_patch.tcl)
+	cat $(ECO_DIR)/reports/eco_patch/summary.txt
+
+# Route of the new and changed nets alone
+$(eval $(call eco_hash,route,$(TECH_TCL) flow/lib/eco_route.py))
+
+$(ECO_DIR)/route.odb: $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt $(ECO_DIR)/route.hash
+	$(call eco_run,route,ECO_INPUT=$(ECO_DIR)/eco_placed.odb ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	  $(ECO_ENV) openroad -python -exit -no_splash -threads $(ECO_ROUTE_THREADS) flow/lib/eco_route.py)
+	cat $(ECO_DIR)/reports/eco_route/summary.txt
+
+# Threshold-voltage repair on the routed wires, as the full flow does it
+$(eval $(call eco_hash,vt,$(PNR_COMMON) $(PNR_SDC) flow/lib/eco.tcl flow/$(PNR_BLOCK)/eco.tcl))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/route.odb $(ECO_DIR)/vt.hash
+	$(call eco_run,eco_setup,ECO_STEP=setup $(ECO_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl)
+	$(call eco_run,eco_hold,ECO_STEP=hold $(ECO_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl)
+	cat $(ECO_DIR)/reports/eco_setup/summary.txt $(ECO_DIR)/reports/eco_hold/summary.txt
+
+# Fill and GDS
+$(eval $(call eco_hash,final,$(PNR_COMMON) flow/lib/finish.tcl))
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def &: $(ECO_DIR)/eco.odb $(ECO_DIR)/final.hash
+	$(call eco_run,final,FILL_PREFIX=ECO_FILLER_ $(ECO_OPENROAD) flow/lib/finish.tcl)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(TECH_TCL) flow/lib/stream.py
+	$(call eco_run,gds,$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech_tcl=$(TECH_TCL) \
+	  -rd def_file=$(ECO_DIR)/final.def -rd top=$(PNR_BLOCK) -rd out_file=$@)
+
+eco-patch: $(ECO_DIR)/eco_placed.odb
+eco-route: $(ECO_DIR)/route.odb
+eco-gds: $(ECO_DIR)/final.gds
+
+# Sign-off's [frozen] exceptions, written from this run's patch reports.
+# Release 1.0's rebuild is not bit-exact (the placer mirrored two cells
+# differently between two rebuilds, and the tree's repair moved 1,174 cells
+# after that), so the fillers that the ECO removes follow the rebuild, and
+# each run writes its own list before sign-off reads it. The committed file
+# is the release run's.
+FROZEN_EXCEPT := signoff/$(DESIGN).frozen.toml
+.PHONY: frozen-except
+frozen-except: $(ECO_DIR)/eco_placed.odb
+	python3 scripts/frozen_except.py $(ECO_DIR)/reports/eco_patch $(FROZEN_EXCEPT)
+	git diff --stat -- $(FROZEN_EXCEPT) 2>/dev/null || true
+
+# Floorplan picture for the README, from the final GDS and DEF
+.PHONY: picture
+picture: $(ECO_DIR)/layout.png
+$(ECO_DIR)/layout.png: $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(TECH_TCL) scripts/gds_png.py
+	python3 scripts/gds_png.py --gds $(ECO_DIR)/final.gds --def $(ECO_DIR)/final.def --tech-tcl $(TECH_TCL) --out $@
