@@ -87,6 +87,7 @@ $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt &: $(BASE_FINAL) $(ECO_PATC
 	$(call eco_run,patch,ECO_START=$(BASE_FINAL) ECO_PATCH_JSON=$(ECO_PATCH) ECO_REFERENCE=$(NETLIST) \
 	  $(ECO_OPENROAD) flow/lib/eco_patch.tcl)
 	cat $(ECO_DIR)/reports/eco_patch/summary.txt
+	cp $(BASE_PNR)/regions.tcl $(ECO_DIR)/regions.tcl
 
 # Route of the new and changed nets alone
 $(eval $(call eco_hash,route,$(TECH_TCL) flow/lib/eco_route.py))
