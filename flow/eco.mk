@@ -119,18 +119,6 @@ eco-patch: $(ECO_DIR)/eco_placed.odb
 eco-route: $(ECO_DIR)/route.odb
 eco-gds: $(ECO_DIR)/final.gds
 
-# Sign-off's [frozen] exceptions, written from this run's patch reports.
-# Release 1.0's rebuild is not bit-exact (the placer mirrored two cells
-# differently between two rebuilds, and the tree's repair moved 1,174 cells
-# after that), so the fillers that the ECO removes follow the rebuild, and
-# each run writes its own list before sign-off reads it. The committed file
-# is the release run's.
-FROZEN_EXCEPT := signoff/$(DESIGN).frozen.toml
-.PHONY: frozen-except
-frozen-except: $(ECO_DIR)/eco_placed.odb
-	python3 scripts/frozen_except.py $(ECO_DIR)/reports/eco_patch $(FROZEN_EXCEPT)
-	git diff --stat -- $(FROZEN_EXCEPT) 2>/dev/null || true
-
 # Floorplan picture for the README, from the final GDS and DEF
 .PHONY: picture
 picture: $(ECO_DIR)/layout.png

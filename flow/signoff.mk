@@ -28,7 +28,6 @@ signoff:
 	    stage-margins "$(MAKE) base-stage-margins" > $(BASE_CHECKS_LOG) 2>&1 & base=$$!; \
 	scripts/ci_steps.sh \
 	    gds "$(MAKE) eco-gds" \
-	    frozen-except "$(MAKE) frozen-except" \
 	    signoff "$(MAKE) signoff-run" \
 	    scan-shift "$(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL_DB) SCAN_SHIFT_DIR=build/scan/final" \
 	    xcheck "scripts/xcheck.sh" \
