@@ -93,7 +93,7 @@ $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt &: $(BASE_FINAL) $(ECO_PATC
 $(eval $(call eco_hash,route,$(TECH_TCL) flow/lib/eco_route.py))
 
 $(ECO_DIR)/route.odb: $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt $(ECO_DIR)/route.hash
-	$(call eco_run,route,ECO_INPUT=$(ECO_DIR)/eco_placed.odb ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	$(call eco_run,route,ECO_INPUT=$(ECO_DIR)/eco_placed.odb ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_SCRIPT=flow/lib/eco_route.py \
 	  $(ECO_ENV) openroad -python -exit -no_splash -threads $(ECO_ROUTE_THREADS) flow/lib/eco_route.py)
 	cat $(ECO_DIR)/reports/eco_route/summary.txt
 
