@@ -9,8 +9,12 @@ BASE_DIR := build/release-1.0
 BASE_SRC := $(BASE_DIR)/src
 BASE_PNR := $(BASE_SRC)/build/pnr
 BASE_FINAL := $(BASE_PNR)/final.odb
-# The base runs its own make with nothing of ours on its command line.
-BASE_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u MFLAGS $(MAKE) -C $(BASE_SRC) THREADS=$(THREADS)
+# The base runs its own make with nothing of ours on its command line. A
+# variable given to our make reaches the base through the environment too,
+# so SIGNOFF_ARGS is emptied: in the release run --record reached the base's
+# sign-off, which then wrote its figures instead of comparing them.
+BASE_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u MFLAGS -u SIGNOFF_ARGS \
+  $(MAKE) -C $(BASE_SRC) THREADS=$(THREADS) SIGNOFF_ARGS=
 
 ECO_DIR := build/eco
 ECO_PATCH_DIR := $(ECO_DIR)/patch
@@ -65,7 +69,10 @@ base-record: $(BASE_SRC)/Makefile runs/release-1.0/signoff.csv
 
 # The layer RC fit and the stage margins are figures of a whole run, so
 # release 1.1 takes them from the rebuilt release 1.0.
-base-rc-fit: base-record
+# It reads the base's sign-off report, which base-record writes; as a
+# prerequisite, the phony base-record ran the whole base sign-off twice.
+base-rc-fit: $(BASE_SRC)/Makefile
+	test -s $(BASE_SRC)/build/signoff/dronero_ore/report.json
 	$(BASE_MAKE) rc-fit SIGNOFF_REPORT=build/signoff/dronero_ore/report.json
 
 base-stage-margins: base-gds
