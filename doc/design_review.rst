@@ -299,14 +299,14 @@ database before the ECO was built.
        trunk nets that were not on its list, and on the release database it
        kept 4 after rerouting 41 nets. The new counter needs more rerouting,
        in the south-west corner where the trunk starts.
-     - Only new and changed nets are routed, with every other wire held as
-       fixed shapes, so the router cannot touch them. Nets with metal over a
-       new cell's site join the route, and where markers remain the nets at
-       them lose their wires and are routed again. Every net whose wire
-       changes is listed, and the step fails on any marker left.
-     - the ECO's route step (no marker left), and sign-off's routing, drc and
-       lvs checks on the release 1.1 database; each attempt in run record
-       eco-02
+     - Only new and changed nets are routed. Wires away from them are held
+       as fixed shapes, so the router cannot touch them, and nets with metal
+       within 1 um of the route stay regular wires, which the router checks
+       and may rework. Nets with metal over a new cell's site join the route.
+       Every net whose wire changes is listed.
+     - the ECO's route step and sign-off's routing, drc and lvs checks on
+       the release 1.1 database; each set-up in run record eco-02. Not
+       closed: 46 routing and 5 drc markers remain (signoff-06)
    * - DR-18
      - serious
      - The counters are not clock-gated and sit on plain leaves of up to 25
@@ -353,5 +353,7 @@ database before the ECO was built.
 
 Two figures could not be settled by reading: the free sites near the
 counters, and the hold delay that the new core-to-control read paths need
-(about 80 ps each was expected from the existing counter reads). Both are
-measured in run record eco-02.
+(about 80 ps each was expected from the existing counter reads). Run record
+eco-02 measures both: 3,062 fillers within 6 um of the targets gave room for
+all 234 new cells (312 removed under them), and no new read path needed a
+delay cell (worst hold slack 56.8 ps on the placement estimate).

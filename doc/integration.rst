@@ -367,7 +367,14 @@ the Makefile, and then gets every make target listed below.
        clustering, stage gates and their clones, trunk, and the setup and hold
        margins of the tree and global-route repairs
    * - ``flow/BLOCK/eco.tcl``
-     - the ECO's margins and cells
+     - the timing ECO's margins and cells, and for a functional ECO the
+       patch's top module and the pins that its ports tap or take over
+       (``eco_inputs``, ``eco_outputs``, ``eco_clocks``), where its flops
+       start, the filler window and the scan chains it joins
+   * - ``eco/``
+     - a functional ECO's patch RTL and its synthesis settings, read by
+       ``flow/lib/eco_patch.tcl`` and routed by ``flow/lib/eco_route.py``
+       (``flow/eco.mk``)
    * - ``flow/BLOCK/layer_rc.tcl``
      - fitted layer capacitance for the global-route estimate, written by
        ``make rc-fit`` (optional)
@@ -391,7 +398,11 @@ the Makefile, and then gets every make target listed below.
    * - ``make cts``, ``make clock-report``
      - clock tree with repair, and the insertion, skew and slew report
    * - ``make gds``
-     - global and detailed route, ECO, fill, final database and GDS
+     - release 1.0 built by its own flow from its commit (3ffa559), then the
+       release 1.1 ECO on its final database through fill and GDS
+   * - ``make layout``
+     - global and detailed route, timing ECO, fill, final database and GDS of
+       the current netlist as a new layout, which no release uses
    * - ``make views``
      - the hand-off views and their checks
    * - ``make signoff``

@@ -192,3 +192,24 @@ figure. Each run has a record of its own in this folder.
      - 10,664
      - signoff-05.rst
 
+   * - eco-02
+     - 1d4ea66, 8024678
+     - release 1.1 ECO on release 1.0 rebuilds: patch, seven route set-ups, a
+       rehearsal sign-off without frozen
+     - +5.1
+     - 0
+     - -
+     - -
+     - 122 routing markers, 42 deck (rehearsal)
+     - -
+     - eco-02.rst
+   * - signoff-06 (release 1.1)
+     - 8024678
+     - ECO sign-off, SIGNOFF FAIL (routing, drc)
+     - +5.1
+     - 0
+     - +3.9
+     - -
+     - 46 routing markers, 5 deck
+     - 10,696
+     - signoff-06.rst

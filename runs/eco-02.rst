@@ -49,35 +49,56 @@ flops than release 1.0's did.
 Route
 -----
 
-The route step holds every wire that is not on its list as special wiring,
-so the detailed router takes it as fixed. A first test rerouted the 80 nets
-of the ``hint_misses`` flops on release 1.0's database in this way: 118
-violations after the first iteration, 0 after the sixth, with every other
-wire unchanged.
+The route step holds wires that are not on its list as special wiring, so
+the detailed router takes them as fixed and never reworks them, and its
+workers have little to do away from the ECO. A first test rerouted the 80
+nets of the ``hint_misses`` flops on release 1.0's database in this way: 118
+violations after the first iteration, 0 after the sixth.
 
 .. list-table::
    :header-rows: 1
 
    * - try
-     - base
-     - nets
-     - violations by iteration
+     - nets routed, nets kept as regular wires beside them
+     - router's violations by iteration
      - result
    * - 1
-     - signoff-05's build
-     - 288 (new and changed)
-     - 1,383, 350, 388, 216, 143, 136, 134, ... 98 after 16
+     - 288 (new and changed), none
+     - 1,383, 350, 388, 216, 143, ... 98 after 16
      - stopped; 84 of 134 markers at the 7th iteration were M2 shorts
    * - 2
-     - signoff-05's build
-     - 551 (288, and 263 with M1 or M2 metal over a new cell)
+     - 551 (288 and 263 with M1 or M2 metal over a new cell), none
      - 1,418, 262, 258, 9, 8, 0
      - routed, then signal 11 in the router's write-back
    * - 3
-     - rebuild at 3ffa559
-     - 547 (288 and 259)
+     - 547 (288 and 259), none
      - 1,473, 254, 239, 41, 0
-     - routed and written, 9 min 54 s on 8 threads, 7.2 GB
+     - written; sign-off's routing check found 122 markers and drc 42
+       (rehearsal below)
+   * - 4
+     - 547, and the 9,149 nets within 1 um of their guides
+     - 2,363, 359, 315, 233, 232 (stopped by hand at 232)
+     - the 232 were end-of-line markers of the kind that the router's
+       checker also finds on the untouched start (below)
+   * - 5
+     - 547, none; then the 185 nets at the router checker's 139 markers,
+       with the 1,846 nets within 0.5 um of those markers
+     - second attempt 2,084, 369, 307, ... 239 after 8
+     - 236 markers on nets routed or changed; worse
+   * - 6
+     - the same 185, none
+     - 
+     - 129 markers on nets routed or changed
+   * - 7
+     - the same 185, none, held wires drawn 20 nm longer at each end
+     - 1,800, 436, 358, 131, 69, 58, 46, 46
+     - 167 markers on nets routed or changed
+   * - release
+     - as try 4, eight iterations, in the release run
+     - 2,363, 359, 315, 233, 232, 232, 232, 232, 232
+     - 120 nets beside the route changed; 85 markers of the router's checker
+       on nets routed or changed, 304 on the start's wires alone;
+       19 min 14 s on 8 threads, 16.5 GB; sign-off's verdict in signoff-06
 
 The markers of the first try sat on the new cells. A new cell stands on a
 former filler site, under M2 wires that were routed when nothing there needed
@@ -96,8 +117,31 @@ and the 234 new cells carried none (-1). On 40 of the nets, with the other
 wires held, the crash came back when each new cell took the index of a start
 cell of the same master, orientation and track offset, and did not come when
 every index and every master's stored access was cleared. The route step now
-clears them all before routing, and the router computes and writes them
-afresh.
+clears them before every global route.
+
+The third try was clean by the router's count, but sign-off found 119
+corner-spacing and end-of-line markers between a routed net and a held one,
+and 3 between held nets (M2.S.6 and M3.S.6 in the deck). The router does not
+hold new wires to those rules against special wiring. Later tries therefore
+kept nets beside the route as regular wires. Routing only the nets at the
+markers again, with everything else held, did not converge (tries 5 to 7).
+A second attempt in the same session also lost its pins (DRT-0218, guide not
+connected to design), because the global router keeps state between calls,
+so each attempt now runs in a session of its own.
+
+The router's own checker (``drt::check_drc``) is not a usable gate here: on
+release 1.0's untouched final database it finds 103 markers in the
+south-west 60 um square alone (63 end-of-line keep-out, 18 corner spacing, 14
+metal spacing, 5 end-of-line spacing, 3 minimum width), where sign-off's
+routing check passes. The route step reports its markers, split into those
+on nets it routed or changed and those on the start's wires alone, and
+fails only on a net left without wire. Sign-off's routing and drc checks
+judge the route.
+
+The release run listed 700 nets as rerouted: the 547 routed, the 120 whose
+wires changed beside them, and 66 nets named by the checker's markers, which
+the step adds to its list although with one attempt it does not route them
+again (their wires did not change). The list is therefore a superset.
 
 Rehearsal
 ---------
@@ -106,28 +150,43 @@ On the third try's database, the threshold-voltage ECO found nothing to
 swap (setup +5.1 ps at SS; hold +0.4 ps with all three corners in one
 session, on ``ev_data[255]`` to ``u_seq.in_data[255]``, a start path), and
 fill placed 238 fillers. ``signoff run`` without ``frozen``, ``record``,
-``mutants`` and ``coverage``:
-
-::
+``mutants`` and ``coverage`` failed on routing and drc and passed every
+other check it ran::
 
     PASS  slack        36 of 36 items passed
     PASS  equiv        6 of 6 items passed
     PASS  lvs          7 of 7 items passed
     PASS  clocks       16 of 16 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  rtl          6 of 6 items passed
-    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  drc          3 of 5 items passed
+            fail rule/M2.S.6: 9 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+            fail rule/M3.S.6: 33 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+    FAIL  routing      4 of 11 items passed
+            fail rules/Corner_Spacing/M2: 27, M3: 78, M4: 1; Lef58EolKeepOut M3: 9, M4: 3; ...
 
 Our own checks on that database: the scan shift passed through all 16 chains
 (1,662 shift cycles), the floorplan and scan check passed with clk_core
 chains of 819 to 830 flops, SLVT is 1.2% (808 of 66,966), and the clock
 report gave clk_core skew 68.2, 65.5 and 63.7 ps and mean insertion 372.4 ps
-at SS (clk_ctrl 414.1 ps), with the slew inside the tree at 181.5 ps, as in
-release 1.0. The floorplan check first stopped on a missing
-``build/eco/regions.tcl``, which the ECO stage now copies from the base.
+at SS (clk_ctrl 414.1 ps), with the slew inside the tree at 181.5 ps. The
+floorplan check first stopped on a missing ``build/eco/regions.tcl``, which
+the ECO stage now copies from the base.
 
-Not run on this database: ``frozen`` and the size check (their start, the
-deleted base, was gone), ``mutants`` and ``coverage`` (run on the same RTL
-with the bench), and the ``routing``, ``drc``, ``ir`` and ``gatesim``
-results, which were still running when the release run started; the release
-run (signoff-06) has them.
+Frozen check
+------------
+
+On a patched copy of release 1.0's final database, ``frozen`` with the 312
+removed fillers listed failed: "312 frozen.except names that match no
+change". The check does not count a removed filler as a placement change, so
+the configuration names only the new flops and their leaf driver, by
+pattern, and the list of removed fillers stays in the patch step's report
+(``removed_fillers.txt``). With that the check passed 6 of 6 items:
+cells_added 234, cells_removed 0, cells_resized 0, cells_moved 0.
+
+Not run
+-------
+
+``frozen`` and the size check on the rehearsal database, whose start had
+been deleted; tries 4 to 7 were judged by the router's checker only, not by
+sign-off.

@@ -8,7 +8,7 @@ build folder, from 22:42 to 00:06 UTC. Every check of the sign-off run passed
 except ``record``, which failed only because the pending list still held a row
 for it ("nothing fails under the pending row dronero_ore:record: remove the
 row"), and the step's own log was lost to a missing folder. Commit ace0cc3 on
-the branch ``candidate-04`` fixes those two and changes no stage's input, so
+main fixes those two and changes no stage's input, so
 ``make signoff`` in the same clone at ace0cc3 reused every stage by its
 content hash and ran the sign-off command and our own checks again on the same
 database. The figures below are from that run unless marked.

@@ -9,89 +9,160 @@ beats with a ones'-complement sum for the offload block. It is one flat ASAP7
 block, `dronero_ore`, at 850 MHz, with eight 256x64 record SRAMs, one 2048x39
 profile SRAM and an AXI4-Lite control port.
 
-Release 1.0 is signed off: the sign-off command ended **SIGNOFF PASS** on
-the release database, built by one `make signoff` from a clean clone. Two of
-the project's own checks still miss their targets (slew inside the clock tree,
-the layer RC fit); they are listed below and in `signoff/pending`.
+Release 1.1 is the latest release. It adds the `REJECTS` counter at 0x118
+and raises `ID` to 0x4F524502, as a functional ECO on release 1.0's final
+database, which `make` rebuilds from release 1.0's commit. Its sign-off and
+the figures below come from the release run signoff-06; the verdict and what
+stays open are under Release 1.1.
 
-![Dronero-ORE, release 1.0](doc/img/layout_routed.png)
+![Dronero-ORE floorplan, release 1.1](doc/img/layout_routed.png)
 
-The routed block of release 1.0, drawn from its GDS by `scripts/gds_png.py`
-with M4 red, M5 green, M6 blue and M7 yellow. The die is 143.424 by 228.96 um:
-the ingress strip on the west edge, the two bank columns either side of the
+The floorplan of release 1.1, drawn from its GDS and DEF by
+`scripts/gds_png.py` (`make picture`): the die and core outlines, each macro
+outlined and named with a mark at its origin corner, the standard-cell rows,
+the placement blockages, the pins as ticks on the die edge, and the signal
+metal M2 to M7 as muted density per layer, with the power straps faint. The
+die is 143.424 by 228.96 um: the two bank columns either side of the
 sequencer channel, the tall profile SRAM, and the packer on the east edge.
-The drop maps of both rails from the same run are `doc/img/drop_vdd.png` and
+The drop maps of both rails are release 1.0's, `doc/img/drop_vdd.png` and
 `doc/img/drop_vss.png`.
+
+## Releases
+
+Each release is named by its commit on main and stays buildable from it.
+
+| release | commit | what it contains | sign-off | run |
+|---|---|---|---|---|
+| 1.1 (latest) | 8024678 | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database; timing models with early and late arcs | SIGNOFF FAIL (routing, drc); not signed off | signoff-06 |
+| 1.0 | 3ffa559 | the first release | SIGNOFF PASS | signoff-05 |
+
+## Release 1.1
+
+* Content: the `REJECTS` counter at 0x118 (reject events of open
+  sessions) and `ID` 0x4F524502, as revision 2 of the interface
+  specification's Control registers section says; timing models
+  with early and late arcs; a floorplan picture.
+* Built by `make gds`: release 1.0 from its commit 3ffa559 by its own flow in
+  `build/release-1.0`, then the ECO on its final database in `build/eco`
+  (flow/eco.mk). The patch (eco/rejects.sv) is synthesised by the block's
+  synthesis script and added as new cells on sites taken from fillers beside
+  the counters, every start cell locked. Its ports tap pins of the start
+  database, and a new gate goes ahead of each changed read-data and response
+  D pin, so no start cell is removed. The new flops get their own leaf driver
+  and join the three nearest clk_core chains. Only the new and changed nets
+  are routed, with the wires far from them held fixed. Threshold-voltage
+  repair, fill and GDS follow as in the full flow.
+* Run: a clone of main built the base with `make base-gds` at 1d4ea66 and
+  ran release 1.0's sign-off on it against its recorded figures (SIGNOFF
+  PASS, record 24 of 24); `make signoff THREADS=8 SIGNOFF_ARGS=--record` then
+  ran in the same clone at 8024678, whose changes touch no input of the
+  base, from 08:26 UTC on 2026-12-26 (runs/signoff-06.rst). It was not one
+  run from an empty build folder.
+* Verdict: **SIGNOFF FAIL** on routing and drc, so release 1.1 is **not
+  signed off**: `26 passed; failed: routing, drc; not applicable: lock,
+  antenna, rebuilt, levels, faults, record`. `frozen` and `equiv` were judged
+  and passed. `runs/signoff.csv` holds the figures of this run.
+* The ECO: 234 cells added (233 patch cells with 33 flops, and one leaf
+  driver; no pad and no delay cell was needed), 312 fillers removed under
+  them (listed in the patch step's report), 13 start cells swapped to a
+  faster flavour in place by the threshold-voltage repair, none moved or
+  removed, and 664 nets rerouted by sign-off's count (the route step's list
+  of 700 is a superset). Frozen: cells_added 234, cells_removed 0,
+  cells_resized 13, cells_moved 0, nets_rerouted 664.
+* Worst slacks before the ECO (the release 1.0 rebuild) and after: setup at
+  SS +5.1 and +5.1 ps, hold +3.8 and +3.9 ps (FF). The new core-to-control
+  read paths needed no delay cell: on the placement estimate their worst hold
+  slack was 56.8 ps, because the clock reaches the read-data flops about 42
+  ps after the counters and the path runs across the south-west corner.
+* `make views` built every view from the release 1.1 database; each passed,
+  with the late and early timing models within +0.6 ps of flat timing.
+* Open, in `signoff/pending`:
+  * routing: 46 markers (corner spacing on M3 and M4, end-of-line rules on
+    M3), each between a wire that the ECO's route laid or changed and a
+    neighbour. The detailed router does not hold new wires to these rules
+    against wires held as special wiring. Seven route set-ups are in
+    runs/eco-02.rst; the release uses the best (122 markers in the first
+    rehearsal, 46 here).
+  * drc: 5 M3.S.6 corner-spacing markers in the deck's sampled windows, the
+    same cause.
+  * the ECO's route step (`eco_reroute`): it cannot yet route clean, and the
+    router's own checker cannot gate it, since it finds 103 markers on
+    release 1.0's untouched database in the south-west 60 um square alone.
+  * the slew inside the clock tree: 181.5 ps at SS on the builder's upper
+    levels against our 60 ps at every pin (release 1.0: 188.3 ps); sign-off's
+    bar on the sink pins passes at 49.2 ps at TT.
+  * the layer RC fit, from the release 1.0 rebuild: 57.4% of nets within 10%
+    against 90%.
+* Known limits that no check fails: the base rebuild is not bit-exact (two
+  cells mirrored differently at placement); in the release run itself the
+  base's sign-off recorded its figures instead of comparing them, fixed after
+  the run; the GDS view is copied, not compared; there is no shift-mode
+  Liberty; the kit's full deck flags M8.S.8, V5.M6.AUX.2 and V7.M8.AUX.2 in
+  the grid, which sign-off does not judge (DR-8h). The producer must set the
+  long-message hint (doc/integration.rst). CI on a fresh clone of 8024678
+  with an empty HOME passed (7 steps) in 1,434 s while the release run shared
+  the machine, over the 20-minute aim; unloaded runs took 714 and 755 s
+  before.
 
 ## Release 1.0
 
-* Commit 3ffa559 (tag `v1.0`). `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-  ran once in a clean clone of it with an empty build folder on 2026-12-26,
-  00:13 to 01:52 UTC (runs/signoff-05.rst).
+* Commit 3ffa559. `make signoff THREADS=8 SIGNOFF_ARGS=--record` ran once in
+  a clean clone of it with an empty build folder on 2026-12-26, 00:13 to
+  01:52 UTC (runs/signoff-05.rst).
 * Verdict: `SIGNOFF PASS dronero_ore: 28 passed; not applicable: frozen,
-  antenna, rebuilt, levels, faults, record`. `runs/signoff.csv` holds the
-  figures that run recorded. `make signoff` itself ended with 8 of its 10
-  steps passed: our clock report and the RC fit fail, as below.
+  antenna, rebuilt, levels, faults, record`. `runs/release-1.0/signoff.csv`
+  holds the figures that run recorded. `make signoff` itself ended with 8 of
+  its 10 steps passed: our clock report and the RC fit failed.
 * `make views` in the same clone built every hand-off view from the release
-  database, and each passed its check (timing models within 0.6 ps of flat
-  timing on the listed arcs, against 2 ps).
-* Still open, in `signoff/pending`:
-  * slew inside the clock tree: 188.3 ps at SS on the builder's upper levels
-    against our 60 ps limit at every pin. Three attempts failed (runs/cts-03.rst):
-    net splitting, builder settings, and repeaters, which cost the insertion
-    and skew targets. Sign-off's own bar on the sink pins passes (51.3 ps at TT).
-  * layer RC fit: 57.1% of nets over 20 um within 10% against 90%, because
-    coupling to each net's own neighbours spreads the capacitance per um from
-    0.126 to 0.217 fF/um (runs/rcfit-02.rst). Its second target passes.
-  * the delay-cell ECO with a reroute (`make eco-reroute`) left 4 router
-    violations on signoff-02's database (runs/eco-01.rst) and again on the
-    release database (41 nets rerouted, 4 violations through its 4th
-    iteration, then stopped), so it is not in the default chain.
-
-Known limits that no check fails: the flow repairs to 15 ps at global route
-and leaves the tail to the ECO, rather than repairing to each stage's derived
-margin; the timing models hold only the latest clock-to-output arrival (flat
-timing's earliest is 8 to 32 ps sooner); the GDS view is copied, not compared;
-there is no shift-mode Liberty; and the kit's full deck flags M8.S.8,
-V5.M6.AUX.2 and V7.M8.AUX.2 in the grid, which sign-off does not judge
-(DR-8h). The producer must set the long-message hint (doc/integration.rst).
-
-An earlier candidate, signoff-04 (branch `candidate-04`, commit ace0cc3), also
-ended SIGNOFF PASS but missed the skew target at SS (86.6 ps).
+  database, and each passed its check.
+* Open at release: the slew inside the clock tree (188.3 ps at SS against our
+  60 ps at every pin, runs/cts-03.rst), the layer RC fit (57.1% against 90%,
+  runs/rcfit-02.rst) and the delay-cell ECO with a reroute (4 router
+  violations, runs/eco-01.rst).
+* An earlier candidate, signoff-04 (commit ace0cc3), also ended SIGNOFF PASS
+  but missed the skew target at SS (86.6 ps).
+* Release 1.0 is built again by `make gds` at any later commit, from its own
+  commit (`git archive 3ffa559`, so a clone with its history is needed), in
+  `build/release-1.0`.
 
 ## Targets and measured results
 
-All figures are from the release run (runs/signoff-05.rst, commit 3ffa559)
-unless another run is named. SRAM figures rest on the typical-only macro
-models.
+Figures are from the release 1.1 run (runs/signoff-06.rst, commit
+8024678) unless another run is named. The layer RC fit and the stage
+margins are figures of a whole run, so release 1.1 takes them from the
+rebuild of release 1.0 that it starts from, in the same run. SRAM figures
+rest on the typical-only macro models.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +5.4 (SS), +161.5 (TT), +218.0 (FF) ps; hold +10.3, +10.3, +5.6 ps; shift mode met | signoff-05, 3ffa559 |
-| control clock | 2.352 ns | met in the same run | signoff-05, 3ffa559 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-05, 3ffa559 |
-| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 29.3 ps against 58.8 | signoff-05, 3ffa559 |
-| insertion delay | 350 ps core, 420 ps control, at SS, within 25 ps | 368.8 ps and 412.7 ps (our clock report, extracted wires) | signoff-05, 3ffa559 |
-| skew | 80 ps at every corner | core 71.1 (SS), 68.2 (TT), 66.2 (FF); control 7.5, 7.9, 8.7 | signoff-05, 3ffa559 |
-| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin | sign-off 51.3 ps, no pin over; ours 188.3 ps at SS on the tree's upper levels (over) | signoff-05, 3ffa559 |
-| starting utilization | 53% | 52.3% on the frozen outline; 63.4% after routing (sign-off) | signoff-05, 3ffa559 |
-| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596 | signoff-05, 3ffa559 |
-| static IR drop | 3% per rail | VDD 1.51% (10.6 mV at bank 6), VSS 1.42% (9.92 mV at bank 7) | signoff-05, 3ffa559 |
-| DRC, LVS, routing | no violation | 0 DRC, LVS and routing pass, 0 router violations | signoff-05, 3ffa559 |
-| event to first beat | at most 12 cycles without backpressure | 8 | signoff-05, 3ffa559 |
-| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-05, 3ffa559 |
-| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-05, 3ffa559 |
-| size | about 54,000 placed instances at placement (corrected from 50,000; doc/plan.rst) | 54,694 at placement (+1.3%); 66,741 in the final database: 7,927 hold cells, 2,571 tree buffers, 1,093 gate clones, 1,037 tree and route repair, 968 port buffers | signoff-05, 3ffa559 |
-| SLVT share | at most 25% of instances | 1.2% (785 of 66,732) | signoff-05, 3ffa559 |
-| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 57.1% of 8,049 nets (over); +8.1 ps against +5.4 ps (met; -39.9 ps on the routed wires before the ECO) | signoff-05, 3ffa559 |
-| stage margins | no endpoint that met its margin fails at sign-off | 190 ps (placement), 120 ps (tree), 45 ps (global route); 23,497, 24,201 and 25,899 endpoints meet them, none fails | signoff-05, 3ffa559 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-05, 3ffa559 |
+| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +5.1 (SS), +158.3 (TT), +214.7 (FF) ps; hold +12.4, +13.1, +3.9 ps; shift mode met | signoff-06, 8024678 |
+| control clock | 2.352 ns | met in the same run | signoff-06, 8024678 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-06, 8024678 |
+| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 31.3 ps against 58.8 | signoff-06, 8024678 |
+| insertion delay | 350 ps core, 420 ps control, at SS, within 25 ps | clk_core mean 372.8 ps and clk_ctrl 413.8 ps at SS (our clock report, extracted wires) | signoff-06, 8024678 |
+| skew | 80 ps at every corner | core 68.2 (SS), 65.5 (TT), 63.7 (FF); control 9.6, 10.1, 10.8 | signoff-06, 8024678 |
+| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin | sign-off 49.2 ps; ours 181.5 ps at SS on the tree's upper levels (over) | signoff-06, 8024678 |
+| starting utilization | 53% | 52.3% on the frozen outline (release 1.0) | signoff-05, 3ffa559 |
+| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596; kept by `frozen` | signoff-06, 8024678 |
+| static IR drop | 3% per rail | VDD 1.51% (10.6 mV) | signoff-06, 8024678 |
+| DRC, LVS, routing | no violation | LVS passes; routing 46 markers and DRC 5 (M3.S.6), not met | signoff-06, 8024678 |
+| event to first beat | at most 12 cycles without backpressure | 8 | signoff-06, 8024678 |
+| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-06, 8024678 |
+| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-06, 8024678 |
+| size | about 54,000 placed instances at placement | 54,694 at placement (+1.3%, release 1.0 rebuild); 66,975 in the final database: 234 ECO cells, 7,927 hold cells, 2,571 tree buffers, 1,093 gate clones, 1,037 tree and route repair, 968 port buffers | signoff-06, 8024678 |
+| SLVT share | at most 25% of instances | 1.2% (819 of 66,966) | signoff-06, 8024678 |
+| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 57.4% (over); +8.5 ps against +5.1 ps (met), on the release 1.0 rebuild | signoff-06, 8024678 |
+| stage margins | no endpoint that met its margin fails at sign-off | 190, 120 and 40 ps (place, tree, global route), met, on the release 1.0 rebuild | signoff-06, 8024678 |
+| ECO kept to its start | `frozen`: placement, pins, ports, outline, clock tree | passes: 234 added, 0 removed, 13 resized in place, 0 moved | signoff-06, 8024678 |
+| equivalence with the changed RTL | `equiv` | passes, 6 of 6 items | signoff-06, 8024678 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on routing and drc | signoff-06, 8024678 |
 
 ## RTL freeze
 
-The RTL is frozen at commit ceb7d22. From there on an RTL change needs a reason
-from a report, a review or a failing test, written in its commit message, and
-CI runs coverage with the bench and mutants.
+The RTL was frozen at commit ceb7d22. From there on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message, and CI runs coverage with the bench and mutants. The only change
+since is revision 2 (commit 85c423f), the release 1.1 change.
 
 ## Documents
 
@@ -111,8 +182,11 @@ CI runs coverage with the bench and mutants.
 The project needs the tools of the `chip` machine image: OpenROAD, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, OpenROAD-flow-scripts'
 ASAP7 platform (used where it lies, as the kit), Python 3 with pytest, and
-`rumur` for the Murphi models. Sign-off is the installed `signoff` command;
-only its verdict SIGNOFF PASS counts as signed off.
+`rumur` for the Murphi models, and Python 3 with the `klayout` module and
+NumPy for the layout picture. The release 1.1 build unpacks release 1.0 with
+`git archive`, so it needs a clone with the history of main. Sign-off is the
+installed `signoff` command; only its verdict SIGNOFF PASS counts as signed
+off.
 
 ## Building and testing
 
@@ -123,9 +197,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design and bench checks, the model tests
 and the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, and the floorplan and
-scan check. On a fresh clone of commit 6556cd4, `.ci/run` with HOME set to a
-folder that did not exist ended with both step groups passed (7 steps) in 755
-s, while an ECO route shared the machine; on ea003b7 it took 714 s. Other targets:
+scan check. On a fresh clone of commit 8024678, `.ci/run` with HOME set to a
+folder that did not exist ended with both step groups passed (7 steps) in
+1,434 s, while the release 1.1 run shared the machine; unloaded, earlier
+commits took 714 and 755 s. Other targets:
 
 | target | what it does |
 |---|---|
@@ -134,11 +209,13 @@ s, while an ECO route shared the machine; on ea003b7 it took 714 s. Other target
 | `make check-grid` | the grid's own check: no VDD shape on a VSS shape, a stack on every piece of rail, stack counts and the M3 to M7 track share |
 | `make bench` | the testbench under the sign-off command |
 | `make model` | the two Murphi models and the funnel's formal proofs (outside CI) |
-| `make gds` | clock tree, routing, the timing ECO by threshold-voltage swaps, fill, final database and GDS |
-| `make eco-reroute` | the delay-cell ECO with a reroute of the changed nets, on the routed database (not in the default chain) |
-| `make views` | the hand-off views from the final database, each read back and checked |
+| `make gds` | release 1.0 from its commit (`make base-gds`), then the release 1.1 ECO on its final database: patch, route of the new and changed nets, threshold-voltage ECO, fill and GDS (`make eco-gds`) |
+| `make layout` | clock tree, routing, timing ECO, fill and GDS of the current netlist as a new layout (no release uses it) |
+| `make eco-reroute` | the delay-cell ECO of the whole-layout flow with a reroute of the changed nets (not in the default chain; not run since release 1.0) |
+| `make views` | the hand-off views from the final database, each read back and checked, with late and early timing models |
+| `make picture` | the floorplan picture from the final GDS and DEF |
 | `make rc-fit-update` | carries the candidate layer RC of the last fit into the block's set-up (reruns the flow) |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, and our own checks (scan shift, four-state run, size, SLVT share, clock insertion and skew, floorplan and pins, layer RC fit, stage margins); it fails unless the verdict is SIGNOFF PASS and every own check passes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, and our own checks (scan shift, four-state run, size, SLVT share, clock insertion and skew, floorplan and pins), with release 1.0's own sign-off against its recorded figures, layer RC fit and stage margins on the rebuilt base beside them; it fails unless the verdict is SIGNOFF PASS and every own check passes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
 committed files.
