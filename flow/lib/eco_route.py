@@ -349,9 +349,10 @@ for attempt in range(first, first + 1):
         to_route |= marker["nets"]
         x0, y0, x1, y1 = marker["box"]
         near_markers.append((x0 - margin, y0 - margin, x1 + margin, y1 + margin))
-    print(f"eco route: {len(to_route)} nets at the markers are routed again: {' '.join(sorted(to_route))}", flush=True)
-    rerouted |= to_route
     if attempt < attempts:
+        print(f"eco route: {len(to_route)} nets at the markers are routed again: {' '.join(sorted(to_route))}",
+              flush=True)
+        rerouted |= to_route
         next_input = os.path.join(report_dir, f"attempt_{attempt + 1}.odb")
         next_state = os.path.join(report_dir, f"attempt_{attempt + 1}.json")
         design.evalTclString(f"write_db {next_input}")
