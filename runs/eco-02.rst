@@ -140,8 +140,9 @@ judge the route.
 
 The release run listed 700 nets as rerouted: the 547 routed, the 120 whose
 wires changed beside them, and 66 nets named by the checker's markers, which
-the step adds to its list although with one attempt it does not route them
-again (their wires did not change). The list is therefore a superset.
+the step added to its list although with one attempt it did not route them
+again (their wires did not change). The list was therefore a superset; since
+commit 96a3c3b such nets are listed only when another attempt routes them.
 
 Rehearsal
 ---------

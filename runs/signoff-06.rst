@@ -169,6 +169,7 @@ What failed or was not run
   eco-02.
 * The route step lists 700 nets as rerouted; 66 of them are named only by
   its checker's markers and were not routed again, so the list is a
-  superset (sign-off counts 664 rerouted nets).
+  superset (sign-off counts 664 rerouted nets). The step lists such nets
+  only when another attempt routes them since commit 96a3c3b.
 * The base's record comparison comes from the run before this one, on the
   same database, as described above.
