@@ -14,7 +14,8 @@ $(eval $(call pnr_hash,gds,$(TECH_TCL) flow/lib/stream.py))
 
 # A failed stage leaves its log's tail on the terminal and no database.
 define backend_run
-$(BACKEND_TIME) $(PNR_DIR)/$(1).time env $(2) > $(PNR_DIR)/$(1).log 2>&1 || (tail -40 $(PNR_DIR)/$(1).log; exit 1)
+$(BACKEND_TIME) $(or $(3),$(PNR_DIR))/$(1).time env $(2) > $(or $(3),$(PNR_DIR))/$(1).log 2>&1 \
+  || (tail -40 $(or $(3),$(PNR_DIR))/$(1).log; exit 1)
 endef
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb $(PNR_DIR)/cts.hash

@@ -19,22 +19,13 @@ BASE_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u MFLAGS -u SIGNOFF_
 ECO_DIR := build/eco
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_PATCH_TOP := eco_rejects
+ECO_PATCH_RTL := eco/rejects.sv
 ECO_PATCH := $(ECO_PATCH_DIR)/$(ECO_PATCH_TOP).json
 ECO_ROUTE_THREADS := 8
 
 ECO_ENV = BLOCK=$(PNR_BLOCK) BLOCK_DIR=flow/$(PNR_BLOCK) PNR_DIR=$(ECO_DIR) \
   TECH_TCL=$(TECH_TCL) NETLIST=$(NETLIST) SDC=$(PNR_SDC)
 ECO_OPENROAD = $(ECO_ENV) openroad -exit -no_splash -threads $(PNR_THREADS)
-
-define eco_hash
-$(ECO_DIR)/$(1).hash: $(2) pnr-force
-	@mkdir -p $(ECO_DIR)
-	@cat $(2) | sha256sum | cmp -s - $$@ || (cat $(2) | sha256sum > $$@)
-endef
-
-define eco_run
-$(BACKEND_TIME) $(ECO_DIR)/$(1).time env $(2) > $(ECO_DIR)/$(1).log 2>&1 || (tail -40 $(ECO_DIR)/$(1).log; exit 1)
-endef
 
 # Release 1.0 source, from its commit
 $(BASE_DIR)/commit.txt: pnr-force
@@ -80,47 +71,47 @@ base-stage-margins: base-gds
 
 # Patch netlist
 $(ECO_PATCH_DIR)/inputs.sha: $(TECH_YOSYS) FORCE
-	@$(STAMP) $@ flow/lib/synth.tcl flow/lib/abc.script eco/synth.tcl eco/$(ECO_PATCH_TOP:eco_%=%).sv $(TECH_YOSYS) -s "$$(yosys -V)"
+	@$(STAMP) $@ flow/lib/synth.tcl flow/lib/abc.script eco/synth.tcl $(ECO_PATCH_RTL) $(TECH_YOSYS) -s "$$(yosys -V)"
 
 $(ECO_PATCH): $(ECO_PATCH_DIR)/inputs.sha
-	TECH_YOSYS=$(TECH_YOSYS) BLOCK_SYNTH=eco/synth.tcl RTL_FILES=eco/$(ECO_PATCH_TOP:eco_%=%).sv RTL_DIRS=eco/ \
+	TECH_YOSYS=$(TECH_YOSYS) BLOCK_SYNTH=eco/synth.tcl RTL_FILES=$(ECO_PATCH_RTL) RTL_DIRS=eco/ \
 	  SYNTH_OUT=$(ECO_PATCH_DIR) SYNTH_JSON=1 yosys -q -l $(ECO_PATCH_DIR)/yosys.log -c flow/lib/synth.tcl
 	grep -A3 "Chip area" $(ECO_PATCH_DIR)/stat.txt
 
 # Patch, placement, clock leaf, scan and hold
-$(eval $(call eco_hash,patch,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/eco_patch.tcl flow/$(PNR_BLOCK)/eco.tcl flow/$(PNR_BLOCK)/clock.tcl))
+$(eval $(call pnr_hash,patch,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/eco_patch.tcl flow/$(PNR_BLOCK)/eco.tcl flow/$(PNR_BLOCK)/clock.tcl,$(ECO_DIR)))
 
 $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt &: $(BASE_FINAL) $(ECO_PATCH) $(NETLIST) $(ECO_DIR)/patch.hash
-	$(call eco_run,patch,ECO_START=$(BASE_FINAL) ECO_PATCH_JSON=$(ECO_PATCH) ECO_REFERENCE=$(NETLIST) \
-	  $(ECO_OPENROAD) flow/lib/eco_patch.tcl)
+	$(call backend_run,patch,ECO_START=$(BASE_FINAL) ECO_PATCH_JSON=$(ECO_PATCH) ECO_REFERENCE=$(NETLIST) \
+	  $(ECO_OPENROAD) flow/lib/eco_patch.tcl,$(ECO_DIR))
 	cat $(ECO_DIR)/reports/eco_patch/summary.txt
 	cp $(BASE_PNR)/regions.tcl $(ECO_DIR)/regions.tcl
 
 # Route of the new and changed nets alone
-$(eval $(call eco_hash,route,$(TECH_TCL) flow/lib/eco_route.py))
+$(eval $(call pnr_hash,route,$(TECH_TCL) flow/lib/eco_route.py,$(ECO_DIR)))
 
 $(ECO_DIR)/route.odb: $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt $(ECO_DIR)/route.hash
-	$(call eco_run,route,ECO_INPUT=$(ECO_DIR)/eco_placed.odb ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_SCRIPT=flow/lib/eco_route.py \
-	  $(ECO_ENV) openroad -python -exit -no_splash -threads $(ECO_ROUTE_THREADS) flow/lib/eco_route.py)
+	$(call backend_run,route,ECO_INPUT=$(ECO_DIR)/eco_placed.odb ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_SCRIPT=flow/lib/eco_route.py \
+	  $(ECO_ENV) openroad -python -exit -no_splash -threads $(ECO_ROUTE_THREADS) flow/lib/eco_route.py,$(ECO_DIR))
 	cat $(ECO_DIR)/reports/eco_route/summary.txt
 
 # Threshold-voltage repair on the routed wires, as the full flow does it
-$(eval $(call eco_hash,vt,$(PNR_COMMON) $(PNR_SDC) flow/lib/eco.tcl flow/$(PNR_BLOCK)/eco.tcl))
+$(eval $(call pnr_hash,vt,$(PNR_COMMON) $(PNR_SDC) flow/lib/eco.tcl flow/$(PNR_BLOCK)/eco.tcl,$(ECO_DIR)))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/route.odb $(ECO_DIR)/vt.hash
-	$(call eco_run,eco_setup,ECO_STEP=setup $(ECO_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl)
-	$(call eco_run,eco_hold,ECO_STEP=hold $(ECO_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl)
+	$(call backend_run,eco_setup,ECO_STEP=setup $(ECO_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl,$(ECO_DIR))
+	$(call backend_run,eco_hold,ECO_STEP=hold $(ECO_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl,$(ECO_DIR))
 	cat $(ECO_DIR)/reports/eco_setup/summary.txt $(ECO_DIR)/reports/eco_hold/summary.txt
 
 # Fill and GDS
-$(eval $(call eco_hash,final,$(PNR_COMMON) flow/lib/finish.tcl))
+$(eval $(call pnr_hash,final,$(PNR_COMMON) flow/lib/finish.tcl,$(ECO_DIR)))
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def &: $(ECO_DIR)/eco.odb $(ECO_DIR)/final.hash
-	$(call eco_run,final,FILL_PREFIX=ECO_FILLER_ $(ECO_OPENROAD) flow/lib/finish.tcl)
+	$(call backend_run,final,FILL_PREFIX=ECO_FILLER_ $(ECO_OPENROAD) flow/lib/finish.tcl,$(ECO_DIR))
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(TECH_TCL) flow/lib/stream.py
-	$(call eco_run,gds,$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech_tcl=$(TECH_TCL) \
-	  -rd def_file=$(ECO_DIR)/final.def -rd top=$(PNR_BLOCK) -rd out_file=$@)
+	$(call backend_run,gds,$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech_tcl=$(TECH_TCL) \
+	  -rd def_file=$(ECO_DIR)/final.def -rd top=$(PNR_BLOCK) -rd out_file=$@,$(ECO_DIR))
 
 eco-patch: $(ECO_DIR)/eco_placed.odb
 eco-route: $(ECO_DIR)/route.odb

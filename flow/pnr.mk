@@ -16,10 +16,11 @@ PNR_OPENROAD = $(PNR_ENV) openroad -exit -no_splash -threads $(PNR_THREADS)
 PNR_COMMON = flow/lib/common.tcl flow/$(PNR_BLOCK)/setup.tcl $(TECH_TCL)
 
 # A stage reruns when the content of its inputs changes, not their dates.
-# Each .hash file is rewritten only when the digest differs.
+# Each .hash file is rewritten only when the digest differs. A third
+# argument puts it in another stage folder than PNR_DIR.
 define pnr_hash
-$(PNR_DIR)/$(1).hash: $(2) pnr-force
-	@mkdir -p $(PNR_DIR)
+$(or $(3),$(PNR_DIR))/$(1).hash: $(2) pnr-force
+	@mkdir -p $(or $(3),$(PNR_DIR))
 	@cat $(2) | sha256sum | cmp -s - $$@ || (cat $(2) | sha256sum > $$@)
 endef
 

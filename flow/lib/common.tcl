@@ -90,6 +90,34 @@ proc repair_hold {args} {
   set_dont_use $cells
 }
 
+# A copy of a leaf driver on the same inputs, at location, driving a new
+# clock net that is returned. A leaf net that reached out to a macro's clock
+# pin was up to 97 um long and broke the clock-pin slew limit, so each macro
+# gets a driver of its own at the same tree level.
+proc sibling_driver {driver name location} {
+  global block
+  set master [$driver getMaster]
+  set sibling [odb::dbInst_create $block $master $name]
+  set output NULL
+  foreach iterm [$driver getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set output [$mterm getName]
+    } elseif {[$iterm getNet] ne "NULL"} {
+      [$sibling findITerm [$mterm getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$sibling findITerm $output] connect $net
+  $sibling setLocation {*}[lmap value $location {expr {round($value)}}]
+  $sibling setPlacementStatus PLACED
+  return $net
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

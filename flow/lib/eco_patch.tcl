@@ -143,20 +143,8 @@ set leaf_nets [dict create]
 dict for {port register} $eco_clocks {
   set net [[tap_pin [list $register CLK]] getNet]
   set driver [[$net getFirstOutput] getInst]
-  set sibling [odb::dbInst_create $block [$driver getMaster] eco_clkbuf_$port]
-  foreach iterm [$driver getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$mterm getIoType] eq "OUTPUT"} {
-      set leaf [odb::dbNet_create $block eco_clkbuf_${port}_net]
-      $leaf setSigType CLOCK
-      [$sibling findITerm [$mterm getName]] connect $leaf
-    } elseif {[$iterm getNet] ne "NULL"} {
-      [$sibling findITerm [$mterm getName]] connect [$iterm getNet]
-    }
-  }
+  set leaf [sibling_driver $driver eco_clkbuf_$port [$driver getLocation]]
+  set sibling [[$leaf getFirstOutput] getInst]
   dict set leaf_nets $port [list $leaf $sibling $driver]
   foreach bit [dict get $module ports $port bits] {
     dict set bit_nets $bit $leaf
@@ -217,6 +205,18 @@ proc pin_point {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Mean of a flat list of x y pairs in database units
+proc mean_point {coordinates} {
+  set sum_x 0
+  set sum_y 0
+  foreach {x y} $coordinates {
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [expr {[llength $coordinates] / 2}]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
 set is_new [dict create]
 foreach inst $new_cells {
   dict set is_new [$inst getName] 1
@@ -238,14 +238,7 @@ foreach inst $new_cells {
 if {[llength $anchors] == 0} {
   fail "the patch touches no placed cell"
 }
-set sum_x 0
-set sum_y 0
-foreach {x y} $anchors {
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
-set count [expr {[llength $anchors] / 2}]
-set center [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+set center [mean_point $anchors]
 set anchor_points {}
 dict for {name inst} $registers {
   if {[string match $eco_flop_anchor $name] && [$inst isPlaced]} {
@@ -255,8 +248,7 @@ dict for {name inst} $registers {
 if {[llength $anchor_points] == 0} {
   fail "no placed register matches $eco_flop_anchor"
 }
-set flop_anchor [list [expr {[tcl::mathop::+ {*}[lmap point $anchor_points {lindex $point 0}]] / [llength $anchor_points]}] \
-  [expr {[tcl::mathop::+ {*}[lmap point $anchor_points {lindex $point 1}]] / [llength $anchor_points]}]]
+set flop_anchor [mean_point [concat {*}$anchor_points]]
 set places [dict create]
 foreach inst $new_cells {
   dict set places [$inst getName] [expr {[[$inst getMaster] isSequential] ? $flop_anchor : $center}]
@@ -287,14 +279,7 @@ for {set round 0} {$round < 30} {incr round} {
     if {[llength $points] == 0} {
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    foreach {x y} $points {
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [expr {[llength $points] / 2}]
-    dict set places [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    dict set places [$inst getName] [mean_point $points]
   }
 }
 
@@ -356,7 +341,6 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 set placed_cells $new_cells
-set clock_added {}
 dict for {port entry} $leaf_nets {
   lassign $entry leaf sibling driver
   set points {}
@@ -367,13 +351,11 @@ dict for {port entry} $leaf_nets {
       }
     }
   }
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [mean_point [concat {*}$points]] x y
   $sibling setLocation [expr {round($x)}] [expr {round($y)}]
   $sibling setPlacementStatus PLACED
   lappend placed_cells $sibling
   lappend new_cells $sibling
-  lappend clock_added $sibling
   dict set is_new [$sibling getName] 1
 }
 global_connect
@@ -435,12 +417,7 @@ proc distance {inst point} {
   lassign [pin_point [$inst findITerm CLK]] x y
   return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
 }
-proc flops_center {flops} {
-  set xs [lmap inst $flops {lindex [pin_point [$inst findITerm CLK]] 0}]
-  set ys [lmap inst $flops {lindex [pin_point [$inst findITerm CLK]] 1}]
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-set flop_center [flops_center $new_flops]
+set flop_center [mean_point [concat {*}[lmap inst $new_flops {pin_point [$inst findITerm CLK]}]]]
 set candidates {}
 for {set index 0} {$index < $scan_chains - $scan_chains_ctrl} {incr index} {
   lassign [lindex $chains $index] flops entries
@@ -549,7 +526,6 @@ dict for {port entry} $leaf_nets {
       -buffer_name [$sibling getName]_skew_$pad -net_name [$sibling getName]_skew_net
     set pad_inst [[[[$sibling findITerm A] getNet] getFirstOutput] getInst]
     lappend new_cells $pad_inst
-    lappend clock_added $pad_inst
     dict set is_new [$pad_inst getName] 1
     estimate_parasitics -placement
   }
@@ -656,12 +632,6 @@ close $channel
 # New cells, whose sites the route step clears of held wires
 set channel [open $report_dir/new_cells.txt w]
 puts $channel [join [lsort [lmap inst $new_cells {$inst getName}]] \n]
-close $channel
-
-# Clock-tree cells and sinks that the ECO adds
-set clock_cells [lmap inst [concat $new_flops $clock_added] {$inst getName}]
-set channel [open $report_dir/clock_cells.txt w]
-puts $channel [join [lsort $clock_cells] \n]
 close $channel
 
 # Nothing else moved or changed master

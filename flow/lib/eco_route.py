@@ -51,12 +51,6 @@ for name in reroute:
         fail(f"net {name} to route is not in the database")
 
 
-# Held wires stand in a little longer than they are, so that a new route
-# keeps clear of their ends, where the corner-spacing and end-of-line rules
-# that the router does not check against special wiring apply.
-end_extension = int(float(os.environ.get("ECO_HOLD_END_EXTENSION", "0")) * block.getDbUnitsPerMicron())
-
-
 def hold(net):
     """Detaches the net's wire and puts its shapes in as special wiring."""
     wire = net.getWire()
@@ -73,12 +67,8 @@ def hold(net):
                 via = shape.getTechVia() or shape.getVia()
                 odb.dbSBox_create(special, via, x, y, "NONE")
             else:
-                x0, y0, x1, y1 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
-                if x1 - x0 > y1 - y0:
-                    x0, x1 = x0 - end_extension, x1 + end_extension
-                elif y1 - y0 > x1 - x0:
-                    y0, y1 = y0 - end_extension, y1 + end_extension
-                odb.dbSBox_create(special, shape.getTechLayer(), x0, y0, x1, y1, "NONE")
+                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
     wire.detach()
     net.setSpecial()
     return wire
