@@ -93,6 +93,12 @@ Each release is named by its commit on main and stays buildable from it.
     bar on the sink pins passes at 49.2 ps at TT.
   * the layer RC fit, from the release 1.0 rebuild: 57.4% of nets within 10%
     against 90%.
+* After the run the ECO flow was tidied with behaviour unchanged (a41defb:
+  one leaf-driver copy, one centroid helper, the shared stage-hash and
+  stage-run macros); the patch step rerun on the release base gave the same
+  database. The route step's multi-attempt mode (`ECO_ROUTE_ATTEMPTS` above
+  1) stays in the script although it did not converge; the default is one
+  attempt.
 * Known limits that no check fails: the base rebuild is not bit-exact (two
   cells mirrored differently at placement); in the release run itself the
   base's sign-off recorded its figures instead of comparing them, fixed after
