@@ -105,10 +105,9 @@ Each release is named by its commit on main and stays buildable from it.
   the run; the GDS view is copied, not compared; there is no shift-mode
   Liberty; the kit's full deck flags M8.S.8, V5.M6.AUX.2 and V7.M8.AUX.2 in
   the grid, which sign-off does not judge (DR-8h). The producer must set the
-  long-message hint (doc/integration.rst). CI on a fresh clone of 8024678
-  with an empty HOME passed (7 steps) in 1,434 s while the release run shared
-  the machine, over the 20-minute aim; unloaded runs took 714 and 755 s
-  before.
+  long-message hint (doc/integration.rst). CI on a fresh clone with an
+  empty HOME passed in 605 s (fc1e768); on 8024678, with the release run
+  sharing the machine, it took 1,434 s.
 
 ## Release 1.0
 
@@ -203,10 +202,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design and bench checks, the model tests
 and the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, and the floorplan and
-scan check. On a fresh clone of commit 8024678, `.ci/run` with HOME set to a
+scan check. On a fresh clone of commit fc1e768, `.ci/run` with HOME set to a
 folder that did not exist ended with both step groups passed (7 steps) in
-1,434 s, while the release 1.1 run shared the machine; unloaded, earlier
-commits took 714 and 755 s. Other targets:
+605 s; on 8024678 it took 1,434 s while the release 1.1 run shared the
+machine. Other targets:
 
 | target | what it does |
 |---|---|
