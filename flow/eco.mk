@@ -16,6 +16,26 @@ BASE_FINAL := $(BASE_PNR)/final.odb
 BASE_MAKE = env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u MFLAGS -u SIGNOFF_ARGS \
   $(MAKE) -C $(BASE_SRC) THREADS=$(THREADS) SIGNOFF_ARGS=
 
+# An exact rebuild
+# The detailed placer's mirroring pass takes its cells in the order of a
+# table keyed by net addresses and breaks ties between nets of equal length
+# by that order, so the heap's layout decides a few cells' orientation: two
+# rebuilds of release 1.0 mirrored 12,550 and 12,552 cells, and the tree
+# repair then placed 1,174 cells differently. With eight threads the layout
+# of the heap changed from run to run even with address randomisation off,
+# one environment and one folder (12,550 and 12,552 again); with one thread
+# placement came out the same in every step but the mirroring, and the
+# addresses then follow only the session's inputs, its environment and the
+# working folder's path. So the base's layout is built by sessions of one
+# thread (its detailed router keeps its own 14), with randomisation off
+# (setarch -R), in a fixed environment, from a fixed path: a private mount
+# of build/release-1.0/src at BASE_MOUNT, which no other process sees.
+BASE_THREADS := 1
+BASE_MOUNT := /tmp/dronero-ore-release-1.0
+BASE_BUILD = mkdir -p $(BASE_MOUNT) && unshare -m sh -c 'mount --bind "$$(realpath $(BASE_SRC))" $(BASE_MOUNT) \
+  && cd $(BASE_MOUNT) && exec env -i PATH="$$PATH" HOME=/tmp LANG=C.UTF-8 FLOW_HOME=$(FLOW_HOME) \
+  setarch -R $(MAKE) THREADS=$(BASE_THREADS) SIGNOFF_ARGS= $(1)'
+
 ECO_DIR := build/eco
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_PATCH_TOP := eco_rejects
@@ -43,7 +63,7 @@ runs/release-1.0/signoff.csv:
 
 .PHONY: gds base-gds base-record base-rc-fit base-stage-margins eco-patch eco-route eco-gds
 base-gds: $(BASE_SRC)/Makefile
-	$(BASE_MAKE) gds
+	$(call BASE_BUILD,gds)
 
 # The base is built first and on its own, so that the ECO's stages see its
 # final database as a plain file whose date changes only when it is rebuilt.
@@ -87,11 +107,12 @@ $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt &: $(BASE_FINAL) $(ECO_PATC
 	cat $(ECO_DIR)/reports/eco_patch/summary.txt
 	cp $(BASE_PNR)/regions.tcl $(ECO_DIR)/regions.tcl
 
-# Route of the new and changed nets alone
-$(eval $(call pnr_hash,route,$(TECH_TCL) flow/lib/eco_route.py,$(ECO_DIR)))
+# Route of the new and changed nets: the plain round
+$(eval $(call pnr_hash,route,$(TECH_TCL) flow/lib/eco_route.py flow/$(PNR_BLOCK)/eco.tcl,$(ECO_DIR)))
 
 $(ECO_DIR)/route.odb: $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt $(ECO_DIR)/route.hash
 	$(call backend_run,route,ECO_INPUT=$(ECO_DIR)/eco_placed.odb ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_SCRIPT=flow/lib/eco_route.py \
+	  ECO_ROUTE_LOG=$(ECO_DIR)/route.log \
 	  $(ECO_ENV) openroad -python -exit -no_splash -threads $(ECO_ROUTE_THREADS) flow/lib/eco_route.py,$(ECO_DIR))
 	cat $(ECO_DIR)/reports/eco_route/summary.txt
 
