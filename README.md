@@ -9,11 +9,12 @@ beats with a ones'-complement sum for the offload block. It is one flat ASAP7
 block, `dronero_ore`, at 850 MHz, with eight 256x64 record SRAMs, one 2048x39
 profile SRAM and an AXI4-Lite control port.
 
-Release 1.1 is the latest release. It adds the `REJECTS` counter at 0x118
-and raises `ID` to 0x4F524502, as a functional ECO on release 1.0's final
-database, which `make` rebuilds from release 1.0's commit. Its sign-off and
-the figures below come from the release run signoff-06; the verdict and what
-stays open are under Release 1.1.
+Release 1.0 (commit 3ffa559) is the latest signed-off release. Release 1.1,
+which adds the `REJECTS` counter at 0x118 and raises `ID` to 0x4F524502 as a
+functional ECO on release 1.0's final database, is a candidate that is not
+signed off: its release run signoff-06 ended SIGNOFF FAIL on routing and
+drc. The figures below come from that run; the verdict and what stays open
+are under Release 1.1.
 
 ![Dronero-ORE floorplan, release 1.1](doc/img/layout_routed.png)
 
@@ -33,8 +34,8 @@ Each release is named by its commit on main and stays buildable from it.
 
 | release | commit | what it contains | sign-off | run |
 |---|---|---|---|---|
-| 1.1 (latest) | 8024678 | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database; timing models with early and late arcs | SIGNOFF FAIL (routing, drc); not signed off | signoff-06 |
-| 1.0 | 3ffa559 | the first release | SIGNOFF PASS | signoff-05 |
+| 1.1 (candidate, not signed off) | 8024678 | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database; timing models with early and late arcs | SIGNOFF FAIL (routing, drc) | signoff-06 |
+| 1.0 (latest signed off) | 3ffa559 | the first release | SIGNOFF PASS | signoff-05 |
 
 ## Release 1.1
 
