@@ -306,16 +306,80 @@ proc in_boxes {inst boxes} {
   }
   return 0
 }
+# A filler under clock metal on M1 or M2 stays: the clock nets keep their
+# wires through the ECO's route, and a new cell there would have its pins
+# under a clock wire (a rehearsal shorted a new net to a clock leaf net
+# over such a cell, and the router could not move either).
+set clock_boxes {}
+set path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $path_itr begin [$net getWire]
+  while {[$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      if {"M1" in $layers || "M2" in $layers} {
+        lappend clock_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+set clock_tiles [dict create]
+set tile [dbu 2.0]
+foreach box $clock_boxes {
+  lassign $box x0 y0 x1 y1
+  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+      dict lappend clock_tiles "$tx $ty" $box
+    }
+  }
+}
+proc under_clock {inst} {
+  global clock_tiles tile
+  set box [$inst getBBox]
+  for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
+    for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
+      if {![dict exists $clock_tiles "$tx $ty"]} {
+        continue
+      }
+      foreach other [dict get $clock_tiles "$tx $ty"] {
+        lassign $other x0 y0 x1 y1
+        if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
 set lifted {}
+set under_clock 0
 foreach inst [$block getInsts] {
   if {[filler_master [$inst getMaster]] && [in_boxes $inst $boxes]} {
+    if {[under_clock $inst]} {
+      incr under_clock
+      continue
+    }
     set box [$inst getBBox]
     lappend lifted [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
       [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     odb::dbInst_destroy $inst
   }
 }
-puts "eco: [llength $lifted] fillers lifted around the targets"
+puts "eco: [llength $lifted] fillers lifted around the targets, $under_clock left under clock metal"
 
 # Legalisation with the start cells locked
 proc legalise {cells} {
