@@ -104,6 +104,14 @@ def signature(net):
     return hash(tuple(found))
 
 
+def encoding(net):
+    """The net's wire as stored: every opcode and its operand."""
+    wire = net.getWire()
+    if wire is None:
+        return None
+    return hash(tuple((wire.getOpcode(index), wire.getData(index)) for index in range(wire.count())))
+
+
 # Wires over new cells
 # A new cell sits where a filler was, under wires routed when nothing there
 # needed pin access. Signal nets with M1 or M2 metal over a new cell join the
@@ -163,7 +171,10 @@ signal_before = {}
 for net in block.getNets():
     if net.isSpecial() or net.getName() in reroute:
         continue
-    (clock_before if is_clock(net) else signal_before)[net.getName()] = signature(net)
+    if is_clock(net):
+        clock_before[net.getName()] = encoding(net)
+    else:
+        signal_before[net.getName()] = signature(net)
 
 # Access points
 # The start's cells carry the pin-access points of release 1.0's route and
@@ -195,12 +206,17 @@ for net in block.getNets():
     if net.getName() not in reroute:
         net.clearGuides()
 
-# Non-default rules, lifted for the detailed route and put back after it
+# Non-default rules, lifted for the detailed route and put back after it.
+# The router writes such a net's wire back without the rule's marks even
+# where it moved nothing, so a copy of each wire is kept and put back when
+# the shapes are unchanged.
 rules = {}
 for net in block.getNets():
     rule = net.getNonDefaultRule()
-    if rule is not None:
-        rules[net.getName()] = rule
+    if rule is not None and net.getWire() is not None:
+        copy = odb.dbWire_create(block)
+        copy.append(net.getWire())
+        rules[net.getName()] = (rule, copy, signature(net))
         net.setNonDefaultRule(None)
 print(f"eco route: non-default rules lifted on {len(rules)} nets: {' '.join(sorted(rules))}", flush=True)
 
@@ -257,16 +273,27 @@ for pattern in patterns_x:
     gcell_grid.addGridPatternX(*pattern)
 for pattern in patterns_y:
     gcell_grid.addGridPatternY(*pattern)
-for name, rule in rules.items():
-    block.findNet(name).setNonDefaultRule(rule)
+moved = []
+for name, (rule, copy, shapes_before) in rules.items():
+    net = block.findNet(name)
+    net.setNonDefaultRule(rule)
+    if signature(net) != shapes_before:
+        moved.append(name)
+        continue
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    copy.attach(net)
+if moved:
+    tcl(f"write_db {out_dir}/eco_routed.failed.odb")
+    fail(f"the router moved the wires of {' '.join(moved)}, which carry a non-default rule")
 
 router_markers = 0
 if os.path.exists(report):
     with open(report) as lines:
         router_markers = sum(1 for line in lines if line.startswith("violation type:"))
 
-# Clock wires unchanged, signal wires changed
-clock_changed = sorted(name for name, before in clock_before.items() if signature(block.findNet(name)) != before)
+# Clock wires unchanged as stored, signal wires changed in shape
+clock_changed = sorted(name for name, before in clock_before.items() if encoding(block.findNet(name)) != before)
 changed = {name for name, before in signal_before.items() if signature(block.findNet(name)) != before}
 rerouted = reroute | changed
 unrouted = [name for name in sorted(rerouted) if block.findNet(name).getWire() is None
