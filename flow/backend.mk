@@ -8,7 +8,6 @@ $(eval $(call pnr_hash,clock_report,$(PNR_COMMON) $(PNR_SDC) scripts/clock_repor
 $(eval $(call pnr_hash,groute,$(PNR_COMMON) $(PNR_SDC) flow/lib/route.tcl flow/$(PNR_BLOCK)/clock.tcl flow/$(PNR_BLOCK)/layer_rc.tcl))
 $(eval $(call pnr_hash,route,$(PNR_COMMON) flow/lib/route.tcl))
 $(eval $(call pnr_hash,eco,$(PNR_COMMON) $(PNR_SDC) flow/lib/eco.tcl flow/$(PNR_BLOCK)/eco.tcl))
-$(eval $(call pnr_hash,eco_reroute,$(PNR_COMMON) $(PNR_SDC_SOURCES) $(wildcard constraints/*.sdc) flow/lib/eco_reroute.tcl flow/$(PNR_BLOCK)/eco.tcl))
 $(eval $(call pnr_hash,final,$(PNR_COMMON) flow/lib/finish.tcl))
 $(eval $(call pnr_hash,gds,$(TECH_TCL) flow/lib/stream.py))
 
@@ -46,24 +45,6 @@ $(PNR_DIR)/eco.odb: $(PNR_DIR)/route.odb $(PNR_DIR)/eco.hash
 	$(call backend_run,eco_hold,ECO_STEP=hold $(PNR_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl)
 	cat $(PNR_DIR)/reports/eco_setup/summary.txt $(PNR_DIR)/reports/eco_hold/summary.txt
 
-# Timing ECO with delay cells on the routed database: extraction, repair with
-# incremental global route, detailed route of the changed nets, extraction
-# again and timing at every corner and mode. eco_routed.odb is written only
-# when that timing meets and no untouched wire changed. Not in the default
-# chain: on signoff-02's database it left 4 router violations (eco-01).
-ECO_THREADS := 4
-ECO_OPENROAD = $(PNR_ENV) openroad -exit -no_splash -threads $(ECO_THREADS) flow/lib/eco_reroute.tcl
-
-$(PNR_DIR)/eco_routed.odb: $(PNR_DIR)/route.odb $(PNR_DIR)/eco_reroute.hash
-	rm -f $(PNR_DIR)/eco_routed.odb
-	$(call backend_run,eco_extract,ECO_STEP=extract ECO_DB=route $(ECO_OPENROAD))
-	$(call backend_run,eco_repair,ECO_STEP=repair $(ECO_OPENROAD))
-	$(call backend_run,eco_route,ECO_STEP=route $(ECO_OPENROAD)) || \
-	  (test -s $(PNR_DIR)/reports/eco/reroute_access.txt && $(call backend_run,eco_route_again,ECO_STEP=route $(ECO_OPENROAD)))
-	$(call backend_run,eco_extract_after,ECO_STEP=extract ECO_DB=eco_routed $(ECO_OPENROAD))
-	$(call backend_run,eco_check,ECO_STEP=check ECO_DB=eco_routed $(ECO_OPENROAD))
-	cat $(PNR_DIR)/reports/eco/summary.txt $(PNR_DIR)/reports/eco/route.txt $(PNR_DIR)/reports/eco/check_eco_routed.txt
-
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def &: $(PNR_DIR)/eco.odb $(PNR_DIR)/final.hash
 	$(call backend_run,final,$(PNR_OPENROAD) flow/lib/finish.tcl)
 
@@ -73,11 +54,10 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/gds.hash
 
 # The whole layout from the current netlist. Release 1.1's GDS is the ECO's
 # (flow/eco.mk), so this is no longer the default.
-.PHONY: cts clock-report route eco eco-reroute final layout
+.PHONY: cts clock-report route eco final layout
 cts: $(PNR_DIR)/cts.odb $(PNR_DIR)/reports/cts/clock.passed
 clock-report: $(PNR_DIR)/reports/cts/clock.passed
 route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
-eco-reroute: $(PNR_DIR)/eco_routed.odb
 final: $(PNR_DIR)/final.odb
 layout: $(PNR_DIR)/final.gds

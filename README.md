@@ -217,7 +217,6 @@ machine. Other targets:
 | `make model` | the two Murphi models and the funnel's formal proofs (outside CI) |
 | `make gds` | release 1.0 from its commit (`make base-gds`), then the release 1.1 ECO on its final database: patch, route of the new and changed nets, threshold-voltage ECO, fill and GDS (`make eco-gds`) |
 | `make layout` | clock tree, routing, timing ECO, fill and GDS of the current netlist as a new layout (no release uses it) |
-| `make eco-reroute` | the delay-cell ECO of the whole-layout flow with a reroute of the changed nets (not in the default chain; not run since release 1.0) |
 | `make views` | the hand-off views from the final database, each read back and checked, with late and early timing models |
 | `make picture` | the floorplan picture from the final GDS and DEF |
 | `make rc-fit-update` | carries the candidate layer RC of the last fit into the block's set-up (reruns the flow) |
