@@ -357,3 +357,89 @@ counters, and the hold delay that the new core-to-control read paths need
 eco-02 measures both: 3,062 fillers within 6 um of the targets gave room for
 all 234 new cells (312 removed under them), and no new read path needed a
 delay cell (worst hold slack 56.8 ps on the placement estimate).
+
+Release 1.1 route
+-----------------
+
+Release 1.1's first release run failed sign-off's routing and drc checks on
+the ECO route's wires (signoff-06). These cases came from reading that run
+and the plan's route attempts; run record eco-03 works each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - test or run
+   * - DR-22
+     - serious
+     - The plain routing round with every wire regular already ran on this
+       die (eco-01): it rewired the three ``clk_core`` trunk nets that were
+       not on its list, stayed at 4 violations and moved an untouched scan
+       stitch to -16.0 ps of hold at FF. An attempt gated only on markers can
+       pass with hold or the clock broken.
+     - An attempt is judged by sign-off's routing, drc, slack and clocks
+       checks and our clock report. Clock nets keep their wires, and a round
+       that changes one fails. The hold mend follows every attempt.
+     - eco-03: the route step's check that no clock wire changed (seen to
+       fail on the trunk nets in the every-wire-regular round), and each
+       attempt's sign-off checks, hold at FF in both modes and clock report
+   * - DR-23
+     - serious
+     - The rebuild of release 1.0 is not exact (two cells mirrored, 1,174
+       tree-repair cells placed differently, FF hold +5.6 against +3.8 ps),
+       and markers depend on the start's wires beside the patch, so an
+       attempt chosen on one rebuild can leave markers in the release run.
+     - The attempts are rehearsals; the one that passes becomes the only
+       route recipe in make, and the release is one clean ``make signoff``.
+       The rebuild's difference from the release is traced and pinned first.
+     - eco-03: the two rebuilds compared cell by cell, the cause (the
+       mirroring pass's address order, with eight threads changing the heap
+       from run to run) and the pin; the rehearsal start and the release
+       run's start compared cell by cell; the release run's verdict
+   * - DR-24
+     - serious
+     - Routing the patched database "as the full flow routes" runs the
+       global-route stage's repair with detailed placement, which moves start
+       cells and fails ``[frozen]``; without it, FF hold rests on an
+       after-the-fact mend.
+     - The whole reroute removes every signal wire, runs global route and
+       hold repair with every start cell locked and delay cells on filler
+       sites, then one detailed route; a later miss is mended by a slower
+       flavour only.
+     - eco-03: not taken, since an earlier attempt passed; the record says
+       so
+   * - DR-25
+     - moderate
+     - clk_core mean insertion is 372.8 ps at SS against a window that ends
+       at 375 ps; a round that moves trunk wires, or a whole reroute, can push
+       it out with nothing to pull it back.
+     - Insertion within its window is part of each attempt's gate. The
+       remedy named before a whole reroute: the trunk's buffers swapped in
+       place to a faster flavour, listed under the frozen exceptions.
+     - eco-03: our clock report on each attempt's database
+   * - DR-26
+     - moderate
+     - Rerouting "the nets at each marker" has nothing to reroute where a
+       marker lies between a clock or supply wire and another, and drc
+       markers carry no net names.
+     - The nets to reroute are found by position: every signal net with a
+       shape within 1 um of a marker of either check. Supply and clock nets
+       keep their wires; a marker with no such net goes to the next step.
+     - eco-03: the rule applied (scripts/marker_nets.py) to signoff-06's 51
+       markers, to the held-clock rehearsal's 137 and to the 8 router
+       markers of the every-wire-regular round, three of which lie where
+       eco-01's did; eco-01's own database no longer exists
+   * - DR-27
+     - moderate
+     - A router stop (DRT-1231 on untouched nets) or a crash in the
+       write-back leaves no database, and an order that moves on only when
+       markers remain has no branch for it.
+     - A stop or crash counts as an attempt: a stop that names nets has them
+       lose their wires and runs once more in a new session; a crash moves
+       to the next step.
+     - eco-03: every stop and its retry; the route step reruns itself once
+       in a new session on DRT-1231 with the named pins' nets added
