@@ -203,7 +203,7 @@ figure. Each run has a record of its own in this folder.
      - 122 routing markers, 42 deck (rehearsal)
      - -
      - eco-02.rst
-   * - signoff-06 (release 1.1)
+   * - signoff-06 (release 1.1 candidate)
      - 8024678
      - ECO sign-off, SIGNOFF FAIL (routing, drc)
      - +5.1
@@ -213,3 +213,25 @@ figure. Each run has a record of its own in this folder.
      - 46 routing markers, 5 deck
      - 10,696
      - signoff-06.rst
+   * - eco-03
+     - 5af870e, d46f0a4
+     - release 1.0 rebuilt exactly; the ECO route's attempts in rehearsals:
+       clock nets held, then every wire regular
+     - +5.3
+     - 0
+     - +2.6
+     - -
+     - 0 routing markers, 0 deck (rehearsal); 100 and 37 with the clock nets
+       held
+     - -
+     - eco-03.rst
+   * - signoff-07 (release 1.1)
+     - 0adacab
+     - ECO sign-off, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +2.6
+     - -
+     - 0
+     - 10,696
+     - signoff-07.rst

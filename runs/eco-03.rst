@@ -304,3 +304,36 @@ One stop was met: DRT-1231 in the ninth iteration of the first held-clock
 round (above), on a pin of an untouched net. That run predates the retry,
 which now reruns the step once in a new session with the named pins' nets
 added. No crash was met. No round with every wire regular stopped.
+
+Release run
+-----------
+
+The release run (runs/signoff-07.rst, commit 0adacab, clean clone, empty
+build folder) rebuilt release 1.0 under the pin; every database of that
+rebuild is byte for byte the rehearsal start's (placement ``7981c49c...``,
+tree ``2ce0b9cf...``, global route ``ceb8e652...``, detailed route
+``95341a34...``, timing ECO ``81bdbf84...``, final ``f0b839e2...``), and the
+two GDS files differ only in their date stamps. So the two rebuilds agree
+cell by cell and wire by wire. The patch gave the rehearsal's database
+(``eco_placed.odb`` ``b77ab2f6...``), and the route went 1,098, 81, 37, 4,
+4 and 0 as in the rehearsal, with 0 clock wires changed as stored. The
+sign-off run ended SIGNOFF PASS, ``routing`` and ``drc`` included; its
+figures are in signoff-07.
+
+What was not run
+----------------
+
+* The plan's attempts 2 and 3: the round with every wire regular passed
+  first. Their rule for finding nets by position was applied to the markers
+  at hand (above), and ``scripts/marker_nets.py`` was seen to fail on a
+  violations file with an unparsed line and on a missing one.
+  ``scripts/changed_paths.tcl``, which signoff-07's slack table of the
+  rerouted nets comes from, was seen to fail on a missing database.
+* No hold mend was needed after any attempt that reached sign-off: the
+  worst hold was +2.6 ps (FF) with every wire regular and +2.9 ps with the
+  clock nets held.
+* The DRT-1231 retry has not run: no stop occurred in a round with every
+  wire regular.
+* The remedy for insertion named in DR-25 (faster trunk buffers swapped in
+  place) was not needed: clk_core's mean insertion at SS stayed at 372.1 to
+  372.2 ps with every wire regular, and 374.3 ps with the clock nets held.

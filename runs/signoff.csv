@@ -12,12 +12,12 @@ dronero_ore,die_area_um2,32838.4
 dronero_ore,event_rate_margin,0
 dronero_ore,excepted_endpoints,8
 dronero_ore,exceptions,6
-dronero_ore,hold_slack_ns,0.003902
+dronero_ore,hold_slack_ns,0.002612
 dronero_ore,max_delays_ns,1.176
 dronero_ore,outline_aspect,1.59639
 dronero_ore,period_ns,1.176
-dronero_ore,power_mw,92.4773
-dronero_ore,setup_slack_ns,0.00512
+dronero_ore,power_mw,92.4796
+dronero_ore,setup_slack_ns,0.005281
 dronero_ore,synth_cells,52984
 dronero_ore,timed_endpoints,55546
-dronero_ore,wire_length_um,675801
+dronero_ore,wire_length_um,675956

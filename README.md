@@ -9,12 +9,11 @@ beats with a ones'-complement sum for the offload block. It is one flat ASAP7
 block, `dronero_ore`, at 850 MHz, with eight 256x64 record SRAMs, one 2048x39
 profile SRAM and an AXI4-Lite control port.
 
-Release 1.0 (commit 3ffa559) is the latest signed-off release. Release 1.1,
-which adds the `REJECTS` counter at 0x118 and raises `ID` to 0x4F524502 as a
-functional ECO on release 1.0's final database, is a candidate that is not
-signed off: its release run signoff-06 ended SIGNOFF FAIL on routing and
-drc. The figures below come from that run; the verdict and what stays open
-are under Release 1.1.
+Release 1.1 (commit 0adacab) is the latest release and is signed off: its
+release run signoff-07 ended SIGNOFF PASS. It adds the `REJECTS` counter at
+0x118 and raises `ID` to 0x4F524502, as a functional ECO on release 1.0's
+final database, which `make` rebuilds exactly from release 1.0's commit. The
+figures below come from that run unless another is named.
 
 ![Dronero-ORE floorplan, release 1.1](doc/img/layout_routed.png)
 
@@ -34,8 +33,9 @@ Each release is named by its commit on main and stays buildable from it.
 
 | release | commit | what it contains | sign-off | run |
 |---|---|---|---|---|
-| 1.1 (candidate, not signed off) | 8024678 | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database; timing models with early and late arcs | SIGNOFF FAIL (routing, drc) | signoff-06 |
-| 1.0 (latest signed off) | 3ffa559 | the first release | SIGNOFF PASS | signoff-05 |
+| 1.1 (latest) | 0adacab | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database, routed as one plain round with every wire regular; timing models with early and late arcs | SIGNOFF PASS | signoff-07 |
+| 1.1 candidate | 8024678 | the same ECO with its route holding other wires as special wiring; not a release | SIGNOFF FAIL (routing, drc) | signoff-06 |
+| 1.0 | 3ffa559 | the first release | SIGNOFF PASS | signoff-05 |
 
 ## Release 1.1
 
@@ -45,70 +45,84 @@ Each release is named by its commit on main and stays buildable from it.
   with early and late arcs; a floorplan picture.
 * Built by `make gds`: release 1.0 from its commit 3ffa559 by its own flow in
   `build/release-1.0`, then the ECO on its final database in `build/eco`
-  (flow/eco.mk). The patch (eco/rejects.sv) is synthesised by the block's
-  synthesis script and added as new cells on sites taken from fillers beside
-  the counters, every start cell locked. Its ports tap pins of the start
-  database, and a new gate goes ahead of each changed read-data and response
-  D pin, so no start cell is removed. The new flops get their own leaf driver
-  and join the three nearest clk_core chains. Only the new and changed nets
-  are routed, with the wires far from them held fixed. Threshold-voltage
-  repair, fill and GDS follow as in the full flow.
-* Run: a clone of main built the base with `make base-gds` at 1d4ea66 and
-  ran release 1.0's sign-off on it against its recorded figures (SIGNOFF
-  PASS, record 24 of 24); `make signoff THREADS=8 SIGNOFF_ARGS=--record` then
-  ran in the same clone at 8024678, whose changes touch no input of the
-  base, from 08:26 UTC on 2026-12-26 (runs/signoff-06.rst). It was not one
-  run from an empty build folder.
-* Verdict: **SIGNOFF FAIL** on routing and drc, so release 1.1 is **not
-  signed off**: `26 passed; failed: routing, drc; not applicable: lock,
-  antenna, rebuilt, levels, faults, record`. `frozen` and `equiv` were judged
-  and passed. `runs/signoff.csv` holds the figures of this run.
+  (flow/eco.mk). Release 1.0's layout is rebuilt exactly: its sessions run
+  with one thread, address randomisation off, a fixed environment and a
+  fixed path (a private mount), because its placer's mirroring pass breaks
+  ties in the order of net addresses, which changed from run to run with
+  eight threads (runs/eco-03.rst). The patch (eco/rejects.sv) is synthesised
+  by the block's synthesis script and added as new cells on sites taken from
+  fillers beside the counters, every start cell locked and no new cell under
+  clock metal on M1 or M2. Its ports tap pins of the start database, and a
+  new gate goes ahead of each changed read-data and response D pin, so no
+  start cell is removed. The new flops get their own leaf driver and join
+  the three nearest clk_core chains.
+* Route of the ECO (flow/lib/eco_route.py): the plain round with every wire
+  regular. The new and changed nets, and the signal nets with M1 or M2 metal
+  over a new cell, lose their wires; global route draws their guides; one
+  detailed route runs over the whole die. Clock wires keep their wires and
+  the step checks each one as stored; the trunk's double-spacing rule is
+  lifted for the detailed route alone, since the start's trunk stands at the
+  technology's spacing to supply straps in four places, which sign-off
+  accepts. The earlier candidate held every other wire as special wiring,
+  and the router does not hold its wires to corner-spacing and end-of-line
+  rules against such wiring; holding only the clock nets left 100 routing
+  markers in a rehearsal. Threshold-voltage repair, fill and GDS follow as
+  in the full flow.
+* Run: `make signoff THREADS=8 SIGNOFF_ARGS=--record` once in a clean clone
+  of 0adacab with an empty build folder, 12:29 to 14:37 UTC on 2026-12-26
+  (runs/signoff-07.rst). The recipe was chosen in rehearsals on the same
+  rebuilt start (runs/eco-03.rst).
+* Verdict: `SIGNOFF PASS dronero_ore: 28 passed; not applicable: lock,
+  antenna, rebuilt, levels, faults, record`; `frozen` and `equiv` judged and
+  passed. `runs/signoff.csv` holds this run's figures. `make signoff` itself
+  ended with 7 of its 8 own steps passed beside the sign-off run, and 2 of 3
+  on the base: our clock report (slew inside the tree) and the RC fit
+  failed, as in release 1.0.
+* Release 1.0 rebuilt: every database of its flow is byte for byte the one
+  of the rehearsal's rebuild (and of signoff-06's); release 1.0's sign-off
+  of it against the recorded figures passed (record 24 of 24). It is not
+  release 1.0's own database, whose placement mirrored two cells otherwise.
 * The ECO: 234 cells added (233 patch cells with 33 flops, and one leaf
-  driver; no pad and no delay cell was needed), 312 fillers removed under
+  driver; no pad and no delay cell was needed), 299 fillers removed under
   them (listed in the patch step's report), 13 start cells swapped to a
-  faster flavour in place by the threshold-voltage repair, none moved or
-  removed, and 664 nets rerouted by sign-off's count (the route step's list
-  of 700 is a superset). Frozen: cells_added 234, cells_removed 0,
-  cells_resized 13, cells_moved 0, nets_rerouted 664.
-* Worst slacks before the ECO (the release 1.0 rebuild) and after: setup at
-  SS +5.1 and +5.1 ps, hold +3.8 and +3.9 ps (FF). The new core-to-control
-  read paths needed no delay cell: on the placement estimate their worst hold
-  slack was 56.8 ps, because the clock reaches the read-data flops about 42
-  ps after the counters and the path runs across the south-west corner.
-* `make views` built every view from the release 1.1 database; each passed,
-  with the late and early timing models within +0.6 ps of flat timing.
+  faster flavour in place, none moved or removed; 555 nets routed (289 new
+  and changed, 266 with metal over a new cell), no other wire changed, no
+  clock wire changed. Frozen: cells_added 234, cells_removed 0,
+  cells_resized 13, cells_moved 0, nets_rerouted 552 (sign-off's count).
+* Worst slacks before the ECO (the rebuilt release 1.0) and after: setup at
+  SS +5.1 and +5.3 ps, hold at FF +3.8 and +2.6 ps; the worst FF hold
+  endpoint after the ECO is the port path `ev_data[255]` to
+  `u_seq.in_data[255]`, which the patch does not touch (+3.8 ps before).
+  Routing and DRC: 0 markers. The slack through each of the 555 rerouted
+  nets before and after, at SS and FF, is in runs/release-1.1/; the worst
+  after the ECO is +45.8 ps (setup, SS) and +5.0 ps (hold, FF).
+* `make views` in the same clone built every view from the release 1.1
+  database; each passed, with the late and early timing models within +0.6
+  ps (SS), +0.4 ps (TT) and +0.3 ps (FF) of flat timing, 24 figures a corner.
 * Open, in `signoff/pending`:
-  * routing: 46 markers (corner spacing on M3 and M4, end-of-line rules on
-    M3), each between a wire that the ECO's route laid or changed and a
-    neighbour. The detailed router does not hold new wires to these rules
-    against wires held as special wiring. Seven route set-ups are in
-    runs/eco-02.rst; the release uses the best (122 markers in the first
-    rehearsal, 46 here).
-  * drc: 5 M3.S.6 corner-spacing markers in the deck's sampled windows, the
-    same cause.
-  * the ECO's route step (`eco_reroute`): it cannot yet route clean, and the
-    router's own checker cannot gate it, since it finds 103 markers on
-    release 1.0's untouched database in the south-west 60 um square alone.
   * the slew inside the clock tree: 181.5 ps at SS on the builder's upper
     levels against our 60 ps at every pin (release 1.0: 188.3 ps); sign-off's
     bar on the sink pins passes at 49.2 ps at TT.
   * the layer RC fit, from the release 1.0 rebuild: 57.4% of nets within 10%
     against 90%.
-* After the run the ECO flow was tidied with behaviour unchanged (a41defb:
-  one leaf-driver copy, one centroid helper, the shared stage-hash and
-  stage-run macros); the patch step rerun on the release base gave the same
-  database. The route step's multi-attempt mode (`ECO_ROUTE_ATTEMPTS` above
-  1) stays in the script although it did not converge; the default is one
-  attempt.
-* Known limits that no check fails: the base rebuild is not bit-exact (two
-  cells mirrored differently at placement); in the release run itself the
-  base's sign-off recorded its figures instead of comparing them, fixed after
-  the run; the GDS view is copied, not compared; there is no shift-mode
-  Liberty; the kit's full deck flags M8.S.8, V5.M6.AUX.2 and V7.M8.AUX.2 in
-  the grid, which sign-off does not judge (DR-8h). The producer must set the
-  long-message hint (doc/integration.rst). CI on a fresh clone with an
-  empty HOME passed in 605 s (fc1e768); on 8024678, with the release run
-  sharing the machine, it took 1,434 s.
+* The plan's route attempts: the plain round with the clock nets held as
+  special wiring left 100 routing and 37 drc markers in a rehearsal, 97 of
+  the routing markers against held clock wires; attempts 2 and 3 of the plan
+  hold the clocks the same way and were not run, since the round with every
+  wire regular passed first (runs/eco-03.rst).
+* After the release commit: 95e674f removed the whole-layout flow's
+  delay-cell ECO (`make eco-reroute`), which never routed clean, and the ECO
+  settings only it read; flow/dronero_ore/eco.tcl is an input of the ECO
+  stages' hashes, so a build at a later commit runs them again. The
+  documents and run records landed after that. CI on a fresh clone with an
+  empty HOME passed in 521 s (2bb894a).
+* Known limits that no check fails: the GDS view is copied, not compared;
+  there is no shift-mode Liberty; the kit's full deck flags M8.S.8,
+  V5.M6.AUX.2 and V7.M8.AUX.2 in the grid, which sign-off does not judge
+  (DR-8h). The producer must set the long-message hint
+  (doc/integration.rst). The exact rebuild needs `unshare -m` (root or the
+  capability to mount) and `setarch`; without them `make base-gds` fails.
+  The route's thread count (8) and the base's are fixed in flow/eco.mk.
 
 ## Release 1.0
 
@@ -129,39 +143,42 @@ Each release is named by its commit on main and stays buildable from it.
   but missed the skew target at SS (86.6 ps).
 * Release 1.0 is built again by `make gds` at any later commit, from its own
   commit (`git archive 3ffa559`, so a clone with its history is needed), in
-  `build/release-1.0`.
+  `build/release-1.0`. Since 5af870e that rebuild is exact (one thread,
+  address randomisation off, a fixed environment and path); it mirrors two
+  cells otherwise than the release run of 3ffa559 did, so it is a rebuild
+  of release 1.0's flow, not its database (runs/eco-03.rst).
 
 ## Targets and measured results
 
-Figures are from the release 1.1 run (runs/signoff-06.rst, commit
-8024678) unless another run is named. The layer RC fit and the stage
+Figures are from the release 1.1 run (runs/signoff-07.rst, commit
+0adacab) unless another run is named. The layer RC fit and the stage
 margins are figures of a whole run, so release 1.1 takes them from the
 rebuild of release 1.0 that it starts from, in the same run. SRAM figures
 rest on the typical-only macro models.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +5.1 (SS), +158.3 (TT), +214.7 (FF) ps; hold +12.4, +13.1, +3.9 ps; shift mode met | signoff-06, 8024678 |
-| control clock | 2.352 ns | met in the same run | signoff-06, 8024678 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-06, 8024678 |
-| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 31.3 ps against 58.8 | signoff-06, 8024678 |
-| insertion delay | 350 ps core, 420 ps control, at SS, within 25 ps | clk_core mean 372.8 ps and clk_ctrl 413.8 ps at SS (our clock report, extracted wires) | signoff-06, 8024678 |
-| skew | 80 ps at every corner | core 68.2 (SS), 65.5 (TT), 63.7 (FF); control 9.6, 10.1, 10.8 | signoff-06, 8024678 |
-| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin | sign-off 49.2 ps; ours 181.5 ps at SS on the tree's upper levels (over) | signoff-06, 8024678 |
+| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +5.3 (SS), +158.0 (TT), +213.4 (FF) ps; hold +11.1, +12.0, +2.6 ps; shift mode met | signoff-07, 0adacab |
+| control clock | 2.352 ns | met in the same run | signoff-07, 0adacab |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-07, 0adacab |
+| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 31.3 ps against 58.8 | signoff-07, 0adacab |
+| insertion delay | 350 ps core, 420 ps control, at SS, within 25 ps | clk_core mean 372.2 ps and clk_ctrl 414.6 ps at SS (our clock report, extracted wires) | signoff-07, 0adacab |
+| skew | 80 ps at every corner | core 68.2 (SS), 65.5 (TT), 63.8 (FF); control 9.7, 10.2, 10.9 | signoff-07, 0adacab |
+| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin | sign-off 49.2 ps; ours 181.5 ps at SS on the tree's upper levels (over) | signoff-07, 0adacab |
 | starting utilization | 53% | 52.3% on the frozen outline (release 1.0) | signoff-05, 3ffa559 |
-| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596; kept by `frozen` | signoff-06, 8024678 |
-| static IR drop | 3% per rail | VDD 1.51% (10.6 mV) | signoff-06, 8024678 |
-| DRC, LVS, routing | no violation | LVS passes; routing 46 markers and DRC 5 (M3.S.6), not met | signoff-06, 8024678 |
-| event to first beat | at most 12 cycles without backpressure | 8 | signoff-06, 8024678 |
-| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-06, 8024678 |
-| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-06, 8024678 |
-| size | about 54,000 placed instances at placement | 54,694 at placement (+1.3%, release 1.0 rebuild); 66,975 in the final database: 234 ECO cells, 7,927 hold cells, 2,571 tree buffers, 1,093 gate clones, 1,037 tree and route repair, 968 port buffers | signoff-06, 8024678 |
-| SLVT share | at most 25% of instances | 1.2% (819 of 66,966) | signoff-06, 8024678 |
-| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 57.4% (over); +8.5 ps against +5.1 ps (met), on the release 1.0 rebuild | signoff-06, 8024678 |
-| stage margins | no endpoint that met its margin fails at sign-off | 190, 120 and 40 ps (place, tree, global route), met, on the release 1.0 rebuild | signoff-06, 8024678 |
-| ECO kept to its start | `frozen`: placement, pins, ports, outline, clock tree | passes: 234 added, 0 removed, 13 resized in place, 0 moved | signoff-06, 8024678 |
-| equivalence with the changed RTL | `equiv` | passes, 6 of 6 items | signoff-06, 8024678 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on routing and drc | signoff-06, 8024678 |
+| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596; kept by `frozen` | signoff-07, 0adacab |
+| static IR drop | 3% per rail | VDD 1.51% (10.6 mV), VSS 1.42% | signoff-07, 0adacab |
+| DRC, LVS, routing | no violation | LVS passes; routing 0 markers, DRC 0 judged markers | signoff-07, 0adacab |
+| event to first beat | at most 12 cycles without backpressure | 8 | signoff-07, 0adacab |
+| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-07, 0adacab |
+| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-07, 0adacab |
+| size | about 54,000 placed instances at placement | 54,694 at placement (+1.3%, release 1.0 rebuild); 66,975 in the final database, of which 234 are ECO cells | signoff-07, 0adacab |
+| SLVT share | at most 25% of instances | 1.2% (819 of 66,966) | signoff-07, 0adacab |
+| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 57.4% (over); +8.5 ps against +5.1 ps (met), on the release 1.0 rebuild | signoff-07, 0adacab |
+| stage margins | no endpoint that met its margin fails at sign-off | 190, 120 and 40 ps (place, tree, global route), met, on the release 1.0 rebuild | signoff-07, 0adacab |
+| ECO kept to its start | `frozen`: placement, pins, ports, outline, clock tree | passes: 234 added, 0 removed, 13 resized in place, 0 moved, 552 nets rerouted | signoff-07, 0adacab |
+| equivalence with the changed RTL | `equiv` | passes, 6 of 6 items | signoff-07, 0adacab |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-07, 0adacab |
 
 ## RTL freeze
 
@@ -190,7 +207,9 @@ The project needs the tools of the `chip` machine image: OpenROAD, Yosys with
 ASAP7 platform (used where it lies, as the kit), Python 3 with pytest, and
 `rumur` for the Murphi models, and Python 3 with the `klayout` module and
 NumPy for the layout picture. The release 1.1 build unpacks release 1.0 with
-`git archive`, so it needs a clone with the history of main. Sign-off is the
+`git archive`, so it needs a clone with the history of main, and it builds
+release 1.0's layout under `unshare -m` and `setarch -R` (util-linux), which
+need root or the capability to mount. Sign-off is the
 installed `signoff` command; only its verdict SIGNOFF PASS counts as signed
 off.
 
