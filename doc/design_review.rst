@@ -305,8 +305,12 @@ database before the ECO was built.
        and may rework. Nets with metal over a new cell's site join the route.
        Every net whose wire changes is listed.
      - the ECO's route step and sign-off's routing, drc and lvs checks on
-       the release 1.1 database; each set-up in run record eco-02. Not
-       closed: 46 routing and 5 drc markers remain (signoff-06)
+       the release 1.1 database; each set-up in run record eco-02. That fix
+       left 46 routing and 5 drc markers (signoff-06), because the router
+       does not hold its wires to corner-spacing and end-of-line rules
+       against held wires; it was replaced by the plain round with every
+       wire regular (DR-22 to DR-27, eco-03), whose release run routed clean
+       (signoff-07)
    * - DR-18
      - serious
      - The counters are not clock-gated and sit on plain leaves of up to 25

@@ -234,7 +234,7 @@ machine. Other targets:
 | `make check-grid` | the grid's own check: no VDD shape on a VSS shape, a stack on every piece of rail, stack counts and the M3 to M7 track share |
 | `make bench` | the testbench under the sign-off command |
 | `make model` | the two Murphi models and the funnel's formal proofs (outside CI) |
-| `make gds` | release 1.0 from its commit (`make base-gds`), then the release 1.1 ECO on its final database: patch, route of the new and changed nets, threshold-voltage ECO, fill and GDS (`make eco-gds`) |
+| `make gds` | release 1.0 rebuilt exactly from its commit (`make base-gds`), then the release 1.1 ECO on its final database: patch, route of the new and changed nets in one round with every wire regular, threshold-voltage ECO, fill and GDS (`make eco-gds`) |
 | `make layout` | clock tree, routing, timing ECO, fill and GDS of the current netlist as a new layout (no release uses it) |
 | `make views` | the hand-off views from the final database, each read back and checked, with late and early timing models |
 | `make picture` | the floorplan picture from the final GDS and DEF |
