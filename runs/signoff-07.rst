@@ -172,3 +172,7 @@ What failed or was not run
 * The base is an exact rebuild of the pinned flow, not release 1.0's own
   database; release 1.0's sign-off of it against the recorded figures
   passed.
+* A first start of this run, at 4c84eb2, was stopped after five minutes, in
+  release 1.0's floorplan stage, when a dry run of the route showed the
+  trunk nets' wires written back without their rule's marks; commit 0adacab
+  mends that, and the run above started afresh in a new clone.
