@@ -223,10 +223,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design and bench checks, the model tests
 and the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, and the floorplan and
-scan check. On a fresh clone of commit fc1e768, `.ci/run` with HOME set to a
-folder that did not exist ended with both step groups passed (7 steps) in
-605 s; on 8024678 it took 1,434 s while the release 1.1 run shared the
-machine. Other targets:
+scan check. On a fresh clone of commit d6b2084, `.ci/run` with an empty
+HOME folder ended with both step groups passed (7 steps) in 624 s
+(521 s at 2bb894a). Other targets:
 
 | target | what it does |
 |---|---|
