@@ -18,13 +18,7 @@ foreach name {PATHS_DB PATHS_NETS} {
     fail "$name $::env($name) not found"
   }
 }
-source $platform_dir/liberty_suppressions.tcl
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [concat [set libs_$corner] $macro_libs] {
-  read_liberty $lib
-}
+read_corner_views $corner
 read_db $::env(PATHS_DB)
 source $rc_file
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1

@@ -21,6 +21,19 @@ proc read_views {} {
   }
 }
 
+# One corner's views in a session of its own: every LEF, then that corner's
+# Liberty and the macros'
+proc read_corner_views {corner} {
+  global platform_dir tech_lef cell_lefs macro_lefs macro_libs
+  source $platform_dir/liberty_suppressions.tcl
+  foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat [set ::libs_$corner] $macro_libs] {
+    read_liberty $lib
+  }
+}
+
 proc set_parasitics {} {
   global rc_file
   source $rc_file

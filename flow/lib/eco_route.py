@@ -45,18 +45,25 @@ def fail(message):
     sys.exit(1)
 
 
-def tcl(command):
-    """Runs a Tcl command and fails on a Tcl error, which evalTclString
-    itself does not report."""
+def tcl_catch(command):
+    """Runs a Tcl command under a catch, since evalTclString itself does not
+    report a Tcl error; returns the error message or None, and the result."""
     result = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{set message \"TCL-ERROR: $message\"}} else {{set message}}")
     if result.startswith("TCL-ERROR: "):
-        fail(f"{command.split()[0]}: {result[len('TCL-ERROR: '):]}")
+        return result[len("TCL-ERROR: "):], None
+    return None, result
+
+
+def tcl(command):
+    """Runs a Tcl command and fails on a Tcl error."""
+    error, result = tcl_catch(command)
+    if error is not None:
+        fail(f"{command.split()[0]}: {error}")
     return result
 
 
 design.readDb(os.environ["ECO_INPUT"])
 block = design.getBlock()
-units = block.getDbUnitsPerMicron()
 tcl(f"set_thread_count {threads}")
 tcl(f"source {os.environ['TECH_TCL']}")
 tcl(f"source {os.environ['BLOCK_DIR']}/eco.tcl")
@@ -236,11 +243,8 @@ for origin, count, step in patterns_y:
 report = os.path.join(report_dir, "violations.rpt")
 if os.path.exists(report):
     os.remove(report)
-result = design.evalTclString(
-    f"if {{[catch {{detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1}} message]}} "
-    f"{{set message \"TCL-ERROR: $message\"}} else {{set message OK}}")
-if result.startswith("TCL-ERROR: "):
-    message = result[len("TCL-ERROR: "):]
+message, _ = tcl_catch(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
+if message is not None:
     # A stop on DRT-1231 names pins; their nets lose their wires and the
     # step runs once more in a session of its own.
     # The message holds the code alone; the pins are in the step's log.
