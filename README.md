@@ -114,9 +114,11 @@ Each release is named by its commit on main and stays buildable from it.
   delay-cell ECO (`make eco-reroute`), which never routed clean, and the ECO
   settings only it read; flow/dronero_ore/eco.tcl is an input of the ECO
   stages' hashes, so a build at a later commit runs them again. The
-  documents and run records landed after that. CI on a fresh clone with an
-  empty HOME passed in 521 s at 2bb894a and in 624 s at d6b2084; the
-  commits after d6b2084 change documents only.
+  documents and run records landed after that, and dc133f5 tidied the route
+  step, the clock report and the changed-paths script with behaviour
+  unchanged (each rerun on the release's databases gave the same result).
+  CI on a fresh clone with an empty HOME passed in 521 s at 2bb894a and in
+  624 s at d6b2084.
 * Known limits that no check fails: the GDS view is copied, not compared;
   there is no shift-mode Liberty; the kit's full deck flags M8.S.8,
   V5.M6.AUX.2 and V7.M8.AUX.2 in the grid, which sign-off does not judge
