@@ -117,8 +117,8 @@ Each release is named by its commit on main and stays buildable from it.
   documents and run records landed after that, and dc133f5 tidied the route
   step, the clock report and the changed-paths script with behaviour
   unchanged (each rerun on the release's databases gave the same result).
-  CI on a fresh clone with an empty HOME passed in 521 s at 2bb894a and in
-  624 s at d6b2084.
+  CI on a fresh clone with an empty HOME passed in 521 s at 2bb894a, 624 s
+  at d6b2084 and 572 s at a58f35e.
 * Known limits that no check fails: the GDS view is copied, not compared;
   there is no shift-mode Liberty; the kit's full deck flags M8.S.8,
   V5.M6.AUX.2 and V7.M8.AUX.2 in the grid, which sign-off does not judge
@@ -225,9 +225,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design and bench checks, the model tests
 and the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, and the floorplan and
-scan check. On a fresh clone of commit d6b2084, `.ci/run` with an empty
-HOME folder ended with both step groups passed (7 steps) in 624 s
-(521 s at 2bb894a). Other targets:
+scan check. On a fresh clone of commit a58f35e, `.ci/run` with an empty
+HOME folder ended with both step groups passed (7 steps) in 572 s
+(624 s at d6b2084). Other targets:
 
 | target | what it does |
 |---|---|
