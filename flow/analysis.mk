@@ -96,3 +96,42 @@ rc-fit: $(ANALYSIS_DIR)/rc_check.passed
 rc-fit-update: $(ANALYSIS_DIR)/rc_fit.json
 	cmp -s $(ANALYSIS_DIR)/layer_rc.tcl $(LAYER_RC) || cp $(ANALYSIS_DIR)/layer_rc.tcl $(LAYER_RC)
 stage-margins: $(ANALYSIS_DIR)/stage_margins.passed
+
+# Hold slack by stage and corner
+# Each stage and corner is timed in a session of its own. HOLD_SPEF_DIR names
+# a folder with the sign-off extraction of each corner (SS.spef, TT.spef,
+# FF.spef); without it every corner reads our own extraction. HOLD_MARGINS
+# (cts=PS,groute=PS) checks given margins in place of the derived ones, and
+# HOLD_SIGNOFF_TIMING (sign-off's timing/func folder) compares our sign-off
+# sessions with sign-off's own hold slacks.
+HOLD_DIR ?= $(ANALYSIS_DIR)/hold
+HOLD_SPEF_DIR ?=
+HOLD_MARGINS ?=
+HOLD_SIGNOFF_TIMING ?=
+HOLD_STAGE_DBS := cts:$(MARGIN_CTS_DB) groute:$(RC_GROUTE_DB) signoff:$(RC_ROUTED_DB)
+HOLD_CORNERS := ss tt ff
+corner_name = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+hold_spef = $(if $(HOLD_SPEF_DIR),$(HOLD_SPEF_DIR)/$(call corner_name,$(1)).spef,$(ANALYSIS_DIR)/extracted.spef)
+
+$(HOLD_DIR):
+	mkdir -p $@
+
+define hold_stage
+$(HOLD_DIR)/$(1)_$(3)_hold.csv $(HOLD_DIR)/$(1)_$(3)_hold_wns.txt &: $(2) $(ANALYSIS_COMMON) scripts/hold_margins.tcl \
+    $(if $(filter groute,$(1)),$(wildcard $(LAYER_RC))) $(if $(filter signoff,$(1)),$(call hold_spef,$(3))) | $(HOLD_DIR)
+	$$(call analysis_run,PNR_DIR=$(HOLD_DIR) MARGIN_STAGE=$(1) MARGIN_CORNER=$(3) MARGIN_DB=$(2) MARGIN_SPEF=$(call hold_spef,$(3)),1,scripts/hold_margins.tcl,$(patsubst $(ANALYSIS_DIR)/%,%,$(HOLD_DIR))/$(1)_$(3))
+endef
+$(foreach item,$(HOLD_STAGE_DBS),$(foreach corner,$(HOLD_CORNERS),\
+  $(eval $(call hold_stage,$(word 1,$(subst :, ,$(item))),$(word 2,$(subst :, ,$(item))),$(corner)))))
+
+HOLD_CSVS := $(foreach stage,cts groute signoff,$(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/$(stage)_$(corner)_hold.csv))
+
+$(HOLD_DIR)/hold_margins.passed: $(HOLD_CSVS) scripts/hold_margins.py
+	rm -f $@
+	python3 scripts/hold_margins.py --dir $(HOLD_DIR) --margins "$(HOLD_MARGINS)" \
+	  --signoff-timing "$(HOLD_SIGNOFF_TIMING)" > $(HOLD_DIR)/hold_margins.rpt; \
+	  status=$$?; cat $(HOLD_DIR)/hold_margins.rpt; exit $$status
+	touch $@
+
+.PHONY: hold-margins
+hold-margins: $(HOLD_DIR)/hold_margins.passed
