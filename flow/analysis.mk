@@ -135,3 +135,32 @@ $(HOLD_DIR)/hold_margins.passed: $(HOLD_CSVS) scripts/hold_margins.py
 
 .PHONY: hold-margins
 hold-margins: $(HOLD_DIR)/hold_margins.passed
+
+# Hold-cell cost
+# The slew, load and delay of every hold cell of a routed database, at each
+# corner with sign-off's extraction, then the kit's delay-like cells at those
+# conditions with that run's activity. HOLD_CELLS_SIGNOFF is the sign-off
+# folder of the same database.
+HOLD_CELLS_DB ?= $(RC_ROUTED_DB)
+HOLD_CELLS_SIGNOFF ?= build/signoff/$(PNR_BLOCK)
+HOLD_CELLS_DIR ?= $(HOLD_DIR)/cells
+
+$(HOLD_CELLS_DIR):
+	mkdir -p $@
+
+define hold_loads
+$(HOLD_CELLS_DIR)/hold_cells_$(1).csv: $(HOLD_CELLS_DB) $(HOLD_CELLS_SIGNOFF)/parasitics/$(call corner_name,$(1)).spef \
+    $(ANALYSIS_COMMON) scripts/hold_cell_loads.tcl | $(HOLD_CELLS_DIR)
+	$$(call analysis_run,PNR_DIR=$(HOLD_CELLS_DIR) LOADS_CORNER=$(1) LOADS_DB=$(HOLD_CELLS_DB) \
+	  LOADS_SPEF=$(HOLD_CELLS_SIGNOFF)/parasitics/$(call corner_name,$(1)).spef,1,scripts/hold_cell_loads.tcl,$(patsubst $(ANALYSIS_DIR)/%,%,$(HOLD_CELLS_DIR))/loads_$(1))
+endef
+$(foreach corner,$(HOLD_CORNERS),$(eval $(call hold_loads,$(corner))))
+
+$(HOLD_CELLS_DIR)/hold_cells.csv $(HOLD_CELLS_DIR)/hold_cells_chains.csv &: \
+    $(foreach corner,$(HOLD_CORNERS),$(HOLD_CELLS_DIR)/hold_cells_$(corner).csv) scripts/hold_cells.py
+	python3 scripts/hold_cells.py --lib-dir $(PLATFORM_DIR)/lib/NLDM --loads $(HOLD_CELLS_DIR) \
+	  --signoff $(HOLD_CELLS_SIGNOFF) --out $(HOLD_CELLS_DIR) > $(HOLD_CELLS_DIR)/hold_cells.rpt; \
+	  status=$$?; cat $(HOLD_CELLS_DIR)/hold_cells.rpt; exit $$status
+
+.PHONY: hold-cells
+hold-cells: $(HOLD_CELLS_DIR)/hold_cells.csv
