@@ -262,8 +262,9 @@ def read_activity(path, names):
             match = pattern.match(line)
             if match and match.group(1).endswith(".A") and match.group(1)[:-2] in names:
                 density[match.group(1)[:-2]] = float(match.group(2))
-    if not density:
-        fail(f"{path} gives no activity for any hold cell")
+    if len(density) != len(names):
+        fail(f"{path} gives activity for {len(density)} of {len(names)} hold cells, so the loads and the"
+             f" sign-off folder are not of one database")
     return density
 
 
@@ -275,8 +276,9 @@ def read_power(path, names):
         for row in csv.DictReader(handle, delimiter="\t"):
             if row["instance"] in names:
                 found[row["instance"]] = row
-    if not found:
-        fail(f"{path} lists no hold cell")
+    if len(found) != len(names):
+        fail(f"{path} lists {len(found)} of {len(names)} hold cells, so the loads and the sign-off folder"
+             f" are not of one database")
     return found
 
 
