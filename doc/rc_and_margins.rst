@@ -54,6 +54,14 @@ line (``RC_ROUTED_DB``, ``RC_GROUTE_DB``, ``MARGIN_PLACE_DB``,
      - setup slack of every endpoint at one stage
    * - ``stage_margins.csv``, ``stage_margins.rpt``
      - drift between stages, the margins and the margin check
+   * - ``hold/STAGE_CORNER_hold.csv``
+     - hold slack, start point and clocks of every endpoint at one stage and corner
+   * - ``hold/hold_drift.csv``, ``hold/hold_margins.rpt``
+     - hold drift by stage, corner and class, the hold margins and their check
+   * - ``hold/cells/hold_cells_CORNER.csv``
+     - slew, load, delay and chain end of every hold cell of a routed database
+   * - ``hold/cells/hold_cells.csv``, ``hold_cells_chains.csv``, ``hold_cells.rpt``
+     - the delay-like cells' cost, chains to a target delay, and the release's needs
 
 Each step fails with a message when an input is missing, a file can't be
 read or a target is missed. A WNS that reads as infinite (no setup path timed)
@@ -186,6 +194,103 @@ Note that the drift from placement to the tree includes the tree's repair,
 which improves the endpoints that fail after the tree. The margins therefore
 hold for the flow as it runs, not for the tree alone.
 
+Hold margins
+------------
+
+The flow repairs hold at the tree stage and again at global route, each time
+to a margin above the SDC's 10 ps of hold uncertainty. We take those margins
+from the hold drift of a whole run, as the setup margins are taken, with
+two differences. Hold binds at the fast corners, so every corner is timed,
+and hold repair lifts every endpoint under the margin, so only the endpoints
+that the repair can leave near the margin tell us what the margin must
+cover.
+
+The hold slack of every endpoint is read at SS, TT and FF, in the func
+mode, at three points of the flow. Each stage and corner gets a session of
+its own with that corner's Liberty alone, as sign-off times it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - parasitics
+   * - tree
+     - ``cts.odb``
+     - ``estimate_parasitics -placement``, kit layer values
+   * - global route
+     - ``groute.odb``
+     - ``estimate_parasitics -global_routing``, fitted layer values
+   * - sign-off
+     - routed database
+     - sign-off's SPEF of the corner, or our own extraction
+
+The SDC is the flow's own, with ``scan_en`` free, so the scan-enable pins
+are timed too. Sign-off holds ``scan_en`` at 0 and never times them, so they
+form a class of their own and no margin counts them. Every other endpoint
+falls in one class, taken from its worst path at sign-off in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+   * - scan_enable
+     - paths from the ``scan_en`` port
+   * - port
+     - paths from an input port or to an output port (chain heads included)
+   * - crossing
+     - launched by one of ``clk_core`` and ``clk_ctrl`` and captured by the other
+   * - si
+     - SI pins of scan flops
+   * - data
+     - every other pin, the SRAM inputs among them
+
+``hold_margins.py`` gives the drift of each endpoint from the tree to global
+route and from each stage to sign-off, by corner and class, in
+``hold_drift.csv``. A stage's margin is the worst loss to sign-off among the
+judged endpoints whose slack at the stage is under the measured run's own
+margin plus the FF delay of one repair cell, rounded up to 5 ps, and the
+largest over the three corners. An endpoint that the repair lifted sits in
+that window, because a repair stops as soon as the margin is met and its
+last cell overshoots by at most its own delay (``--repair-step``, 45 ps for
+HB4xp67_ASAP7_75t_R at FF). The setup rule's window, a fifth of the period,
+takes in nearly every endpoint, and long paths that lose to the setup repair
+after the stage then set the margin (160 ps at the tree in hold-01). The
+script also prints the setup rule's figure, the hold rule by class, the
+endpoints under +5 ps at sign-off, and for each candidate margin at FF how
+many endpoints fall under it and how many in the window lose more than it.
+The check is the setup one: it fails if an endpoint that met a stage's
+margin fails hold at sign-off. ``HOLD_MARGINS=cts=PS,groute=PS`` checks
+given margins. With ``HOLD_SIGNOFF_TIMING`` set, our sign-off slacks are
+compared with sign-off's own, endpoint by endpoint, and a gap over 0.05 ps
+fails.
+
+``make hold-margins`` takes the same database variables as the stage
+margins, and ``HOLD_SPEF_DIR`` for sign-off's SPEF folder.
+
+Hold cells
+~~~~~~~~~~
+
+The repair inserts one kind of cell in a run. It takes the freed buffer of
+the least leaky threshold voltage with the most hold delay per area, so with
+``delay_cells`` as they are it uses HB4xp67_ASAP7_75t_R throughout.
+
+``make hold-cells`` reads a routed database with sign-off's SPEF at each
+corner (``scripts/hold_cell_loads.tcl``) and writes the input slew, load and
+delay of every hold cell. ``scripts/hold_cells.py`` then looks up every
+buffer-like cell of the kit, and pairs of the weakest inverters, in the
+Liberty files at the median slew and load: delay at FF, TT and SS, area,
+leakage and internal energy at TT, and power at the hold cells' mean
+activity in sign-off's power run. It checks its lookup against the timer's
+delay of each hold cell and its energy against sign-off's power table, and
+fails on a missing file or cell, or on a hold cell that sign-off's activity
+or power lacks. It also gives the cost of reaching a delay with one cell or
+a chain of it. Last, it takes every endpoint that sign-off times at FF,
+removes the delay of its own single-sink hold chain, and gives the delay it
+needs to keep 15, 25, 35 and 45 ps, and what that costs with each cell used
+throughout.
+
 Results
 -------
 
@@ -193,3 +298,6 @@ No fully routed database existed while these scripts were written. The first
 figures, from a routed window of the placement and from the placement, clock
 tree and global-route databases of one run, are in the run record of the
 first RC fit. The layer file is written from the first full route.
+
+The hold drift, the hold margins and the hold-cell costs of the rebuilt
+release 1.0 and of release 1.1 are in the run record hold-01.
