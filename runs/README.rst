@@ -235,3 +235,14 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 10,696
      - signoff-07.rst
+   * - hold-01
+     - 32e9908
+     - hold drift from the tree and global route to sign-off on the rebuilt
+       release 1.0, and the hold-cell cost on release 1.1; no layout
+     - -
+     - -
+     - +3.8 (sign-off's SPEF)
+     - -
+     - -
+     - -
+     - hold-01.rst
