@@ -200,7 +200,7 @@ since is revision 2 (commit 85c423f), the release 1.1 change.
 | doc/constraints.rst | port budgets and the reason for every timing exception |
 | doc/models.rst | the reference and Murphi models, what they cover and find |
 | doc/integration.rst | for the chip: clocks, resets, producer and software obligations, budgets, the bump plan, scan, the hand-off views, and how a new block uses the flow library |
-| doc/rc_and_margins.rst | the layer RC fit and the stage-margin table, how they are measured |
+| doc/rc_and_margins.rst | the layer RC fit, the setup and hold stage margins and the hold-cell cost, how they are measured |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Tools
