@@ -242,8 +242,9 @@ Hold cells
 Release 1.1's hold cells, at the median of the 7,927: input slew 17.7 ps at
 FF and 23.1 ps at TT, load 0.91 and 0.84 fF, delay 44.9 and 62.9 ps. Of
 them, 5,823 sit on chains that end at one timed endpoint (5,538 at an SI
-pin). The rest end at a buffer or, for 483, on a net with several sinks. Their inputs toggle 1.39e8 times a second on
-average (0.163 per core cycle), and 5,011 never toggle.
+pin). The rest end at a buffer or, for 483, on a net with several sinks.
+Their inputs toggle 1.39e8 times a second on average (0.163 per core
+cycle), and 5,011 never toggle.
 
 Our Liberty lookup agrees with the timer's delay of each of the 7,927 cells
 to +0.05 ps (median, every corner), and internal energy read from both the
@@ -465,8 +466,8 @@ Other findings
   tree database by -13.5 to +13.9 ps per endpoint (WHS -7.6 in place of
   -2.9 ps). The hold sessions read the layer file at global route only, as
   the flow does. scripts/stage_margins.tcl reads it at every stage, so its
-  tree-stage setup figures carry the same offset. That was not measured
-  again here.
+  tree-stage setup figures carry an offset of the same kind, which we did
+  not measure.
 
 Checks seen to fail
 -------------------
