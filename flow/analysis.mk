@@ -164,3 +164,9 @@ $(HOLD_CELLS_DIR)/hold_cells.csv $(HOLD_CELLS_DIR)/hold_cells_chains.csv &: \
 
 .PHONY: hold-cells
 hold-cells: $(HOLD_CELLS_DIR)/hold_cells.csv
+
+# Clock arrivals by trunk tap at SS on the placement estimate
+TAPS_DB ?= $(PNR_DIR)/cts.odb
+.PHONY: clock-taps
+clock-taps:
+	TAPS_DB=$(TAPS_DB) $(PNR_OPENROAD) scripts/clock_taps.tcl

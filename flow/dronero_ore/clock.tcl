@@ -5,17 +5,20 @@ set core_clock clk_core
 set ctrl_clock clk_ctrl
 set insertion_target [dict create clk_core 350 clk_ctrl 420]
 set skew_target 80
-set insertion_tolerance 25
-# Leaves are padded to within skew_goal of the latest sink on the placement
-# estimate. With 50 ps the third whole run routed to 92.4 ps of skew at SS
-# (gated queue slots at 309 ps against gated bank buffers at 402 ps), since
-# routing moved the earliest gated leaves 25 ps earlier than estimated.
+set insertion_tolerance 15
+# The tree stage aims at the target less the rise that routing brings over
+# the placement estimate (22 ps on the clk_core mean in cts-03).
+set insertion_drift [dict create clk_core 22 clk_ctrl 22]
+# Taps and leaves are padded to within skew_goal of the latest on the
+# placement estimate. A pad adds about pad_delay at SS, so a leaf with less
+# room than that is left alone.
 set skew_goal 30
+set pad_delay 15
 
 # tree cells
 set tree_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set root_buffer BUFx12f_ASAP7_75t_L
-set pad_buffer BUFx4_ASAP7_75t_L
+set pad_buffer BUFx2_ASAP7_75t_L
 set cluster_size 25
 # The same run had 82 register clock pins over 60 ps behind BUFx12 leaves
 # (worst 114 ps), on leaf nets up to 50 um across.
@@ -43,12 +46,17 @@ set sram_masters [list $bank_master $profile_master]
 set sram_clock_pin clk
 
 # trunk
-# The clk_core trunk leaves the clock pin on the south edge, runs east along
-# the south lane strip to the packer, then north along the packer's west
-# side to mid-height, with a buffer every trunk_step um.
-set trunk_region packer
-set trunk_inset 3.0
-set trunk_step 110.0
+# Clones and plain registers get taps of their own, 12 and 4, fed by a
+# four-way trunk of two levels. A BUFx12f drove 100 um of single wire at 61
+# to 63 ps at SS on the placement estimate (cts-03), so a hop is held to 85
+# um, and a fork's four branches to 30 um each before their first repeater.
+set trunk_gate_taps 12
+set trunk_register_taps 4
+set trunk_fanout 4
+set trunk_master BUFx12f_ASAP7_75t_L
+set trunk_fork_wire 120.0
+set trunk_hop_wire 85.0
+set trunk_keepout 1.0
 
 # post-tree repair
 # Hold drifted by up to 12 ps from global route to sign-off in the second

@@ -139,52 +139,279 @@ foreach inst [$block getInsts] {
 }
 
 # Trunk
-lassign [dict get $regions $trunk_region] trunk_x0 trunk_y0 trunk_x1 trunk_y1
-set core [$block getCoreArea]
-set clock_term [$block findBTerm $core_clock]
-set pin_box [$clock_term getBBox]
-set start_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set south_y [expr {[um [$core yMin]] + $trunk_inset}]
-set turn_x [expr {$trunk_x0 + $trunk_inset}]
-set end_y [expr {([um [$core yMin]] + [um [$core yMax]]) / 2.0}]
-set east_length [expr {$turn_x - $start_x}]
-set trunk_length [expr {$east_length + $end_y - $south_y}]
-
-set trunk_points {}
-set stages [expr {int(ceil($trunk_length / $trunk_step))}]
-for {set i 0} {$i <= $stages} {incr i} {
-  set along [expr {$trunk_length * $i / $stages}]
-  if {$along <= $east_length} {
-    lappend trunk_points [list [expr {$start_x + $along}] $south_y]
-  } else {
-    lappend trunk_points [list $turn_x [expr {$south_y + $along - $east_length}]]
+# The core clock's own tree down to its taps. Each tap drives a group of
+# sinks of equal count, and the builder only works below the taps. Branch
+# points sit at the centroid of their children, a feed runs from the clock
+# pin to the top one, and every branch of a level gets the same count of
+# repeaters, so every tap sits behind the same count of trunk cells.
+set forbidden {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend forbidden [list [expr {[um [$box xMin]] - $trunk_keepout}] [expr {[um [$box yMin]] - $trunk_keepout}] \
+      [expr {[um [$box xMax]] + $trunk_keepout}] [expr {[um [$box yMax]] + $trunk_keepout}]]
   }
 }
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == 0 || [$blockage getMaxDensity] >= 100} {
+    set box [$blockage getBBox]
+    lappend forbidden [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+set core [$block getCoreArea]
+set core_box [list [expr {[um [$core xMin]] + 1.0}] [expr {[um [$core yMin]] + 1.0}] \
+  [expr {[um [$core xMax]] - 1.0}] [expr {[um [$core yMax]] - 1.0}]]
 
-set root_net [$clock_term getNet]
-set root_loads [$root_net getITerms]
-set previous $root_net
+proc legal_point {x y} {
+  global forbidden core_box
+  lassign $core_box x0 y0 x1 y1
+  if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+    return 0
+  }
+  foreach box $forbidden {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The legal point nearest the children's centroid, with the wires to the
+# children as near equal as the macros allow
+proc branch_point {children} {
+  set count [llength $children]
+  set mid [list [expr {[tcl::mathop::+ 0.0 {*}[lmap child $children {lindex $child 0}]] / $count}] \
+    [expr {[tcl::mathop::+ 0.0 {*}[lmap child $children {lindex $child 1}]] / $count}]]
+  if {[legal_point {*}$mid]} {
+    return $mid
+  }
+  set best ""
+  set best_cost inf
+  for {set radius 1} {$radius <= 60 && $best eq ""} {incr radius 4} {
+    for {set i -$radius} {$i <= $radius} {incr i} {
+      for {set j -$radius} {$j <= $radius} {incr j} {
+        set point [list [expr {[lindex $mid 0] + $i}] [expr {[lindex $mid 1] + $j}]]
+        if {![legal_point {*}$point]} {
+          continue
+        }
+        set wires [lmap child $children {distance $point $child}]
+        set cost [expr {[tcl::mathfunc::max {*}$wires] - [tcl::mathfunc::min {*}$wires] + 0.1 * (abs($i) + abs($j))}]
+        if {$cost < $best_cost} {
+          set best $point
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Repeater places on a wire from one point to another
+# Repeaters on a branch of a fork: the first hop is kept to a fanout-th of
+# the fork's wire, the later hops to hop_wire each.
+proc repeater_count {from to fork_wire hop_wire fanout} {
+  set length [distance $from $to]
+  set first [expr {double($fork_wire) / $fanout}]
+  if {$length <= $first} {
+    return 0
+  }
+  return [expr {int(ceil(($length - $first) / $hop_wire))}]
+}
+
+proc repeater_points {from to count first_hop} {
+  set length [distance $from $to]
+  set first [expr {min($first_hop, $length / ($count + 1.0))}]
+  set best {}
+  set best_moved inf
+  foreach order {xy yx} {
+    set points {}
+    set moved 0.0
+    for {set k 0} {$k < $count} {incr k} {
+      set along [expr {$first + ($length - $first) * $k / double($count)}]
+      set point [point_along $from $to $order $along]
+      set shift 0.0
+      while {![legal_point {*}$point] && $shift < $length} {
+        set shift [expr {$shift + 0.5}]
+        foreach offset [list $shift -$shift] {
+          set candidate [point_along $from $to $order [expr {max(0.0, min($length, $along + $offset))}]]
+          if {[legal_point {*}$candidate]} {
+            set point $candidate
+            break
+          }
+        }
+      }
+      set moved [expr {$moved + $shift}]
+      lappend points $point
+    }
+    if {$moved < $best_moved} {
+      set best $points
+      set best_moved $moved
+    }
+  }
+  return $best
+}
+
+proc point_along {from to order along} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set first [expr {$order eq "xy" ? abs($dx) : abs($dy)}]
+  if {$order eq "xy"} {
+    if {$along <= $first} {
+      return [list [expr {$x0 + ($dx < 0 ? -$along : $along)}] $y0]
+    }
+    set rest [expr {$along - $first}]
+    return [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
+  }
+  if {$along <= $first} {
+    return [list $x0 [expr {$y0 + ($dy < 0 ? -$along : $along)}]]
+  }
+  set rest [expr {$along - $first}]
+  return [list [expr {$x0 + ($dx < 0 ? -$rest : $rest)}] $y1]
+}
+
+set trunk_index 0
 set trunk_nets {}
-set index 0
-foreach point $trunk_points {
-  set buffer [odb::dbInst_create $block [$db findMaster $root_buffer] ${core_clock}_trunk_$index]
+proc trunk_buffer {point input_net} {
+  global block db trunk_master core_clock trunk_index trunk_nets
+  set buffer [odb::dbInst_create $block [$db findMaster $trunk_master] ${core_clock}_trunk_$trunk_index]
   $buffer setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $previous
+  [$buffer findITerm A] connect $input_net
   # A net named like an instance loses its RC in a SPEF reader, which takes
   # its nodes for that instance's pins.
-  set net [odb::dbNet_create $block ${core_clock}_trunk_${index}_net]
+  set net [odb::dbNet_create $block ${core_clock}_trunk_${trunk_index}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   lappend trunk_nets $net
-  set previous $net
-  incr index
+  incr trunk_index
+  return $net
 }
-foreach iterm $root_loads {
-  $iterm disconnect
-  $iterm connect $previous
+
+set clock_term [$block findBTerm $core_clock]
+set root_net [$clock_term getNet]
+set pin_box [$clock_term getBBox]
+set pin_point [list [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [expr {[um [$core yMin]] + 1.5}]]
+# Taps
+# Clones and plain registers are grouped apart, each into groups of equal
+# count, so that the builder gives every tap of a kind the same depth.
+set gate_points {}
+set register_points {}
+foreach iterm [$root_net getITerms] {
+  set point [concat [center_of [$iterm getInst]] [list $iterm]]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_points $point
+  } else {
+    lappend register_points $point
+  }
 }
-puts [format "cts: trunk of %d buffers over %.0f um" [llength $trunk_points] $trunk_length]
+set groups [concat [split_by_location $gate_points $trunk_gate_taps] [split_by_location $register_points $trunk_register_taps]]
+set tap_count [llength $groups]
+set trunk_levels [expr {int(round(log($tap_count) / log($trunk_fanout)))}]
+if {$trunk_fanout ni {2 4 8} || round(pow($trunk_fanout, $trunk_levels)) != $tap_count} {
+  fail "$tap_count trunk taps is not a power of the trunk fanout $trunk_fanout"
+}
+
+# Branch points, bottom-up
+proc centroid {points} {
+  set count [llength $points]
+  return [list [um [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 0}]] / $count}]] \
+    [um [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / $count}]]]
+}
+# The taps are paired by location, so the order of the groups follows a
+# split of the taps' own places.
+set tap_places {}
+foreach group $groups {
+  set point [centroid $group]
+  if {![legal_point {*}$point]} {
+    set point [branch_point [list $point]]
+  }
+  lappend tap_places [list [dbu [lindex $point 0]] [dbu [lindex $point 1]] [list $point $group]]
+}
+set level_points($trunk_levels) {}
+set groups {}
+foreach single [split_by_location $tap_places $tap_count] {
+  lassign [lindex $single 0 2] point group
+  lappend level_points($trunk_levels) $point
+  lappend groups $group
+}
+for {set level [expr {$trunk_levels - 1}]} {$level >= 0} {incr level -1} {
+  set children $level_points([expr {$level + 1}])
+  set level_points($level) {}
+  set wires {}
+  for {set i 0} {$i < [llength $children]} {incr i $trunk_fanout} {
+    set siblings [lrange $children $i [expr {$i + $trunk_fanout - 1}]]
+    set point [branch_point $siblings]
+    if {$point eq ""} {
+      fail "no legal branch point for trunk level $level branch [expr {$i / $trunk_fanout}]"
+    }
+    lappend level_points($level) $point
+    lappend wires {*}[lmap child $siblings {distance $point $child}]
+  }
+  puts [format "cts: trunk level %d, %d branch points, branch wires %.1f to %.1f um" $level \
+    [llength $level_points($level)] [tcl::mathfunc::min {*}$wires] [tcl::mathfunc::max {*}$wires]]
+}
+
+# Repeaters
+# Every branch of a level gets as many repeaters as its longest branch
+# needs, so every tap sits behind the same count of trunk cells. With an
+# inverting trunk cell the feed takes one more if that count is odd.
+set stages 2
+for {set level 1} {$level <= $trunk_levels} {incr level} {
+  set repeaters($level) 0
+  for {set i 0} {$i < [llength $level_points($level)]} {incr i} {
+    set from [lindex $level_points([expr {$level - 1}]) [expr {$i / $trunk_fanout}]]
+    set repeaters($level) [expr {max($repeaters($level), [repeater_count $from [lindex $level_points($level) $i] $trunk_fork_wire $trunk_hop_wire $trunk_fanout])}]
+  }
+  incr stages [expr {$repeaters($level) + 1}]
+}
+set feed_repeaters [expr {max(0, int(ceil([distance $pin_point [lindex $level_points(0) 0]] / $trunk_hop_wire)) - 1)}]
+incr stages $feed_repeaters
+set inverting [string match *INV* $trunk_master]
+if {$inverting && $stages % 2 == 1} {
+  incr feed_repeaters
+  incr stages
+}
+puts "cts: $stages trunk cells from the clock pin to every tap, repeaters by level [lmap level [lsort -integer [array names repeaters]] {set repeaters($level)}], feed $feed_repeaters"
+
+# Trunk cells, top-down
+set feed_net [trunk_buffer $pin_point $root_net]
+foreach point [repeater_points $pin_point [lindex $level_points(0) 0] $feed_repeaters $trunk_hop_wire] {
+  set feed_net [trunk_buffer $point $feed_net]
+}
+set level_nets(0) [list [trunk_buffer [lindex $level_points(0) 0] $feed_net]]
+for {set level 1} {$level <= $trunk_levels} {incr level} {
+  set level_nets($level) {}
+  for {set i 0} {$i < [llength $level_points($level)]} {incr i} {
+    set parent [expr {$i / $trunk_fanout}]
+    set net [lindex $level_nets([expr {$level - 1}]) $parent]
+    set from [lindex $level_points([expr {$level - 1}]) $parent]
+    set to [lindex $level_points($level) $i]
+    foreach point [repeater_points $from $to $repeaters($level) [expr {$trunk_fork_wire / $trunk_fanout}]] {
+      set net [trunk_buffer $point $net]
+    }
+    lappend level_nets($level) [trunk_buffer $to $net]
+  }
+}
+
+# Sinks onto the taps
+set tap_nets {}
+foreach group $groups net $level_nets($trunk_levels) {
+  foreach point $group {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tap_nets $net
+}
+puts [format "cts: trunk of %d buffers to %d taps of %d to %d sinks" $trunk_index [llength $tap_nets] \
+  [tcl::mathfunc::min {*}[lmap group $groups {llength $group}]] [tcl::mathfunc::max {*}[lmap group $groups {llength $group}]]]
 global_connect
 
 # Tree
@@ -204,7 +431,8 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter $gate_group_diameter \
   -distance_between_buffers $buffer_distance \
   -apply_ndr none \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -clk_nets [concat [lmap net $tap_nets {$net getName}] [[[$block findBTerm $ctrl_clock] getNet] getName]]
 
 # SRAM clock pins onto the register tree
 # Each macro goes on the ungated leaf net whose driver is nearest its pin.
@@ -294,12 +522,55 @@ proc mean_latency {clock} {
 
 unset_timing_derate
 
+# Tap balancing
+# Each tap of the core clock whose sinks arrive on average more than
+# skew_goal before the latest tap's gets a pad ahead of its input, by the
+# smallest pad cell, so one cell evens out a whole region.
+proc tap_means {} {
+  global tap_nets
+  set sums [dict create]
+  foreach item [sink_arrivals clk_core] {
+    lassign $item pin arrival
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 4 && [lsearch -exact $tap_nets $net] < 0} {incr depth} {
+      set driver [[$net getFirstOutput] getInst]
+      set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+      set net [$input getNet]
+    }
+    if {[lsearch -exact $tap_nets $net] >= 0} {
+      dict lappend sums [$net getName] $arrival
+    }
+  }
+  return [dict map {name values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set means [tap_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set padded 0
+  dict for {name mean} $means {
+    if {$latest - $mean <= $skew_goal} {
+      continue
+    }
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    lassign [center_of $driver] x y
+    insert_buffer -buffer_cell $pad_buffer -net [[[$driver findITerm A] getNet] getName] \
+      -load_pins [get_pins [$driver getName]/A] -location [list [um $x] [um $y]] \
+      -buffer_name [$driver getName]_pad_$round
+    incr padded
+  }
+  set means [tap_means]
+  puts [format "cts: tap balancing round %d, %d taps padded, tap means from %.1f to %.1f ps" $round $padded \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+  if {$padded == 0} {
+    break
+  }
+}
+
 # Leaf balancing
-# The builder balances gated against free branches only roughly. A leaf
-# driver whose sinks arrive more than skew_goal before the latest sink of
-# its clock gets pad buffers ahead of its clock input, as long as its own
-# latest sink stays below that latest sink. A tree buffer placed at the
-# leaf driver adds about 20 ps at the slow corner.
+# A leaf driver whose sinks arrive more than skew_goal before the latest sink
+# of its clock gets pads ahead of its input, as long as its own latest sink
+# stays below that latest sink.
 foreach clock [dict keys $insertion_target] {
   set arrivals [sink_arrivals $clock]
   set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 1}]]
@@ -319,18 +590,15 @@ foreach clock [dict keys $insertion_target] {
     dict for {driver range} $spread {
       lassign $range low high
       set room [expr {min($latest - $skew_goal - $low, $latest - $high)}]
-      set count [expr {int($room / 20.0)}]
-      if {$count <= 0} {
+      if {$room < $pad_delay} {
         continue
       }
       set input_pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
       set input [$driver findITerm $input_pin]
       lassign [center_of $driver] x y
-      for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $root_buffer -net [[$input getNet] getName] \
-          -load_pins [get_pins [$driver getName]/$input_pin] \
-          -location [list [um $x] [um $y]] -buffer_name [$driver getName]_skew_${round}_$i
-      }
+      insert_buffer -buffer_cell $pad_buffer -net [[$input getNet] getName] \
+        -load_pins [get_pins [$driver getName]/$input_pin] \
+        -location [list [um $x] [um $y]] -buffer_name [$driver getName]_skew_${round}_0
       incr padded
     }
     set arrivals [sink_arrivals $clock]
@@ -346,7 +614,7 @@ foreach clock [dict keys $insertion_target] {
 # Root padding
 # Shared by every sink of its clock, so skew stays as balanced.
 foreach clock [dict keys $insertion_target] {
-  set target [dict get $insertion_target $clock]
+  set target [expr {[dict get $insertion_target $clock] - [dict get $insertion_drift $clock]}]
   set clock_term [$block findBTerm $clock]
   set pin_box [$clock_term getBBox]
   set location [list [um [$pin_box xMin]] [expr {[um [$core yMin]] + 1.0}]]
@@ -369,7 +637,14 @@ foreach clock [dict keys $insertion_target] {
 
 # Scan chains by clock leaf
 if {$scan_stitch} {
-  stitch_scan_chains 1
+  set flop_arrivals [dict create]
+  foreach clock [dict keys $insertion_target] {
+    foreach item [sink_arrivals $clock] {
+      lassign $item pin arrival
+      dict set flop_arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
+    }
+  }
+  stitch_scan_chains 1 $flop_arrivals
 }
 
 if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "tree"} {

@@ -117,7 +117,10 @@ proc behind_buffers {net} {
   }
 }
 
-proc stitch_scan_chains {{after_tree 0}} {
+# After the tree, the flops of one leaf run from the latest clock arrival to
+# the earliest (arrivals by instance name), so every shift path inside a
+# leaf captures no later than it launches.
+proc stitch_scan_chains {{after_tree 0} {arrivals {}}} {
   global scan_chains_by_clock scan_band_rows sync_first_pattern
   set block [ord::get_db_block]
   set band [expr {$scan_band_rows * [[[lindex [$block getRows] 0] getBBox] dy]}]
@@ -155,8 +158,12 @@ proc stitch_scan_chains {{after_tree 0}} {
     }
     set row [expr {$group_y / $band}]
     set own_row [expr {$y / $band}]
-    dict lappend domains $root [list $row [expr {$row % 2 ? -$group_x : $group_x}] $group $own_row \
-      [expr {$own_row % 2 ? -$x : $x}] $inst]
+    set own_x [expr {$own_row % 2 ? -$x : $x}]
+    if {[dict exists $arrivals [$inst getName]]} {
+      set own_row 0
+      set own_x [expr {-round(1000.0 * [dict get $arrivals [$inst getName]])}]
+    }
+    dict lappend domains $root [list $row [expr {$row % 2 ? -$group_x : $group_x}] $group $own_row $own_x $inst]
   }
 
   set chain 0
