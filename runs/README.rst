@@ -246,3 +246,13 @@ figure. Each run has a record of its own in this folder.
      - -
      - -
      - hold-01.rst
+   * - cts-04
+     - 62f8ce3
+     - clock tree stage with the core clock's own trunk, no route
+     - +0.1
+     - 0
+     - +15.0 (FF)
+     - -
+     - -
+     - -
+     - cts-04.rst
