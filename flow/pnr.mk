@@ -46,7 +46,7 @@ $(PNR_DIR)/reports/%/passed: $(PNR_DIR)/%.odb $(PNR_DIR)/report.hash
 	REPORT_STAGE=$* $(PNR_OPENROAD) flow/lib/report.tcl > $(PNR_DIR)/report-$*.log 2>&1 || (tail -40 $(PNR_DIR)/report-$*.log; exit 1)
 	touch $@
 
-.PHONY: floorplan grid place check-grid check-floorplan ci-place pnr-force
+.PHONY: floorplan grid place check-grid check-floorplan ci-place spares-plan pnr-force
 floorplan: $(PNR_DIR)/floorplan.odb
 grid: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/reports/place/passed
@@ -59,5 +59,11 @@ check-floorplan: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb
 
 ci-place: $(PNR_DIR)/reports/global/passed
 	CHECK_ODB=$(PNR_DIR)/global.odb $(PNR_OPENROAD) scripts/check_floorplan.tcl
+
+# Spare cells
+# The list is committed and is made again with spares-plan when the grid
+# changes.
+spares-plan: $(PNR_DIR)/grid.odb
+	$(PNR_OPENROAD) scripts/spares_plan.tcl
 
 pnr-force:
