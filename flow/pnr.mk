@@ -26,8 +26,9 @@ endef
 
 $(eval $(call pnr_hash,floorplan,$(PNR_COMMON) $(NETLIST) flow/lib/floorplan.tcl flow/$(PNR_BLOCK)/floorplan.tcl))
 $(eval $(call pnr_hash,grid,$(PNR_COMMON) flow/lib/grid.tcl flow/lib/power_wires.tcl))
-$(eval $(call pnr_hash,place,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/place.tcl flow/lib/scan.tcl))
-$(eval $(call pnr_hash,report,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/report.tcl))
+PNR_SPARES = flow/lib/spares.tcl flow/$(PNR_BLOCK)/spares.tcl flow/$(PNR_BLOCK)/spares.csv
+$(eval $(call pnr_hash,place,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/place.tcl flow/lib/scan.tcl $(PNR_SPARES)))
+$(eval $(call pnr_hash,report,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/report.tcl flow/lib/spares.tcl flow/$(PNR_BLOCK)/spares.tcl))
 
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.hash
 	$(PNR_OPENROAD) flow/lib/floorplan.tcl > $(PNR_DIR)/floorplan.log 2>&1 || (tail -40 $(PNR_DIR)/floorplan.log; exit 1)

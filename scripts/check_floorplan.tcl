@@ -204,12 +204,23 @@ proc driven_by_scan_enable {net} {
   return 0
 }
 
+# Spare flops are counted apart: their SE is tied low and no chain may
+# hold them.
+source [file join [file dirname [info script]] scan_chains.tcl]
+set spares [dict create]
+foreach inst [spare_flops] {
+  dict set spares $inst 1
+}
+
 set flops 0
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQx4* $master]} {
     lappend failures "$master at [$inst getName] has no scan twin"
+  }
+  if {[dict exists $spares $inst]} {
+    continue
   }
   if {[regexp {^(DFF|SDF)} $master]} {
     incr flops
@@ -225,13 +236,12 @@ foreach inst [$block getInsts] {
   }
 }
 fail_if {$flops == 0} "no flops found"
-puts "scan: $swapped of $flops flops are scan twins on scan_en"
+puts "scan: $swapped of $flops flops are scan twins on scan_en, [dict size $spares] spare flops apart"
 
 # Scan chains
 # Each chain is walked back from scan_out to its scan_in. Lengths may differ
 # by 2% within a clock, since a synchronizer stage can move one flop across
 # a chain boundary.
-source [file join [file dirname [info script]] scan_chains.tcl]
 set chain_ports [llength [lsearch -all [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]]
 fail_if {$chain_ports != $scan_chains} "$chain_ports scan_in ports, $scan_chains chains expected"
 set chained [dict create]
@@ -255,6 +265,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     }
     if {[dict exists $chained $inst]} {
       dict incr shared "[dict get $chained $inst] and $index"
+    }
+    if {[dict exists $spares $inst]} {
+      lappend failures "scan chain $index holds spare flop [$inst getName]"
     }
     dict set chained $inst $index
   }

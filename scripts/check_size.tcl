@@ -26,9 +26,14 @@ set classes {
   {port buffers}             {^(input|output)[0-9]+$}
 }
 
+source [file join [file dirname [info script]] .. flow dronero_ore spares.tcl]
+
 proc classify {inst} {
   global classes
   set master [[$inst getMaster] getName]
+  if {[string match $::spare_pattern [$inst getName]]} {
+    return "spare cells"
+  }
   if {[string match TIE* $master]} {
     return ties
   }

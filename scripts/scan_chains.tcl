@@ -1,5 +1,18 @@
 # Scan chain tracing on an OpenROAD database
 
+source [file join [file dirname [info script]] .. flow dronero_ore spares.tcl]
+
+# Spare flops, which no chain may hold
+proc spare_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match $::spare_pattern [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
 # Clock port behind a flop, through clock gates and buffers
 proc scan_clock_of {inst} {
   set net [[$inst findITerm CLK] getNet]

@@ -7,8 +7,13 @@ set out $::env(SHIFT_DIR)
 write_verilog $out/netlist.v
 
 set block [ord::get_db_block]
+set spares [dict create]
+foreach inst [spare_flops] {
+  dict set spares $inst 1
+}
 set table [open $out/chains.txt w]
 set broken 0
+set chained_spares 0
 for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
   set chain [trace_scan_chain $index]
   set flops [dict get $chain flops]
@@ -17,6 +22,14 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
     puts "trace: chain $index runs from [dict get $chain source]"
     incr broken
   }
+  foreach inst $flops {
+    if {[dict exists $spares $inst]} {
+      puts "trace: chain $index holds spare flop [$inst getName]"
+      incr chained_spares
+      incr broken
+    }
+  }
 }
 close $table
+puts "trace: [dict size $spares] spare flops, $chained_spares of them on a chain"
 puts "trace: $index chains, $broken broken"

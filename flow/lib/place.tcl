@@ -3,8 +3,24 @@
 source [file dirname [info script]]/common.tcl
 
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/spares.tcl
 
 read_stage grid
+
+# Spare cells
+# They are fixed before global placement, which then places around them.
+# Fixed placement alone keeps them: dont_touch on a flop stops the clock
+# tree builder (ODB-0370).
+set spare_insts [place_spares [read_spare_list $spare_list]]
+set problems [spare_site_problems [spare_site_index] [spare_boxes $spare_insts]]
+foreach problem [lrange $problems 0 19] {
+  puts "ERROR: $problem"
+}
+if {[llength $problems] > 0} {
+  fail "[llength $problems] spare cells on sites that are not legal"
+}
+puts "spares: [llength $spare_insts] cells fixed from $spare_list"
+
 read_constraints
 apply_dont_use
 

@@ -32,10 +32,36 @@ foreach item $unmatched {
   lappend failures "constraint matches nothing: $item"
 }
 
+# The spare flops' clock pins are tied low, so check_setup lists them as
+# unclocked. They are counted and taken out of that warning, and any other
+# line of the report fails.
+source [file dirname [info script]]/spares.tcl
 set check_file $report_dir/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $check_file
 set checks [string trim [read [set channel [open $check_file]]]][close $channel]
-if {$checks ne ""} {
+set other_lines 0
+set spare_clocks 0
+set section ""
+foreach line [split $checks "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {![string match " *" $line]} {
+    set section $line
+    if {![regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+      incr other_lines
+    }
+    continue
+  }
+  set pin [string trim $line]
+  if {[string match "*unclocked*" $section] && [string match $spare_pattern/CLK $pin]} {
+    incr spare_clocks
+  } else {
+    incr other_lines
+  }
+}
+puts "report: check_setup lists $spare_clocks spare flop clock pins as unclocked"
+if {$other_lines > 0} {
   lappend failures "check_setup reports problems, see $check_file"
 }
 

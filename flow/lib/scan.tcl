@@ -7,6 +7,10 @@
 # driver kept together and the leaves sorted by their drivers' location, so
 # that a shift path crosses leaves only once per leaf. Stitched by location
 # alone, 10,446 of 11,361 hold cells of the tree stage sat on SI pins.
+# Spare flops stay off every chain.
+
+source [file dirname [info script]]/spares.tcl
+
 proc clock_root {net} {
   for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
     foreach term [$net getBTerms] {
@@ -128,8 +132,13 @@ proc stitch_scan_chains {{after_tree 0}} {
     dict set domains $root {}
   }
   set first_stages {}
+  set spares 0
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[is_spare $inst]} {
+      incr spares
       continue
     }
     set root [clock_root [[$inst findITerm CLK] getNet]]
@@ -158,6 +167,8 @@ proc stitch_scan_chains {{after_tree 0}} {
     dict lappend domains $root [list $row [expr {$row % 2 ? -$group_x : $group_x}] $group $own_row \
       [expr {$own_row % 2 ? -$x : $x}] $inst]
   }
+
+  puts "scan: $spares spare flops left off the chains"
 
   set chain 0
   dict for {root count} $scan_chains_by_clock {
