@@ -99,7 +99,8 @@ ci:
 	    place "$(MAKE) ci-place" \
 	    early "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(CI_PLACED_DB) --out $(EARLY_OUT)" \
 	    slvt "$(MAKE) check-vt DB=$(CI_PLACED_DB)" \
-	    floorplan "$(MAKE) check-floorplan" > $(CI_FLOW_LOG) 2>&1 & flow=$$!; \
+	    floorplan "$(MAKE) check-floorplan" \
+	    spares "$(MAKE) check-spares SPARES_DB=$(CI_PLACED_DB)" > $(CI_FLOW_LOG) 2>&1 & flow=$$!; \
 	scripts/ci_steps.sh \
 	    bench "$(MAKE) bench" \
 	    pytest "python3 -m pytest -q tests/" \

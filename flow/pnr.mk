@@ -47,7 +47,7 @@ $(PNR_DIR)/reports/%/passed: $(PNR_DIR)/%.odb $(PNR_DIR)/report.hash
 	REPORT_STAGE=$* $(PNR_OPENROAD) flow/lib/report.tcl > $(PNR_DIR)/report-$*.log 2>&1 || (tail -40 $(PNR_DIR)/report-$*.log; exit 1)
 	touch $@
 
-.PHONY: floorplan grid place check-grid check-floorplan ci-place spares-plan pnr-force
+.PHONY: floorplan grid place check-grid check-floorplan ci-place spares-plan check-spares check-spare-clock pnr-force
 floorplan: $(PNR_DIR)/floorplan.odb
 grid: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/reports/place/passed
@@ -63,8 +63,18 @@ ci-place: $(PNR_DIR)/reports/global/passed
 
 # Spare cells
 # The list is committed and is made again with spares-plan when the grid
-# changes.
+# changes. Both checks read the database SPARES_DB: check-spares at any stage
+# from placement on, check-spare-clock a routed one.
+SPARES_STAGE ?= place
+SPARES_DB ?= $(PNR_DIR)/$(SPARES_STAGE).odb
+
 spares-plan: $(PNR_DIR)/grid.odb
 	$(PNR_OPENROAD) scripts/spares_plan.tcl
+
+check-spares:
+	SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spares.tcl
+
+check-spare-clock:
+	SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spare_clock_metal.tcl
 
 pnr-force:
