@@ -17,7 +17,7 @@ foreach problem [lrange $problems 0 19] {
   puts "ERROR: $problem"
 }
 if {[llength $problems] > 0} {
-  fail "[llength $problems] spare cells on sites that are not legal"
+  fail "[llength $problems] problems with the places of the spares"
 }
 puts "spares: [llength $spare_insts] cells fixed from $spare_list"
 
