@@ -366,6 +366,11 @@ the Makefile, and then gets every make target listed below.
      - clock names, insertion targets and tolerance, skew target, tree cells,
        clustering, stage gates and their clones, trunk, and the setup and hold
        margins of the tree and global-route repairs
+   * - ``flow/BLOCK/spares.tcl``, ``flow/BLOCK/spares.csv``
+     - the spare cells: name prefix, grid pitch, cluster width, cell list and
+       which inputs are tied high, and the list of every spare's master and
+       place, which ``make spares-plan`` writes from the grid database and the
+       placement stage builds
    * - ``flow/BLOCK/eco.tcl``
      - the timing ECO's margins and cells, and for a functional ECO the
        patch's top module and the pins that its ports tap or take over
@@ -395,6 +400,9 @@ the Makefile, and then gets every make target listed below.
      - technology set-up and the synthesized netlist
    * - ``make place``, ``make check-grid``, ``make check-floorplan``
      - floorplan, grid and placement, and their own checks
+   * - ``make spares-plan``, ``make check-spares``, ``make check-spare-clock``
+     - the spare list from the grid, the spares of any stage's database
+       against it, and clock metal over spares on a routed database
    * - ``make cts``, ``make clock-report``
      - clock tree with repair, and the insertion, skew and slew report
    * - ``make gds``

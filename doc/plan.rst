@@ -330,6 +330,140 @@ Pins
      - north
      - M5
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries 33 clusters of spare cells, so that a late logic fix can be
+made in metal and vias alone. A cluster is 20 cells packed into three rows,
+3.24 by 0.81 um, and sits on a 25 um grid over the standard-cell area. One
+column of the grid runs down the middle of the sequencer channel (x = 37.52 um)
+and the rows are centred on the core height (y = 14.48 um and every 25 um
+above). Each cluster is centred on its grid point, or on the nearest legal
+place within 5 um. Of the 54 grid points, the 21 on the bank columns, the
+profile SRAM and its gap have no legal place that close and get no cluster. So
+there are six clusters along the south edge, six along the north edge, and
+three in each of the seven rows between, one in the channel and two in the
+packer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - in a cluster
+     - inputs tied to
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - TIELO (CLK, D, SI and SE)
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - TIELO
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 3
+     - TIEHI
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - 2 and 1
+     - TIELO
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 1 and 1
+     - TIELO
+   * - AOI21
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - TIELO
+   * - OAI21
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - TIEHI
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - TIELO
+   * - two-input mux
+     - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - TIELO
+   * - tie cells
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 and 1
+     - none
+
+Logic is RVT, the netlist's most common flavour, and the flops are the SDFH
+master that every other flop of the block uses. The kit has no two-input mux,
+so an AO22 stands in for one, with the select on A1 and, through a spare
+inverter, on B1. All 33 clusters hold 660 cells and 77.5 um2, 66 of them flops
+and 66 tie cells, which is 1.2% of the placed instances in run spares-01. NOR2 and OAI21 inputs go to the cluster's own TIEHI and every
+other input to its TIELO, so each NAND2 and NOR2 rests with its series stack
+off. A cluster's TIELO has 32 loads and its TIEHI nine. Outputs are left open.
+
+Every spare carries the prefix ``spare_`` and its cluster's number:
+``spare_07_nand2_1`` is the second NAND2 of cluster 7, ``spare_07_tielo`` its
+TIELO, and ``spare_07_low`` and ``spare_07_high`` are its tie nets. The scripts
+find spares by that prefix alone.
+
+The list of every spare with its master, lower-left corner and orientation,
+``flow/dronero_ore/spares.csv``, is generated from the grid database by ``make
+spares-plan`` and committed. The placement stage builds the spares from it and
+fixes them before global placement, which then places around them, and it stops
+if a place is not legal. A legal place lies in a row, on the site grid and in
+the row's orientation, clear of taps, blockages and the macros with their
+halos. The packer's density limit is not a keep-out, since only global
+placement reads it. The flops must also keep off the sites that a rail stack's
+M3 patch touches, because their layout has M2 and the legalizer's blocked-layer
+check (DPL-0010) fails such a cell there, as it did for 21 of the 66 flops of
+the first plan in run spares-01. The generator writes the list only after
+``check_placement`` has passed on the spares alone. Spares are kept by their
+fixed placement and not by ``dont_touch``, which on a flop stops the clock tree
+builder (ODB-0370).
+
+The spare flops are on no scan chain. The scan stitch leaves them out, and the
+floorplan check and the scan shift simulation count them apart. Their clock
+pins are tied low, so ``check_setup`` lists 66 unclocked register pins, and the
+placed-timing report counts these and fails on anything else. Sign-off's
+early run takes them as tied clock pins and finds no register without a clock
+(run spares-01).
+
+A metal-only fix uses the nearest cluster. For each spare it needs, the via or
+wire that joins an input to its tie net is cut, the input is routed to its new
+driver, and the output is routed to the loads, which lose their old driver. To
+add an AND of ``a`` and ``b`` ahead of a load, for example, NAND2
+``spare_12_nand2_0`` takes ``a`` and ``b`` and inverter ``spare_12_inv_0``
+drives the load. A spare flop takes its clock from the nearest leaf net of its
+clock and keeps SE on its TIELO. It stays off the chains, so scan does not
+reach the flop that the fix adds. Cells, places and the layers below the
+metal stay as they were, which sign-off's ``frozen`` check can hold with
+``keep = ["base_layers"]`` against the database before the fix.
+
+Two checks guard the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - database
+     - fails when
+   * - ``make check-spares SPARES_STAGE=place`` (or ``cts``, ``groute``,
+       ``route``, ``eco``, ``final``), or ``SPARES_DB=file``
+     - any stage from placement on
+     - a listed spare is gone, moved, has another master or orientation, is
+       not fixed, drives a load or has an input off its tie net, or a
+       ``spare_`` cell is not listed
+   * - ``make check-spare-clock SPARES_DB=file``
+     - routed
+     - a clock net has an M1 or M2 wire or via over a spare
+
+The clock check matters because the ECO route keeps every clock wire as it
+is, so clock metal over a spare's pins can block a fix. Nothing in the flow
+keeps clock wires off the clusters yet. On release 1.1's routed database, which
+has no spares, the logic cells at 18 of the 33 cluster places lie under 55
+clock shapes, M2 wires and V2 vias of leaf nets (run spares-01). The first
+routed database with spares must pass this check before it can be released.
+
 Clock tree
 ----------
 

@@ -235,3 +235,13 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 10,696
      - signoff-07.rst
+   * - spares-01
+     - a3195c7
+     - placement with 660 spare cells fixed, against a placement without them
+     - -0.1
+     - -0.1
+     - -
+     - 0
+     - -
+     - 8,715
+     - spares-01.rst

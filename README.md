@@ -195,7 +195,7 @@ since is revision 2 (commit 85c423f), the release 1.1 change.
 | document | what it holds |
 |---|---|
 | doc/interface.rst | ports, event and message layouts, segments, registers, resets: what is seen at the pins |
-| doc/plan.rst | the implementation plan: pipeline, memories, backpressure, floorplan, clocks, power, budgets |
+| doc/plan.rst | the implementation plan: pipeline, memories, backpressure, floorplan and spare cells, clocks, power, budgets |
 | doc/design_review.rst | review findings with their fixes and tests |
 | doc/constraints.rst | port budgets and the reason for every timing exception |
 | doc/models.rst | the reference and Murphi models, what they cover and find |
@@ -224,15 +224,18 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design and bench checks, the model tests
 and the four-state run beside the flow through global placement with its own
-checks, `signoff run --early` on the placed database, and the floorplan and
-scan check. On a fresh clone of commit a58f35e, `.ci/run` with an empty
+checks, `signoff run --early` on the placed database, the floorplan and scan
+check, and the spare check. On a fresh clone of commit a58f35e, `.ci/run` with an empty
 HOME folder ended with both step groups passed (7 steps) in 572 s
 (624 s at d6b2084). Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth` | technology set-up and synthesis |
-| `make place` | floorplan, grid, placement and placed timing |
+| `make place` | floorplan, grid, placement with the spare cells fixed, and placed timing |
+| `make spares-plan` | the spare cell list `flow/dronero_ore/spares.csv` from the grid database (committed; rerun when the grid changes) |
+| `make check-spares` | the spares of a database (`SPARES_STAGE=place` by default, or `SPARES_DB=file`) against the committed list |
+| `make check-spare-clock` | clock-net metal on M1 and M2 over spares, on a routed database given as `SPARES_DB` |
 | `make check-grid` | the grid's own check: no VDD shape on a VSS shape, a stack on every piece of rail, stack counts and the M3 to M7 track share |
 | `make bench` | the testbench under the sign-off command |
 | `make model` | the two Murphi models and the funnel's formal proofs (outside CI) |
