@@ -26,8 +26,9 @@ endef
 
 $(eval $(call pnr_hash,floorplan,$(PNR_COMMON) $(NETLIST) flow/lib/floorplan.tcl flow/$(PNR_BLOCK)/floorplan.tcl))
 $(eval $(call pnr_hash,grid,$(PNR_COMMON) flow/lib/grid.tcl flow/lib/power_wires.tcl))
-$(eval $(call pnr_hash,place,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/place.tcl flow/lib/scan.tcl))
-$(eval $(call pnr_hash,report,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/report.tcl))
+PNR_SPARES = flow/lib/spares.tcl flow/$(PNR_BLOCK)/spares.tcl flow/$(PNR_BLOCK)/spares.csv
+$(eval $(call pnr_hash,place,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/place.tcl flow/lib/scan.tcl $(PNR_SPARES)))
+$(eval $(call pnr_hash,report,$(PNR_COMMON) $(PNR_SDC_SOURCES) flow/lib/report.tcl flow/lib/spares.tcl flow/$(PNR_BLOCK)/spares.tcl))
 
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.hash
 	$(PNR_OPENROAD) flow/lib/floorplan.tcl > $(PNR_DIR)/floorplan.log 2>&1 || (tail -40 $(PNR_DIR)/floorplan.log; exit 1)
@@ -46,7 +47,7 @@ $(PNR_DIR)/reports/%/passed: $(PNR_DIR)/%.odb $(PNR_DIR)/report.hash
 	REPORT_STAGE=$* $(PNR_OPENROAD) flow/lib/report.tcl > $(PNR_DIR)/report-$*.log 2>&1 || (tail -40 $(PNR_DIR)/report-$*.log; exit 1)
 	touch $@
 
-.PHONY: floorplan grid place check-grid check-floorplan ci-place pnr-force
+.PHONY: floorplan grid place check-grid check-floorplan ci-place spares-plan check-spares check-spare-clock pnr-force
 floorplan: $(PNR_DIR)/floorplan.odb
 grid: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/reports/place/passed
@@ -59,5 +60,21 @@ check-floorplan: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb
 
 ci-place: $(PNR_DIR)/reports/global/passed
 	CHECK_ODB=$(PNR_DIR)/global.odb $(PNR_OPENROAD) scripts/check_floorplan.tcl
+
+# Spare cells
+# The list is committed and is made again with spares-plan when the grid
+# changes. Both checks read the database SPARES_DB: check-spares at any stage
+# from placement on, check-spare-clock a routed one.
+SPARES_STAGE ?= place
+SPARES_DB ?= $(PNR_DIR)/$(SPARES_STAGE).odb
+
+spares-plan: $(PNR_DIR)/grid.odb
+	$(PNR_OPENROAD) scripts/spares_plan.tcl
+
+check-spares:
+	SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spares.tcl
+
+check-spare-clock:
+	SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spare_clock_metal.tcl
 
 pnr-force:
