@@ -447,3 +447,97 @@ and the plan's route attempts; run record eco-03 works each.
        to the next step.
      - eco-03: every stop and its retry; the route step reruns itself once
        in a new session on DRT-1231 with the named pins' nets added
+
+
+Release 1.2 recovery
+--------------------
+
+Release 1.2 lays revision 2 out anew to cut the clock network's power and
+the hold cells, close the slew inside the tree and bring in spare cells.
+These cases were found by reading the plan for it against the earlier runs.
+The last column says which test or run covers each case, and how far it has
+got.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-28
+     - serious
+     - A double-width trunk on M6 and M7 reaches its buffers through M4 and
+       M5. The first whole run used that rule and drew M4.W.3 to M6.W.3
+       markers in drc and six Rect_Only markers on M5 in routing, because
+       the deck forbids widths at even multiples of a layer's minimum.
+     - The trunk keeps single width under the double-spacing rule.
+     - the release run's drc and routing with the new trunk, 0 markers.
+       The tree stage gives every trunk net the spacing-only rule
+       (cts-04); no new trunk has been routed in detail yet
+   * - DR-29
+     - serious
+     - About sixty spare scan flops with clocks and SE tied and on no chain
+       stop the scan stitch, which traces every scan flop's clock to a port,
+       and the scan check then fails each one on SE and on the chained-flop
+       count. Spares kept by dont_touch stop the tree builder (ODB-0370).
+     - Every spare carries one name pattern that the stitch and the scan
+       check leave out and count on their own. Spares are kept by fixed
+       placement, not dont_touch.
+     - the scan check on the release database with its spare count, and a
+       stage-by-stage count of the spares and their places, seen to fail
+       once on a moved or removed spare (spares-01)
+   * - DR-30
+     - serious
+     - Halving 7,927 hold cells means about 3,960 fewer SI cells, but those
+       sit on QN-to-SI stitches inside one leaf, where the margin and the 10
+       ps hold uncertainty exceed clock-to-QN at FF. A margin from measured
+       drift only falls from 15 to about 12 ps, and asking for hold as good
+       as release 1.1's (+2.6 ps at FF) breaks with a smaller margin.
+     - The target is hold-cell area at least 30% below release 1.1's, by
+       class, confirmed by a trial at the tree stage. Within a leaf the
+       flops are stitched from the latest clock arrival to the earliest, the
+       cheapest cell per picosecond is used, and the hold target is no
+       endpoint under 0 ps.
+     - hold-01 (drift by class and cell cost); cts-04 (stitch order, no
+       shift path captures later than it launches). The tree-stage trial of
+       the hold-cell area has not run
+   * - DR-31
+     - serious
+     - Gate clones sized to the sink bar, which sign-off sets at 60 ps at
+       TT, exceed 60 ps at SS, where the clock-pin target is set. Release
+       1.0 chose 12 flops per LVT ICGx5 after 25 flops on an RVT gate gave
+       124 ps at TT, so there is no room for fewer clones.
+     - Clones are sized at SS on routed wires, and fewer clones is not a
+       power lever.
+     - our clock report at SS on the release database, 60 ps at every tree
+       pin. At the tree stage the worst pin is 73.4 ps, a clone's clock pin
+       on a builder leaf (cts-04)
+   * - DR-32
+     - moderate
+     - The 15 ps insertion window is narrower than the drift from the
+       placement estimate to routed wires (373.0 to 395.5 ps in cts-03), and
+       our clock report still allowed 25 ps.
+     - The trunk is set from routed figures, and the report's window
+       narrows to 15 ps.
+     - our clock report on the release database. The window is 15 ps
+       (``insertion_tolerance``), and the tree stage aims at the target less
+       the routed rise (``insertion_drift``); the new trunk's own rise has
+       not been measured on routed wires
+   * - DR-33
+     - moderate
+     - Exact repeats were shown only at one thread and one fixed path. At
+       eight threads two runs at one path mirrored 12,550 and 12,552 cells.
+     - Placement runs with one thread under a fixed path and environment,
+       or the mirroring pass is left out with its wire-length cost measured.
+     - two clean builds compared database by database (place-03)
+   * - DR-34
+     - moderate
+     - Release 1.1's route keeps every clock wire, and its rehearsal shorted
+       on M2 where a new cell's pin lay under a clock leaf's M2 wire, so a
+       spare under clock metal could not be used by a metal-only change.
+     - No clock wire runs on M1 or M2 over a spare cell.
+     - a count of clock shapes on M1 and M2 over spare cells on the release
+       database, 0, seen to fail once (spares-01)
