@@ -19,6 +19,19 @@ if {[info exists ::env(CLOCK_INSERTION_TOLERANCE)]} {
   set insertion_tolerance $::env(CLOCK_INSERTION_TOLERANCE)
 }
 
+# Sessions and files
+# The corner sessions write their logs, extractions and pin tables beside
+# the database unless CLOCK_REPORT_OUT names a folder, which a read-only
+# database needs. CLOCK_REPORT_PARASITICS names a folder of SS.spef,
+# TT.spef and FF.spef to read in place of our own extraction.
+set corners [expr {[info exists ::env(CLOCK_REPORT_CORNERS)] ? $::env(CLOCK_REPORT_CORNERS) : {ss tt ff}}]
+set threads [expr {[info exists ::env(CLOCK_REPORT_THREADS)] ? $::env(CLOCK_REPORT_THREADS) : 8}]
+set prefix [file rootname $::env(CLOCK_REPORT_DB)]
+if {[info exists ::env(CLOCK_REPORT_OUT)]} {
+  file mkdir $::env(CLOCK_REPORT_OUT)
+  set prefix [file join $::env(CLOCK_REPORT_OUT) [file tail $prefix]]
+}
+
 # One corner
 # Run by the outer session below with CLOCK_REPORT_CORNER set. Arrivals are
 # plain latencies (derates removed), rising edge, at every register clock
@@ -47,8 +60,15 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
       break
     }
   }
-  if {$routed} {
-    set spef [file rootname $::env(CLOCK_REPORT_DB)].clock_$corner.spef
+  if {$routed && [info exists ::env(CLOCK_REPORT_PARASITICS)]} {
+    set spef [file join $::env(CLOCK_REPORT_PARASITICS) [string toupper $corner].spef]
+    if {![file exists $spef]} {
+      fail "$spef not found"
+    }
+    read_spef $spef
+    puts "clock report: $corner timed on $spef"
+  } elseif {$routed} {
+    set spef $prefix.clock_$corner.spef
     extract_to_spef $spef
     read_spef $spef
     puts "clock report: $corner timed on extracted wires"
@@ -92,15 +112,43 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
     return $pins
   }
 
+  # Every network pin goes in the pin table. A tree pin is the input that
+  # network_pins follows through a buffer, inverter or gate.
+  set table [open $prefix.clock_${corner}_pins.csv w]
+  puts $table "clock,corner,pin,master,kind,slew_ps,x_um,y_um"
   foreach clock [dict keys $insertion_target] {
     set worst_slew 0.0
     set worst_pin none
+    set slews {}
     foreach pin [network_pins $clock] {
       set slew [get_property $pin slew_max]
-      if {[string is double -strict $slew] && $slew > $worst_slew} {
+      if {![string is double -strict $slew]} {
+        continue
+      }
+      if {$slew > $worst_slew} {
         set worst_slew $slew
         set worst_pin [get_full_name $pin]
       }
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      set kind [expr {[regexp {^(BUF|INV|CKINV|ICG)} $master] && [get_property $pin lib_pin_name] in {A CLK} ? "tree" : "sink"}]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set location [expr {$found ? [format "%.2f,%.2f" [um $x] [um $y]] : ","}]
+      puts $table [format "%s,%s,%s,%s,%s,%.1f,%s" $clock $corner [get_full_name $pin] $master $kind $slew $location]
+      lappend slews [list $slew $kind [get_full_name $pin] $master $location]
+    }
+    foreach kind {tree sink} {
+      set of_kind [lsearch -all -inline -index 1 $slews $kind]
+      set over 0
+      foreach item $of_kind {
+        if {[lindex $item 0] > $clock_slew_limit} {
+          incr over
+        }
+      }
+      puts [format "SLEW %s %s %s %d %d" $clock $corner $kind [llength $of_kind] $over]
+    }
+    foreach item [lrange [lsort -real -decreasing -index 0 $slews] 0 9] {
+      lassign $item slew kind name master location
+      puts [format "WORST %s %s %.1f %s %s %s %s" $clock $corner $slew $kind [list $name] $master $location]
     }
     set pins [all_registers -edge_triggered -clock_pins -clock $clock]
     if {$clock eq $core_clock} {
@@ -121,16 +169,18 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
     puts [format "RESULT %s %s %d %.1f %.1f %.1f %.1f %s" $clock $corner [llength $arrivals] $mean \
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $worst_slew [list $worst_pin]]
   }
+  close $table
   exit 0
 }
 
 # All corners
 set failures 0
 set rows {}
-foreach corner {ss tt ff} {
+set pin_lines {}
+foreach corner $corners {
   set ::env(CLOCK_REPORT_CORNER) $corner
-  set log [file rootname $::env(CLOCK_REPORT_DB)].clock_$corner.log
-  if {[catch {exec -ignorestderr openroad -exit -no_splash -threads 8 $script > $log 2>@1} message]} {
+  set log $prefix.clock_$corner.log
+  if {[catch {exec -ignorestderr openroad -exit -no_splash -threads $threads $script > $log 2>@1} message]} {
     puts "ERROR: $corner session failed ($message), see $log"
     incr failures
     continue
@@ -140,6 +190,8 @@ foreach corner {ss tt ff} {
     if {[lindex $line 0] eq "RESULT"} {
       lappend rows [lrange $line 1 end]
       incr found
+    } elseif {[lindex $line 0] in {SLEW WORST}} {
+      lappend pin_lines $line
     }
   }
   if {$found != [dict size $insertion_target]} {
@@ -176,6 +228,22 @@ foreach row $rows {
   puts [format "%-9s %-6s %7d %9.1f %9.1f %9.1f %9.1f %9.1f  %s" $clock $corner $count $mean $minimum $maximum $skew $slew $verdict]
 }
 puts [join $slew_pins \n]
+
+# Clock-pin slew by kind, and the worst pins
+puts [format "%-9s %-6s %-5s %7s %9s" clock corner kind pins over_limit]
+foreach line $pin_lines {
+  if {[lindex $line 0] eq "SLEW"} {
+    puts [format "%-9s %-6s %-5s %7d %9d" {*}[lrange $line 1 end]]
+  }
+}
+puts "worst clock pins (ps, kind, pin, master, x um, y um):"
+foreach line $pin_lines {
+  if {[lindex $line 0] eq "WORST"} {
+    lassign $line - clock corner slew kind name master location
+    puts [format "  %-9s %-3s %6.1f %-5s %-60s %-22s %s" $clock $corner $slew $kind $name $master [string map {, " "} $location]]
+  }
+}
+puts "pin tables: [join [lmap corner $corners {string cat $prefix.clock_ $corner _pins.csv}] { }]"
 if {$failures > 0} {
   puts "clock report: $failures failures"
   exit 1
