@@ -96,3 +96,44 @@ rc-fit: $(ANALYSIS_DIR)/rc_check.passed
 rc-fit-update: $(ANALYSIS_DIR)/rc_fit.json
 	cmp -s $(ANALYSIS_DIR)/layer_rc.tcl $(LAYER_RC) || cp $(ANALYSIS_DIR)/layer_rc.tcl $(LAYER_RC)
 stage-margins: $(ANALYSIS_DIR)/stage_margins.passed
+
+# Release baselines
+# Clock power by class and the hold-fix cells, read from a sign-off output
+# folder and the database that it signed off, and our clock report at SS on
+# that database with sign-off's own extraction. Each release is judged by
+# these targets on its own sign-off run.
+BASELINE_DIR ?= build/baseline
+BASELINE_SIGNOFF ?= build/signoff/$(DESIGN)
+BASELINE_DB ?= $(ECO_DIR)/final.odb
+BASELINE_THREADS ?= 2
+BASELINE_ENV = BLOCK=$(PNR_BLOCK) BLOCK_DIR=flow/$(PNR_BLOCK) PNR_DIR=$(BASELINE_DIR) TECH_TCL=$(TECH_TCL) SDC=$(PNR_SDC)
+
+.PHONY: clock-power hold-cells baseline-clocks baseline
+clock-power: $(TECH_TCL)
+	@mkdir -p $(BASELINE_DIR)
+	python3 scripts/clock_power.py --signoff $(BASELINE_SIGNOFF) --tech-tcl $(TECH_TCL) \
+	  --csv $(BASELINE_DIR)/clock_power.csv --cells $(BASELINE_DIR)/clock_cells.csv > $(BASELINE_DIR)/clock_power.rpt; \
+	  status=$$?; cat $(BASELINE_DIR)/clock_power.rpt; exit $$status
+
+hold-cells: $(TECH_TCL)
+	@mkdir -p $(BASELINE_DIR)
+	HOLD_DB=$(BASELINE_DB) HOLD_SIGNOFF=$(BASELINE_SIGNOFF) HOLD_OUT=$(BASELINE_DIR) $(BASELINE_ENV) \
+	  openroad -exit -no_splash -threads $(BASELINE_THREADS) scripts/hold_cells.tcl > $(BASELINE_DIR)/hold_cells.log 2>&1; \
+	  status=$$?; if [ $$status -eq 0 ]; then sed -n '/^hold cells:/,$$p' $(BASELINE_DIR)/hold_cells.log; \
+	  else tail -20 $(BASELINE_DIR)/hold_cells.log; fi; exit $$status
+
+# The report fails while the slew inside the tree is over its limit, and
+# keeps its table either way.
+baseline-clocks: $(TECH_TCL)
+	@mkdir -p $(BASELINE_DIR)/clock
+	CLOCK_REPORT_DB=$(BASELINE_DB) CLOCK_REPORT_PARASITICS=$(BASELINE_SIGNOFF)/parasitics CLOCK_REPORT_CORNERS=ss \
+	  CLOCK_REPORT_OUT=$(BASELINE_DIR)/clock CLOCK_REPORT_THREADS=$(BASELINE_THREADS) $(BASELINE_ENV) \
+	  openroad -exit -no_splash -threads 1 scripts/clock_report.tcl > $(BASELINE_DIR)/clock/clock.rpt; \
+	  status=$$?; cat $(BASELINE_DIR)/clock/clock.rpt; exit $$status
+
+baseline:
+	@scripts/ci_steps.sh \
+	    clock-power "$(MAKE) clock-power" \
+	    hold-cells "$(MAKE) hold-cells" \
+	    clocks "$(MAKE) baseline-clocks"
+
