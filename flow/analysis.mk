@@ -108,7 +108,7 @@ BASELINE_DB ?= $(ECO_DIR)/final.odb
 BASELINE_THREADS ?= 2
 BASELINE_ENV = BLOCK=$(PNR_BLOCK) BLOCK_DIR=flow/$(PNR_BLOCK) PNR_DIR=$(BASELINE_DIR) TECH_TCL=$(TECH_TCL) SDC=$(PNR_SDC)
 
-.PHONY: clock-power hold-cells baseline-clocks baseline
+.PHONY: clock-power hold-cells baseline-clocks baseline baseline-cases
 clock-power: $(TECH_TCL)
 	@mkdir -p $(BASELINE_DIR)
 	python3 scripts/clock_power.py --signoff $(BASELINE_SIGNOFF) --tech-tcl $(TECH_TCL) \
@@ -137,3 +137,6 @@ baseline:
 	    hold-cells "$(MAKE) hold-cells" \
 	    clocks "$(MAKE) baseline-clocks"
 
+# Each script run on bad copies of the sign-off folder, where it must fail
+baseline-cases: $(TECH_TCL)
+	MAKE="$(MAKE)" scripts/baseline_cases.sh $(BASELINE_SIGNOFF) $(BASELINE_DB) $(BASELINE_DIR)/cases
