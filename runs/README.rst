@@ -235,3 +235,14 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 10,696
      - signoff-07.rst
+   * - power-01
+     - 94d6916, 729e1f2
+     - release 1.1 measured on signoff-07's database: clock power by class,
+       hold-fix cells, clock report at SS
+     - -
+     - -
+     - +2.6 (through hold cells)
+     - -
+     - -
+     - 10,696
+     - power-01.rst

@@ -119,6 +119,12 @@ Each release is named by its commit on main and stays buildable from it.
   unchanged (each rerun on the release's databases gave the same result).
   CI on a fresh clone with an empty HOME passed in 521 s at 2bb894a, 624 s
   at d6b2084 and 572 s at a58f35e.
+* Baselines for the next layout, measured on the release run's sign-off
+  folder and final database by `make baseline` (run record "Release 1.1
+  baselines"): clock power 19.35 mW at TT, of which the leaf pads take
+  69.0%, and the classes that a new tree can change (trunk and upper
+  levels, leaf pads, leaf drivers and wire) 84.0%; 7,927 hold-fix cells
+  with 808.7 um2 and 0.62 mW, 71% of them on scan-in paths.
 * Known limits that no check fails: the GDS view is copied, not compared;
   there is no shift-mode Liberty; the kit's full deck flags M8.S.8,
   V5.M6.AUX.2 and V7.M8.AUX.2 in the grid, which sign-off does not judge
@@ -241,6 +247,8 @@ HOME folder ended with both step groups passed (7 steps) in 572 s
 | `make views` | the hand-off views from the final database, each read back and checked, with late and early timing models |
 | `make picture` | the floorplan picture from the final GDS and DEF |
 | `make rc-fit-update` | carries the candidate layer RC of the last fit into the block's set-up (reruns the flow) |
+| `make baseline` | on a sign-off folder (`BASELINE_SIGNOFF`, by default `build/signoff/dronero_ore`) and the database that it judged (`BASELINE_DB`, by default `build/eco/final.odb`): clock power by class (`make clock-power`), the hold-fix cells by the endpoint that they serve (`make hold-cells`) and our clock report at SS on sign-off's SPEF (`make baseline-clocks`), in `build/baseline` |
+| `make baseline-cases` | the clock power and hold-cell scripts on bad copies of that sign-off folder, each of which must fail |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, and our own checks (scan shift, four-state run, size, SLVT share, clock insertion and skew, floorplan and pins), with release 1.0's own sign-off against its recorded figures, layer RC fit and stage margins on the rebuilt base beside them; it fails unless the verdict is SIGNOFF PASS and every own check passes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
