@@ -170,3 +170,47 @@ TAPS_DB ?= $(PNR_DIR)/cts.odb
 .PHONY: clock-taps
 clock-taps:
 	TAPS_DB=$(TAPS_DB) $(PNR_OPENROAD) scripts/clock_taps.tcl
+
+# Release baselines
+# Clock power by class and the hold-fix cells, read from a sign-off output
+# folder and the database that it signed off, and our clock report at SS on
+# that database with sign-off's own extraction. Each release is judged by
+# these targets on its own sign-off run.
+BASELINE_DIR ?= build/baseline
+BASELINE_SIGNOFF ?= build/signoff/$(DESIGN)
+BASELINE_DB ?= $(ECO_DIR)/final.odb
+BASELINE_THREADS ?= 2
+BASELINE_ENV = BLOCK=$(PNR_BLOCK) BLOCK_DIR=flow/$(PNR_BLOCK) PNR_DIR=$(BASELINE_DIR) TECH_TCL=$(TECH_TCL) SDC=$(PNR_SDC)
+
+.PHONY: clock-power hold-classes baseline-clocks baseline baseline-cases
+clock-power: $(TECH_TCL)
+	@mkdir -p $(BASELINE_DIR)
+	python3 scripts/clock_power.py --signoff $(BASELINE_SIGNOFF) --tech-tcl $(TECH_TCL) \
+	  --csv $(BASELINE_DIR)/clock_power.csv --cells $(BASELINE_DIR)/clock_cells.csv > $(BASELINE_DIR)/clock_power.rpt; \
+	  status=$$?; cat $(BASELINE_DIR)/clock_power.rpt; exit $$status
+
+hold-classes: $(TECH_TCL)
+	@mkdir -p $(BASELINE_DIR)
+	HOLD_DB=$(BASELINE_DB) HOLD_SIGNOFF=$(BASELINE_SIGNOFF) HOLD_OUT=$(BASELINE_DIR) $(BASELINE_ENV) \
+	  openroad -exit -no_splash -threads $(BASELINE_THREADS) scripts/hold_classes.tcl > $(BASELINE_DIR)/hold_cells.log 2>&1; \
+	  status=$$?; if [ $$status -eq 0 ]; then sed -n '/^hold cells:/,$$p' $(BASELINE_DIR)/hold_cells.log; \
+	  else tail -20 $(BASELINE_DIR)/hold_cells.log; fi; exit $$status
+
+# The report fails while the slew inside the tree is over its limit, and
+# keeps its table either way.
+baseline-clocks: $(TECH_TCL)
+	@mkdir -p $(BASELINE_DIR)/clock
+	CLOCK_REPORT_DB=$(BASELINE_DB) CLOCK_REPORT_PARASITICS=$(BASELINE_SIGNOFF)/parasitics CLOCK_REPORT_CORNERS=ss \
+	  CLOCK_REPORT_OUT=$(BASELINE_DIR)/clock CLOCK_REPORT_THREADS=$(BASELINE_THREADS) $(BASELINE_ENV) \
+	  openroad -exit -no_splash -threads 1 scripts/clock_report.tcl > $(BASELINE_DIR)/clock/clock.rpt; \
+	  status=$$?; cat $(BASELINE_DIR)/clock/clock.rpt; exit $$status
+
+baseline:
+	@scripts/ci_steps.sh \
+	    clock-power "$(MAKE) clock-power" \
+	    hold-classes "$(MAKE) hold-classes" \
+	    clocks "$(MAKE) baseline-clocks"
+
+# Each script run on bad copies of the sign-off folder, where it must fail
+baseline-cases: $(TECH_TCL)
+	MAKE="$(MAKE)" scripts/baseline_cases.sh $(BASELINE_SIGNOFF) $(BASELINE_DB) $(BASELINE_DIR)/cases
