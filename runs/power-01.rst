@@ -315,11 +315,10 @@ Bad inputs
 the sign-off folder out of links, replaces or removes one file in each, and
 runs the script on it. The bad report is ``tests/cases/clock_power_off.json``
 (clock_power_mw 19.55 mW). The other files are made by the case script from
-the release folder. Each case failed as it mustThe hold script and its make target were named ``hold_cells.tcl`` and
+the release folder. The hold script and its make target were named ``hold_cells.tcl`` and
 ``hold-cells`` when these cases ran; they are now ``hold_classes.tcl`` and
-``hold-classes``, beside the hold-cell cost of hold-01.
-
-::
+``hold-classes``, beside the hold-cell cost of hold-01. Each case failed as
+it must::
 
     case clock-sum: clock-power failed as it must: FAIL: the classes differ from sign-off's clock power by -1.013%, more than 0.1%
     case clock-missing-instance: clock-power failed as it must: FAIL: clock group instances missing from instances.tsv (1): clk_core_trunk_1
