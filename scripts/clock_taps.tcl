@@ -1,4 +1,4 @@
-# Clock arrivals by trunk tap and sink class, and the worst clock-net slews, at SS on the placement estimate
+# Clock arrivals by trunk tap and sink class, and the worst clock-net slews, at SS
 
 source [file dirname [file dirname [file normalize [info script]]]]/flow/lib/common.tcl
 source $block_dir/clock.tcl
@@ -16,7 +16,21 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_timing_derate
-estimate_parasitics -placement
+
+# Global-route parasitics where the database holds guides
+if {[info exists ::env(TAPS_PARASITICS)] && $::env(TAPS_PARASITICS) eq "global"} {
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
+  if {![grt::have_routes]} {
+    set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+    pin_access
+    global_route -congestion_iterations 30
+  }
+  estimate_parasitics -global_routing
+  puts "clock taps: timed on global-route parasitics"
+} else {
+  estimate_parasitics -placement
+  puts "clock taps: timed on the placement estimate"
+}
 set block [ord::get_db_block]
 
 # The trunk net above a clock net
