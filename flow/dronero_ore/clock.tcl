@@ -52,7 +52,7 @@ set sram_clock_pin clk
 # um, and a fork's four branches to 30 um each before their first repeater.
 set trunk_gate_taps 12
 set trunk_register_taps 4
-set trunk_fanout 4
+set trunk_fanout {4 4}
 set trunk_master BUFx12f_ASAP7_75t_L
 set trunk_fork_wire 120.0
 set trunk_hop_wire 85.0
@@ -66,6 +66,14 @@ set trunk_keepout 1.0
 set setup_margin 0
 set hold_margin 15
 set hold_buffer_percent 40
+
+# Scan-in pins drifted from the tree to sign-off by -8.8 ps at SS at their
+# 1st percentile, and by -9.4 ps from global route (hold-01), against 15 ps
+# and more for data pins. A shift path has no logic to slow, so each SI fix
+# is a whole hold cell; they are repaired to 8 ps, and the few that drift
+# further are left to the timing ECO's flavour swap of the launching flop.
+set si_hold_margin 8
+set groute_si_hold_margin 8
 
 # global-route repair
 # With the fitted layer values the drift from global route to sign-off on the

@@ -103,6 +103,22 @@ proc repair_hold {args} {
   set_dont_use $cells
 }
 
+# Hold repair with the scan-in pins at a margin of their own. A shift path
+# runs between flops of one leaf and drifts far less than a data path, so
+# the other endpoints are repaired first with the scan-in pins set aside,
+# then every endpoint to the smaller margin.
+proc repair_hold_by_class {margin si_margin args} {
+  set si_pins [get_pins -quiet */SI]
+  if {[llength $si_pins] == 0 || $si_margin >= $margin} {
+    repair_hold -hold_margin $margin {*}$args
+    return
+  }
+  set_false_path -hold -to $si_pins
+  repair_hold -hold_margin $margin {*}$args
+  unset_path_exceptions -hold -to $si_pins
+  repair_hold -hold_margin $si_margin {*}$args
+}
+
 # A copy of a leaf driver on the same inputs, at location, driving a new
 # clock net that is returned. A leaf net that reached out to a macro's clock
 # pin was up to 97 um long and broke the clock-pin slew limit, so each macro

@@ -313,9 +313,16 @@ foreach iterm [$root_net getITerms] {
 }
 set groups [concat [split_by_location $gate_points $trunk_gate_taps] [split_by_location $register_points $trunk_register_taps]]
 set tap_count [llength $groups]
-set trunk_levels [expr {int(round(log($tap_count) / log($trunk_fanout)))}]
-if {$trunk_fanout ni {2 4 8} || round(pow($trunk_fanout, $trunk_levels)) != $tap_count} {
-  fail "$tap_count trunk taps is not a power of the trunk fanout $trunk_fanout"
+# trunk_fanout gives each level's fanout from the top branch point down.
+# Taps are paired by halving their places, so every fanout is a power of two.
+set trunk_levels [llength $trunk_fanout]
+foreach fanout $trunk_fanout {
+  if {$fanout ni {2 4 8 16}} {
+    fail "trunk fanout $fanout is not a power of two up to 16"
+  }
+}
+if {[tcl::mathop::* {*}$trunk_fanout] != $tap_count} {
+  fail "$tap_count trunk taps do not match the trunk fanouts $trunk_fanout"
 }
 
 # Branch points, bottom-up
@@ -345,11 +352,12 @@ for {set level [expr {$trunk_levels - 1}]} {$level >= 0} {incr level -1} {
   set children $level_points([expr {$level + 1}])
   set level_points($level) {}
   set wires {}
-  for {set i 0} {$i < [llength $children]} {incr i $trunk_fanout} {
-    set siblings [lrange $children $i [expr {$i + $trunk_fanout - 1}]]
+  set fanout [lindex $trunk_fanout $level]
+  for {set i 0} {$i < [llength $children]} {incr i $fanout} {
+    set siblings [lrange $children $i [expr {$i + $fanout - 1}]]
     set point [branch_point $siblings]
     if {$point eq ""} {
-      fail "no legal branch point for trunk level $level branch [expr {$i / $trunk_fanout}]"
+      fail "no legal branch point for trunk level $level branch [expr {$i / $fanout}]"
     }
     lappend level_points($level) $point
     lappend wires {*}[lmap child $siblings {distance $point $child}]
@@ -366,8 +374,9 @@ set stages 2
 for {set level 1} {$level <= $trunk_levels} {incr level} {
   set repeaters($level) 0
   for {set i 0} {$i < [llength $level_points($level)]} {incr i} {
-    set from [lindex $level_points([expr {$level - 1}]) [expr {$i / $trunk_fanout}]]
-    set repeaters($level) [expr {max($repeaters($level), [repeater_count $from [lindex $level_points($level) $i] $trunk_fork_wire $trunk_hop_wire $trunk_fanout])}]
+    set fanout [lindex $trunk_fanout [expr {$level - 1}]]
+    set from [lindex $level_points([expr {$level - 1}]) [expr {$i / $fanout}]]
+    set repeaters($level) [expr {max($repeaters($level), [repeater_count $from [lindex $level_points($level) $i] $trunk_fork_wire $trunk_hop_wire $fanout])}]
   }
   incr stages [expr {$repeaters($level) + 1}]
 }
@@ -389,11 +398,12 @@ set level_nets(0) [list [trunk_buffer [lindex $level_points(0) 0] $feed_net]]
 for {set level 1} {$level <= $trunk_levels} {incr level} {
   set level_nets($level) {}
   for {set i 0} {$i < [llength $level_points($level)]} {incr i} {
-    set parent [expr {$i / $trunk_fanout}]
+    set fanout [lindex $trunk_fanout [expr {$level - 1}]]
+    set parent [expr {$i / $fanout}]
     set net [lindex $level_nets([expr {$level - 1}]) $parent]
     set from [lindex $level_points([expr {$level - 1}]) $parent]
     set to [lindex $level_points($level) $i]
-    foreach point [repeater_points $from $to $repeaters($level) [expr {$trunk_fork_wire / $trunk_fanout}]] {
+    foreach point [repeater_points $from $to $repeaters($level) [expr {$trunk_fork_wire / $fanout}]] {
       set net [trunk_buffer $point $net]
     }
     lappend level_nets($level) [trunk_buffer $to $net]
@@ -673,7 +683,7 @@ repair_design
 
 # Setup and hold repair at every corner
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold_by_class $hold_margin $si_hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 report_slacks "cts: after repair"
 
 # Legalization

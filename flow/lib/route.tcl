@@ -70,7 +70,7 @@ if {$stage eq "groute"} {
   # repair), which the second round puts right on the rerouted wires.
   for {set round 1} {$round <= 2} {incr round} {
     repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
-    repair_hold -setup_margin $groute_setup_margin -hold_margin $groute_hold_margin \
+    repair_hold_by_class $groute_hold_margin $groute_si_hold_margin -setup_margin $groute_setup_margin \
       -max_buffer_percent $hold_buffer_percent
     global_route -start_incremental
     detailed_placement
