@@ -178,7 +178,7 @@ clock-taps:
 # these targets on its own sign-off run.
 BASELINE_DIR ?= build/baseline
 BASELINE_SIGNOFF ?= build/signoff/$(DESIGN)
-BASELINE_DB ?= $(ECO_DIR)/final.odb
+BASELINE_DB ?= $(PNR_DIR)/final.odb
 BASELINE_THREADS ?= 2
 BASELINE_ENV = BLOCK=$(PNR_BLOCK) BLOCK_DIR=flow/$(PNR_BLOCK) PNR_DIR=$(BASELINE_DIR) TECH_TCL=$(TECH_TCL) SDC=$(PNR_SDC)
 

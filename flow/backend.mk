@@ -61,3 +61,9 @@ route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
 final: $(PNR_DIR)/final.odb
 layout: $(PNR_DIR)/final.gds
+
+# Floorplan picture for the README, from the final GDS and DEF
+.PHONY: picture
+picture: $(PNR_DIR)/layout.png
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(TECH_TCL) scripts/gds_png.py
+	python3 scripts/gds_png.py --gds $(PNR_DIR)/final.gds --def $(PNR_DIR)/final.def --tech-tcl $(TECH_TCL) --out $@

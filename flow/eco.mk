@@ -137,9 +137,3 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(TECH_TCL) flow/lib/stream.py
 eco-patch: $(ECO_DIR)/eco_placed.odb
 eco-route: $(ECO_DIR)/route.odb
 eco-gds: $(ECO_DIR)/final.gds
-
-# Floorplan picture for the README, from the final GDS and DEF
-.PHONY: picture
-picture: $(ECO_DIR)/layout.png
-$(ECO_DIR)/layout.png: $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(TECH_TCL) scripts/gds_png.py
-	python3 scripts/gds_png.py --gds $(ECO_DIR)/final.gds --def $(ECO_DIR)/final.def --tech-tcl $(TECH_TCL) --out $@

@@ -1,8 +1,8 @@
 # Hand-off views from the final database
 
-VIEWS_DB ?= $(ECO_DIR)/final.odb
-VIEWS_GDS ?= $(ECO_DIR)/final.gds
-VIEWS_DIR ?= $(ECO_DIR)/views
+VIEWS_DB ?= $(PNR_DIR)/final.odb
+VIEWS_GDS ?= $(PNR_DIR)/final.gds
+VIEWS_DIR ?= $(PNR_DIR)/views
 VIEWS_THREADS ?= $(PNR_THREADS)
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
