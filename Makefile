@@ -26,7 +26,7 @@ CI_PLACED_DB ?= build/pnr/place.odb
 EARLY_OUT ?= build/signoff/early
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth check-vt model bench ci FORCE
+.PHONY: all tech synth check-vt model bench xcheck ci FORCE
 
 all: synth gds
 
@@ -86,6 +86,9 @@ BENCH_OUT ?= build/signoff/bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BENCH_OUT)
 
+xcheck:
+	scripts/xcheck.sh
+
 # CI
 # Every step runs, so that one failure doesn't hide the next. The bench and
 # the flow through placement share nothing, so they run side by side and
@@ -115,7 +118,6 @@ FORCE:
 PNR_THREADS := $(THREADS)
 include flow/pnr.mk
 include flow/backend.mk
-include flow/eco.mk
 include flow/scan.mk
 include flow/views.mk
 include flow/analysis.mk

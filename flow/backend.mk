@@ -52,15 +52,14 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/gds.hash
 	$(call backend_run,gds,$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech_tcl=$(TECH_TCL) \
 	  -rd def_file=$(PNR_DIR)/final.def -rd top=$(PNR_BLOCK) -rd out_file=$@)
 
-# The whole layout from the current netlist. Release 1.1's GDS is the ECO's
-# (flow/eco.mk), so this is no longer the default.
-.PHONY: cts clock-report route eco final layout
+# Stage targets
+.PHONY: cts clock-report route eco final gds
 cts: $(PNR_DIR)/cts.odb $(PNR_DIR)/reports/cts/clock.passed
 clock-report: $(PNR_DIR)/reports/cts/clock.passed
 route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
 final: $(PNR_DIR)/final.odb
-layout: $(PNR_DIR)/final.gds
+gds: $(PNR_DIR)/final.gds
 
 # Floorplan picture for the README, from the final GDS and DEF
 .PHONY: picture

@@ -1,41 +1,40 @@
-# Whole sign-off from a clean checkout: release 1.0 rebuilt from its commit,
-# the ECO through GDS, the sign-off command, then our own checks of what it
-# doesn't measure. Every step runs, so that one failure doesn't hide the
-# next, and the run fails until the verdict is SIGNOFF PASS.
+# Whole sign-off from a clean checkout: the full flow through GDS, the
+# sign-off command, then our own checks of what it doesn't measure. Every
+# step runs, so that one failure doesn't hide the next, and the run fails
+# until the verdict is SIGNOFF PASS.
 
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-FINAL_DB := $(ECO_DIR)/final.odb
+FINAL_DB := $(PNR_DIR)/final.odb
 OWN_OPENROAD = $(PNR_ENV) openroad -exit -no_splash -threads $(PNR_THREADS)
-BASE_CHECKS_LOG := $(BASE_DIR)/checks.log
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run check-size final-clocks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_ARGS ?=
 
-signoff-run: $(ECO_DIR)/final.gds
+signoff-run: $(PNR_DIR)/final.gds
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(SIGNOFF_OUT).log
 	tail -1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS"
 
-# Release 1.0's own sign-off, RC fit and stage margins run on the rebuilt
-# base beside the ECO, which reads nothing that they write.
+# Own checks on the final database
+check-size:
+	CHECK_ODB=$(PNR_DIR)/place.odb BREAKDOWN_ODB=$(FINAL_DB) $(OWN_OPENROAD) scripts/check_size.tcl
+
+final-clocks:
+	CLOCK_REPORT_DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/clock_report.tcl | tee $(PNR_DIR)/final_clock.rpt
+	grep -q "every target met" $(PNR_DIR)/final_clock.rpt
+
+# Each step is a make target, so that make -n signoff prints the whole run
+# and starts none of it.
 signoff:
-	@$(MAKE) base-gds
-	@mkdir -p $(BASE_DIR)
 	@scripts/ci_steps.sh \
-	    base-record "$(MAKE) base-record" \
-	    rc-fit "$(MAKE) base-rc-fit" \
-	    stage-margins "$(MAKE) base-stage-margins" > $(BASE_CHECKS_LOG) 2>&1 & base=$$!; \
-	scripts/ci_steps.sh \
-	    gds "$(MAKE) eco-gds" \
+	    gds "$(MAKE) gds" \
 	    signoff "$(MAKE) signoff-run" \
 	    scan-shift "$(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL_DB) SCAN_SHIFT_DIR=build/scan/final" \
-	    xcheck "scripts/xcheck.sh" \
-	    size "CHECK_ODB=$(BASE_PNR)/place.odb BREAKDOWN_ODB=$(FINAL_DB) ECO_START_ODB=$(BASE_FINAL) $(OWN_OPENROAD) scripts/check_size.tcl" \
+	    xcheck "$(MAKE) xcheck" \
+	    size "$(MAKE) check-size" \
 	    slvt "$(MAKE) check-vt DB=$(FINAL_DB)" \
-	    clocks "CLOCK_REPORT_DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/clock_report.tcl | tee $(ECO_DIR)/final_clock.rpt; grep -q 'every target met' $(ECO_DIR)/final_clock.rpt" \
-	    floorplan "CHECK_ODB=$(FINAL_DB) $(OWN_OPENROAD) scripts/check_floorplan.tcl"; \
-	checks=$$?; \
-	wait $$base; base_status=$$?; \
-	cat $(BASE_CHECKS_LOG); \
-	test $$checks -eq 0 -a $$base_status -eq 0
+	    clocks "$(MAKE) final-clocks" \
+	    floorplan "$(MAKE) check-floorplan PNR_CHECK_STAGE=final" \
+	    rc-fit "$(MAKE) rc-fit SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json" \
+	    stage-margins "$(MAKE) stage-margins"
