@@ -36,5 +36,14 @@ signoff:
 	    slvt "$(MAKE) check-vt DB=$(FINAL_DB)" \
 	    clocks "$(MAKE) final-clocks" \
 	    floorplan "$(MAKE) check-floorplan PNR_CHECK_STAGE=final" \
+	    spares-place "$(MAKE) check-spares SPARES_STAGE=place" \
+	    spares-cts "$(MAKE) check-spares SPARES_STAGE=cts" \
+	    spares-groute "$(MAKE) check-spares SPARES_STAGE=groute" \
+	    spares-route "$(MAKE) check-spares SPARES_STAGE=route" \
+	    spares-eco "$(MAKE) check-spares SPARES_STAGE=eco" \
+	    spares-final "$(MAKE) check-spares SPARES_STAGE=final" \
+	    spare-clock "$(MAKE) check-spare-clock SPARES_DB=$(FINAL_DB)" \
 	    rc-fit "$(MAKE) rc-fit SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json" \
-	    stage-margins "$(MAKE) stage-margins"
+	    stage-margins "$(MAKE) stage-margins" \
+	    clock-power "$(MAKE) clock-power BASELINE_SIGNOFF=$(SIGNOFF_OUT)" \
+	    hold-classes "$(MAKE) hold-classes BASELINE_SIGNOFF=$(SIGNOFF_OUT) BASELINE_DB=$(FINAL_DB)"
