@@ -168,7 +168,7 @@ Hand-off views
 --------------
 
 The block goes to the chip as one set of files, which ``make views`` builds
-from the final routed database into ``build/eco/views/``. Each view is
+from the final routed database into ``build/pnr/views/``. Each view is
 written in an OpenROAD session of its own, and each corner's timing models in
 a session that holds only that corner's Liberty. With several corners loaded
 at once, the fast models would be written with the slow delays and would hide
@@ -372,14 +372,8 @@ the Makefile, and then gets every make target listed below.
        place, which ``make spares-plan`` writes from the grid database and the
        placement stage builds
    * - ``flow/BLOCK/eco.tcl``
-     - the timing ECO's margins and cells, and for a functional ECO the
-       patch's top module and the pins that its ports tap or take over
-       (``eco_inputs``, ``eco_outputs``, ``eco_clocks``), where its flops
-       start, the filler window and the scan chains it joins
-   * - ``eco/``
-     - a functional ECO's patch RTL and its synthesis settings, read by
-       ``flow/lib/eco_patch.tcl`` and routed by ``flow/lib/eco_route.py``
-       (``flow/eco.mk``)
+     - the timing ECO's setup and hold margins and its setup guard on a
+       hold fix
    * - ``flow/BLOCK/layer_rc.tcl``
      - fitted layer capacitance for the global-route estimate, written by
        ``make rc-fit`` (optional)
@@ -406,11 +400,8 @@ the Makefile, and then gets every make target listed below.
    * - ``make cts``, ``make clock-report``
      - clock tree with repair, and the insertion, skew and slew report
    * - ``make gds``
-     - release 1.0 built by its own flow from its commit (3ffa559), then the
-       release 1.1 ECO on its final database through fill and GDS
-   * - ``make layout``
-     - global and detailed route, timing ECO, fill, final database and GDS of
-       the current netlist as a new layout, which no release uses
+     - the whole layout from the netlist: placement, clock tree, global and
+       detailed route, timing ECO, fill, final database and GDS
    * - ``make views``
      - the hand-off views and their checks
    * - ``make signoff``
@@ -421,3 +412,7 @@ the Makefile, and then gets every make target listed below.
 
 Each stage keeps its database under ``build/pnr`` and runs again only when the
 content of its inputs changes.
+
+The functional ECO that made release 1.1 (a synthesized patch placed on filler
+sites of a final database, and a route of the changed nets alone) is kept in
+that release's commit, 0adacab, and is not part of the library on main.

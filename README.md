@@ -12,30 +12,37 @@ profile SRAM and an AXI4-Lite control port.
 Release 1.1 (commit 0adacab) is the latest release and is signed off: its
 release run signoff-07 ended SIGNOFF PASS. It adds the `REJECTS` counter at
 0x118 and raises `ID` to 0x4F524502, as a functional ECO on release 1.0's
-final database, which `make` rebuilds exactly from release 1.0's commit. The
-figures below come from that run unless another is named.
+final database, which its `make` rebuilds exactly from release 1.0's commit.
+The figures below come from that run unless another is named. Main now builds
+the next release's layout from the same revision 2 RTL by the full flow, and
+that layout is not yet signed off.
 
 ![Dronero-ORE floorplan, release 1.1](doc/img/layout_routed.png)
 
 The floorplan of release 1.1, drawn from its GDS and DEF by
-`scripts/gds_png.py` (`make picture`): the die and core outlines, each macro
-outlined and named with a mark at its origin corner, the standard-cell rows,
-the placement blockages, the pins as ticks on the die edge, and the signal
-metal M2 to M7 as muted density per layer, with the power straps faint. The
-die is 143.424 by 228.96 um: the two bank columns either side of the
-sequencer channel, the tall profile SRAM, and the packer on the east edge.
-The drop maps of both rails are release 1.0's, `doc/img/drop_vdd.png` and
-`doc/img/drop_vss.png`.
+`scripts/gds_png.py` (`make picture` at 0adacab): the die and core outlines,
+each macro outlined and named with a mark at its origin corner, the
+standard-cell rows, the placement blockages, the pins as ticks on the die
+edge, and the signal metal M2 to M7 as muted density per layer, with the power
+straps faint. The die is 143.424 by 228.96 um: the two bank columns either
+side of the sequencer channel, the tall profile SRAM, and the packer on the
+east edge. The drop maps of both rails are release 1.0's,
+`doc/img/drop_vdd.png` and `doc/img/drop_vss.png`.
 
 ## Releases
 
 Each release is named by its commit on main and stays buildable from it.
 
-| release | commit | what it contains | sign-off | run |
-|---|---|---|---|---|
-| 1.1 (latest) | 0adacab | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database, routed as one plain round with every wire regular; timing models with early and late arcs | SIGNOFF PASS | signoff-07 |
-| 1.1 candidate | 8024678 | the same ECO with its route holding other wires as special wiring; not a release | SIGNOFF FAIL (routing, drc) | signoff-06 |
-| 1.0 | 3ffa559 | the first release | SIGNOFF PASS | signoff-05 |
+| release | commit | what it contains | built by | sign-off | run |
+|---|---|---|---|---|---|
+| 1.1 (latest) | 0adacab | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database, routed as one plain round with every wire regular; timing models with early and late arcs | `make gds` and `make signoff` at 0adacab, which rebuild release 1.0 from 3ffa559 under a private mount | SIGNOFF PASS | signoff-07 |
+| 1.1 candidate | 8024678 | the same ECO with its route holding other wires as special wiring; not a release | `make signoff` at 8024678 | SIGNOFF FAIL (routing, drc) | signoff-06 |
+| 1.0 | 3ffa559 | the first release | `make gds` at 3ffa559 | SIGNOFF PASS | signoff-05 |
+
+Building release 1.1 needs root or the capability to mount. Release 1.0 is
+rebuilt under a private mount at a fixed path because its placer mirrors cells
+in an order that follows memory addresses (runs/eco-03.rst). The ECO stages
+are in commit 0adacab only.
 
 ## Release 1.1
 
@@ -43,19 +50,19 @@ Each release is named by its commit on main and stays buildable from it.
   sessions) and `ID` 0x4F524502, as revision 2 of the interface
   specification's Control registers section says; timing models
   with early and late arcs; a floorplan picture.
-* Built by `make gds`: release 1.0 from its commit 3ffa559 by its own flow in
-  `build/release-1.0`, then the ECO on its final database in `build/eco`
-  (flow/eco.mk). Release 1.0's layout is rebuilt exactly: its sessions run
-  with one thread, address randomisation off, a fixed environment and a
-  fixed path (a private mount), because its placer's mirroring pass breaks
-  ties in the order of net addresses, which changed from run to run with
-  eight threads (runs/eco-03.rst). The patch (eco/rejects.sv) is synthesised
-  by the block's synthesis script and added as new cells on sites taken from
-  fillers beside the counters, every start cell locked and no new cell under
-  clock metal on M1 or M2. Its ports tap pins of the start database, and a
-  new gate goes ahead of each changed read-data and response D pin, so no
-  start cell is removed. The new flops get their own leaf driver and join
-  the three nearest clk_core chains.
+* Built by `make gds` at 0adacab: release 1.0 from its commit 3ffa559 by its
+  own flow in `build/release-1.0`, then the ECO on its final database in
+  `build/eco` (flow/eco.mk of that commit). Release 1.0's layout is rebuilt
+  exactly: its sessions run with one thread, address randomisation off, a
+  fixed environment and a fixed path (a private mount), because its placer's
+  mirroring pass breaks ties in the order of net addresses, which changed from
+  run to run with eight threads (runs/eco-03.rst). The patch (eco/rejects.sv)
+  is synthesised by the block's synthesis script and added as new cells on
+  sites taken from fillers beside the counters, every start cell locked and no
+  new cell under clock metal on M1 or M2. Its ports tap pins of the start
+  database, and a new gate goes ahead of each changed read-data and response D
+  pin, so no start cell is removed. The new flops get their own leaf driver
+  and join the three nearest clk_core chains.
 * Route of the ECO (flow/lib/eco_route.py): the plain round with every wire
   regular. The new and changed nets, and the signal nets with M1 or M2 metal
   over a new cell, lose their wires; global route draws their guides; one
@@ -113,7 +120,8 @@ Each release is named by its commit on main and stays buildable from it.
 * After the release commit: 95e674f removed the whole-layout flow's
   delay-cell ECO (`make eco-reroute`), which never routed clean, and the ECO
   settings only it read; flow/dronero_ore/eco.tcl is an input of the ECO
-  stages' hashes, so a build at a later commit runs them again. The
+  stages' hashes, so a build at a later commit ran them again. The ECO stages
+  have since left main, and release 1.1 is built only at 0adacab. The
   documents and run records landed after that, and dc133f5 tidied the route
   step, the clock report and the changed-paths script with behaviour
   unchanged (each rerun on the release's databases gave the same result).
@@ -130,8 +138,9 @@ Each release is named by its commit on main and stays buildable from it.
   V5.M6.AUX.2 and V7.M8.AUX.2 in the grid, which sign-off does not judge
   (DR-8h). The producer must set the long-message hint
   (doc/integration.rst). The exact rebuild needs `unshare -m` (root or the
-  capability to mount) and `setarch`; without them `make base-gds` fails.
-  The route's thread count (8) and the base's are fixed in flow/eco.mk.
+  capability to mount) and `setarch`; without them `make base-gds` at
+  0adacab fails. The route's thread count (8) and the base's are fixed in
+  that commit's flow/eco.mk.
 
 ## Release 1.0
 
@@ -150,8 +159,9 @@ Each release is named by its commit on main and stays buildable from it.
   violations, runs/eco-01.rst).
 * An earlier candidate, signoff-04 (commit ace0cc3), also ended SIGNOFF PASS
   but missed the skew target at SS (86.6 ps).
-* Release 1.0 is built again by `make gds` at any later commit, from its own
-  commit (`git archive 3ffa559`, so a clone with its history is needed), in
+* Release 1.0 is built by `make gds` at 3ffa559, in `build/pnr`. Release
+  1.1's `make gds` at 0adacab builds it again from its own commit (`git
+  archive 3ffa559`, so a clone with its history is needed), in
   `build/release-1.0`. Since 5af870e that rebuild is exact (one thread,
   address randomisation off, a fixed environment and path); it mirrors two
   cells otherwise than the release run of 3ffa559 did, so it is a rebuild
@@ -162,7 +172,8 @@ Each release is named by its commit on main and stays buildable from it.
 Figures are from the release 1.1 run (runs/signoff-07.rst, commit
 0adacab) unless another run is named. The layer RC fit and the stage
 margins are figures of a whole run, so release 1.1 takes them from the
-rebuild of release 1.0 that it starts from, in the same run. SRAM figures
+rebuild of release 1.0 that it starts from, in the same run. On main,
+`make signoff` measures both on its own full-flow build. SRAM figures
 rest on the typical-only macro models.
 
 | target | limit | measured | run, commit |
@@ -215,10 +226,11 @@ The project needs the tools of the `chip` machine image: OpenROAD, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, OpenROAD-flow-scripts'
 ASAP7 platform (used where it lies, as the kit), Python 3 with pytest, and
 `rumur` for the Murphi models, and Python 3 with the `klayout` module and
-NumPy for the layout picture. The release 1.1 build unpacks release 1.0 with
-`git archive`, so it needs a clone with the history of main, and it builds
-release 1.0's layout under `unshare -m` and `setarch -R` (util-linux), which
-need root or the capability to mount. Sign-off is the
+NumPy for the layout picture. Building release 1.1 at its commit unpacks
+release 1.0 with `git archive`, so it needs a clone with the history of main,
+and it builds release 1.0's layout under `unshare -m` and `setarch -R`
+(util-linux), which need root or the capability to mount. The build on main
+needs neither. Sign-off is the
 installed `signoff` command; only its verdict SIGNOFF PASS counts as signed
 off.
 
@@ -245,14 +257,17 @@ HOME folder ended with both step groups passed (7 steps) in 572 s
 | `make check-grid` | the grid's own check: no VDD shape on a VSS shape, a stack on every piece of rail, stack counts and the M3 to M7 track share |
 | `make bench` | the testbench under the sign-off command |
 | `make model` | the two Murphi models and the funnel's formal proofs (outside CI) |
-| `make gds` | release 1.0 rebuilt exactly from its commit (`make base-gds`), then the release 1.1 ECO on its final database: patch, route of the new and changed nets in one round with every wire regular, threshold-voltage ECO, fill and GDS (`make eco-gds`) |
-| `make layout` | clock tree, routing, timing ECO, fill and GDS of the current netlist as a new layout (no release uses it) |
-| `make views` | the hand-off views from the final database, each read back and checked, with late and early timing models |
-| `make picture` | the floorplan picture from the final GDS and DEF |
+| `make gds` | the whole layout of the current netlist in `build/pnr`: floorplan, grid, placement with the spare cells fixed, clock tree, global route, detailed route, timing ECO, fill, final database and GDS (`build/pnr/final.gds`) |
+| `make xcheck` | the four-state run: no control output is unknown after a reset |
+| `make check-size` | placed instances of `build/pnr/place.odb` against the size target, and the cells of `build/pnr/final.odb` by class |
+| `make final-clocks` | our clock report (insertion, skew and slew at every clock pin) on `build/pnr/final.odb` |
+| `make rc-fit`, `make stage-margins` | the layer RC fit and the stage margins on the databases in `build/pnr` |
+| `make views` | the hand-off views from `build/pnr/final.odb` in `build/pnr/views`, each read back and checked, with late and early timing models |
+| `make picture` | the floorplan picture from `build/pnr/final.gds` and `final.def` |
 | `make rc-fit-update` | carries the candidate layer RC of the last fit into the block's set-up (reruns the flow) |
-| `make baseline` | on a sign-off folder (`BASELINE_SIGNOFF`, by default `build/signoff/dronero_ore`) and the database that it judged (`BASELINE_DB`, by default `build/eco/final.odb`): clock power by class (`make clock-power`), the hold-fix cells by the endpoint that they serve (`make hold-classes`) and our clock report at SS on sign-off's SPEF (`make baseline-clocks`), in `build/baseline` |
+| `make baseline` | on a sign-off folder (`BASELINE_SIGNOFF`, by default `build/signoff/dronero_ore`) and the database that it judged (`BASELINE_DB`, by default `build/pnr/final.odb`): clock power by class (`make clock-power`), the hold-fix cells by the endpoint that they serve (`make hold-classes`) and our clock report at SS on sign-off's SPEF (`make baseline-clocks`), in `build/baseline` |
 | `make baseline-cases` | the clock power and hold-cell scripts on bad copies of that sign-off folder, each of which must fail |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, and our own checks (scan shift, four-state run, size, SLVT share, clock insertion and skew, floorplan and pins), with release 1.0's own sign-off against its recorded figures, layer RC fit and stage margins on the rebuilt base beside them; it fails unless the verdict is SIGNOFF PASS and every own check passes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | `make gds` from a clean checkout, the whole sign-off run on `build/pnr/final.{odb,gds}`, and our own checks: scan shift, four-state run, size, SLVT share, our clock report, floorplan and pins, the spares of every stage database (place, cts, groute, route, eco, final), clock metal over spares on the final database, the layer RC fit against the run's own `report.json`, and the stage margins; then clock power by class and hold-fix cells by class from the run's sign-off folder, as reports. Every step runs, and the target fails unless the verdict is SIGNOFF PASS and every step passes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
 committed files.
