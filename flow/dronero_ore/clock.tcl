@@ -19,6 +19,12 @@ set pad_delay 15
 set tree_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set root_buffer BUFx12f_ASAP7_75t_L
 set pad_buffer BUFx2_ASAP7_75t_L
+# Root pads drive the wire from the clock pin to the first tree cell.
+set root_pad_buffer BUFx4_ASAP7_75t_L
+# Drivers of clock nets over clock_slew_goal at SS step up this list. The
+# goal leaves 5 ps for routing under the 60 ps limit.
+set driver_sizes {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_slew_goal 55
 set cluster_size 25
 # The same run had 82 register clock pins over 60 ps behind BUFx12 leaves
 # (worst 114 ps), on leaf nets up to 50 um across.
@@ -46,13 +52,15 @@ set sram_masters [list $bank_master $profile_master]
 set sram_clock_pin clk
 
 # trunk
-# Clones and plain registers get taps of their own, 12 and 4, fed by a
-# four-way trunk of two levels. A BUFx12f drove 100 um of single wire at 61
-# to 63 ps at SS on the placement estimate (cts-03), so a hop is held to 85
-# um, and a fork's four branches to 30 um each before their first repeater.
-set trunk_gate_taps 12
+# Clones and plain registers get taps of their own: 28 gate taps of about 43
+# clones, whose subtrees the builder makes two levels deep, and 4 register
+# taps of about 390 flops, one level deep. The trunk forks eight ways at the
+# top and four ways below. A BUFx12f drove 100 um of single wire at 61 to 63
+# ps at SS on the placement estimate (cts-03), so a hop is held to 85 um, and
+# a fork's branches share 120 um before their first repeater.
+set trunk_gate_taps 28
 set trunk_register_taps 4
-set trunk_fanout {4 4}
+set trunk_fanout {8 4}
 set trunk_master BUFx12f_ASAP7_75t_L
 set trunk_fork_wire 120.0
 set trunk_hop_wire 85.0

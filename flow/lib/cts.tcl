@@ -25,6 +25,10 @@ read_constraints
 apply_dont_use
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
+# Clock wires are estimated with the fitted M5 values, as our clock report
+# times them: with the kit's, the tree stage read 20 ps less than the report
+# on the same database (cts-04).
+source $block_dir/layer_rc.tcl
 set_wire_rc -clock -layer M5
 
 set db [ord::get_db]
@@ -511,6 +515,81 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
+# Driver sizes
+# A tree buffer whose loads see more than clock_slew_goal at SS on the
+# estimate takes the next larger size, for up to three rounds. One already
+# at the largest size gets a copy beside it that takes half its loads, the
+# half farther from it.
+proc clock_nets_over {goal} {
+  global block
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        fail "no single timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $goal} {
+        lappend over $net
+        break
+      }
+    }
+  }
+  return $over
+}
+
+proc centroid_dbu {points} {
+  set count [llength $points]
+  return [list [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 0}]] / $count}] \
+    [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / $count}]]
+}
+
+proc distance_dbu {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  set over [clock_nets_over $clock_slew_goal]
+  foreach net $over {
+    set driver [[$net getFirstOutput] getInst]
+    set size [lsearch -exact $driver_sizes [[$driver getMaster] getName]]
+    if {$size >= 0 && $size < [llength $driver_sizes] - 1} {
+      $driver swapMaster [$db findMaster [lindex $driver_sizes $size+1]]
+      incr resized
+    } elseif {$size == [llength $driver_sizes] - 1} {
+      set points {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          lappend points [concat [center_of [$iterm getInst]] [list $iterm]]
+        }
+      }
+      lassign [split_by_location $points 2] first second
+      lassign [center_of $driver] x y
+      set far [expr {[distance_dbu [centroid_dbu $first] [list $x $y]] > [distance_dbu [centroid_dbu $second] [list $x $y]] ? $first : $second}]
+      set copy [sibling_driver $driver [$driver getName]_split_$round [centroid_dbu $far]]
+      foreach point $far {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $copy
+      }
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: driver sizes round $round, [llength $over] clock nets over $clock_slew_goal ps, $resized drivers resized or split"
+  if {$resized == 0} {
+    break
+  }
+}
+
 # Latency measures
 # Figures are plain slow-corner latencies at register clock pins, without
 # derates.
@@ -635,7 +714,7 @@ foreach clock [dict keys $insertion_target] {
     set before $latency
     set batch [expr {max(1, int(0.7 * ($target - $latency) / $stage_delay))}]
     for {set i 0} {$i < $batch} {incr i} {
-      insert_buffer -buffer_cell $pad_buffer -net [[$clock_term getNet] getName] -location $location \
+      insert_buffer -buffer_cell $root_pad_buffer -net [[$clock_term getNet] getName] -location $location \
         -buffer_name ${clock}_pad_$added -net_name ${clock}_pad
       incr added
     }
