@@ -6,9 +6,11 @@ set ctrl_clock clk_ctrl
 set insertion_target [dict create clk_core 350 clk_ctrl 420]
 set skew_target 80
 set insertion_tolerance 15
-# The tree stage aims at the target less the rise that routing brings over
-# the placement estimate (22 ps on the clk_core mean in cts-03).
-set insertion_drift [dict create clk_core 22 clk_ctrl 22]
+# The tree stage aims at the target less the change that routing brings to
+# the mean over the placement estimate. With the own trunk the routed and
+# extracted tree was 38 ps faster than the estimate for clk_core and 20 ps
+# for clk_ctrl (cts-05).
+set insertion_drift [dict create clk_core -38 clk_ctrl -20]
 # Taps and leaves are padded to within skew_goal of the latest on the
 # placement estimate. A pad adds about pad_delay at SS, so a leaf with less
 # room than that is left alone.
