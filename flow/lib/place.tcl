@@ -43,8 +43,12 @@ repair_design
 global_connect
 
 # Legalization
+# No mirroring pass. optimize_mirroring breaks ties between nets of equal
+# length in the order of their addresses, which change from run to run, so
+# two placements of one netlist flipped different cells. It saved 0.6% of
+# HPWL, and the tree stage's legalization turns every mirrored cell back to
+# its row's orientation anyway.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 write_db $out_dir/place.odb
