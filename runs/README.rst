@@ -235,3 +235,14 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 10,696
      - signoff-07.rst
+   * - place-03
+     - 71b0276
+     - placement, tree and global route at eight threads in two checkouts,
+       with and without the mirroring pass
+     - +15.3 (global route)
+     - 0
+     - +15.0 (FF)
+     - 0
+     - -
+     - -
+     - place-03.rst

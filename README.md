@@ -119,6 +119,13 @@ Each release is named by its commit on main and stays buildable from it.
   unchanged (each rerun on the release's databases gave the same result).
   CI on a fresh clone with an empty HOME passed in 521 s at 2bb894a, 624 s
   at d6b2084 and 572 s at a58f35e.
+* Placement for the next release (71b0276) leaves out the mirroring pass,
+  which flipped different cells from run to run. Placement and the clock
+  tree then repeat byte for byte at eight threads from two checkouts in the
+  shell's own environment, with no pin. Global route stores the same result
+  with its access points in another order, so it is not yet byte for byte.
+  The pass saved 0.6% of placement HPWL, which the tree stage's legalization
+  undid (run record place-03). Release 1.0's rebuild keeps its pin.
 * Known limits that no check fails: the GDS view is copied, not compared;
   there is no shift-mode Liberty; the kit's full deck flags M8.S.8,
   V5.M6.AUX.2 and V7.M8.AUX.2 in the grid, which sign-off does not judge
