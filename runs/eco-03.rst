@@ -90,6 +90,17 @@ placement; they took 15 and 34 minutes against 11 and 14 (with other runs
 beside them), and the detailed router, at 14 threads in both, took 28. The
 release run's rebuild is compared with it under Release run.
 
+This record does not let us tell which path gave which count in the table
+above. Its rows say whether the path and environment were fixed, but not
+which path or which variables, so the three one-thread runs that mirrored
+12,550 may or may not have used the pin's mount
+(``/tmp/dronero-ore-release-1.0``, 28 characters) and the environment that
+make hands on. What is recorded is that both rebuilds made under the pin
+(the rehearsal start and signoff-07's) mirrored 12,552, as did the
+signoff-06 rebuild at eight threads and the one-thread run in the shell's
+environment. One thread with the pin repeats its own result, and no run
+here shows it giving release 1.0's 12,550.
+
 The router's checker on release 1.0's untouched database
 --------------------------------------------------------
 
