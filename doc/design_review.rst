@@ -488,7 +488,8 @@ got.
        placement, not dont_touch.
      - the scan check on the release database with its spare count, and a
        stage-by-stage count of the spares and their places, seen to fail
-       once on a moved or removed spare (spares-01)
+       once on a moved or removed spare (spares-01, on a placed database;
+       the later stages run in ``make signoff``)
    * - DR-30
      - serious
      - Halving 7,927 hold cells means about 3,960 fewer SI cells, but those
@@ -532,7 +533,12 @@ got.
        eight threads two runs at one path mirrored 12,550 and 12,552 cells.
      - Placement runs with one thread under a fixed path and environment,
        or the mirroring pass is left out with its wire-length cost measured.
-     - two clean builds compared database by database (place-03)
+     - two clean builds compared database by database. place-03: with
+       the mirroring pass left out (0.6% of placement HPWL, undone by the
+       tree stage's legalization), placement and the tree repeat byte for
+       byte at eight threads from two paths; global route stores its access
+       points in another order (1,778 bytes), so the whole build does not
+       repeat yet
    * - DR-34
      - moderate
      - Release 1.1's route keeps every clock wire, and its rehearsal shorted
