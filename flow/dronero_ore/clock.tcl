@@ -23,10 +23,11 @@ set root_buffer BUFx12f_ASAP7_75t_L
 set pad_buffer BUFx2_ASAP7_75t_L
 # Root pads drive the wire from the clock pin to the first tree cell.
 set root_pad_buffer BUFx4_ASAP7_75t_L
-# Drivers of clock nets over clock_slew_goal at SS step up this list. The
-# goal leaves 5 ps for routing under the 60 ps limit.
+# Drivers of clock nets over clock_slew_goal at SS step up this list. At
+# 55 ps on the estimate, 13 tree pins routed to between 60.2 and 65.4 ps
+# (trial-01), so the goal leaves 10 ps for routing.
 set driver_sizes {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_slew_goal 55
+set clock_slew_goal 50
 set cluster_size 25
 # The same run had 82 register clock pins over 60 ps behind BUFx12 leaves
 # (worst 114 ps), on leaf nets up to 50 um across.
