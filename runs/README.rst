@@ -288,3 +288,25 @@ figure. Each run has a record of its own in this folder.
      - -
      - -
      - place-03.rst
+   * - cts-05
+     - 3532c1a
+     - the first own trunk routed; tree changes and the SI hold trial at
+       the tree stage
+     - +15.0 (global route)
+     - 0
+     - +8.0 (FF, tree stage)
+     - 0
+     - -
+     - -
+     - cts-05.rst
+   * - trial-01
+     - 3532c1a
+     - whole layout and sign-off, not a release run; SIGNOFF FAIL on
+       record only
+     - +5.8
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 9,553
+     - trial-01.rst
