@@ -475,8 +475,8 @@ got.
        the deck forbids widths at even multiples of a layer's minimum.
      - The trunk keeps single width under the double-spacing rule.
      - the release run's drc and routing with the new trunk, 0 markers.
-       The tree stage gives every trunk net the spacing-only rule
-       (cts-04); no new trunk has been routed in detail yet
+       The tree stage gives every trunk net the spacing-only rule; trial-01
+       routed it with 0 router violations and 0 drc markers
    * - DR-29
      - serious
      - About sixty spare scan flops with clocks and SE tied and on no chain
@@ -503,8 +503,9 @@ got.
        cheapest cell per picosecond is used, and the hold target is no
        endpoint under 0 ps.
      - hold-01 (drift by class and cell cost); cts-04 (stitch order, no
-       shift path captures later than it launches). The tree-stage trial of
-       the hold-cell area has not run
+       shift path captures later than it launches); cts-05 (tree-stage
+       trial: 561 hold cells inserted against 6,478); trial-01 (2,314 hold
+       cells, 235.9 um2 against 808.7, hold +0.3 ps at FF)
    * - DR-31
      - serious
      - Gate clones sized to the sink bar, which sign-off sets at 60 ps at
@@ -514,8 +515,8 @@ got.
      - Clones are sized at SS on routed wires, and fewer clones is not a
        power lever.
      - our clock report at SS on the release database, 60 ps at every tree
-       pin. At the tree stage the worst pin is 73.4 ps, a clone's clock pin
-       on a builder leaf (cts-04)
+       pin. trial-01: 13 of 1,656 tree pins over, worst 65.4 ps, at clone
+       clock pins and a split BUFx24; the tree now sizes to 50 ps
    * - DR-32
      - moderate
      - The 15 ps insertion window is narrower than the drift from the
@@ -524,9 +525,9 @@ got.
      - The trunk is set from routed figures, and the report's window
        narrows to 15 ps.
      - our clock report on the release database. The window is 15 ps
-       (``insertion_tolerance``), and the tree stage aims at the target less
-       the routed rise (``insertion_drift``); the new trunk's own rise has
-       not been measured on routed wires
+       (``insertion_tolerance``), and the tree stage aims at the target
+       corrected by the routed change (``insertion_drift``, -38 and -20 ps
+       from cts-05); trial-01 routed to 349.0 and 429.0 ps
    * - DR-33
      - moderate
      - Exact repeats were shown only at one thread and one fixed path. At
@@ -546,4 +547,5 @@ got.
        spare under clock metal could not be used by a metal-only change.
      - No clock wire runs on M1 or M2 over a spare cell.
      - a count of clock shapes on M1 and M2 over spare cells on the release
-       database, 0, seen to fail once (spares-01)
+       database, 0, seen to fail once (spares-01). trial-01 fails it: 55
+       shapes over 45 spares; the flow has no remedy yet
