@@ -285,9 +285,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design and bench checks, the model tests
 and the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit a58f35e, `.ci/run` with an empty
-HOME folder ended with both step groups passed (7 steps) in 572 s
-(624 s at d6b2084). Other targets:
+check, and the spare check. On a fresh clone of commit edc4659, `.ci/run`
+with an empty HOME folder ended with both step groups passed (8 steps) in
+862 s, with two layout runs beside it on the machine (572 s at a58f35e).
+Other targets:
 
 | target | what it does |
 |---|---|
