@@ -176,8 +176,13 @@ What this leaves open
   the input of a split copy of a BUFx24 and the rest at clone clock pins.
   The tree now sizes to 50 ps on the estimate (commit e0d401c).
 * Clock metal over spares: 55 clock shapes on M2 (and M2/M3 vias) over 45
-  spare cells, from leaf nets that run along a cluster's row. The flow does
-  nothing yet to keep clock wire off the clusters.
+  spare cells, from leaf nets that run along a cluster's row. The guides
+  already have them: global route gives ``clknet_leaf_8_clk_core_trunk_42_net``
+  an M2 guide from x 34.2 to 38.2 um in the row of cluster 15, since it
+  opens M2 and M3 to hops between neighbouring pins whatever the clock layer
+  range. The flow does nothing yet to keep clock wire off the clusters; a
+  capacity cut on M2 over each cluster in global route is the first thing
+  to try.
 * Hold at FF ends at +0.3 ps. The data endpoints were left at the first
   pass's 10.8 ps (the repair reported RSZ-0064, unable to reach 15 ps), and
   the ECO's flavour swaps took the last 25 misses to 0. A larger tail at
