@@ -145,6 +145,20 @@ tail. The release run's sign-off hold at every corner decides between them,
 and the count of flavour swaps in its timing ECO shows how large the tail
 was.
 
+Trunk guides on M6 and M7
+-------------------------
+
+``scripts/trunk_guides.tcl`` rewrites each trunk net's guides: a via stack
+at the driver up to M6, M6 along the driver's row to each load's column,
+M7 down that column to the load's row, and a stack down again, each planar
+guide three global-route cells wide. On trial-01's global-route database
+(91 trunk nets, 1,553 guides) the detailed router, at 6 threads beside
+another route, ended its first iteration at 19,155 violations (19,413 with
+the stock guides). Its second iteration reached 14,407 at half way and then
+printed nothing for 12 minutes, where the stock guides had ended the same
+iteration at 1,897, and it was stopped. Where it stalled was not looked at,
+so the idea is neither taken nor dropped.
+
 Not run
 -------
 
