@@ -192,3 +192,26 @@ What this leaves open
   still had the mirroring pass.
 * No leakage pass ran; ``make views`` and the RC fit and stage margins did
   not run on this build.
+
+A second run at e0d401c
+-----------------------
+
+The same flow at commit e0d401c, with placement without the mirroring pass
+(place-03) and tree buffers sized to 50 ps on the estimate, ran
+``make gds THREADS=8`` from 22:35 UTC and routed with 0 violations at 23:33.
+Only our clock report ran on its routed database before this record was
+written; its timing ECO, GDS and sign-off had not finished.
+
+::
+
+    clock     corner   sinks   mean_ps    min_ps    max_ps   skew_ps   slew_ps  verdict
+    clk_core  ss       12343     344.3     324.2     367.1      42.9      67.5  clock-pin slew over 60.0
+    clk_ctrl  ss         358     433.4     428.4     439.8      11.4      40.3  ok
+    clk_core  tt       12343     262.0     246.0     281.0      35.0      62.7  clock-pin slew over 60.0
+    clk_core  ff       12343     215.7     201.5     234.2      32.7      64.0  clock-pin slew over 60.0
+
+Twelve tree pins are still over 60 ps at SS (worst 67.5 ps), now the clock
+pins of the ``u_seq.bank[1].buffer`` clones beside bank 1, so a tighter goal
+on the estimate does not reach them. Their routed wires, not the estimate,
+have to decide their drivers.
+
