@@ -80,9 +80,11 @@ set hold_buffer_percent 40
 
 # Scan-in pins drifted from the tree to sign-off by -8.8 ps at SS at their
 # 1st percentile, and by -9.4 ps from global route (hold-01), against 15 ps
-# and more for data pins. A shift path has no logic to slow, so each SI fix
-# is a whole hold cell; they are repaired to 8 ps, and the few that drift
-# further are left to the timing ECO's flavour swap of the launching flop.
+# and more for data pins. A shift path inside one clock leaf has no logic to
+# slow and captures no later than it launches, so those pins are repaired to
+# 8 ps, and the few that drift further are left to the timing ECO's flavour
+# swaps. Shift paths between leaves keep the data margin: at 8 ps, one of
+# them ended trial-01's second run at -1.2 ps at FF after the ECO.
 set si_hold_margin 8
 set groute_si_hold_margin 8
 

@@ -103,12 +103,38 @@ proc repair_hold {args} {
   set_dont_use $cells
 }
 
-# Hold repair with the scan-in pins at a margin of their own. A shift path
-# runs between flops of one leaf and drifts far less than a data path, so
-# the other endpoints are repaired first with the scan-in pins set aside,
-# then every endpoint to the smaller margin.
+# Hold repair with in-leaf scan-in pins at a margin of their own. A shift
+# path between flops of one clock leaf drifts far less than a data path, so
+# the other endpoints, shift paths between leaves included, are repaired
+# first with those pins set aside, then every endpoint to the smaller margin.
+proc in_leaf_si_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set driver [[$si getNet] getFirstOutput]
+    for {set depth 0} {$depth < 20 && $driver ne "NULL"} {incr depth} {
+      set source [$driver getInst]
+      if {[$source findITerm CLK] ne "NULL" || [$source findITerm A] eq "NULL" || [[$source findITerm A] getNet] eq "NULL"} {
+        break
+      }
+      set driver [[[$source findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+      continue
+    }
+    if {[[[$driver getInst] findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+      lappend pins [get_pins "[$inst getName]/SI"]
+    }
+  }
+  return $pins
+}
+
 proc repair_hold_by_class {margin si_margin args} {
-  set si_pins [get_pins -quiet */SI]
+  set si_pins [in_leaf_si_pins]
+  puts "hold repair: [llength $si_pins] scan-in pins fed from their own clock leaf"
   if {[llength $si_pins] == 0 || $si_margin >= $margin} {
     repair_hold -hold_margin $margin {*}$args
     return
