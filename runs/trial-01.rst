@@ -215,3 +215,18 @@ pins of the ``u_seq.bank[1].buffer`` clones beside bank 1, so a tighter goal
 on the estimate does not reach them. Their routed wires, not the estimate,
 have to decide their drivers.
 
+Its timing ECO ended with hold at -9.5 ps (TNS -67.1 ps) after 31 flavour
+swaps, on ``clk_core`` to ``clk_ctrl`` reads, with clk_ctrl 89 ps after
+clk_core at SS::
+
+    -9.5 u_seq.read_record[22]$_DFF_P_ -> u_ctrl.last_ring[11]$_SDFFE_PN0P_   (D, FF)
+    -6.0 u_counters.events[3]$_SDFFE_PN0P_ -> u_ctrl.axi_rdata[3]$_SDFFE_PN0P_ (D, FF)
+    -1.2 u_emit.g_lane[0].u_format.low_half[310]$_DFF_P_ -> u_seq.update.up_disp[230]$_DFF_P_ (SI, FF)
+
+A flop-to-flop read has no cell that a slower flavour can slow, so these
+need their hold margin at global route to cover the crossings' own drift
+(hold-01: -14.2 ps at FF at the 1st percentile from global route to
+sign-off, worst -14.6 ps), or a delay cell after routing. The one shift
+path runs between two leaves, which now keep the data margin (c108d2a).
+trial-01 passed the same reads with clk_ctrl 80 ps after clk_core.
+
