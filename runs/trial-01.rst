@@ -229,4 +229,8 @@ need their hold margin at global route to cover the crossings' own drift
 sign-off, worst -14.6 ps), or a delay cell after routing. The one shift
 path runs between two leaves, which now keep the data margin (c108d2a).
 trial-01 passed the same reads with clk_ctrl 80 ps after clk_core.
+The second run's sign-off, started at 23:45, failed ``slack`` on exactly
+these reads::
+
+    fail hold/func/FF: -0.003086 ns (at least 0), u_seq.read_record[22]$_DFF_P_/QN to u_ctrl.last_ring[11]$_SDFFE_PN0P_/D; 2 of 27248 endpoints miss, by 0.003192 ns in all
 

@@ -285,9 +285,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design and bench checks, the model tests
 and the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit edc4659, `.ci/run`
+check, and the spare check. On a fresh clone of commit 7e721af, `.ci/run`
 with an empty HOME folder ended with both step groups passed (8 steps) in
-862 s, with two layout runs beside it on the machine (572 s at a58f35e).
+971 s, with a sign-off run beside it on the machine (862 s at edc4659, 572 s
+at a58f35e).
 Other targets:
 
 | target | what it does |
