@@ -25,7 +25,8 @@ set pad_buffer BUFx2_ASAP7_75t_L
 set root_pad_buffer BUFx4_ASAP7_75t_L
 # Drivers of clock nets over clock_slew_goal at SS step up this list. At
 # 55 ps on the estimate, 13 tree pins routed to between 60.2 and 65.4 ps
-# (trial-01), so the goal leaves 10 ps for routing.
+# (trial-01); at 50 ps, 12 still routed to up to 67.5 ps, at other pins
+# (trial-01's second run), so the estimate alone does not settle them.
 set driver_sizes {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_slew_goal 50
 set cluster_size 25
