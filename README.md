@@ -52,32 +52,40 @@ bring `clk_core`'s insertion to 350 ps and add spare cells. It is not built
 or signed off yet. The core clock now has a trunk of its own from the
 south-west clock pin to 28 gate taps and 4 register taps, with the tree
 builder below the taps only (runs/cts-04.rst, cts-05.rst), the scan chains
-run within a clock leaf from the latest arrival to the earliest, hold on the
-scan-in pins is repaired to its own 8 ps margin, 660 spare cells in 33
+run within a clock leaf from the latest arrival to the earliest, hold on
+scan-in pins fed from their own clock leaf is repaired to its own 8 ps
+margin (since c108d2a, which no layout has run yet), 660 spare cells in 33
 clusters are fixed before global placement (runs/spares-01.rst), and
 placement leaves out the mirroring pass so that it repeats exactly
 (runs/place-03.rst). Release 1.1's baselines are in runs/power-01.rst.
 
-A whole trial layout at commit 3532c1a (runs/trial-01.rst, not a release
-run) passed every sign-off check but `record`, which fails because power,
-cell area and wire length fell below release 1.1's recorded figures.
+Two whole trial layouts ran, neither a release run (runs/trial-01.rst).
+The first, at commit 3532c1a, passed every sign-off check but `record`,
+which fails because power, cell area and wire length fell below release
+1.1's recorded figures. The second, at e0d401c (placement without the
+mirroring pass, tree buffers sized to 50 ps), failed `slack` as well: hold
+at FF on two `clk_core` to `clk_ctrl` reads. A dash means the figure was
+not read on that run.
 
-| figure | target | release 1.1 | trial-01 |
-|---|---|---|---|
-| `power_mw` at TT | at most 87 mW | 92.48 | 79.28 |
-| `clock_power_mw` at TT | at least 30% below 1.1's | 19.35 | 6.83 (-64.7%) |
-| slew at every tree pin at SS (our report) | 60 ps | 181.5 | 65.4 (13 pins over) |
-| clk_core mean insertion at SS, skew | 350 within 15 ps, skew 80 ps | 372.2, 68.2 | 349.0, 43.1 |
-| clk_ctrl mean insertion at SS | 420 within 15 ps | 414.6 | 429.0 |
-| hold-fix cell area | at least 30% below 1.1's | 808.7 um2 (7,927 cells) | 235.9 um2 (2,314 cells) |
-| spare cells | about 1%, about 30 clusters | none | 660 in 33 clusters, all in place at every stage |
-| clock metal on M1 or M2 over a spare | none | no spares | 55 shapes over 45 spares (over) |
-| setup and hold WNS, every corner and mode | 0 ps | +5.3 / +2.6 ps | +5.8 / +0.3 ps |
-| IR drop, SLVT, DRC, LVS, routing | 3%, 25%, clean | 1.51%, 1.2%, clean | 1.50%, 0.6%, clean |
+| figure | target | release 1.1 | first trial (3532c1a) | second trial (e0d401c) |
+|---|---|---|---|---|
+| `power_mw` at TT | at most 87 mW | 92.48 | 79.28 | 79.37 |
+| `clock_power_mw` at TT | at least 30% below 1.1's | 19.35 | 6.83 (-64.7%) | 6.93 (-64.2%) |
+| slew at every tree pin at SS (our report) | 60 ps | 181.5 | 65.4 (13 pins over) | 67.5 (12 pins over) |
+| clk_core mean insertion at SS, skew | 350 within 15 ps, skew 80 ps | 372.2, 68.2 | 349.0, 43.1 | 344.3, 42.9 |
+| clk_ctrl mean insertion at SS | 420 within 15 ps | 414.6 | 429.0 | 433.4 |
+| hold-fix cell area | at least 30% below 1.1's | 808.7 um2 (7,927 cells) | 235.9 um2 (2,314 cells) | - |
+| spare cells | about 1%, about 30 clusters | none | 660 in 33 clusters, all in place at every stage | - |
+| clock metal on M1 or M2 over a spare | none | no spares | 55 shapes over 45 spares (over) | - |
+| setup and hold WNS, every corner and mode | 0 ps | +5.3 / +2.6 ps | +5.8 / +0.3 ps | +7.3 / -3.1 ps (over) |
+| IR drop, SLVT, DRC, LVS, routing | 3%, 25%, clean | 1.51%, 1.2%, clean | 1.50%, 0.6%, clean | 1.50%, -, clean |
 
-Still to do before the release run: the slew on the 13 tree pins (the tree
-now sizes to 50 ps, commit e0d401c), clock wire over spares, the trunk on
-M6 and M7, a global route that repeats byte for byte, and the leakage pass.
+Still to do before the release run: the slew on the last dozen tree pins,
+which a tighter goal on the estimate did not reach; hold on the core to
+control reads, where a slower flavour cannot slow a flop-to-flop path;
+clock wire over spares; the trunk on M6 and M7; a global route that repeats
+byte for byte; and a leakage pass, whose first try saved too little for
+its run time and was not taken.
 
 ## Release 1.1
 
