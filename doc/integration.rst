@@ -372,8 +372,9 @@ the Makefile, and then gets every make target listed below.
        place, which ``make spares-plan`` writes from the grid database and the
        placement stage builds
    * - ``flow/BLOCK/eco.tcl``
-     - the timing ECO's setup and hold margins and its setup guard on a
-       hold fix
+     - the timing ECO's setup and hold margins, its setup guard on a hold
+       fix and the setup margin above which leakage recovery moves cells to
+       RVT
    * - ``flow/BLOCK/layer_rc.tcl``
      - fitted layer capacitance for the global-route estimate, written by
        ``make rc-fit`` (optional)

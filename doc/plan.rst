@@ -769,6 +769,11 @@ measured from that stage to sign-off.
      - setup 5 ps, hold 3 ps, 10 ps setup guard on a slower cell
      - the tail left by global route (-37.5 to -53.5 ps of setup on the routed
        wires in the last runs) is met by threshold-voltage swaps
+   * - ECO leakage recovery
+     - a cell moves to RVT only if the setup slack through it stays above
+       45 ps at SS
+     - the global-route stage margin of the release 1.1 run (40 ps) plus the
+       ECO setup margin; no endpoint may fall under the ECO margins
    * - stage-margin check
      - the worst loss to sign-off among endpoints under 235 ps (a fifth of the
        period) at each stage

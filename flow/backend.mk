@@ -38,12 +38,13 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/groute.odb $(PNR_DIR)/route.hash
 	$(call backend_run,route,ROUTE_STAGE=route $(PNR_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/route.tcl)
 
 # Timing ECO on the routed wires by threshold-voltage swaps: setup at the
-# slow corner, then a hold report at the typical and fast corners, each in a
+# slow corner, leakage recovery, then hold at every corner, each in a
 # session of its own.
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/route.odb $(PNR_DIR)/eco.hash
 	$(call backend_run,eco_setup,ECO_STEP=setup $(PNR_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl)
+	$(call backend_run,eco_leakage,ECO_STEP=leakage $(PNR_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl)
 	$(call backend_run,eco_hold,ECO_STEP=hold $(PNR_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/lib/eco.tcl)
-	cat $(PNR_DIR)/reports/eco_setup/summary.txt $(PNR_DIR)/reports/eco_hold/summary.txt
+	cat $(PNR_DIR)/reports/eco_setup/summary.txt $(PNR_DIR)/reports/eco_leakage/summary.txt $(PNR_DIR)/reports/eco_hold/summary.txt
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def &: $(PNR_DIR)/eco.odb $(PNR_DIR)/final.hash
 	$(call backend_run,final,$(PNR_OPENROAD) flow/lib/finish.tcl)

@@ -8,3 +8,10 @@ set eco_hold_margin 3
 # corner. For a delay cell the extracted wires can cost a few ps more than the
 # estimate that the repair sees; a slower flavour of a cell changes no wire.
 set eco_hold_setup_guard 10
+
+# Leakage recovery keeps a cell's move to RVT only if the worst setup slack
+# through it at SS stays above this margin. 45 ps is the global-route stage
+# margin of the release 1.1 run (40 ps) plus the ECO setup margin, so every
+# path that the swaps slow keeps what an endpoint needs at global route to
+# pass sign-off, and the ECO's own margin on top.
+set eco_leakage_margin 45

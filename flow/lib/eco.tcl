@@ -2,10 +2,11 @@
 #
 # ECO_STEP=setup reads route.odb with the slow corner alone, swaps cells on
 # failing setup paths to a faster flavour of the same cell and writes
-# eco_setup.odb; ECO_STEP=hold reads that at every corner, swaps a cell of
-# each failing hold path to a slower flavour and writes eco.odb. The flavours
-# of a cell share its outline and pins, so no wire changes and the routing
-# stays as it is.
+# eco_setup.odb; ECO_STEP=leakage reads that at every corner, moves cells
+# with ample setup slack to RVT and writes eco_leakage.odb; ECO_STEP=hold
+# reads that, swaps a cell of each failing hold path to a slower flavour and
+# writes eco.odb. The flavours of a cell share its outline and pins, so no
+# wire changes and the routing stays as it is.
 #
 # A reroute of the changed nets did not work on this database. The
 # incremental global router stops with GRT-0703 (no segment at a pin
@@ -26,13 +27,17 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 }
+if {[info exists ::env(ECO_LEAKAGE_MARGIN)]} {
+  set eco_leakage_margin $::env(ECO_LEAKAGE_MARGIN)
+}
 
 # Hold is repaired at every corner in one session, so that a slower cell is
 # also judged for setup at SS.
 switch -- $step {
-  setup { set corners {ss}; set input route; set output eco_setup }
-  hold  { set corners {ss tt ff}; set input eco_setup; set output eco }
-  default { fail "ECO_STEP must be setup or hold, not '$step'" }
+  setup   { set corners {ss}; set input route; set output eco_setup }
+  leakage { set corners {ss tt ff}; set input eco_setup; set output eco_leakage }
+  hold    { set corners {ss tt ff}; set input eco_leakage; set output eco }
+  default { fail "ECO_STEP must be setup, leakage or hold, not '$step'" }
 }
 set corner [join $corners +]
 
@@ -109,7 +114,7 @@ proc slack_line {label} {
 extract ${output}_before
 set before [slack_line "before, $corner"]
 puts $before
-report_checks -path_delay [expr {$step eq "setup" ? "max" : "min"}] -group_path_count 10 \
+report_checks -path_delay [expr {$step eq "hold" ? "min" : "max"}] -group_path_count 10 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/paths_before.rpt
 
 proc box_of {mterm} {
@@ -245,6 +250,248 @@ if {$step eq "setup"} {
   }
 }
 
+# Leakage recovery
+# The worst slack comes from a path search. sta::worst_slack_scene read
+# between swaps gave -1236.5 ps on a design whose worst path had +5.9 ps.
+proc scene_wns {corner path_delay} {
+  set path [lindex [find_timing_paths -path_delay $path_delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    fail "no timed path at $corner"
+  }
+  return [get_property $path slack]
+}
+
+proc endpoints_under {path_delay corner margin} {
+  set found [dict create]
+  foreach path [find_timing_paths -path_delay $path_delay -scenes $corner -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $found $endpoint] || $slack < [dict get $found $endpoint]} {
+      dict set found $endpoint $slack
+    }
+  }
+  return $found
+}
+
+# Losses under 0.001 ps are taken as noise of the incremental update.
+proc breaches {corner before now} {
+  set found {}
+  dict for {endpoint slack} $now {
+    if {![dict exists $before $endpoint] || $slack < [dict get $before $endpoint] - 0.001} {
+      lappend found [format "%s %s %.3f ps" $corner $endpoint $slack]
+    }
+  }
+  return $found
+}
+
+# No endpoint may fall under the ECO setup margin at SS or the ECO hold
+# margin at TT and FF, and one already under it may not lose slack.
+proc check_leakage_guard {label} {
+  global setup_under hold_under eco_setup_margin eco_hold_margin
+  set setup_broken [breaches ss $setup_under [endpoints_under max ss $eco_setup_margin]]
+  set hold_broken {}
+  foreach corner {tt ff} {
+    lappend hold_broken {*}[breaches $corner [dict get $hold_under $corner] [endpoints_under min $corner $eco_hold_margin]]
+  }
+  foreach line [lrange [concat $setup_broken $hold_broken] 0 19] {
+    puts "ERROR: $line"
+  }
+  if {[llength $setup_broken] > 0} {
+    fail "eco leakage, $label: [llength $setup_broken] endpoints under the setup margin of $eco_setup_margin ps at SS that were not, or lost slack there"
+  }
+  if {[llength $hold_broken] > 0} {
+    fail "eco leakage, $label: [llength $hold_broken] endpoints under the hold margin of $eco_hold_margin ps at TT or FF that were not, or lost slack there"
+  }
+}
+
+proc worst_through {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc pin_slacks {pins} {
+  return [lmap pin $pins {list [get_property $pin slack_max] [get_property $pin slack_min]}]
+}
+
+# True if a pin under the leakage margin lost setup slack, or a pin under
+# the ECO hold margin lost hold slack
+proc took_slack {before after} {
+  global eco_leakage_margin eco_hold_margin
+  foreach old $before new $after {
+    foreach value_old $old value_new $new limit [list $eco_leakage_margin $eco_hold_margin] {
+      if {[string is double -strict $value_new] && [string is double -strict $value_old]
+          && $value_new < $limit && $value_new < $value_old - 0.001} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc timing_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    fail "no timing pin for $name"
+  }
+  return $pin
+}
+
+# Leakage at TT in mW, in all and in the macros, with OpenSTA's default
+# activity since the flow sets none. Sign-off judges leakage on its
+# workload, so these figures only compare before with after.
+proc tt_leakage_mw {file} {
+  report_power -scene tt -digits 6 > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set figures {}
+  foreach group {Total Macro} {
+    if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $text -> internal switching leakage total]
+        || ![string is double -strict $leakage]} {
+      fail "$file has no $group line with a leakage figure"
+    }
+    lappend figures [expr {1e3 * $leakage}]
+  }
+  return $figures
+}
+
+# A cell moves straight to RVT, the most slack first, if the worst setup
+# slack through it stays above the leakage margin after the swap. Slacks are
+# read again at every swap, so the swaps ahead of it on its paths count. Pin
+# slacks are the worst over the three corners, which for setup is SS.
+#
+# A slower cell also reaches paths that do not pass through it. Its output
+# slew is merged into the slew of each cell it drives, and its lower input
+# capacitance speeds up its drivers. So the drivers of its inputs and the
+# cells on its outputs are read before and after the swap, and the swap is
+# undone if one of them under the leakage margin lost setup slack or one
+# under the hold margin lost hold slack.
+#
+# Cells with a pin on a clock net stay as they are, the tree's dummy loads
+# (clkload*) among them, because their pin capacitance is part of the
+# tree's load.
+if {$step eq "leakage"} {
+  set leakage_before [tt_leakage_mw $report_dir/power_before.rpt]
+  set wns_before [lmap {scene delay} {ss max tt min ff min} {scene_wns $scene $delay}]
+  set setup_under [endpoints_under max ss $eco_setup_margin]
+  set hold_under [dict create tt [endpoints_under min tt $eco_hold_margin] ff [endpoints_under min ff $eco_hold_margin]]
+  set near_before [dict size [endpoints_under max ss $eco_leakage_margin]]
+
+  set candidates {}
+  set left_out [dict create clock 0 hold 0 spare 0 slack 0]
+  set untimed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    set target [flavour_master $master {_SL _R _L _R}]
+    if {$target eq "NULL"} {
+      continue
+    }
+    if {[string match spare_* $name]} {
+      dict incr left_out spare
+      continue
+    }
+    if {[regexp {^(hold|eco_hold_)\d+$} $name]} {
+      dict incr left_out hold
+      continue
+    }
+    set pins {}
+    set neighbours {}
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [timing_pin $iterm]
+      lappend pins $pin
+      if {[sta::is_clock $pin]} {
+        set clock 1
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        if {![$iterm isOutputSignal] && [$other isOutputSignal]} {
+          lappend neighbours [timing_pin $other]
+        } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+          foreach sink_output [[$other getInst] getITerms] {
+            if {[$sink_output isOutputSignal]} {
+              lappend neighbours [timing_pin $sink_output]
+            }
+          }
+        }
+      }
+    }
+    if {$clock} {
+      dict incr left_out clock
+      continue
+    }
+    set slack [worst_through $pins]
+    if {$slack <= $eco_leakage_margin} {
+      dict incr left_out slack
+      continue
+    }
+    if {$slack >= 1e30} {
+      incr untimed
+    }
+    lappend candidates [list $slack $inst $pins [lsort -unique $neighbours] $target]
+  }
+  puts [format "eco leakage: %d candidates over %.1f ps (%d with no timed path); left out: %s" \
+    [llength $candidates] $eco_leakage_margin $untimed $left_out]
+
+  set swaps_by_pair [dict create]
+  set moved {}
+  set kept_back [dict create slack 0 own 0 neighbour 0]
+  set since_check 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign [lrange $candidate 1 end] inst pins neighbours target
+    if {[worst_through $pins] <= $eco_leakage_margin} {
+      dict incr kept_back slack
+      continue
+    }
+    set near [pin_slacks $neighbours]
+    set master [$inst getMaster]
+    $inst swapMaster $target
+    if {[worst_through $pins] <= $eco_leakage_margin} {
+      $inst swapMaster $master
+      dict incr kept_back own
+      continue
+    }
+    if {[took_slack $near [pin_slacks $neighbours]]} {
+      $inst swapMaster $master
+      dict incr kept_back neighbour
+      continue
+    }
+    regexp {75t_(SL|L)$} [$master getName] -> flavour
+    dict incr swaps_by_pair "${flavour}VT to RVT"
+    lappend moved $pins
+    if {[incr since_check] == 500} {
+      check_leakage_guard "after [llength $moved] swaps"
+      puts [format "eco leakage: %d swapped, kept back %s, setup WNS at SS %.1f ps" [llength $moved] $kept_back [scene_wns ss max]]
+      set since_check 0
+    }
+  }
+  check_leakage_guard "after [llength $moved] swaps"
+}
+
 # Nothing but masters may have changed, and each swap must keep the outline
 # and the pins of the cell it replaces.
 set swapped 0
@@ -290,13 +537,43 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set after [slack_line "after, $corner"]
 puts $after
-report_checks -path_delay [expr {$step eq "setup" ? "max" : "min"}] -group_path_count 10 \
+report_checks -path_delay [expr {$step eq "hold" ? "min" : "max"}] -group_path_count 10 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/paths_after.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+# Leakage figures
+# The guard runs once more on the SDC read again, before anything is written.
+set leakage_lines {}
+if {$step eq "leakage"} {
+  check_leakage_guard "with the SDC read again"
+  set leakage_after [tt_leakage_mw $report_dir/power_after.rpt]
+  set wns_after [lmap {scene delay} {ss max tt min ff min} {scene_wns $scene $delay}]
+  set pairs [join [lmap {pair count} $swaps_by_pair {string cat "$count $pair"}] ", "]
+  lappend leakage_lines \
+    [format "eco leakage: %d cells swapped (%s); kept back at the margin of %.1f ps: %d by their slack before the swap, %d by their own slack after it, %d by a neighbour's" \
+      [llength $moved] [expr {$pairs eq "" ? "none" : $pairs}] $eco_leakage_margin \
+      [dict get $kept_back slack] [dict get $kept_back own] [dict get $kept_back neighbour]] \
+    [format "eco leakage: leakage at TT %.4f mW before, %.4f mW after, of which macros %.4f and %.4f (OpenSTA default activity, not the sign-off workload)" \
+      [lindex $leakage_before 0] [lindex $leakage_after 0] [lindex $leakage_before 1] [lindex $leakage_after 1]] \
+    [format "eco leakage: setup WNS at SS %.2f ps before, %.2f ps after; hold WNS at TT %.2f and %.2f ps, at FF %.2f and %.2f ps" \
+      [lindex $wns_before 0] [lindex $wns_after 0] [lindex $wns_before 1] [lindex $wns_after 1] [lindex $wns_before 2] [lindex $wns_after 2]] \
+    [format "eco leakage: endpoints under %.1f ps at SS, %d before and %d after" \
+      $eco_leakage_margin $near_before [dict size [endpoints_under max ss $eco_leakage_margin]]]
+  if {[llength $moved] > 0} {
+    set lowest [tcl::mathfunc::min {*}[lmap pins $moved {worst_through $pins}]]
+    lappend leakage_lines [format "eco leakage: lowest setup slack through a swapped cell %.1f ps" $lowest]
+  }
+  foreach line $leakage_lines {
+    puts $line
+  }
+}
 
 set channel [open $report_dir/summary.txt w]
 puts $channel $before
 puts $channel $after
+foreach line $leakage_lines {
+  puts $channel $line
+}
 puts $channel "eco $step: $swapped cells swapped to another threshold voltage"
 close $channel
 
