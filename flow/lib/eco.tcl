@@ -286,9 +286,16 @@ proc breaches {corner before now} {
 }
 
 # No endpoint may fall under the ECO setup margin at SS or the ECO hold
-# margin at TT and FF, and one already under it may not lose slack.
+# margin at TT and FF, and one already under it may not lose slack. No pin
+# may newly exceed its max slew or capacitance.
 proc check_leakage_guard {label} {
-  global setup_under hold_under eco_setup_margin eco_hold_margin
+  global setup_under hold_under eco_setup_margin eco_hold_margin electrical_before
+  set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  foreach kind {slew capacitance} old $electrical_before new $electrical {
+    if {$new > $old} {
+      fail "eco leakage, $label: $new pins over their max $kind, $old before the swaps"
+    }
+  }
   set setup_broken [breaches ss $setup_under [endpoints_under max ss $eco_setup_margin]]
   set hold_broken {}
   foreach corner {tt ff} {
@@ -335,6 +342,24 @@ proc took_slack {before after} {
   return 0
 }
 
+# True if a net has a pin over its max slew. An empty report means none.
+proc slew_violated {nets} {
+  global report_dir
+  foreach net $nets {
+    report_check_types -max_slew -violators -net $net > $report_dir/net_slew.rpt
+    set channel [open $report_dir/net_slew.rpt]
+    set text [read $channel]
+    close $channel
+    if {[string match *VIOLATED* $text]} {
+      return 1
+    }
+    if {[string trim $text] ne ""} {
+      fail "unexpected slew report for [get_full_name $net]: $text"
+    }
+  }
+  return 0
+}
+
 proc timing_pin {iterm} {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set pin [sta::find_pin $name]
@@ -373,7 +398,10 @@ proc tt_leakage_mw {file} {
 # capacitance speeds up its drivers. So the drivers of its inputs and the
 # cells on its outputs are read before and after the swap, and the swap is
 # undone if one of them under the leakage margin lost setup slack or one
-# under the hold margin lost hold slack.
+# under the hold margin lost hold slack. The slower output also raises the
+# slew on its nets and on its loads' nets. A swap that left one pin there
+# over its max slew (320 ps on a cell pin, 227 ps on an SRAM pin) is
+# undone. The first run without this check left _75164_/A1 at 323.4 ps.
 #
 # Cells with a pin on a clock net stay as they are, the tree's dummy loads
 # (clkload*) among them, because their pin capacitance is part of the
@@ -384,6 +412,7 @@ if {$step eq "leakage"} {
   set setup_under [endpoints_under max ss $eco_setup_margin]
   set hold_under [dict create tt [endpoints_under min tt $eco_hold_margin] ff [endpoints_under min ff $eco_hold_margin]]
   set near_before [dict size [endpoints_under max ss $eco_leakage_margin]]
+  set electrical_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
   set candidates {}
   set left_out [dict create clock 0 hold 0 spare 0 slack 0]
@@ -408,6 +437,7 @@ if {$step eq "leakage"} {
     }
     set pins {}
     set neighbours {}
+    set slew_nets {}
     set clock 0
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -425,6 +455,9 @@ if {$step eq "leakage"} {
       if {[$net getSigType] eq "CLOCK"} {
         set clock 1
       }
+      if {[$iterm isOutputSignal]} {
+        lappend slew_nets [get_nets -of_objects $pin]
+      }
       foreach other [$net getITerms] {
         if {[$other getInst] eq $inst} {
           continue
@@ -434,7 +467,11 @@ if {$step eq "leakage"} {
         } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
           foreach sink_output [[$other getInst] getITerms] {
             if {[$sink_output isOutputSignal]} {
-              lappend neighbours [timing_pin $sink_output]
+              set sink_pin [timing_pin $sink_output]
+              lappend neighbours $sink_pin
+              if {[$sink_output getNet] ne "NULL"} {
+                lappend slew_nets [get_nets -of_objects $sink_pin]
+              }
             }
           }
         }
@@ -452,17 +489,17 @@ if {$step eq "leakage"} {
     if {$slack >= 1e30} {
       incr untimed
     }
-    lappend candidates [list $slack $inst $pins [lsort -unique $neighbours] $target]
+    lappend candidates [list $slack $inst $pins [lsort -unique $neighbours] [lsort -unique $slew_nets] $target]
   }
   puts [format "eco leakage: %d candidates over %.1f ps (%d with no timed path); left out: %s" \
     [llength $candidates] $eco_leakage_margin $untimed $left_out]
 
   set swaps_by_pair [dict create]
   set moved {}
-  set kept_back [dict create slack 0 own 0 neighbour 0]
+  set kept_back [dict create slack 0 own 0 neighbour 0 slew 0]
   set since_check 0
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    lassign [lrange $candidate 1 end] inst pins neighbours target
+    lassign [lrange $candidate 1 end] inst pins neighbours slew_nets target
     if {[worst_through $pins] <= $eco_leakage_margin} {
       dict incr kept_back slack
       continue
@@ -478,6 +515,11 @@ if {$step eq "leakage"} {
     if {[took_slack $near [pin_slacks $neighbours]]} {
       $inst swapMaster $master
       dict incr kept_back neighbour
+      continue
+    }
+    if {[slew_violated $slew_nets]} {
+      $inst swapMaster $master
+      dict incr kept_back slew
       continue
     }
     regexp {75t_(SL|L)$} [$master getName] -> flavour
@@ -550,9 +592,9 @@ if {$step eq "leakage"} {
   set wns_after [lmap {scene delay} {ss max tt min ff min} {scene_wns $scene $delay}]
   set pairs [join [lmap {pair count} $swaps_by_pair {string cat "$count $pair"}] ", "]
   lappend leakage_lines \
-    [format "eco leakage: %d cells swapped (%s); kept back at the margin of %.1f ps: %d by their slack before the swap, %d by their own slack after it, %d by a neighbour's" \
+    [format "eco leakage: %d cells swapped (%s); kept back at the margin of %.1f ps: %d by their slack before the swap, %d by their own slack after it, %d by a neighbour's, %d by a slew" \
       [llength $moved] [expr {$pairs eq "" ? "none" : $pairs}] $eco_leakage_margin \
-      [dict get $kept_back slack] [dict get $kept_back own] [dict get $kept_back neighbour]] \
+      [dict get $kept_back slack] [dict get $kept_back own] [dict get $kept_back neighbour] [dict get $kept_back slew]] \
     [format "eco leakage: leakage at TT %.4f mW before, %.4f mW after, of which macros %.4f and %.4f (OpenSTA default activity, not the sign-off workload)" \
       [lindex $leakage_before 0] [lindex $leakage_after 0] [lindex $leakage_before 1] [lindex $leakage_after 1]] \
     [format "eco leakage: setup WNS at SS %.2f ps before, %.2f ps after; hold WNS at TT %.2f and %.2f ps, at FF %.2f and %.2f ps" \
