@@ -277,3 +277,14 @@ figure. Each run has a record of its own in this folder.
      - -
      - 10,696
      - power-01.rst
+   * - eco-04
+     - 5f97e6d, 8ce9e55
+     - timing ECO with the leakage step on cts-05's routed database: 7,457
+       cells to RVT, leakage at TT 1.2215 to 1.2138 mW (default activity)
+     - +6.6
+     - 0
+     - +0.9 (FF)
+     - -
+     - -
+     - -
+     - eco-04.rst
