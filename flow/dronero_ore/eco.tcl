@@ -8,3 +8,16 @@ set eco_hold_margin 3
 # corner. For a delay cell the extracted wires can cost a few ps more than the
 # estimate that the repair sees; a slower flavour of a cell changes no wire.
 set eco_hold_setup_guard 10
+
+# Leakage recovery keeps a cell's move to RVT only if the worst setup slack
+# through it at SS stays above this margin. 45 ps is the global-route stage
+# margin of the release 1.1 run (40 ps) plus the ECO setup margin, so every
+# path that the swaps slow keeps what an endpoint needs at global route to
+# pass sign-off, and the ECO's own margin on top.
+set eco_leakage_margin 45
+
+# The leakage step is left out of release 1.2's build. On a routed database
+# of the same tree it moved 7,457 cells to RVT in 34 minutes and took leakage
+# at TT from 1.2215 to 1.2138 mW (0.6%; the SRAMs hold 1.160 mW), and the
+# power target is met without it (eco-04, trial-01). Set to 1 to run it.
+set eco_leakage_step 0
