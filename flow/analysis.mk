@@ -214,3 +214,14 @@ baseline:
 # Each script run on bad copies of the sign-off folder, where it must fail
 baseline-cases: $(TECH_TCL)
 	MAKE="$(MAKE)" scripts/baseline_cases.sh $(BASELINE_SIGNOFF) $(BASELINE_DB) $(BASELINE_DIR)/cases
+
+# Two builds compared stage by stage: the synthesis netlist, every
+# place-and-route database and the GDS byte for byte, and where two
+# databases differ, their DEF and guides as text, in place and sorted.
+# COMPARE_A and COMPARE_B name the two build folders.
+COMPARE_A ?= build
+COMPARE_REPORT ?= build/compare_builds.txt
+.PHONY: compare-builds
+compare-builds:
+	@test -n "$(COMPARE_B)" || (echo "COMPARE_B names no build folder"; exit 1)
+	scripts/compare_builds.sh $(COMPARE_A) $(COMPARE_B) $(COMPARE_REPORT)

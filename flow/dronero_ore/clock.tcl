@@ -29,6 +29,12 @@ set root_pad_buffer BUFx4_ASAP7_75t_L
 # (trial-01's second run), so the estimate alone does not settle them.
 set driver_sizes {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_slew_goal 50
+# Global route sizes the drivers again on its own wires. On trial-01's second
+# run the routed and extracted slew at tree pins over 40 ps lay between -9.6
+# and +5.9 ps of the global-route estimate (median -3.0), and every one of
+# its 12 pins over 60 ps read 56.7 ps or more there, so 52 ps on that
+# estimate leaves the worst seen difference and 2 ps.
+set groute_clock_slew_goal 52
 set cluster_size 25
 # The same run had 82 register clock pins over 60 ps behind BUFx12 leaves
 # (worst 114 ps), on leaf nets up to 50 um across.
@@ -88,6 +94,15 @@ set hold_buffer_percent 40
 # them ended trial-01's second run at -1.2 ps at FF after the ECO.
 set si_hold_margin 8
 set groute_si_hold_margin 8
+
+# clk_core to clk_ctrl reads drifted by up to -23.5 ps at FF from global
+# route to sign-off on trial-01's second run (u_seq.read_record[22] to
+# u_ctrl.last_ring[11]: the core trunk 19.5 ps faster on extracted wires, the
+# control pads 5.4 ps, the read's own wire 9.6 ps), and left 2 endpoints at
+# -3.1 ps at sign-off after a 15 ps repair. They are repaired to 30 ps at the
+# tree and at global route, ahead of every other endpoint.
+set crossing_hold_margin 30
+set groute_crossing_hold_margin 30
 
 # global-route repair
 # With the fitted layer values the drift from global route to sign-off on the

@@ -132,7 +132,24 @@ proc in_leaf_si_pins {} {
   return $pins
 }
 
-proc repair_hold_by_class {margin si_margin args} {
+# Core-to-control crossings (launched by core_clock, captured by
+# ctrl_clock) come first, at a margin of their own: the core clock's trunk
+# and the launching flop's output wire read faster on extracted wires than on
+# the global-route estimate, while the control clock's short pad chain
+# barely moves, so these reads lose hold from global route to sign-off that
+# no same-clock path loses. Every other path is cut for that pass and the
+# cuts are taken back after it, which leaves the constraints' own hold
+# exceptions (the reset inputs) as they were.
+proc repair_hold_by_class {margin si_margin crossing_margin args} {
+  global core_clock ctrl_clock
+  if {$crossing_margin > $margin} {
+    set_false_path -hold -from [get_clocks $ctrl_clock]
+    set_false_path -hold -to [get_clocks $core_clock]
+    puts "hold repair: $core_clock to $ctrl_clock crossings to $crossing_margin ps"
+    repair_hold -hold_margin $crossing_margin {*}$args
+    unset_path_exceptions -hold -from [get_clocks $ctrl_clock]
+    unset_path_exceptions -hold -to [get_clocks $core_clock]
+  }
   set si_pins [in_leaf_si_pins]
   puts "hold repair: [llength $si_pins] scan-in pins fed from their own clock leaf"
   if {[llength $si_pins] == 0 || $si_margin >= $margin} {

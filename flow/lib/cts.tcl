@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/clock_drivers.tcl
 source $block_dir/clock.tcl
 source $out_dir/regions.tcl
 set input_stage [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "place"}]
@@ -33,30 +34,6 @@ set_wire_rc -clock -layer M5
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-
-proc center_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Split points {x y item} into count groups of near-equal size, cutting
-# across the longer side of their bounding box each time.
-proc split_by_location {points count} {
-  if {$count <= 1} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set first_count [expr {$count / 2}]
-  set cut [expr {round([llength $sorted] * double($first_count) / $count)}]
-  return [concat \
-    [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
-    [split_by_location [lrange $sorted $cut end] [expr {$count - $first_count}]]]
-}
 
 # Largest half-perimeter among clusters of points
 proc widest {clusters} {
@@ -517,78 +494,9 @@ estimate_parasitics -placement
 
 # Driver sizes
 # A tree buffer whose loads see more than clock_slew_goal at SS on the
-# estimate takes the next larger size, for up to three rounds. One already
-# at the largest size gets a copy beside it that takes half its loads, the
-# half farther from it.
-proc clock_nets_over {goal} {
-  global block
-  set over {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {[llength $pin] != 1} {
-        fail "no single timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-      set slew [get_property $pin slew_max]
-      if {[string is double -strict $slew] && $slew > $goal} {
-        lappend over $net
-        break
-      }
-    }
-  }
-  return $over
-}
-
-proc centroid_dbu {points} {
-  set count [llength $points]
-  return [list [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 0}]] / $count}] \
-    [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / $count}]]
-}
-
-proc distance_dbu {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-for {set round 0} {$round < 3} {incr round} {
-  set resized 0
-  set over [clock_nets_over $clock_slew_goal]
-  foreach net $over {
-    set driver [[$net getFirstOutput] getInst]
-    set size [lsearch -exact $driver_sizes [[$driver getMaster] getName]]
-    if {$size >= 0 && $size < [llength $driver_sizes] - 1} {
-      $driver swapMaster [$db findMaster [lindex $driver_sizes $size+1]]
-      incr resized
-    } elseif {$size == [llength $driver_sizes] - 1} {
-      set points {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-          lappend points [concat [center_of [$iterm getInst]] [list $iterm]]
-        }
-      }
-      lassign [split_by_location $points 2] first second
-      lassign [center_of $driver] x y
-      set far [expr {[distance_dbu [centroid_dbu $first] [list $x $y]] > [distance_dbu [centroid_dbu $second] [list $x $y]] ? $first : $second}]
-      set copy [sibling_driver $driver [$driver getName]_split_$round [centroid_dbu $far]]
-      foreach point $far {
-        set iterm [lindex $point 2]
-        $iterm disconnect
-        $iterm connect $copy
-      }
-      incr resized
-    }
-  }
-  estimate_parasitics -placement
-  puts "cts: driver sizes round $round, [llength $over] clock nets over $clock_slew_goal ps, $resized drivers resized or split"
-  if {$resized == 0} {
-    break
-  }
-}
+# placement estimate takes the next larger size (clock_drivers.tcl). The
+# global-route stage does the same on its own wires.
+size_clock_drivers $clock_slew_goal cts {estimate_parasitics -placement}
 
 # Latency measures
 # Figures are plain slow-corner latencies at register clock pins, without
@@ -762,7 +670,7 @@ repair_design
 
 # Setup and hold repair at every corner
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold_by_class $hold_margin $si_hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+repair_hold_by_class $hold_margin $si_hold_margin $crossing_hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 report_slacks "cts: after repair"
 
 # Legalization

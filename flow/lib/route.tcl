@@ -1,6 +1,7 @@
 # Global and detailed routing
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_drivers.tcl
 source $block_dir/clock.tcl
 set stage $::env(ROUTE_STAGE)
 set report_dir $out_dir/reports/$stage
@@ -48,10 +49,29 @@ if {$stage eq "groute"} {
   # routing never starts on a congested database. The map is written only
   # when congestion remains, for the GUI.
   set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+
   pin_access
   if {[catch {global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose} message]} {
     write_db $out_dir/groute.failed.odb
     fail "global route: $message"
+  }
+
+  # Tree drivers on global-route wires
+  # The tree stage sized drivers to clock_slew_goal on the placement
+  # estimate, which left 12 tree pins at up to 67.5 ps at SS once routed
+  # (trial-01's second run). Each round here changes drivers inside an
+  # incremental global route and legalizes them before the next estimate.
+  estimate_parasitics -global_routing
+  set block [ord::get_db_block]
+  size_clock_drivers $groute_clock_slew_goal groute {global_route -start_incremental} {
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+    global_connect
+    # The swaps leave nets marked invalid that a global-route estimate does
+    # not clear, and the next repair then stops with EST-0104; a placement
+    # estimate clears them before the global-route one.
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
   }
 
   # Repair at global route
@@ -70,7 +90,7 @@ if {$stage eq "groute"} {
   # repair), which the second round puts right on the rerouted wires.
   for {set round 1} {$round <= 2} {incr round} {
     repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
-    repair_hold_by_class $groute_hold_margin $groute_si_hold_margin -setup_margin $groute_setup_margin \
+    repair_hold_by_class $groute_hold_margin $groute_si_hold_margin $groute_crossing_hold_margin -setup_margin $groute_setup_margin \
       -max_buffer_percent $hold_buffer_percent
     global_route -start_incremental
     detailed_placement
