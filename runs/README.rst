@@ -321,3 +321,15 @@ figure. Each run has a record of its own in this folder.
      - -
      - -
      - eco-04.rst
+   * - groute-01
+     - e0d401c, cf17d16
+     - tree and global route from trial-01's second run's databases: tree
+       drivers sized on global-route wires, crossings to 30 ps, M2 cut over
+       spares (no effect), trunk on M6 and M7
+     - +14.9 (global route)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - -
+     - -
+     - groute-01.rst
