@@ -7,7 +7,8 @@
 #
 # usage: scripts/compare_builds.sh BUILD_A BUILD_B REPORT
 # Exits 1 if any file is missing or any dump differs in content; a database
-# that differs only in order (sorted dumps equal) is reported and passes.
+# that differs only in order (sorted dumps equal), and a GDS that differs only
+# in its date stamps, is reported and passes.
 set -u
 a=$1
 b=$2
@@ -71,10 +72,20 @@ for stage in floorplan grid place cts groute route eco_setup eco_leakage eco fin
   done
 done
 
+# The GDS carries the time of its writing in the header of the library and
+# of every structure, so two streams are also compared record by record with
+# those dates left out.
 same_bytes "$a/pnr/final.gds" "$b/pnr/final.gds"
 case $? in
   0) echo "same bytes  pnr/final.gds" >> "$report" ;;
-  1) echo "DIFFERENT   pnr/final.gds" >> "$report"; status=1 ;;
+  1)
+    if python3 scripts/gds_same_but_dates.py "$a/pnr/final.gds" "$b/pnr/final.gds" >> "$report"; then
+      :
+    else
+      echo "DIFFERENT   pnr/final.gds" >> "$report"
+      status=1
+    fi
+    ;;
 esac
 cat "$report"
 exit $status
