@@ -475,8 +475,11 @@ got.
        the deck forbids widths at even multiples of a layer's minimum.
      - The trunk keeps single width under the double-spacing rule.
      - the release run's drc and routing with the new trunk, 0 markers.
-       The tree stage gives every trunk net the spacing-only rule; trial-01
-       routed it with 0 router violations and 0 drc markers
+       The tree stage gives every trunk net the spacing-only rule; the
+       release 1.2 run (signoff-08) routed it with 0 router violations and
+       0 judged drc markers. The trunk routes on M4 and M5, not M6 and M7:
+       global route puts it on M6 and M7 when the clock layers start there
+       (groute-01), which no detailed route has tried yet
    * - DR-29
      - serious
      - About sixty spare scan flops with clocks and SE tied and on no chain
@@ -505,7 +508,11 @@ got.
      - hold-01 (drift by class and cell cost); cts-04 (stitch order, no
        shift path captures later than it launches); cts-05 (tree-stage
        trial: 561 hold cells inserted against 6,478); trial-01 (2,314 hold
-       cells, 235.9 um2 against 808.7, hold +0.3 ps at FF)
+       cells, 235.9 um2 against 808.7, hold +0.3 ps at FF); signoff-08,
+       the release 1.2 run: 3,092 hold cells, 315.2 um2 (-61.0%), SI 95.5,
+       functional 138.8, port 59.8 and crossing 21.1 um2, hold +4.1 ps at
+       FF; the crossings take 30 ps at the tree and at global route since
+       groute-01
    * - DR-31
      - serious
      - Gate clones sized to the sink bar, which sign-off sets at 60 ps at
@@ -516,7 +523,10 @@ got.
        power lever.
      - our clock report at SS on the release database, 60 ps at every tree
        pin. trial-01: 13 of 1,656 tree pins over, worst 65.4 ps, at clone
-       clock pins and a split BUFx24; the tree now sizes to 50 ps
+       clock pins and a split BUFx24. Global route now sizes the drivers
+       again on its own wires to 52 ps (groute-01), and the release 1.2 run
+       (signoff-08) has no tree pin or sink over 60 ps, worst clock pin 56.7
+       ps
    * - DR-32
      - moderate
      - The 15 ps insertion window is narrower than the drift from the
@@ -527,7 +537,8 @@ got.
      - our clock report on the release database. The window is 15 ps
        (``insertion_tolerance``), and the tree stage aims at the target
        corrected by the routed change (``insertion_drift``, -38 and -20 ps
-       from cts-05); trial-01 routed to 349.0 and 429.0 ps
+       from cts-05); trial-01 routed to 349.0 and 429.0 ps, the release
+       1.2 run (signoff-08) to 344.9 and 428.0 ps
    * - DR-33
      - moderate
      - Exact repeats were shown only at one thread and one fixed path. At
@@ -537,9 +548,11 @@ got.
      - two clean builds compared database by database. place-03: with
        the mirroring pass left out (0.6% of placement HPWL, undone by the
        tree stage's legalization), placement and the tree repeat byte for
-       byte at eight threads from two paths; global route stores its access
-       points in another order (1,778 bytes), so the whole build does not
-       repeat yet
+       byte at eight threads from two paths; global route then stored its
+       access points in another order (1,778 bytes). signoff-08: two clean
+       builds of cf17d16 from two paths, every database the same byte for
+       byte from synthesis to final, the GDS the same but for its date
+       stamps (``make compare-builds``)
    * - DR-34
      - moderate
      - Release 1.1's route keeps every clock wire, and its rehearsal shorted
@@ -547,5 +560,8 @@ got.
        spare under clock metal could not be used by a metal-only change.
      - No clock wire runs on M1 or M2 over a spare cell.
      - a count of clock shapes on M1 and M2 over spare cells on the release
-       database, 0, seen to fail once (spares-01). trial-01 fails it: 55
-       shapes over 45 spares; the flow has no remedy yet
+       database, 0, seen to fail once (spares-01). Not met: trial-01 has 55
+       shapes over 45 spares and the release 1.2 run (signoff-08) 63 over
+       57, all gate clones' output nets beside a cluster; a cut of M2's
+       global-route capacity over the clusters did not help (groute-01);
+       listed in signoff/pending

@@ -333,3 +333,14 @@ figure. Each run has a record of its own in this folder.
      - -
      - -
      - groute-01.rst
+   * - signoff-08
+     - cf17d16
+     - release 1.2 run: whole layout and sign-off, SIGNOFF PASS with lock
+       judged; a second clean build compared byte for byte
+     - +8.3
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 9,639
+     - signoff-08.rst

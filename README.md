@@ -9,24 +9,26 @@ beats with a ones'-complement sum for the offload block. It is one flat ASAP7
 block, `dronero_ore`, at 850 MHz, with eight 256x64 record SRAMs, one 2048x39
 profile SRAM and an AXI4-Lite control port.
 
-Release 1.1 (commit 0adacab) is the latest release and is signed off: its
-release run signoff-07 ended SIGNOFF PASS. It adds the `REJECTS` counter at
-0x118 and raises `ID` to 0x4F524502, as a functional ECO on release 1.0's
-final database, which its `make` rebuilds exactly from release 1.0's commit.
-The figures below come from that run unless another is named. Main now builds
-the next release's layout from the same revision 2 RTL by the full flow, and
-that layout is not yet signed off.
+Release 1.2 (commit cf17d16) is the latest release and is signed off: its
+release run signoff-08 ended SIGNOFF PASS with the locked testbench judged.
+It is revision 2, the function of release 1.1, laid out anew by the whole
+flow from its RTL, with the project's own clock trunk, about a third of the
+hold cells, 660 spare cells and a build that repeats byte for byte. The
+figures below come from that run unless another is named. Two of its
+targets stay open: clock metal over spare cells and the layer RC fit
+(signoff/pending).
 
-![Dronero-ORE floorplan, release 1.1](doc/img/layout_routed.png)
+![Dronero-ORE layout, release 1.2](doc/img/layout_release_1_2.png)
 
-The floorplan of release 1.1, drawn from its GDS and DEF by
-`scripts/gds_png.py` (`make picture` at 0adacab): the die and core outlines,
-each macro outlined and named with a mark at its origin corner, the
-standard-cell rows, the placement blockages, the pins as ticks on the die
-edge, and the signal metal M2 to M7 as muted density per layer, with the power
-straps faint. The die is 143.424 by 228.96 um: the two bank columns either
-side of the sequencer channel, the tall profile SRAM, and the packer on the
-east edge. The drop maps of both rails are release 1.0's,
+The layout of release 1.2, drawn from its GDS and DEF by
+`scripts/gds_png.py` (`make picture` on signoff-08's build, commit cf17d16):
+the die and core outlines, each macro outlined and named with a mark at its
+origin corner, the standard-cell rows, the placement blockages, the pins as
+ticks on the die edge, and the signal metal M2 to M7 as muted density per
+layer, with the power straps faint. The die is 143.424 by 228.96 um: the two
+bank columns either side of the sequencer channel, the tall profile SRAM,
+and the packer on the east edge. Release 1.1's picture is
+`doc/img/layout_routed.png`; the drop maps of both rails are release 1.0's,
 `doc/img/drop_vdd.png` and `doc/img/drop_vss.png`.
 
 ## Releases
@@ -35,57 +37,73 @@ Each release is named by its commit on main and stays buildable from it.
 
 | release | commit | what it contains | built by | sign-off | run |
 |---|---|---|---|---|---|
-| 1.1 (latest) | 0adacab | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database, routed as one plain round with every wire regular; timing models with early and late arcs | `make gds` and `make signoff` at 0adacab, which rebuild release 1.0 from 3ffa559 under a private mount | SIGNOFF PASS | signoff-07 |
+| 1.2 (latest) | cf17d16 | revision 2 laid out anew by the whole flow: own clk_core trunk with taps, tree drivers sized at the tree stage and again on global-route wires, no leaf pads, hold repaired by class, scan chains ordered by clock arrival within a leaf, 660 spare cells in 33 clusters, placement without the mirroring pass | `make gds` and `make signoff` at cf17d16, no root or fixed path | SIGNOFF PASS | signoff-08 |
+| 1.1 | 0adacab | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database, routed as one plain round with every wire regular; timing models with early and late arcs | `make gds` and `make signoff` at 0adacab, which rebuild release 1.0 from 3ffa559 under a private mount | SIGNOFF PASS | signoff-07 |
 | 1.1 candidate | 8024678 | the same ECO with its route holding other wires as special wiring; not a release | `make signoff` at 8024678 | SIGNOFF FAIL (routing, drc) | signoff-06 |
 | 1.0 | 3ffa559 | the first release | `make gds` at 3ffa559 | SIGNOFF PASS | signoff-05 |
 
-Building release 1.1 needs root or the capability to mount. Release 1.0 is
+Release 1.2 builds with no root, mount or fixed path: two clean builds of
+cf17d16 at eight threads gave the same databases byte for byte at every
+stage and GDS files that differ only in their date stamps
+(runs/signoff-08.rst). Building release 1.1 needs root or the capability to
+mount. Release 1.0 is
 rebuilt under a private mount at a fixed path because its placer mirrors cells
 in an order that follows memory addresses (runs/eco-03.rst). The ECO stages
 are in commit 0adacab only.
 
-## Next release (1.2), in progress
+## Release 1.2
 
-Release 1.2 is revision 2 laid out anew by the whole flow, to cut the clock
-network's power and the hold cells, close the slew inside the clock tree,
-bring `clk_core`'s insertion to 350 ps and add spare cells. It is not built
-or signed off yet. The core clock now has a trunk of its own from the
-south-west clock pin to 28 gate taps and 4 register taps, with the tree
-builder below the taps only (runs/cts-04.rst, cts-05.rst), the scan chains
-run within a clock leaf from the latest arrival to the earliest, hold on
-scan-in pins fed from their own clock leaf is repaired to its own 8 ps
-margin (since c108d2a, which no layout has run yet), 660 spare cells in 33
-clusters are fixed before global placement (runs/spares-01.rst), and
-placement leaves out the mirroring pass so that it repeats exactly
-(runs/place-03.rst). Release 1.1's baselines are in runs/power-01.rst.
+* Commit cf17d16. `make signoff THREADS=8 SIGNOFF_ARGS=--record` ran once in
+  a clean clone of it, with the locked copy beside it and an empty build
+  folder, on 2026-12-27 from 01:55 to 03:51 UTC (runs/signoff-08.rst).
+* Verdict: `SIGNOFF PASS dronero_ore: 28 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record`, `lock` passed. `make signoff`
+  itself ended with 17 of its 19 steps passed: the count of clock metal over
+  spare cells and the layer RC fit failed, and both are listed in
+  signoff/pending.
+* Content: the revision 2 function of release 1.1, laid out anew from its
+  RTL. The core clock has a trunk of its own from the south-west clock pin
+  to 28 gate taps and 4 register taps, with the tree builder below the taps
+  only (runs/cts-04.rst, cts-05.rst); tree drivers are sized to a slew goal
+  on the placement estimate and again on global-route wires
+  (runs/groute-01.rst); there are no leaf pads. Hold is repaired by class:
+  core-to-control reads to 30 ps first, then every endpoint to 15 ps, then
+  scan-in pins fed from their own clock leaf to 8 ps. Scan chains run within
+  a clock leaf from the latest arrival to the earliest. 660 spare cells in 33
+  clusters are fixed before global placement (runs/spares-01.rst).
+  Placement leaves out the mirroring pass, so the build repeats
+  (runs/place-03.rst). The timing ECO's leakage step is in the flow but off
+  (runs/eco-04.rst: 0.6% of leakage for 34 minutes).
+* Release 1.1's baselines are in runs/power-01.rst and runs/hold-01.rst; two
+  trial layouts before the release run are in runs/trial-01.rst.
 
-Two whole trial layouts ran, neither a release run (runs/trial-01.rst).
-The first, at commit 3532c1a, passed every sign-off check but `record`,
-which fails because power, cell area and wire length fell below release
-1.1's recorded figures. The second, at e0d401c (placement without the
-mirroring pass, tree buffers sized to 50 ps), failed `slack` as well: hold
-at FF on two `clk_core` to `clk_ctrl` reads. A dash means the figure was
-not read on that run.
+| figure | target | release 1.1 (signoff-07, 0adacab) | release 1.2 (signoff-08, cf17d16) |
+|---|---|---|---|
+| `power_mw` at TT | at most 87 mW | 92.48 | 79.46 |
+| `clock_power_mw` at TT | at least 30% below 1.1's | 19.35 | 7.00 (-63.8%) |
+| slew at every clock pin of the tree at SS (our report) | 60 ps | 181.5 (147 tree pins over) | 0 pins over; worst clock pin 56.7 (a register) |
+| clk_core mean insertion at SS, skew | 350 within 15 ps, skew 80 ps at every corner | 372.2, 68.2 | 344.9; skew 44.7 (SS), 34.0 (TT), 33.7 (FF) |
+| clk_ctrl mean insertion at SS | 420 within 15 ps | 414.6 | 428.0 |
+| hold-fix cell area | at least 30% below 1.1's | 808.7 um2 (7,927 cells) | 315.2 um2 (3,092 cells, -61.0%): SI 95.5, functional 138.8, port 59.8, crossing 21.1 |
+| spare cells | about 1%, about 30 clusters | none | 660 (1.19% of placed instances at placement) in 33 clusters, in place at all six stages |
+| clock metal on M1 or M2 over a spare | none | no spares | 63 shapes over 57 spares (open) |
+| setup and hold WNS, every corner and mode | 0 ps | +5.3 / +2.6 ps | +8.3 / +4.1 ps |
+| IR drop, SLVT, DRC, LVS, routing | 3% per rail, 25%, clean | 1.51%, 1.2%, clean | VDD 1.50%, VSS 1.39%; 0.5%; clean |
+| bench figures and latency | unchanged | 16 of 16, 8 cycles | 16 of 16, 8 cycles |
 
-| figure | target | release 1.1 | first trial (3532c1a) | second trial (e0d401c) |
-|---|---|---|---|---|
-| `power_mw` at TT | at most 87 mW | 92.48 | 79.28 | 79.37 |
-| `clock_power_mw` at TT | at least 30% below 1.1's | 19.35 | 6.83 (-64.7%) | 6.93 (-64.2%) |
-| slew at every tree pin at SS (our report) | 60 ps | 181.5 | 65.4 (13 pins over) | 67.5 (12 pins over) |
-| clk_core mean insertion at SS, skew | 350 within 15 ps, skew 80 ps | 372.2, 68.2 | 349.0, 43.1 | 344.3, 42.9 |
-| clk_ctrl mean insertion at SS | 420 within 15 ps | 414.6 | 429.0 | 433.4 |
-| hold-fix cell area | at least 30% below 1.1's | 808.7 um2 (7,927 cells) | 235.9 um2 (2,314 cells) | - |
-| spare cells | about 1%, about 30 clusters | none | 660 in 33 clusters, all in place at every stage | - |
-| clock metal on M1 or M2 over a spare | none | no spares | 55 shapes over 45 spares (over) | - |
-| setup and hold WNS, every corner and mode | 0 ps | +5.3 / +2.6 ps | +5.8 / +0.3 ps | +7.3 / -3.1 ps (over) |
-| IR drop, SLVT, DRC, LVS, routing | 3%, 25%, clean | 1.51%, 1.2%, clean | 1.50%, 0.6%, clean | 1.50%, -, clean |
+Clock power by class at TT (mW, release 1.1 then 1.2): trunk and upper
+levels 1.19 and 2.22, leaf drivers 0.45 and 0.47, leaf pads 13.36 and 0,
+gate clones 1.97 and 2.11, sink pins 1.13 and 1.13, wire 1.26 and 1.07.
+`clk_ctrl` now arrives 83.1 ps after `clk_core` at SS (42.4 in release 1.1):
+core-to-control reads keep +10.1 ps of hold at FF with 207 crossing hold
+cells, and control-to-core setup keeps +240.0 ps at SS.
 
-Still to do before the release run: the slew on the last dozen tree pins,
-which a tighter goal on the estimate did not reach; hold on the core to
-control reads, where a slower flavour cannot slow a flop-to-flop path;
-clock wire over spares; the trunk on M6 and M7; a global route that repeats
-byte for byte; and a leakage pass, whose first try saved too little for
-its run time and was not taken.
+Open at release: clock metal over spares (every hit is a gate clone's output
+net running M2 along a cluster's row; the flow has no remedy yet, and a cut
+of global-route capacity over the clusters did not help, runs/groute-01.rst);
+the layer RC fit (55.3% against 90%); the trunk routes on M4 and M5 rather
+than M6 and M7 (global route puts it there when asked, runs/groute-01.rst,
+but the insertion drift and detailed routing with it are not measured).
 
 ## Release 1.1
 
@@ -219,36 +237,34 @@ its run time and was not taken.
 
 ## Targets and measured results
 
-Figures are from the release 1.1 run (runs/signoff-07.rst, commit
-0adacab) unless another run is named. The layer RC fit and the stage
-margins are figures of a whole run, so release 1.1 takes them from the
-rebuild of release 1.0 that it starts from, in the same run. On main,
-`make signoff` measures both on its own full-flow build. SRAM figures
-rest on the typical-only macro models.
+Figures are from the release 1.2 run (runs/signoff-08.rst, commit cf17d16)
+unless another run is named. SRAM figures rest on the typical-only macro
+models.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +5.3 (SS), +158.0 (TT), +213.4 (FF) ps; hold +11.1, +12.0, +2.6 ps; shift mode met | signoff-07, 0adacab |
-| control clock | 2.352 ns | met in the same run | signoff-07, 0adacab |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-07, 0adacab |
-| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 31.3 ps against 58.8 | signoff-07, 0adacab |
-| insertion delay | 350 ps core, 420 ps control, at SS, within 25 ps | clk_core mean 372.2 ps and clk_ctrl 414.6 ps at SS (our clock report, extracted wires) | signoff-07, 0adacab |
-| skew | 80 ps at every corner | core 68.2 (SS), 65.5 (TT), 63.8 (FF); control 9.7, 10.2, 10.9 | signoff-07, 0adacab |
-| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin | sign-off 49.2 ps; ours 181.5 ps at SS on the tree's upper levels (over) | signoff-07, 0adacab |
+| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +8.3 (SS), +146.6 (TT), +200.4 (FF) ps; hold +24.9, +14.4, +4.1 ps; shift mode met | signoff-08, cf17d16 |
+| control clock | 2.352 ns | met in the same run | signoff-08, cf17d16 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-08, cf17d16 |
+| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 18.2 ps against 58.8 | signoff-08, cf17d16 |
+| insertion delay | 350 ps core, 420 ps control, at SS, within 15 ps | clk_core mean 344.9 ps and clk_ctrl 428.0 ps at SS (our clock report, extracted wires) | signoff-08, cf17d16 |
+| skew | 80 ps at every corner | core 44.7 (SS), 34.0 (TT), 33.7 (FF); control 8.3, 7.0, 7.1 | signoff-08, cf17d16 |
+| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin at SS | sign-off 42.3 ps; ours 56.7 ps at SS, no tree pin or sink over | signoff-08, cf17d16 |
 | starting utilization | 53% | 52.3% on the frozen outline (release 1.0) | signoff-05, 3ffa559 |
-| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596; kept by `frozen` | signoff-07, 0adacab |
-| static IR drop | 3% per rail | VDD 1.51% (10.6 mV), VSS 1.42% | signoff-07, 0adacab |
-| DRC, LVS, routing | no violation | LVS passes; routing 0 markers, DRC 0 judged markers | signoff-07, 0adacab |
-| event to first beat | at most 12 cycles without backpressure | 8 | signoff-07, 0adacab |
-| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-07, 0adacab |
-| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-07, 0adacab |
-| size | about 54,000 placed instances at placement | 54,694 at placement (+1.3%, release 1.0 rebuild); 66,975 in the final database, of which 234 are ECO cells | signoff-07, 0adacab |
-| SLVT share | at most 25% of instances | 1.2% (819 of 66,966) | signoff-07, 0adacab |
-| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 57.4% (over); +8.5 ps against +5.1 ps (met), on the release 1.0 rebuild | signoff-07, 0adacab |
-| stage margins | no endpoint that met its margin fails at sign-off | 190, 120 and 40 ps (place, tree, global route), met, on the release 1.0 rebuild | signoff-07, 0adacab |
-| ECO kept to its start | `frozen`: placement, pins, ports, outline, clock tree | passes: 234 added, 0 removed, 13 resized in place, 0 moved, 552 nets rerouted | signoff-07, 0adacab |
-| equivalence with the changed RTL | `equiv` | passes, 6 of 6 items | signoff-07, 0adacab |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-07, 0adacab |
+| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596 | signoff-08, cf17d16 |
+| static IR drop | 3% per rail | VDD 1.50% (10.5 mV), VSS 1.39% | signoff-08, cf17d16 |
+| DRC, LVS, routing | no violation | LVS passes; routing 0 markers, DRC 0 judged markers | signoff-08, cf17d16 |
+| event to first beat | at most 12 cycles without backpressure | 8 | signoff-08, cf17d16 |
+| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-08, cf17d16 |
+| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-08, cf17d16 |
+| size | about 54,000 placed instances at placement | 55,417 at placement (+2.6%), of which 660 spares; 60,597 in the final database | signoff-08, cf17d16 |
+| SLVT share | at most 25% of instances | 0.5% (330 of 60,588) | signoff-08, cf17d16 |
+| power | at most 87 mW at TT on sign-off's workload | 79.46 mW, of which clock 7.00, leakage 1.23, SRAMs 51.00 | signoff-08, cf17d16 |
+| spare cells | about 1% in about 30 clusters, no clock metal on M1 or M2 over one | 660 in 33 clusters, in place at every stage; 63 clock shapes over 57 spares (over) | signoff-08, cf17d16 |
+| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 55.3% (over); +13.7 ps against +8.3 ps (met) | signoff-08, cf17d16 |
+| stage margins | no endpoint that met its margin fails at sign-off | 175, 140 and 50 ps (place, tree, global route), met | signoff-08, cf17d16 |
+| repeatable build | two clean builds the same | every database byte for byte; GDS the same but for its date stamps | signoff-08, cf17d16 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, `lock` judged | signoff-08, cf17d16 |
 
 ## RTL freeze
 
@@ -279,7 +295,7 @@ ASAP7 platform (used where it lies, as the kit), Python 3 with pytest, and
 NumPy for the layout picture. Building release 1.1 at its commit unpacks
 release 1.0 with `git archive`, so it needs a clone with the history of main,
 and it builds release 1.0's layout under `unshare -m` and `setarch -R`
-(util-linux), which need root or the capability to mount. The build on main
+(util-linux), which need root or the capability to mount. Release 1.2's build
 needs neither. Sign-off is the
 installed `signoff` command; only its verdict SIGNOFF PASS counts as signed
 off.
@@ -316,6 +332,7 @@ Other targets:
 | `make rc-fit`, `make stage-margins` | the layer RC fit and the stage margins on the databases in `build/pnr` |
 | `make views` | the hand-off views from `build/pnr/final.odb` in `build/pnr/views`, each read back and checked, with late and early timing models |
 | `make picture` | the floorplan picture from `build/pnr/final.gds` and `final.def` |
+| `make compare-builds COMPARE_B=folder` | two build folders (`COMPARE_A`, by default `build`) compared stage by stage: netlist, every database and the GDS byte for byte, differing databases by their DEF and guides, the GDS apart from its date stamps |
 | `make rc-fit-update` | carries the candidate layer RC of the last fit into the block's set-up (reruns the flow) |
 | `make baseline` | on a sign-off folder (`BASELINE_SIGNOFF`, by default `build/signoff/dronero_ore`) and the database that it judged (`BASELINE_DB`, by default `build/pnr/final.odb`): clock power by class (`make clock-power`), the hold-fix cells by the endpoint that they serve (`make hold-classes`) and our clock report at SS on sign-off's SPEF (`make baseline-clocks`), in `build/baseline` |
 | `make baseline-cases` | the clock power and hold-cell scripts on bad copies of that sign-off folder, each of which must fail |
