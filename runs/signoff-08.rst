@@ -9,7 +9,7 @@ signed it off. The sign-off command ended ``SIGNOFF PASS`` with ``lock``
 judged, and wrote ``runs/signoff.csv``. Of ``make signoff``'s own steps, 17
 passed and 2 failed: the count of clock metal over spare cells (63 shapes
 over 57 spares) and the layer RC fit (55.3% of nets within 10%). Both are
-listed in signoff/pending. ``make views`` then ran on the run's database.
+listed in signoff/pending. ``make views`` on the run's database passed.
 
 A second clean clone of the same commit, at another path, ran ``make gds
 THREADS=8`` alongside it, and ``make compare-builds`` compared the two
@@ -399,8 +399,14 @@ not). The build needs no root, mount, fixed path or fixed environment.
 Views
 -----
 
-``make views THREADS=8`` on the run's database; its result is in the README
-and below once it ends.
+``make views THREADS=8`` in the same clone, on the run's database, passed
+(03:47 to 04:03 UTC, beside the run's last own checks): the GDS, LEF,
+netlist, the SDC of both modes (each read back the same, 2 clocks, 344
+inputs, 635 outputs), and late and early timing models with a SPEF at each
+corner, each corner in a session of its own. Every SPEF covers all 60,785
+nets. The models agree with flat timing on the same database within 2.0 ps
+on all 24 figures of their 6 arcs at each corner (worst +0.7 ps at SS, +0.4
+ps at TT, +0.3 ps at FF).
 
 Not run or open
 ---------------

@@ -61,6 +61,9 @@ are in commit 0adacab only.
   itself ended with 17 of its 19 steps passed: the count of clock metal over
   spare cells and the layer RC fit failed, and both are listed in
   signoff/pending.
+* `make views` in the same clone built every hand-off view from the release
+  database, and each passed its check (models within 2.0 ps of flat timing
+  at every corner).
 * Content: the revision 2 function of release 1.1, laid out anew from its
   RTL. The core clock has a trunk of its own from the south-west clock pin
   to 28 gate taps and 4 register taps, with the tree builder below the taps
