@@ -5,7 +5,7 @@ BACKEND_TIME = /usr/bin/time -v -o
 
 $(eval $(call pnr_hash,cts,$(PNR_COMMON) $(PNR_SDC) flow/lib/cts.tcl flow/lib/clock_drivers.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/$(PNR_BLOCK)/spares.tcl flow/$(PNR_BLOCK)/clock.tcl))
 $(eval $(call pnr_hash,clock_report,$(PNR_COMMON) $(PNR_SDC) scripts/clock_report.tcl flow/$(PNR_BLOCK)/clock.tcl flow/$(PNR_BLOCK)/layer_rc.tcl))
-$(eval $(call pnr_hash,groute,$(PNR_COMMON) $(PNR_SDC) flow/lib/route.tcl flow/lib/clock_drivers.tcl flow/$(PNR_BLOCK)/clock.tcl flow/$(PNR_BLOCK)/layer_rc.tcl))
+$(eval $(call pnr_hash,groute,$(PNR_COMMON) $(PNR_SDC) flow/lib/route.tcl flow/lib/clock_drivers.tcl flow/lib/spares.tcl flow/$(PNR_BLOCK)/spares.tcl flow/$(PNR_BLOCK)/clock.tcl flow/$(PNR_BLOCK)/layer_rc.tcl))
 $(eval $(call pnr_hash,route,$(PNR_COMMON) flow/lib/route.tcl))
 $(eval $(call pnr_hash,eco,$(PNR_COMMON) $(PNR_SDC) flow/lib/eco.tcl flow/$(PNR_BLOCK)/eco.tcl))
 $(eval $(call pnr_hash,final,$(PNR_COMMON) flow/lib/finish.tcl))

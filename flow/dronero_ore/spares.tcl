@@ -32,3 +32,12 @@ set spare_cells {
 # NOR2 and OAI21 inputs go to the cluster's TIEHI and all others to its
 # TIELO, so each NAND2 and NOR2 rests with its series stack off.
 set spare_tied_high {NOR2* OAI21*}
+
+# Clock metal over spares, trials left off in release 1.2's flow (spares-02)
+# spare_m2_cut 1: global route gets no M2 capacity over each cluster,
+# widened by spare_m2_margin um.
+set spare_m2_cut 0
+set spare_m2_margin 0.6
+# spare_ring {x y}: hard placement blockage x um beside and y um above and
+# below each cluster; {0 0} places no blockage.
+set spare_ring {0 0}

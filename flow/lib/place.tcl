@@ -21,6 +21,34 @@ if {[llength $problems] > 0} {
 }
 puts "spares: [llength $spare_insts] cells fixed from $spare_list"
 
+# Keep-out beside the spares (trial, off unless spare_ring is two positive
+# widths): hard placement blockage spare_ring's x width left and right of
+# each cluster and its y width above and below, so that no cell, and so no
+# clock pin, sits next to a spare (spares-02).
+lassign $spare_ring ring_x ring_y
+if {$ring_x > 0 && $ring_y > 0} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set rx [dbu $ring_x]
+  set ry [dbu $ring_y]
+  foreach {cluster outline} [spare_cluster_outlines $block] {
+    lassign $outline x0 y0 x1 y1
+    foreach box [list [list [expr {$x0 - $rx}] [expr {$y0 - $ry}] $x0 [expr {$y1 + $ry}]] \
+        [list $x1 [expr {$y0 - $ry}] [expr {$x1 + $rx}] [expr {$y1 + $ry}]] \
+        [list $x0 [expr {$y0 - $ry}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $ry}]]] {
+      lassign $box bx0 by0 bx1 by1
+      set bx0 [expr {max($bx0, [$core xMin])}]
+      set by0 [expr {max($by0, [$core yMin])}]
+      set bx1 [expr {min($bx1, [$core xMax])}]
+      set by1 [expr {min($by1, [$core yMax])}]
+      if {$bx1 > $bx0 && $by1 > $by0} {
+        odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1
+      }
+    }
+  }
+  puts "spares: keep-out of $ring_x by $ring_y um around each cluster"
+}
+
 read_constraints
 apply_dont_use
 

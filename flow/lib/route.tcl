@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock_drivers.tcl
+source [file dirname [info script]]/spares.tcl
 source $block_dir/clock.tcl
 set stage $::env(ROUTE_STAGE)
 set report_dir $out_dir/reports/$stage
@@ -50,6 +51,22 @@ if {$stage eq "groute"} {
   # when congestion remains, for the GUI.
   set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 
+  # Clock wires off the spares (trial, off unless spare_m2_cut is 1)
+  # The global router keeps clock nets to the clock layers only above the
+  # leaves, so gate clones' output nets ran M2 along the rows of spare
+  # clusters (63 shapes over 57 spares in the release 1.2 run). M2's
+  # global-route capacity is cut to nothing over each cluster's outline,
+  # widened by spare_m2_margin so that whole gcells fall inside. On the
+  # release run's tree this left 13 shapes over 6 spares (spares-02); cut
+  # over the outline alone it kept no guide off the clusters (groute-01).
+  if {$spare_m2_cut} {
+    foreach {cluster outline} [spare_cluster_outlines [ord::get_db_block]] {
+      lassign [lmap value $outline {um $value}] x0 y0 x1 y1
+      set_global_routing_region_adjustment [list [expr {$x0 - $spare_m2_margin}] [expr {$y0 - $spare_m2_margin}] \
+        [expr {$x1 + $spare_m2_margin}] [expr {$y1 + $spare_m2_margin}]] -layer M2 -adjustment 1.0
+    }
+    puts "groute: M2 capacity cut over the spare clusters, widened by $spare_m2_margin um"
+  }
   pin_access
   if {[catch {global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose} message]} {
     write_db $out_dir/groute.failed.odb

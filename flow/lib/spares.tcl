@@ -319,3 +319,26 @@ proc spare_boxes {insts} {
   }
   return $cells
 }
+
+# Outline of each cluster, from the spares' names: a flat list of cluster
+# index and {x0 y0 x1 y1} in database units
+proc spare_cluster_outlines {block} {
+  set outlines [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst] || ![regexp "^${::spare_prefix}(\\d+)_" [$inst getName] -> cluster]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $outlines $cluster]} {
+      lassign [dict get $outlines $cluster] x0 y0 x1 y1
+      set outline [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set outlines $cluster $outline
+  }
+  if {[dict size $outlines] == 0} {
+    fail "no spare cluster in the database"
+  }
+  return $outlines
+}
