@@ -562,6 +562,8 @@ got.
      - a count of clock shapes on M1 and M2 over spare cells on the release
        database, 0, seen to fail once (spares-01). Not met: trial-01 has 55
        shapes over 45 spares and the release 1.2 run (signoff-08) 63 over
-       57, all gate clones' output nets beside a cluster; a cut of M2's
-       global-route capacity over the clusters did not help (groute-01);
+       57, all leaf nets beside a cluster; a cut of M2's global-route
+       capacity over the clusters' outlines did not help (groute-01);
+       widened by 0.6 um it left 13 shapes over 6 spares, and with a
+       placement keep-out ring 3 over 1 (spares-02, settings left off);
        listed in signoff/pending

@@ -344,3 +344,15 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 9,639
      - signoff-08.rst
+   * - spares-02
+     - cf17d16, f583a3f
+     - global and detailed route from the release run's tree with M2 cut
+       over the spare clusters (A), and placement to detailed route with a
+       keep-out ring as well (C): clock shapes over spares 63 to 13 and 3
+     - +15.0 (A), +15.1 (C), global route
+     - 0
+     - +12.2 (A), +11.3 (C), FF
+     - 0
+     - 0
+     - -
+     - spares-02.rst

@@ -414,9 +414,10 @@ Not run or open
 * Clock metal over spares (DR-34): the flow has no remedy. The global
   router's clock layer range applies only above the leaves; a cut of M2's
   global-route capacity over each cluster kept no guide off them
-  (groute-01). Every hit is a gate clone's output net beside a cluster, so a
-  placement keep-out for registers and clones around each cluster is the
-  next thing to try.
+  (groute-01). Every hit is a leaf net beside a cluster. Trials after this
+  run, from its tree, are in spares-02: 13 shapes over 6 spares with the
+  capacity cut widened to whole gcells, 3 over 1 with a placement keep-out
+  ring as well.
 * The layer RC fit, as in every release (signoff/pending).
 * The trunk routes on M4 and M5, not M6 and M7 as the plan has it: global
   route puts it on M6 and M7 once the clock range starts there (groute-01),

@@ -42,7 +42,10 @@ Each release is named by its commit on main and stays buildable from it.
 | 1.1 candidate | 8024678 | the same ECO with its route holding other wires as special wiring; not a release | `make signoff` at 8024678 | SIGNOFF FAIL (routing, drc) | signoff-06 |
 | 1.0 | 3ffa559 | the first release | `make gds` at 3ffa559 | SIGNOFF PASS | signoff-05 |
 
-Release 1.2 builds with no root, mount or fixed path: two clean builds of
+Main after release 1.2 adds those two spare settings, both off: a clean
+build of f583a3f gave release 1.2's databases byte for byte through global
+route (runs/spares-02.rst). Release 1.2 builds with no root, mount or fixed
+path: two clean builds of
 cf17d16 at eight threads gave the same databases byte for byte at every
 stage and GDS files that differ only in their date stamps
 (runs/signoff-08.rst). Building release 1.1 needs root or the capability to
@@ -101,9 +104,12 @@ gate clones 1.97 and 2.11, sink pins 1.13 and 1.13, wire 1.26 and 1.07.
 core-to-control reads keep +10.1 ps of hold at FF with 207 crossing hold
 cells, and control-to-core setup keeps +240.0 ps at SS.
 
-Open at release: clock metal over spares (every hit is a gate clone's output
-net running M2 along a cluster's row; the flow has no remedy yet, and a cut
-of global-route capacity over the clusters did not help, runs/groute-01.rst);
+Open at release: clock metal over spares (every hit is a leaf net running M2
+along a cluster's row; after the release run, routed trials brought it to
+13 shapes over 6 spares with M2's global-route capacity cut over each
+cluster, and to 3 over 1 with a placement keep-out ring as well, at 4.1%
+more placement wire length, runs/spares-02.rst; both are settings left off,
+since no release run has taken them);
 the layer RC fit (55.3% against 90%); the trunk routes on M4 and M5 rather
 than M6 and M7 (global route puts it there when asked, runs/groute-01.rst,
 but the insertion drift and detailed routing with it are not measured).
