@@ -12,8 +12,8 @@ profile SRAM and an AXI4-Lite control port.
 Release 1.2 (commit cf17d16) is the latest release and is signed off: its
 release run signoff-08 ended SIGNOFF PASS with the locked testbench judged.
 It is revision 2, the function of release 1.1, laid out anew by the whole
-flow from its RTL, with the project's own clock trunk, about a third of the
-hold cells, 660 spare cells and a build that repeats byte for byte. The
+flow from its RTL, with the project's own clock trunk, 61% less hold-cell
+area, 660 spare cells and a build that repeats byte for byte. The
 figures below come from that run unless another is named. Two of its
 targets stay open: clock metal over spare cells and the layer RC fit
 (signoff/pending).
@@ -42,11 +42,11 @@ Each release is named by its commit on main and stays buildable from it.
 | 1.1 candidate | 8024678 | the same ECO with its route holding other wires as special wiring; not a release | `make signoff` at 8024678 | SIGNOFF FAIL (routing, drc) | signoff-06 |
 | 1.0 | 3ffa559 | the first release | `make gds` at 3ffa559 | SIGNOFF PASS | signoff-05 |
 
-Main after release 1.2 adds those two spare settings, both off: a clean
-build of f583a3f gave release 1.2's databases byte for byte through global
-route (runs/spares-02.rst). Release 1.2 builds with no root, mount or fixed
-path: two clean builds of
-cf17d16 at eight threads gave the same databases byte for byte at every
+Main after release 1.2 adds two block settings against clock metal over
+spare cells, both off (runs/spares-02.rst): a clean build of f583a3f gave
+release 1.2's databases byte for byte through global route. Release 1.2
+builds with no root, mount or fixed path: two clean builds of cf17d16 at
+eight threads gave the same databases byte for byte at every
 stage and GDS files that differ only in their date stamps
 (runs/signoff-08.rst). Building release 1.1 needs root or the capability to
 mount. Release 1.0 is
