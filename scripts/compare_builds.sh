@@ -78,14 +78,7 @@ done
 same_bytes "$a/pnr/final.gds" "$b/pnr/final.gds"
 case $? in
   0) echo "same bytes  pnr/final.gds" >> "$report" ;;
-  1)
-    if python3 scripts/gds_same_but_dates.py "$a/pnr/final.gds" "$b/pnr/final.gds" >> "$report"; then
-      :
-    else
-      echo "DIFFERENT   pnr/final.gds" >> "$report"
-      status=1
-    fi
-    ;;
+  1) python3 scripts/gds_same_but_dates.py "$a/pnr/final.gds" "$b/pnr/final.gds" >> "$report" || status=1 ;;
 esac
 cat "$report"
 exit $status

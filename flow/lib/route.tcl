@@ -2,7 +2,6 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock_drivers.tcl
-source [file dirname [info script]]/spares.tcl
 source $block_dir/clock.tcl
 set stage $::env(ROUTE_STAGE)
 set report_dir $out_dir/reports/$stage
@@ -59,6 +58,7 @@ if {$stage eq "groute"} {
   # widened by spare_m2_margin so that whole gcells fall inside. On the
   # release run's tree this left 13 shapes over 6 spares (spares-02); cut
   # over the outline alone it kept no guide off the clusters (groute-01).
+  source [file dirname [info script]]/spares.tcl
   if {$spare_m2_cut} {
     foreach {cluster outline} [spare_cluster_outlines [ord::get_db_block]] {
       lassign [lmap value $outline {um $value}] x0 y0 x1 y1

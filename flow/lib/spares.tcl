@@ -320,14 +320,16 @@ proc spare_boxes {insts} {
   return $cells
 }
 
-# Outline of each cluster, from the spares' names: a flat list of cluster
-# index and {x0 y0 x1 y1} in database units
+# Outline of each cluster of the committed list, from its cells' places in
+# block: a flat list of cluster index and {x0 y0 x1 y1} in database units
 proc spare_cluster_outlines {block} {
   set outlines [dict create]
-  foreach inst [$block getInsts] {
-    if {![is_spare $inst] || ![regexp "^${::spare_prefix}(\\d+)_" [$inst getName] -> cluster]} {
-      continue
+  foreach row [read_spare_list $::spare_list] {
+    set inst [$block findInst [dict get $row name]]
+    if {$inst eq "NULL"} {
+      fail "spare [dict get $row name] is not in the database"
     }
+    set cluster [dict get $row cluster]
     set box [$inst getBBox]
     set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {[dict exists $outlines $cluster]} {
@@ -338,7 +340,7 @@ proc spare_cluster_outlines {block} {
     dict set outlines $cluster $outline
   }
   if {[dict size $outlines] == 0} {
-    fail "no spare cluster in the database"
+    fail "no spare cluster in $::spare_list"
   }
   return $outlines
 }
