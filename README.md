@@ -318,11 +318,11 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design and bench checks, the model tests
 and the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit 6f3c16b (release
-1.2's records and the two spare settings, both off), `.ci/run` with an empty
-HOME folder ended with both step groups passed (8 steps) in 748 s; at
-83f6c9c it took 975 s with two global routes of other trials beside it on the
-machine.
+check, and the spare check. On a fresh clone of commit 6d97f9c (release
+1.2's records, the two spare settings, both off, and the review mends),
+`.ci/run` with an empty HOME folder ended with both step groups passed (8
+steps) in 695 s; at 6f3c16b it took 748 s, and at 83f6c9c 975 s with two
+global routes of other trials beside it on the machine.
 Other targets:
 
 | target | what it does |
