@@ -122,3 +122,4 @@ include flow/scan.mk
 include flow/views.mk
 include flow/analysis.mk
 include flow/signoff.mk
+include flow/release.mk

@@ -383,6 +383,8 @@ Backpressure
 - while the core domain is in reset and during the sweep after it,
 - for one cycle when a control command takes the pipeline slot,
 - for one cycle when an event must wait at IN for its bank's write buffer,
+- while the buffers ahead of egress are full because ``EGRESS_HOLD`` keeps
+  new messages back, as when ``eg_ready`` is held low,
 - while the estimated egress backlog would break the latency bound for the
   next event. The estimate is the cycle at which the last beat already owed
   would be transferred with ``eg_ready`` high from now on. An event counts two
@@ -406,7 +408,10 @@ SLVERR and changes nothing; such a read returns zero.
 
 The low byte of ``ID`` is the revision. Revision 2 (release 1.1) adds
 ``REJECTS`` at 0x118, which revision 1 left unmapped, so software can tell
-from ``ID`` whether that counter is there.
+from ``ID`` whether that counter is there. Revision 3 (release 1.3) adds
+``CONTROL`` at 0x008 with the egress hold (see Egress hold below), which
+revision 2 left unmapped: there, reads and writes of 0x008 answered SLVERR,
+and in revision 3 they answer OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -418,11 +423,15 @@ from ``ID`` whether that counter is there.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4F524502 (revision 2)
+     - 0x4F524503 (revision 3)
    * - 0x004
      - ``CONFIG``
      - RO
      - [3:0] ``LANES``, [11:8] dispatch queue depth (8)
+   * - 0x008
+     - ``CONTROL``
+     - RW
+     - [0] ``EGRESS_HOLD``; cleared by ``rst_ctrl_n`` only
    * - 0x010
      - ``LOAD_PROFILE``
      - RW
@@ -498,6 +507,53 @@ cycles of its acceptance. A reject for a closed session is counted in
 56 bytes without the long hint is counted in both ``REJECTS`` and
 ``HINT_MISSES``. ``STALLS`` counts a stalled cycle one core cycle after it.
 
+Egress hold
+~~~~~~~~~~~
+
+``CONTROL[0]``, ``EGRESS_HOLD``, stops new messages from starting on egress
+without cutting one, for example while the offload block moves a connection
+to another link. Bits 31:1 of ``CONTROL`` read as zero and ignore writes. A
+write takes bit 0 only if ``axi_wstrb[0]`` is set; a write with
+``axi_wstrb[0]`` clear answers OKAY and leaves the bit as it is. Reads and
+writes of ``CONTROL`` answer OKAY.
+
+Times below count ``clk_core`` edges from the ``clk_ctrl`` edge at which a
+write to ``CONTROL`` takes effect, which is the edge at which its
+``axi_bvalid`` rises (edge 0; every ``clk_ctrl`` rising edge is also a
+``clk_core`` rising edge).
+
+- Setting the bit. The packer, which takes each message from the dispatch
+  queue and cuts it into beats, takes no message at edge 2 or later while the
+  bit stays set; it may still take one at edge 1. The write response is
+  transferred at edge 2 at the earliest, so once it has been transferred, the
+  messages that may still start on egress are exactly those that the packer
+  has already taken. Each of them is sent whole, whatever ``eg_ready`` does,
+  and the bit never changes a beat that is on the port: once ``eg_valid`` is
+  high it stays high until the beat is transferred, as always.
+- While the bit is set, events are still accepted until the buffers ahead of
+  egress fill, and ``ev_ready`` then falls as it does when ``eg_ready`` is
+  held low. Nothing is lost, reordered or changed: the messages that wait
+  leave later, in event order, with the same bytes, sequence numbers and ring
+  offsets that they would have had without the hold. The counters count as
+  usual; ``STALLS`` counts only cycles with ``eg_valid`` high and
+  ``eg_ready`` low, so a held cycle with ``eg_valid`` low is not a stall.
+- Clearing the bit. The packer may take a message again from edge 2. With a
+  message waiting in the dispatch queue, the packer's lanes free and
+  ``eg_ready`` high, that message's first beat is transferred at edge 6, the
+  same four edges after its take as any message.
+- The backlog estimate under Backpressure does not count down a cycle in
+  which the hold keeps messages back, as for a cycle that waits on
+  ``eg_ready``. The latency bound under Latency and throughput therefore
+  holds for every event accepted after edge 0 of the clearing write, with the
+  same conditions; an event accepted while the bit is set, or at edge 0 of the
+  clearing write, has no latency bound.
+- ``rst_ctrl_n`` clears the bit, so a control reset lets egress go on, as
+  clearing it by a write does. ``rst_core_n`` leaves the bit as it is: the
+  core samples it again from the first cycle after its own reset.
+
+With the bit clear, every other statement of this page holds as in
+revision 2, the latency and the throughput included.
+
 Commands
 ~~~~~~~~
 
@@ -550,7 +606,8 @@ cycle counts below assume.
        core cycles, with ``ev_ready`` low
    * - ``rst_ctrl_n``
      - 4 ``clk_ctrl`` cycles
-     - the AXI4-Lite slave, its staging registers and the ``READ_*`` registers
+     - the AXI4-Lite slave, its staging registers, the ``READ_*`` registers and
+       ``CONTROL``
 
 A reset of the core domain alone
 

@@ -57,6 +57,8 @@ module dronero_ore
   dispatch_t disp;
   logic      disp_ready;
   logic      stall;
+  logic      egress_hold;
+  logic      hold_core;
 
   logic      count_event;
   logic      count_dropped;
@@ -110,6 +112,7 @@ module dronero_ore
     .disp(disp),
     .disp_ready(disp_ready),
     .stall(stall),
+    .egress_hold(hold_core),
     .count_event(count_event),
     .count_dropped(count_dropped),
     .count_hint_miss(count_hint_miss),
@@ -128,6 +131,8 @@ module dronero_ore
     .eg_data(eg_data),
     .eg_side(eg_side),
     .stall(stall),
+    .egress_hold(egress_hold),
+    .hold_core(hold_core),
     .count_beat(count_beat),
     .count_message(count_message)
   );
@@ -184,7 +189,8 @@ module dronero_ore
     .dropped(dropped),
     .stalls(stalls),
     .hint_misses(hint_misses),
-    .rejects(rejects)
+    .rejects(rejects),
+    .egress_hold(egress_hold)
   );
 
 endmodule

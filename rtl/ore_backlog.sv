@@ -10,6 +10,7 @@ module ore_backlog
   input  logic       clk,
   input  logic       rst,
   input  logic       stall,
+  input  logic       egress_hold,
   input  logic       hold,
   input  logic       up_message,
   input  logic [2:0] up_lane,
@@ -143,8 +144,9 @@ module ore_backlog
 
   // Tail register
   // stall comes straight from eg_ready and only selects between two values
-  // worked out from registered state.
-  assign tail_next = stall ? tail_up : ((tail_up == 6'd0) ? 6'd0 : tail_up - 6'd1);
+  // worked out from registered state. While the egress hold keeps new
+  // messages back, the estimate counts no cycle down, as under a stall.
+  assign tail_next = (stall | egress_hold) ? tail_up : ((tail_up == 6'd0) ? 6'd0 : tail_up - 6'd1);
 
   always_ff @(posedge clk) begin
     if (rst)

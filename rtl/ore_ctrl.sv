@@ -2,7 +2,8 @@
 // A write is carried out once both its address and its data are held. A COMMAND write
 // raises cmd_req and keeps its write response back until the core acknowledges (OKAY) or
 // goes busy (SLVERR). A read is sampled into the read-data flop in the cycle after its
-// address handshake, counters included.
+// address handshake, counters included. CONTROL holds the egress hold bit, which a
+// clk_core flop beside the packer samples (revision 3).
 module ore_ctrl
   import ore_pkg::*;
 (
@@ -44,12 +45,15 @@ module ore_ctrl
   input  logic [31:0] dropped,
   input  logic [31:0] stalls,
   input  logic [31:0] hint_misses,
-  input  logic [31:0] rejects
+  input  logic [31:0] rejects,
+
+  output logic        egress_hold
 );
 
   // word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CONFIG = 10'h001;
+  localparam logic [9:0] ADDR_CONTROL = 10'h002;
   localparam logic [9:0] ADDR_LOAD_PROFILE = 10'h004;
   localparam logic [9:0] ADDR_LOAD_FIRM = 10'h005;
   localparam logic [9:0] ADDR_LOAD_SEQ = 10'h006;
@@ -67,7 +71,7 @@ module ore_ctrl
   localparam logic [9:0] ADDR_HINT_MISSES = 10'h045;
   localparam logic [9:0] ADDR_REJECTS = 10'h046;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F52_4502;
+  localparam logic [31:0] ID_VALUE = 32'h4F52_4503;
   localparam logic [31:0] CONFIG_VALUE = {20'd0, 4'(QUEUE_DEPTH), 4'd0, 4'(LANES)};
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -100,6 +104,7 @@ module ore_ctrl
   logic        write_profile;
   logic        write_firm;
   logic        write_seq;
+  logic        write_control;
 
   logic [9:0]  read_addr;
   logic        read_pending;
@@ -150,6 +155,7 @@ module ore_ctrl
     write_profile = 1'b0;
     write_firm = 1'b0;
     write_seq = 1'b0;
+    write_control = 1'b0;
     if (cmd_req) begin
       if (core_busy) begin
         write_finish = 1'b1;
@@ -170,6 +176,10 @@ module ore_ctrl
         ADDR_LOAD_SEQ: begin
           write_finish = 1'b1;
           write_seq = 1'b1;
+        end
+        ADDR_CONTROL: begin
+          write_finish = 1'b1;
+          write_control = 1'b1;
         end
         ADDR_COMMAND: begin
           // A new command waits for cmd_ack from the previous one to fall.
@@ -215,6 +225,15 @@ module ore_ctrl
           load_seq[8*i +: 8] <= write_data[8*i +: 8];
         end
       end
+    end
+  end
+
+  // Egress hold. Only a control reset clears it; the core samples it beside the packer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      egress_hold <= 1'b0;
+    end else if (write_control && write_strb[0]) begin
+      egress_hold <= write_data[0];
     end
   end
 
@@ -303,6 +322,7 @@ module ore_ctrl
     case (read_addr)
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CONFIG: read_value = CONFIG_VALUE;
+      ADDR_CONTROL: read_value = {31'd0, egress_hold};
       ADDR_LOAD_PROFILE: read_value = {12'd0, load_dialect, 5'd0, load_mss};
       ADDR_LOAD_FIRM: read_value = {8'd0, load_firm};
       ADDR_LOAD_SEQ: read_value = load_seq;

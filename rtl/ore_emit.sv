@@ -18,6 +18,8 @@ module ore_emit
   output logic [511:0] eg_data,
   output logic [63:0]  eg_side,
   output logic         stall,
+  input  logic         egress_hold,
+  output logic         hold_core,
   output logic         count_beat,
   output logic         count_message
 );
@@ -58,6 +60,8 @@ module ore_emit
     .rst(rst),
     .scan_en(scan_en),
     .space(space),
+    .egress_hold(egress_hold),
+    .hold_core(hold_core),
     .disp_valid(disp_valid),
     .disp_session(disp.ev.session),
     .disp_type(disp.ev.ev_type),

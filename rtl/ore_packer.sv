@@ -5,6 +5,9 @@
 // in the lanes and the packer starts on it at once. The beat register holds the
 // next beat's descriptor, loaded from disp at the take and stepped at each cut,
 // so the funnel selects and the byte mask come straight from flops.
+// The egress hold from the control registers is sampled by a clk_core flop
+// here, and that flop alone holds back the take, so no message starts while
+// it is set and a message already taken is packed to its end.
 module ore_packer
   import ore_pkg::*;
 (
@@ -12,6 +15,8 @@ module ore_packer
   input  logic                      rst,
   input  logic                      scan_en,
   input  logic                      space,
+  input  logic                      egress_hold,
+  output logic                      hold_core,
   input  logic                      disp_valid,
   input  logic [10:0]               disp_session,
   input  logic [1:0]                disp_type,
@@ -128,8 +133,15 @@ module ore_packer
 
   assign cut = space & pending & ~rst;
 
-  // Take only when the lanes will be empty after this edge
-  assign disp_ready = ~rst & space & (~pending | beat.msg_end) & ~lane_busy[take_lane];
+  // Egress hold, from the clk_ctrl domain. The clocks are related, so this is an
+  // ordinary path of one core period into a D pin, as for the counters read
+  // the other way. It needs no reset: a control reset clears the bit itself.
+  always_ff @(posedge clk) begin
+    hold_core <= egress_hold;
+  end
+
+  // Take only when the lanes will be empty after this edge, and not while held
+  assign disp_ready = ~rst & space & (~pending | beat.msg_end) & ~lane_busy[take_lane] & ~hold_core;
   assign taken = disp_valid & disp_ready;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_take
