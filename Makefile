@@ -123,3 +123,4 @@ include flow/views.mk
 include flow/analysis.mk
 include flow/signoff.mk
 include flow/release.mk
+include flow/eco.mk

@@ -20,7 +20,7 @@ $(REL12_SRC)/commit.txt:
 	echo $(REL12_COMMIT) > $@
 
 # final.gds is built too, since the ECO's sign-off compares layers with it
-$(START_DB): $(REL12_SRC)/commit.txt
+$(START_DB): | $(REL12_SRC)/commit.txt
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(REL12_SRC) THREADS=$(REL12_THREADS) FLOW_HOME=$(FLOW_HOME) final gds
 
 .PHONY: start compare-start

@@ -1,0 +1,91 @@
+# Revision 3 patch on release 1.2's final database, in spare cells
+#
+# Each gate is one spare of its function. A source is a pin of the start
+# database (reg: a register by its RTL name; inst: any instance) or the
+# output of another patch gate. Every patch output goes to a pin that it
+# takes over, listed under eco_rewires; the start net on that pin stays on
+# its driver and comes into the patch as the old value.
+#
+# Start nets used inside the control and core logic were found by their
+# function over the register states (scripts/eco_logic.py signatures); the
+# equivalence check of the sign-off run proves the result.
+#   _83705_/Y  write_addr_held & write_data_held & ~cmd_req
+#   _83026_/Y  write_addr[9:4] != 0
+#   _80947_/Y  read_addr[9:8] != 0
+#   _85723_/Y  the packer's disp_ready (taken = disp_valid & disp_ready)
+#   _85724_/Y  ~disp_ready, whose one load the patch takes over
+#   place9336/Y, place9334/Y  stall and ~stall (eg_valid & ~eg_ready)
+# _83208_/B and _83231_/A are the only stall inputs of the backlog's tail
+# register; the other stall loads (ev_ready, the egress) keep the port's
+# stall, as the specification has it.
+
+# function, drive and pins of each gate
+# CONTROL write: X = ~cmd_req & both halves held & write_addr == 0x008/4
+set eco_gates {
+  w_addr_hi     NOR2  1 {A {inst _83026_ Y} B {reg u_ctrl.write_addr[1] QN}}
+  w_addr_mid    NAND2 1 {A {reg u_ctrl.write_addr[3] QN} B {reg u_ctrl.write_addr[2] QN}}
+  w_addr_low    NAND2 1 {A {reg u_ctrl.write_addr[0] QN} B {inst _83705_ Y}}
+  w_addr_rest   NOR2  1 {A {gate w_addr_mid} B {gate w_addr_low}}
+  w_control_n   NAND2 1 {A {gate w_addr_hi} B {gate w_addr_rest}}
+  bresp_keep_n  NAND2 1 {A {old u_ctrl.axi_bresp[1] D} B {gate w_control_n}}
+  bresp_next    INV   1 {A {gate bresp_keep_n}}
+  hold_load     NOR2  1 {A {gate w_control_n} B {reg u_ctrl.write_strb[0] QN}}
+  hold_keep     INV   1 {A {gate hold_load}}
+  hold_mux_n    AO22  1 {A1 {gate hold_load} A2 {reg u_ctrl.write_data[0] QN} B1 {gate hold_keep} B2 {gate ctrl_hold}}
+  hold_next     NOR2  1 {A {reg u_sync_ctrl.q QN} B {gate hold_mux_n}}
+  ctrl_hold     SDFH  1 {D {gate hold_next}}
+  hold          INV   4 {A {gate ctrl_hold}}
+  hold_rep1     BUF   4 {A {gate hold}}
+  hold_rep2     BUF   4 {A {gate hold_rep1}}
+  r_76          NAND2 1 {A {reg u_ctrl.read_addr[7] QN} B {reg u_ctrl.read_addr[6] QN}}
+  r_54          NAND2 1 {A {reg u_ctrl.read_addr[5] QN} B {reg u_ctrl.read_addr[4] QN}}
+  r_32          NAND2 1 {A {reg u_ctrl.read_addr[3] QN} B {reg u_ctrl.read_addr[2] QN}}
+  r_hi          NOR2  1 {A {gate r_76} B {gate r_54}}
+  r_lo          NOR2  1 {A {gate r_32} B {inst _80947_ Y}}
+  r_pend        NOR2  1 {A {reg u_ctrl.read_pending QN} B {reg u_sync_ctrl.q QN}}
+  r_zero_n      NAND2 1 {A {gate r_hi} B {gate r_lo}}
+  r_go_n        NAND2 1 {A {reg u_ctrl.read_addr[0] QN} B {gate r_pend}}
+  r_sel         NOR2  1 {A {gate r_zero_n} B {gate r_go_n}}
+  r_set_n       OAI21 1 {A1 {reg u_ctrl.read_addr[1] QN} A2 {gate hold} B {gate r_sel}}
+  rdata_old_n   INV   1 {A {old u_ctrl.axi_rdata[0] D}}
+  rdata_next    NAND2 1 {A {gate rdata_old_n} B {gate r_set_n}}
+  r_sel_n       INV   1 {A {gate r_sel}}
+  rresp_keep_n  OAI21 1 {A1 {gate r_sel_n} A2 {reg u_ctrl.read_addr[1] QN} B {old u_ctrl.axi_rresp[1] D}}
+  rresp_next    INV   1 {A {gate rresp_keep_n}}
+  core_hold     SDFH  1 {D {gate hold_rep2}}
+  take_n        NAND2 1 {A {inst _85723_ Y} B {gate core_hold}}
+  hold_here     INV   1 {A {gate core_hold}}
+  take          NOR2  1 {A {inst _85724_ Y} B {gate hold_here}}
+  hold_far      BUF   4 {A {gate core_hold}}
+  hold_far2     BUF   4 {A {gate hold_far}}
+  hold_core     INV   1 {A {gate hold_far2}}
+  stall_held    NAND2 1 {A {inst place9334 Y} B {gate hold_far2}}
+  stall_held_n  NOR2  1 {A {inst place9336 Y} B {gate hold_core}}
+}
+
+# Places that the wiring decides rather than the neighbours: the core flop
+# beside the packer's take, and repeaters spread along the two long nets,
+# from the control flop to the core one and from there to the backlog
+set eco_anchors {
+  core_hold  {near take_n}
+  hold_here  {near core_hold}
+  hold_far   {near core_hold}
+  hold_far2  {between core_hold stall_held 0.5}
+  hold_rep1  {between hold core_hold 0.33}
+  hold_rep2  {between hold core_hold 0.67}
+}
+
+# clock of each patch flop
+set eco_flop_clocks {ctrl_hold clk_ctrl core_hold clk_core}
+
+# pins taken over: pin, then the gate that drives it
+set eco_rewires {
+  {reg u_ctrl.axi_bresp[1] D}   bresp_next
+  {reg u_ctrl.axi_rdata[0] D}   rdata_next
+  {reg u_ctrl.axi_rresp[1] D}   rresp_next
+  {inst _82885_ A2}             take
+  {inst place8384 A}            take
+  {inst place8236 A}            take_n
+  {inst _83208_ B}              stall_held
+  {inst _83231_ A}              stall_held_n
+}

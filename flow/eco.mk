@@ -1,0 +1,56 @@
+# Release 1.3: revision 3 as a metal-only ECO on release 1.2's final database
+#
+# The patch goes on spare cells (flow/lib/eco_spares.tcl), the new and
+# changed nets are routed in one plain round (flow/lib/eco_route.py), and the
+# routed database is the final one.
+
+ECO_DIR := build/eco
+ECO_PATCH := flow/$(PNR_BLOCK)/rev3_patch.tcl
+ECO_LIST := flow/$(PNR_BLOCK)/eco_spares.csv
+ECO_ROUTE_SETTINGS := flow/$(PNR_BLOCK)/eco_route.tcl
+ECO_ROUTE_THREADS := 8
+
+ECO_ENV = BLOCK=$(PNR_BLOCK) BLOCK_DIR=flow/$(PNR_BLOCK) PNR_DIR=$(ECO_DIR) \
+  TECH_TCL=$(TECH_TCL) NETLIST=$(NETLIST) SDC=$(PNR_SDC)
+ECO_OPENROAD = $(ECO_ENV) openroad -exit -no_splash -threads $(PNR_THREADS)
+
+# Patch on spares
+$(eval $(call pnr_hash,patch,$(PNR_COMMON) flow/lib/spares.tcl flow/$(PNR_BLOCK)/spares.tcl flow/$(PNR_BLOCK)/spares.csv \
+  flow/lib/eco_spares.tcl scripts/scan_chains.tcl $(ECO_PATCH) $(ECO_LIST),$(ECO_DIR)))
+
+$(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt &: $(START_DB) $(ECO_DIR)/patch.hash
+	$(call backend_run,patch,ECO_START=$(START_DB) ECO_PATCH=$(ECO_PATCH) ECO_LIST=$(ECO_LIST) \
+	  $(ECO_OPENROAD) flow/lib/eco_spares.tcl,$(ECO_DIR))
+	head -1 $(ECO_DIR)/reports/eco_spares/summary.txt
+
+# The used-spare list, written anew from the start database and the patch
+.PHONY: eco-spares eco-patch eco-route eco-gds
+eco-spares: $(START_DB)
+	@mkdir -p $(ECO_DIR)
+	$(call backend_run,eco_spares,ECO_START=$(START_DB) ECO_PATCH=$(ECO_PATCH) ECO_LIST= \
+	  $(ECO_OPENROAD) flow/lib/eco_spares.tcl,$(ECO_DIR))
+	cp $(ECO_DIR)/eco_spares.csv $(ECO_LIST)
+	cat $(ECO_DIR)/reports/eco_spares/summary.txt
+
+# Route of the new and changed nets: the plain round
+$(eval $(call pnr_hash,route,$(TECH_TCL) flow/lib/eco_route.py $(ECO_ROUTE_SETTINGS),$(ECO_DIR)))
+
+$(ECO_DIR)/route.odb: $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt $(ECO_DIR)/route.hash
+	$(call backend_run,route,ECO_INPUT=$(ECO_DIR)/eco_placed.odb ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	  ECO_ROUTE_SCRIPT=flow/lib/eco_route.py ECO_ROUTE_LOG=$(ECO_DIR)/route.log ECO_ROUTE_SETTINGS=$(ECO_ROUTE_SETTINGS) \
+	  $(ECO_ENV) openroad -python -exit -no_splash -threads $(ECO_ROUTE_THREADS) flow/lib/eco_route.py,$(ECO_DIR))
+	cat $(ECO_DIR)/reports/eco_route/summary.txt
+
+# Final database, DEF and GDS
+$(eval $(call pnr_hash,final,$(PNR_COMMON) flow/lib/eco_final.tcl,$(ECO_DIR)))
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def &: $(ECO_DIR)/route.odb $(ECO_DIR)/final.hash
+	$(call backend_run,final,$(ECO_OPENROAD) flow/lib/eco_final.tcl,$(ECO_DIR))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(TECH_TCL) flow/lib/stream.py
+	$(call backend_run,gds,$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech_tcl=$(TECH_TCL) \
+	  -rd def_file=$(ECO_DIR)/final.def -rd top=$(PNR_BLOCK) -rd out_file=$@,$(ECO_DIR))
+
+eco-patch: $(ECO_DIR)/eco_placed.odb
+eco-route: $(ECO_DIR)/route.odb
+eco-gds: $(ECO_DIR)/final.gds
