@@ -117,10 +117,10 @@ FORCE:
 
 PNR_THREADS := $(THREADS)
 include flow/pnr.mk
+include flow/release.mk
+include flow/eco.mk
 include flow/backend.mk
 include flow/scan.mk
 include flow/views.mk
 include flow/analysis.mk
 include flow/signoff.mk
-include flow/release.mk
-include flow/eco.mk

@@ -5,6 +5,18 @@
 # routed database is the final one.
 
 ECO_DIR := build/eco
+
+# Release 1.3's layout is the ECO's final database. The analyses that read
+# stage databases take release 1.2's, whose placement, tree and global route
+# the ECO keeps, and the hand-off views come from the ECO.
+RC_ROUTED_DB := $(ECO_DIR)/final.odb
+RC_GROUTE_DB := $(REL12_PNR)/groute.odb
+MARGIN_PLACE_DB := $(REL12_PNR)/place.odb
+MARGIN_CTS_DB := $(REL12_PNR)/cts.odb
+BASELINE_DB := $(ECO_DIR)/final.odb
+VIEWS_DB := $(ECO_DIR)/final.odb
+VIEWS_GDS := $(ECO_DIR)/final.gds
+VIEWS_DIR := $(ECO_DIR)/views
 ECO_PATCH := flow/$(PNR_BLOCK)/rev3_patch.tcl
 ECO_LIST := flow/$(PNR_BLOCK)/eco_spares.csv
 ECO_ROUTE_SETTINGS := flow/$(PNR_BLOCK)/eco_route.tcl
@@ -50,6 +62,10 @@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.def &: $(ECO_DIR)/route.odb $(ECO_DIR)/fin
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(TECH_TCL) flow/lib/stream.py
 	$(call backend_run,gds,$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech_tcl=$(TECH_TCL) \
 	  -rd def_file=$(ECO_DIR)/final.def -rd top=$(PNR_BLOCK) -rd out_file=$@,$(ECO_DIR))
+
+# The block's GDS is release 1.3's
+.PHONY: gds
+gds: eco-gds
 
 eco-patch: $(ECO_DIR)/eco_placed.odb
 eco-route: $(ECO_DIR)/route.odb

@@ -10,7 +10,8 @@ REL12_DIR := build/release-1.2
 REL12_SRC := $(REL12_DIR)/src
 REL12_BUILD := $(REL12_SRC)/build
 REL12_THREADS := 8
-START_DB := $(REL12_BUILD)/pnr/final.odb
+REL12_PNR := $(REL12_BUILD)/pnr
+START_DB := $(REL12_PNR)/final.odb
 START_SYNTH := $(REL12_BUILD)/synth/dronero_ore.v
 
 $(REL12_SRC)/commit.txt:
