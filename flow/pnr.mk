@@ -47,13 +47,23 @@ $(PNR_DIR)/reports/%/passed: $(PNR_DIR)/%.odb $(PNR_DIR)/report.hash
 	REPORT_STAGE=$* $(PNR_OPENROAD) flow/lib/report.tcl > $(PNR_DIR)/report-$*.log 2>&1 || (tail -40 $(PNR_DIR)/report-$*.log; exit 1)
 	touch $@
 
-.PHONY: floorplan grid place check-grid check-floorplan ci-place spares-plan check-spares check-spare-clock pnr-force
+.PHONY: floorplan grid place check-grid check-floorplan ci-place spares-plan check-spares check-spare-clock \
+  check-eco-spares pnr-force
 floorplan: $(PNR_DIR)/floorplan.odb
 grid: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/reports/place/passed
 
 check-grid: $(PNR_DIR)/grid.odb
 	GRID_DB=$< $(PNR_OPENROAD) scripts/check_grid.tcl
+
+# Spares used by a metal-only ECO
+# The ECO commits the spares that it uses as eco_spares.csv. ECO_SPARES can
+# name another list.
+ECO_SPARES ?= $(wildcard flow/$(PNR_BLOCK)/eco_spares.csv)
+
+check-eco-spares:
+	python3 scripts/check_eco_spares.py --spares flow/$(PNR_BLOCK)/spares.csv \
+	  $(or $(ECO_SPARES),flow/$(PNR_BLOCK)/eco_spares.csv)
 
 check-floorplan: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb
 	CHECK_ODB=$< $(PNR_OPENROAD) scripts/check_floorplan.tcl
