@@ -439,7 +439,7 @@ reach the flop that the fix adds. Cells, places and the layers below the
 metal stay as they were, which sign-off's ``frozen`` check can hold with
 ``keep = ["base_layers"]`` against the database before the fix.
 
-Two checks guard the spares.
+Three checks guard the spares.
 
 .. list-table::
    :header-rows: 1
@@ -450,9 +450,16 @@ Two checks guard the spares.
    * - ``make check-spares SPARES_STAGE=place`` (or ``cts``, ``groute``,
        ``route``, ``eco``, ``final``), or ``SPARES_DB=file``
      - any stage from placement on
-     - a listed spare is gone, moved, has another master or orientation, is
-       not fixed, drives a load or has an input off its tie net, or a
-       ``spare_`` cell is not listed
+     - a listed spare is gone, moved, has another master or orientation or
+       is not fixed, an unused spare has an output on a net or an input off
+       its tie net, a spare that the ECO's list uses (``ECO_SPARES``) has a
+       pin on another net than the list gives, or a ``spare_`` cell is not
+       listed
+   * - ``make check-eco-spares``
+     - none, the ECO's list only
+     - a used spare is not in the spare list with that master and cluster,
+       a gate sits on a spare of another function or on two spares, a spare
+       serves two gates, or a pin of its master is missing or listed twice
    * - ``make check-spare-clock SPARES_DB=file``
      - routed
      - a clock net has an M1 or M2 wire or via over a spare

@@ -57,8 +57,9 @@ check-grid: $(PNR_DIR)/grid.odb
 	GRID_DB=$< $(PNR_OPENROAD) scripts/check_grid.tcl
 
 # Spares used by a metal-only ECO
-# The ECO commits the spares that it uses as eco_spares.csv. ECO_SPARES can
-# name another list.
+# The ECO commits the spares that it uses as eco_spares.csv. The spare check
+# reads the list that ECO_SPARES names. With none, as in release 1.2, every
+# spare must be unused.
 ECO_SPARES ?= $(wildcard flow/$(PNR_BLOCK)/eco_spares.csv)
 
 check-eco-spares:
@@ -82,7 +83,7 @@ spares-plan: $(PNR_DIR)/grid.odb
 	$(PNR_OPENROAD) scripts/spares_plan.tcl
 
 check-spares:
-	SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spares.tcl
+	ECO_SPARES=$(ECO_SPARES) SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spares.tcl
 
 check-spare-clock:
 	SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spare_clock_metal.tcl

@@ -1,10 +1,11 @@
-# A copy of a flow database with spares broken in six ways, for the spare check
+# A copy of a flow database with spares broken in seven ways, for the spare check
 #
 #   CASE_DB=build/pnr/place.odb CASE_OUT=dir openroad -exit tests/cases/spares_broken.tcl
 #
 # One spare is moved by one site, one removed, one unfixed, one given
-# another master, one flipped, and one buffer output made to drive an
-# inverter of its cluster. The check must report each of them.
+# another master, one flipped, one buffer output made to drive an inverter
+# of its cluster, and one NAND2 output put on a net with no load. The check
+# must report each of them.
 
 source flow/lib/common.tcl
 source flow/lib/spares.tcl
@@ -49,6 +50,8 @@ set load [odb::dbNet_create $block case_spare_load]
 set input [[spare spare_30_inv_1] findITerm A]
 $input disconnect
 $input connect $load
+
+[[spare spare_03_nand2_0] findITerm Y] connect [odb::dbNet_create $block case_spare_open]
 
 write_db $out/broken.odb
 puts "case: $out/broken.odb written"
