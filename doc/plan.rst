@@ -421,8 +421,9 @@ the first plan in run spares-01. The generator writes the list only after
 fixed placement and not by ``dont_touch``, which on a flop stops the clock tree
 builder (ODB-0370).
 
-The spare flops are on no scan chain. The scan stitch leaves them out, and the
-floorplan check and the scan shift simulation count them apart. Their clock
+The spare flops are on no scan chain until a fix uses one. The scan stitch
+leaves them out, and the floorplan check and the scan shift simulation count
+the unused ones apart. Their clock
 pins are tied low, so ``check_setup`` lists 66 unclocked register pins, and the
 placed-timing report counts these and fails on anything else. Sign-off's
 early run takes them as tied clock pins and finds no register without a clock
@@ -433,11 +434,53 @@ wire that joins an input to its tie net is cut, the input is routed to its new
 driver, and the output is routed to the loads, which lose their old driver. To
 add an AND of ``a`` and ``b`` ahead of a load, for example, NAND2
 ``spare_12_nand2_0`` takes ``a`` and ``b`` and inverter ``spare_12_inv_0``
-drives the load. A spare flop takes its clock from the nearest leaf net of its
-clock and keeps SE on its TIELO. It stays off the chains, so scan does not
-reach the flop that the fix adds. Cells, places and the layers below the
-metal stay as they were, which sign-off's ``frozen`` check can hold with
-``keep = ["base_layers"]`` against the database before the fix.
+drives the load. A spare flop takes its clock from a leaf net of its clock,
+its SE goes on the scan enable, and it is spliced by metal into the nearest
+chain of its clock. It goes ahead of a chain flop, taking that flop's SI
+net on its own SI and driving the flop's SI from its QN, so the chain grows
+by one and scan reaches the flop that the fix adds. Unused spare flops stay off every chain with all
+inputs tied. Cells, places and the layers below the metal stay as they were,
+which sign-off's ``frozen`` check can hold with ``keep = ["base_layers"]``
+against the database before the fix.
+
+A used spare keeps its instance name. The fix commits the spares that it uses
+as ``flow/dronero_ore/eco_spares.csv``, one row for each pin of each used
+spare (every input and the output), with the net that the pin is on after
+the fix. Comment lines start with ``#``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - holds
+     - example
+   * - ``cluster``
+     - the spare's cluster
+     - ``07``
+   * - ``spare``
+     - the spare's instance name
+     - ``spare_07_nand2_1``
+   * - ``master``
+     - its master, as in ``spares.csv``
+     - ``NAND2x1_ASAP7_75t_R``
+   * - ``gate``
+     - the name of the patch gate that it becomes
+     - ``read_id``
+   * - ``function``
+     - the gate's function: the master's name up to its drive strength
+     - ``NAND2``
+   * - ``pin``
+     - the pin; a flop lists ``CLK``, ``D``, ``SE``, ``SI`` and ``QN``
+     - ``A``
+   * - ``net``
+     - the net on that pin after the fix
+     - ``u_ctrl_read_addr_low_n``
+
+The spare, floorplan and scan shift checks read the list that ``ECO_SPARES``
+names, by default the committed one. They hold each used spare to its rows
+and take a used spare flop as an ordinary scan flop, which must be on a chain
+of its own clock with its SE on ``scan_en``. Without a list, as in release
+1.2, every spare must be unused.
 
 Three checks guard the spares.
 

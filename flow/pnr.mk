@@ -57,20 +57,23 @@ check-grid: $(PNR_DIR)/grid.odb
 	GRID_DB=$< $(PNR_OPENROAD) scripts/check_grid.tcl
 
 # Spares used by a metal-only ECO
-# The ECO commits the spares that it uses as eco_spares.csv. The spare check
-# reads the list that ECO_SPARES names. With none, as in release 1.2, every
-# spare must be unused.
+# The ECO commits the spares that it uses as eco_spares.csv. The spare,
+# floorplan and scan shift checks read the list that ECO_SPARES names. With
+# none, as in release 1.2, every spare must be unused and off the chains.
 ECO_SPARES ?= $(wildcard flow/$(PNR_BLOCK)/eco_spares.csv)
 
 check-eco-spares:
 	python3 scripts/check_eco_spares.py --spares flow/$(PNR_BLOCK)/spares.csv \
 	  $(or $(ECO_SPARES),flow/$(PNR_BLOCK)/eco_spares.csv)
 
-check-floorplan: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb
-	CHECK_ODB=$< $(PNR_OPENROAD) scripts/check_floorplan.tcl
+# FLOORPLAN_DB names a database of another folder, which must hold its
+# build's regions.tcl too.
+FLOORPLAN_DB ?= $(PNR_DIR)/$(PNR_CHECK_STAGE).odb
+check-floorplan: $(FLOORPLAN_DB)
+	ECO_SPARES=$(ECO_SPARES) CHECK_ODB=$< $(PNR_OPENROAD) scripts/check_floorplan.tcl
 
 ci-place: $(PNR_DIR)/reports/global/passed
-	CHECK_ODB=$(PNR_DIR)/global.odb $(PNR_OPENROAD) scripts/check_floorplan.tcl
+	ECO_SPARES=$(ECO_SPARES) CHECK_ODB=$(PNR_DIR)/global.odb $(PNR_OPENROAD) scripts/check_floorplan.tcl
 
 # Spare cells
 # The list is committed and is made again with spares-plan when the grid

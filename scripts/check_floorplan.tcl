@@ -204,12 +204,22 @@ proc driven_by_scan_enable {net} {
   return 0
 }
 
-# Spare flops are counted apart: their SE is tied low and no chain may
-# hold them.
+# Unused spare flops are counted apart: their SE is tied low and no chain
+# may hold them. A spare flop that the ECO's list uses is held to the rules
+# of every other scan flop.
 source [file join [file dirname [info script]] scan_chains.tcl]
 set spares [dict create]
 foreach inst [spare_flops] {
   dict set spares $inst 1
+}
+set used [dict create]
+foreach name [used_spare_flops] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend failures "used spare flop $name is not in the database"
+  } else {
+    dict set used $inst $name
+  }
 }
 
 set flops 0
@@ -236,7 +246,9 @@ foreach inst [$block getInsts] {
   }
 }
 fail_if {$flops == 0} "no flops found"
-puts "scan: $swapped of $flops flops are scan twins on scan_en, [dict size $spares] spare flops apart"
+set used_note [expr {[dict size $used] == 0 ? "" : [dict size $used] == 1 ? " (1 of them a used spare)" :
+  " ([dict size $used] of them used spares)"}]
+puts "scan: $swapped of $flops flops are scan twins on scan_en$used_note, [dict size $spares] spare flops apart"
 
 # Scan chains
 # Each chain is walked back from scan_out to its scan_in. Lengths may differ
@@ -278,6 +290,13 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 dict for {pair count} $shared {
   lappend failures "scan chains $pair share $count flops"
+}
+dict for {inst name} $used {
+  if {[dict exists $chained $inst]} {
+    puts "scan: used spare flop $name on chain [dict get $chained $inst], [scan_clock_of $inst]"
+  } else {
+    lappend failures "used spare flop $name is on no scan chain"
+  }
 }
 fail_if {[dict size $chained] != $swapped} "[dict size $chained] of $swapped scan flops are on a chain"
 set ctrl_chains [expr {[dict exists $lengths clk_ctrl] ? [llength [dict get $lengths clk_ctrl]] : 0}]

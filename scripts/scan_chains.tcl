@@ -1,12 +1,31 @@
 # Scan chain tracing on an OpenROAD database
 
 source [file join [file dirname [info script]] .. flow dronero_ore spares.tcl]
+source [file join [file dirname [info script]] eco_spares.tcl]
 
-# Spare flops, which no chain may hold
+# Spare flops that the ECO's used-spare list puts to use, by name. Each is an
+# ordinary scan flop from then on.
+proc used_spare_flops {} {
+  set path [eco_spares_path]
+  if {$path eq ""} {
+    return {}
+  }
+  set names {}
+  dict for {name entry} [read_eco_spares $path] {
+    if {[dict get $entry function] eq "SDFH"} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Unused spare flops, which no chain may hold
 proc spare_flops {} {
+  set used [used_spare_flops]
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [string match $::spare_pattern [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match $::spare_pattern [$inst getName]]
+        && [$inst getName] ni $used} {
       lappend flops $inst
     }
   }

@@ -4,7 +4,8 @@
 #   scripts/scan_shift.sh DATABASE.odb [OUT_DIR]
 #
 # SHIFT_NETLIST=file.v simulates that netlist in place of the one written
-# from the database, which still gives the chain lengths.
+# from the database, which still gives the chain lengths. ECO_SPARES names a
+# metal-only ECO's list of used spares, whose spare flops must be on a chain.
 
 set -uo pipefail
 

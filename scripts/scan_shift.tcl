@@ -11,8 +11,19 @@ set spares [dict create]
 foreach inst [spare_flops] {
   dict set spares $inst 1
 }
-set table [open $out/chains.txt w]
+set used [dict create]
 set broken 0
+foreach name [used_spare_flops] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "trace: used spare flop $name is not in the database"
+    incr broken
+  } else {
+    dict set used $inst $name
+  }
+}
+set used_chained [dict create]
+set table [open $out/chains.txt w]
 set chained_spares 0
 for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
   set chain [trace_scan_chain $index]
@@ -28,8 +39,18 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
       incr chained_spares
       incr broken
     }
+    if {[dict exists $used $inst]} {
+      puts "trace: chain $index holds used spare flop [$inst getName]"
+      dict set used_chained $inst $index
+    }
   }
 }
 close $table
+dict for {inst name} $used {
+  if {![dict exists $used_chained $inst]} {
+    puts "trace: used spare flop $name is on no chain"
+    incr broken
+  }
+}
 puts "trace: [dict size $spares] spare flops, $chained_spares of them on a chain"
 puts "trace: $index chains, $broken broken"

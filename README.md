@@ -332,6 +332,8 @@ Other targets:
 | `make spares-plan` | the spare cell list `flow/dronero_ore/spares.csv` from the grid database (committed; rerun when the grid changes) |
 | `make check-spares` | the spares of a database (`SPARES_STAGE=place` by default, or `SPARES_DB=file`) against the committed list and, when `ECO_SPARES` names one, the ECO's list of used spares: every spare at its place, master and orientation, an unused spare on its tie nets with its outputs open, a used spare on the nets that the list gives; with a list it counts used and unused spares by cluster |
 | `make check-eco-spares` | a metal-only ECO's list of used spares (`ECO_SPARES`, by default `flow/dronero_ore/eco_spares.csv`) against the spare list and the kit's masters: every spare listed with its master and cluster, every gate on a spare of its own function, one gate to a spare, every pin of the master listed once; it prints the used count by cluster |
+| `make check-floorplan` | the floorplan and scan targets on `build/pnr/place.odb` (`PNR_CHECK_STAGE=final` for another stage, or `FLOORPLAN_DB=file` with its build's `regions.tcl` beside it): outline, keep-outs, macros, pins, every flop a scan flop on `scan_en` and on a chain of its own clock, unused spare flops on none; a used spare flop of `ECO_SPARES` is held as an ordinary scan flop |
+| `make scan-shift` | the shift simulation of every chain of `SCAN_SHIFT_DB` (by default `build/pnr/place.odb`), which must also find every used spare flop of `ECO_SPARES` on a chain and every other spare flop on none |
 | `make check-spare-clock` | clock-net metal on M1 and M2 over spares, on a routed database given as `SPARES_DB` |
 | `make check-grid` | the grid's own check: no VDD shape on a VSS shape, a stack on every piece of rail, stack counts and the M3 to M7 track share |
 | `make bench` | the testbench under the sign-off command |
