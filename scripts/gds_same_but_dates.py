@@ -36,20 +36,21 @@ def main():
     if len(sys.argv) != 3:
         print(__doc__.strip().splitlines()[-1])
         return 2
+    names = f"{sys.argv[1]} and {sys.argv[2]}"
     try:
         first, second = records(sys.argv[1]), records(sys.argv[2])
     except (OSError, ValueError) as error:
-        print(f"FAILED      {error}")
+        print(f"FAILED      {names}: {error}")
         return 2
     if len(first) != len(second):
-        print(f"DIFFERENT   pnr/final.gds ({len(first)} and {len(second)} records)")
+        print(f"DIFFERENT   {names} ({len(first)} and {len(second)} records)")
         return 1
     differing = sum(1 for a, b in zip(first, second) if a != b)
     if differing:
-        print(f"DIFFERENT   pnr/final.gds ({differing} of {len(first)} records differ beside the dates)")
+        print(f"DIFFERENT   {names} ({differing} of {len(first)} records differ beside the dates)")
         return 1
     dated = sum(1 for record, _ in first if record in DATED)
-    print(f"dates only  pnr/final.gds ({len(first)} records equal, {dated} date stamps left out)")
+    print(f"dates only  {names} ({len(first)} records equal, {dated} date stamps left out)")
     return 0
 
 
