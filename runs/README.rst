@@ -356,3 +356,16 @@ figure. Each run has a record of its own in this folder.
      - 0
      - -
      - spares-02.rst
+   * - scan-checks-rev3
+     - bd2d1c1
+     - spare, floorplan and scan shift checks with a used-spare list, on
+       release 1.2's databases and on a copy of its final database with
+       spare_07_sdfh_0 spliced into chain 2 (pass) and two bad copies
+       (fail)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - scan-checks-rev3.rst

@@ -315,8 +315,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the model tests
-and the four-state run beside the flow through global placement with its own
+It runs the sign-off command's lock, design and bench checks, the Python
+tests (the models, the used-spare list check and the GDS comparison) and
+the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
 check, and the spare check. On a fresh clone of commit 6d97f9c (release
 1.2's records, the two spare settings, both off, and the review mends),
