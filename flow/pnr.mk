@@ -47,7 +47,8 @@ $(PNR_DIR)/reports/%/passed: $(PNR_DIR)/%.odb $(PNR_DIR)/report.hash
 	REPORT_STAGE=$* $(PNR_OPENROAD) flow/lib/report.tcl > $(PNR_DIR)/report-$*.log 2>&1 || (tail -40 $(PNR_DIR)/report-$*.log; exit 1)
 	touch $@
 
-.PHONY: floorplan grid place check-grid check-floorplan ci-place spares-plan check-spares check-spare-clock pnr-force
+.PHONY: floorplan grid place check-grid check-floorplan ci-place spares-plan check-spares check-spare-clock \
+  check-eco-spares pnr-force
 floorplan: $(PNR_DIR)/floorplan.odb
 grid: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/reports/place/passed
@@ -55,11 +56,24 @@ place: $(PNR_DIR)/reports/place/passed
 check-grid: $(PNR_DIR)/grid.odb
 	GRID_DB=$< $(PNR_OPENROAD) scripts/check_grid.tcl
 
-check-floorplan: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb
-	CHECK_ODB=$< $(PNR_OPENROAD) scripts/check_floorplan.tcl
+# Spares used by a metal-only ECO
+# The ECO commits the spares that it uses as eco_spares.csv. The spare,
+# floorplan and scan shift checks read the list that ECO_SPARES names. With
+# none, as in release 1.2, every spare must be unused and off the chains.
+ECO_SPARES ?= $(wildcard flow/$(PNR_BLOCK)/eco_spares.csv)
+
+check-eco-spares:
+	python3 scripts/check_eco_spares.py --spares flow/$(PNR_BLOCK)/spares.csv \
+	  $(or $(ECO_SPARES),flow/$(PNR_BLOCK)/eco_spares.csv)
+
+# FLOORPLAN_DB names a database of another folder, which must hold its
+# build's regions.tcl too.
+FLOORPLAN_DB ?= $(PNR_DIR)/$(PNR_CHECK_STAGE).odb
+check-floorplan: $(FLOORPLAN_DB)
+	ECO_SPARES=$(ECO_SPARES) CHECK_ODB=$< $(PNR_OPENROAD) scripts/check_floorplan.tcl
 
 ci-place: $(PNR_DIR)/reports/global/passed
-	CHECK_ODB=$(PNR_DIR)/global.odb $(PNR_OPENROAD) scripts/check_floorplan.tcl
+	ECO_SPARES=$(ECO_SPARES) CHECK_ODB=$(PNR_DIR)/global.odb $(PNR_OPENROAD) scripts/check_floorplan.tcl
 
 # Spare cells
 # The list is committed and is made again with spares-plan when the grid
@@ -72,7 +86,7 @@ spares-plan: $(PNR_DIR)/grid.odb
 	$(PNR_OPENROAD) scripts/spares_plan.tcl
 
 check-spares:
-	SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spares.tcl
+	ECO_SPARES=$(ECO_SPARES) SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spares.tcl
 
 check-spare-clock:
 	SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spare_clock_metal.tcl
