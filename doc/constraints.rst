@@ -60,14 +60,20 @@ pair, which is one core period in each direction. A core flop launched at
 at 0 is captured by ``clk_core`` at 1,176 ps. This is right for the design
 because every crossing runs from a flop to a flop:
 
-- control to core: ``u_ctrl.cmd_req`` and the command word ``u_ctrl.cmd``,
+- control to core: ``u_ctrl.cmd_req``, the command word ``u_ctrl.cmd`` and,
+  from revision 3, the egress hold ``u_ctrl.egress_hold``, which one flop
+  beside the packer, ``u_emit.u_packer.hold_core``, samples every core cycle
+  (in release 1.3's layout these are the spare flops ``spare_01_sdfh_0`` and
+  ``spare_29_sdfh_1``),
 - core to control: the counters in ``u_counters``, ``u_seq.cmd_ack``,
   ``u_seq.sweep_active`` (the busy signal) and ``u_seq.read_record`` and
   ``read_profile``.
 
 The command uses a level handshake (``cmd_req`` held until the write finishes,
 ``cmd_ack`` held until ``cmd_req`` falls), so neither side depends on which
-core edge sees a change. No input port reaches a flop of the other clock
+core edge sees a change. The egress hold is a level that software
+changes seldom, and only the sampling flop reads it, so the packer's take and
+the backlog estimate see one value in each core cycle. No input port reaches a flop of the other clock
 combinationally, no flop reaches an output of the other clock, and no path runs
 from an input to an output.
 

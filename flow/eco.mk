@@ -34,6 +34,7 @@ $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt &: $(START_DB) $(ECO_DIR)/p
 	$(call backend_run,patch,ECO_START=$(START_DB) ECO_PATCH=$(ECO_PATCH) ECO_LIST=$(ECO_LIST) \
 	  $(ECO_OPENROAD) flow/lib/eco_spares.tcl,$(ECO_DIR))
 	head -1 $(ECO_DIR)/reports/eco_spares/summary.txt
+	cp $(dir $(START_DB))regions.tcl $(ECO_DIR)/regions.tcl
 
 # The used-spare list, written anew from the start database and the patch
 .PHONY: eco-spares eco-patch eco-route eco-gds

@@ -58,9 +58,11 @@ check-grid: $(PNR_DIR)/grid.odb
 
 # Spares used by a metal-only ECO
 # The ECO commits the spares that it uses as eco_spares.csv. The spare,
-# floorplan and scan shift checks read the list that ECO_SPARES names. With
-# none, as in release 1.2, every spare must be unused and off the chains.
-ECO_SPARES ?= $(wildcard flow/$(PNR_BLOCK)/eco_spares.csv)
+# floorplan and scan shift checks read the list that ECO_SPARES names, which
+# make signoff gives for the ECO's databases. With none, as for release 1.2's
+# stages and a placement of the current netlist, every spare must be unused
+# and off the chains.
+ECO_SPARES ?=
 
 check-eco-spares:
 	python3 scripts/check_eco_spares.py --spares flow/$(PNR_BLOCK)/spares.csv \

@@ -22,7 +22,7 @@ check-size: $(START_DB)
 	CHECK_ODB=$(REL12_PNR)/place.odb BREAKDOWN_ODB=$(FINAL_DB) $(OWN_OPENROAD) scripts/check_size.tcl
 
 check-final-floorplan:
-	CHECK_ODB=$(FINAL_DB) $(OWN_OPENROAD) scripts/check_floorplan.tcl
+	ECO_SPARES=$(ECO_LIST) CHECK_ODB=$(FINAL_DB) $(OWN_OPENROAD) scripts/check_floorplan.tcl
 
 final-clocks:
 	CLOCK_REPORT_DB=$(FINAL_DB) $(OWN_OPENROAD) scripts/clock_report.tcl | tee $(ECO_DIR)/final_clock.rpt
@@ -35,7 +35,7 @@ signoff:
 	@scripts/ci_steps.sh \
 	    gds "$(MAKE) gds" \
 	    signoff "$(MAKE) signoff-run" \
-	    scan-shift "$(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL_DB) SCAN_SHIFT_DIR=build/scan/final" \
+	    scan-shift "$(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL_DB) SCAN_SHIFT_DIR=build/scan/final ECO_SPARES=$(ECO_LIST)" \
 	    xcheck "$(MAKE) xcheck" \
 	    size "$(MAKE) check-size" \
 	    slvt "$(MAKE) check-vt DB=$(FINAL_DB)" \
@@ -48,9 +48,9 @@ signoff:
 	    spares-route "$(MAKE) check-spares SPARES_DB=$(REL12_PNR)/route.odb" \
 	    spares-eco "$(MAKE) check-spares SPARES_DB=$(REL12_PNR)/eco.odb" \
 	    spares-start "$(MAKE) check-spares SPARES_DB=$(START_DB)" \
-	    spares-patch "$(MAKE) check-spares SPARES_DB=$(ECO_DIR)/eco_placed.odb $(ECO_SPARES_CHECK)" \
-	    spares-eco-route "$(MAKE) check-spares SPARES_DB=$(ECO_DIR)/route.odb $(ECO_SPARES_CHECK)" \
-	    spares-final "$(MAKE) check-spares SPARES_DB=$(FINAL_DB) $(ECO_SPARES_CHECK)" \
+	    spares-patch "$(MAKE) check-spares SPARES_DB=$(ECO_DIR)/eco_placed.odb ECO_SPARES=$(ECO_LIST)" \
+	    spares-eco-route "$(MAKE) check-spares SPARES_DB=$(ECO_DIR)/route.odb ECO_SPARES=$(ECO_LIST)" \
+	    spares-final "$(MAKE) check-spares SPARES_DB=$(FINAL_DB) ECO_SPARES=$(ECO_LIST)" \
 	    spare-clock "$(MAKE) check-spare-clock SPARES_DB=$(FINAL_DB)" \
 	    rc-fit "$(MAKE) rc-fit SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json" \
 	    stage-margins "$(MAKE) stage-margins" \

@@ -12,12 +12,15 @@
 #   _83705_/Y  write_addr_held & write_data_held & ~cmd_req
 #   _83026_/Y  write_addr[9:4] != 0
 #   _80947_/Y  read_addr[9:8] != 0
-#   _85723_/Y  the packer's disp_ready (taken = disp_valid & disp_ready)
-#   _85724_/Y  ~disp_ready, whose one load the patch takes over
-#   place9336/Y, place9334/Y  stall and ~stall (eg_valid & ~eg_ready)
-# _83208_/B and _83231_/A are the only stall inputs of the backlog's tail
-# register; the other stall loads (ev_ready, the egress) keep the port's
-# stall, as the specification has it.
+#   _85723_    the OA211 whose output is the packer's disp_ready
+#              (A1 | A2) & B & C, with B and C on its critical paths
+#   _83208_    the AO21 (A1 & A2) | stall of the backlog's tail register
+#   place9336/Y  stall (eg_valid & ~eg_ready), on the tail's bit 0 XNOR
+# The hold enters on the inputs with slack: disp_ready becomes
+# ((A1 | A2) & ~hold_core) & B & C with both A pins on one net, the AO21
+# (A1 & A2 | hold_core) | stall likewise, and bit 0's XNOR takes
+# ~(stall | hold_core). The other stall loads (ev_ready, the egress) keep the
+# port's stall, as the specification has it.
 
 # function, drive and pins of each gate
 # CONTROL write: X = ~cmd_req & both halves held & write_addr == 0x008/4
@@ -53,13 +56,13 @@ set eco_gates {
   rresp_keep_n  OAI21 1 {A1 {gate r_sel_n} A2 {reg u_ctrl.read_addr[1] QN} B {old u_ctrl.axi_rresp[1] D}}
   rresp_next    INV   1 {A {gate rresp_keep_n}}
   core_hold     SDFH  1 {D {gate hold_rep2}}
-  take_n        NAND2 1 {A {inst _85723_ Y} B {gate core_hold}}
-  hold_here     INV   1 {A {gate core_hold}}
-  take          NOR2  1 {A {inst _85724_ Y} B {gate hold_here}}
+  take_free_n   OAI21 1 {A1 {inst _85723_ A1} A2 {inst _85723_ A2} B {gate core_hold}}
+  take_free     INV   1 {A {gate take_free_n}}
   hold_far      BUF   4 {A {gate core_hold}}
   hold_far2     BUF   4 {A {gate hold_far}}
   hold_core     INV   1 {A {gate hold_far2}}
-  stall_held    NAND2 1 {A {inst place9334 Y} B {gate hold_far2}}
+  tail_keep_n   AOI21 1 {A1 {inst _83208_ A1} A2 {inst _83208_ A2} B {gate hold_core}}
+  tail_keep     INV   1 {A {gate tail_keep_n}}
   stall_held_n  NOR2  1 {A {inst place9336 Y} B {gate hold_core}}
 }
 
@@ -67,10 +70,9 @@ set eco_gates {
 # beside the packer's take, and repeaters spread along the two long nets,
 # from the control flop to the core one and from there to the backlog
 set eco_anchors {
-  core_hold  {near take_n}
-  hold_here  {near core_hold}
+  core_hold  {near take_free_n}
   hold_far   {near core_hold}
-  hold_far2  {between core_hold stall_held 0.5}
+  hold_far2  {between core_hold tail_keep_n 0.5}
   hold_rep1  {between hold core_hold 0.33}
   hold_rep2  {between hold core_hold 0.67}
 }
@@ -83,9 +85,9 @@ set eco_rewires {
   {reg u_ctrl.axi_bresp[1] D}   bresp_next
   {reg u_ctrl.axi_rdata[0] D}   rdata_next
   {reg u_ctrl.axi_rresp[1] D}   rresp_next
-  {inst _82885_ A2}             take
-  {inst place8384 A}            take
-  {inst place8236 A}            take_n
-  {inst _83208_ B}              stall_held
+  {inst _85723_ A1}             take_free
+  {inst _85723_ A2}             take_free
+  {inst _83208_ A1}             tail_keep
+  {inst _83208_ A2}             tail_keep
   {inst _83231_ A}              stall_held_n
 }

@@ -433,17 +433,26 @@ foreach {name clock} $eco_flop_clocks {
   }
   move_pin [$inst findITerm CLK] [$block findNet $best_leaf]
 
+  # The flop goes ahead of the nearest chain flop on its own leaf, whose SI
+  # net was repaired for hold against that leaf's arrival; only with none
+  # there does it take the nearest chain flop of its clock.
   set best_flop "NULL"
   set best_chain -1
+  set best_same 0
   for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [lindex $chains $index]
     if {[llength $chain] == 0 || [scan_clock_of [lindex $chain 0]] ne $clock} {
       continue
     }
     foreach flop $chain {
+      set same [expr {[[[$flop findITerm CLK] getNet] getName] eq $best_leaf}]
+      if {$same < $best_same} {
+        continue
+      }
       lassign [center $flop] sx sy
       set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
-      if {$best_flop eq "NULL" || $distance < $best_distance} {
+      if {$best_flop eq "NULL" || $same > $best_same || $distance < $best_distance} {
+        set best_same $same
         set best_flop $flop
         set best_chain $index
         set best_distance $distance
@@ -460,8 +469,9 @@ foreach {name clock} $eco_flop_clocks {
   foreach pin {CLK SE SI} {
     list_row $name $pin [[$inst findITerm $pin] getNet]
   }
-  lappend flop_report [format "%s on %s: clock leaf %s, chain %d ahead of %s (%.1f um away)" $name [$inst getName] \
-    $best_leaf $best_chain [$best_flop getName] [um $best_distance]]
+  lappend flop_report [format "%s on %s: clock leaf %s, chain %d ahead of %s (%.1f um away, %s leaf)" $name \
+    [$inst getName] $best_leaf $best_chain [$best_flop getName] [um $best_distance] \
+    [expr {$best_same ? "same" : "another"}]]
 }
 foreach name $gate_names {
   set inst [dict get $chosen $name]
