@@ -24,6 +24,12 @@ MACRO = (0.87, 0.91, 0.96)
 MACRO_EDGE = (0.10, 0.22, 0.42)
 PIN = (0.75, 0.10, 0.10)
 INK = (0.15, 0.15, 0.15)
+TRUNK = (0.0, 0.45, 0.20)
+TAP = (1.0, 0.85, 0.10)
+SPARE = (0.62, 0.62, 0.62)
+SPARE_USED = (0.95, 0.42, 0.0)
+SPARE_EDGE = (0.25, 0.25, 0.25)
+REROUTED = (0.85, 0.0, 0.65)
 SIGNAL = {
     "M2": (0.45, 0.58, 0.75),
     "M3": (0.78, 0.50, 0.45),
@@ -33,6 +39,7 @@ SIGNAL = {
     "M7": (0.30, 0.62, 0.65),
 }
 POWER_LAYERS = ("M3", "M4", "M5", "M6", "M7", "M8", "M9")
+METAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
 
 # Sizes in pixels, and font sizes of the layout view
 PIN_TICK = 6
@@ -40,6 +47,15 @@ LEGEND_FONT = 1
 LEGEND_LINE = 24
 LEGEND_SWATCH = 16
 LEGEND_GAP = 8
+
+# Highlighted wires, spare clusters and taps, in pixels
+TRUNK_WIDTH = 2
+REROUTED_WIDTH = 2
+HALO_WIDTH = 4
+CLUSTER_MARGIN = 2
+CLUSTER_SCALE = 3
+CLUSTER_FONT = 0
+TAP_RADIUS = 5
 
 # Routing tones
 # Wire density is taken on pixels twice the picture's and then averaged: the
@@ -61,6 +77,13 @@ NAME_PROPERTY = 1
 
 # DEF orientations as KLayout rotation and mirror codes
 ORIENTATIONS = {"N": 0, "W": 1, "S": 2, "E": 3, "FS": 4, "FW": 5, "FN": 6, "FE": 7}
+
+# Cells of the clk_core trunk: its buffers, and the pads that tap balancing
+# put ahead of some of them
+TRUNK_CELL = re.compile(r"clk_core_trunk_\d+(_pad_\d+)?$")
+
+SPARE_COLUMNS = ["cluster", "name", "master", "x_um", "y_um", "orient"]
+USED_COLUMNS = ["cluster", "spare", "master", "gate", "function", "pin", "net"]
 
 
 def fail(message):
@@ -84,7 +107,7 @@ def read_layer_map(lyt):
     text = Path(lyt).read_text()
     layers = {name: (int(layer), int(datatype))
               for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", text)}
-    missing = sorted({*SIGNAL, *POWER_LAYERS} - set(layers))
+    missing = sorted({*SIGNAL, *POWER_LAYERS, *METAL_LAYERS} - set(layers))
     if missing:
         fail(f"{lyt} maps no GDS layer for {', '.join(missing)}")
     return layers
@@ -93,6 +116,7 @@ def read_layer_map(lyt):
 def read_lefs(paths):
     sites = {}
     blocks = {}
+    cells = {}
     directions = {}
     for path in paths:
         kind = name = size = None
@@ -111,26 +135,30 @@ def read_lefs(paths):
             elif words[0] == "DIRECTION" and kind == "LAYER":
                 directions[name] = words[1]
             elif words[0] == "END" and words[1:2] == [name]:
+                if kind == "MACRO":
+                    cells[name] = size
                 if name in blocks and kind == "MACRO":
                     blocks[name] = size
                 kind = name = None
     missing = [name for name in SIGNAL if name not in directions]
     if missing:
         fail(f"the LEFs give no routing direction for {', '.join(missing)}")
-    return sites, blocks, directions
+    return sites, blocks, cells, directions
 
 
-def def_statements(path):
+def def_statements(path, nets=False):
     # Statements of the header and of the sections read here, up to NETS
+    # unless nets is set
     section = None
     statement = ""
+    wiring = False
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
                 continue
             if section is None:
-                if words[0] in ("COMPONENTS", "BLOCKAGES", "SPECIALNETS"):
+                if words[0] in ("COMPONENTS", "BLOCKAGES", "SPECIALNETS") or (nets and words[0] == "NETS"):
                     section = words[0]
                 elif words[0] == "NETS":
                     return
@@ -142,6 +170,20 @@ def def_statements(path):
                 # Only the net names are needed, not the wires.
                 if words[0] == "-":
                     yield section, line
+            elif section == "NETS":
+                # A net's name and connections, which end at its first
+                # attribute. Its wires are taken from the GDS.
+                if wiring:
+                    wiring = not line.rstrip().endswith(";")
+                elif "+" in words:
+                    yield section, statement + " " + " ".join(words[:words.index("+")])
+                    statement = ""
+                    wiring = not line.rstrip().endswith(";")
+                elif line.rstrip().endswith(";"):
+                    yield section, statement + " " + line.rstrip()[:-1]
+                    statement = ""
+                else:
+                    statement += " " + line.strip()
             else:
                 statement += line
                 if line.rstrip().endswith(";"):
@@ -149,13 +191,15 @@ def def_statements(path):
                     statement = ""
 
 
-def read_def(path, sites, blocks):
+def read_def(path, sites, blocks, nets=False):
     design = units = die = None
     rows = db.Region()
     macros = []
     blockages = []
     power_nets = set()
-    for section, text in def_statements(path):
+    components = {}
+    connections = {}
+    for section, text in def_statements(path, nets):
         words = text.split()
         if section is None:
             if words[0] == "DESIGN":
@@ -175,8 +219,11 @@ def read_def(path, sites, blocks):
                 x, y, columns, count, step_x, step_y = (int(value) for value in row.groups()[1:])
                 width, height = (round(value * units) for value in sites[row[1]])
                 rows.insert(db.Box(x, y, x + (columns - 1) * step_x + width, y + (count - 1) * step_y + height))
-        elif section == "COMPONENTS" and words[2] in blocks:
+        elif section == "COMPONENTS":
             place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+            components[words[1].replace("\\", "")] = (words[2], place and (int(place[1]), int(place[2]), place[3]))
+            if words[2] not in blocks:
+                continue
             if not place:
                 fail(f"macro {words[1]} is not placed in {path}")
             width, height = (round(value * units) for value in blocks[words[2]])
@@ -192,16 +239,21 @@ def read_def(path, sites, blocks):
                 blockages.append(db.Box(*corners[index:index + 4]))
         elif section == "SPECIALNETS":
             power_nets.add(words[1])
+        elif section == "NETS":
+            connections[words[1].replace("\\", "")] = [(instance.replace("\\", ""), pin)
+                                                        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", text)]
     if design is None or units is None or die is None:
         fail(f"{path} has no DESIGN, UNITS or DIEAREA")
     if rows.is_empty():
         fail(f"{path} has no rows")
     if not power_nets:
         fail(f"{path} has no special nets")
-    return design, units, die, rows, macros, blockages, power_nets
+    if nets and not connections:
+        fail(f"{path} has no nets")
+    return design, units, die, rows, macros, blockages, power_nets, components, connections
 
 
-def read_gds(path, layers, power_nets, macros, die):
+def read_gds(path, layers, power_nets, macros, die, highlight):
     layout = db.Layout()
     layout.read(path)
     if len(layout.top_cells()) != 1:
@@ -221,13 +273,16 @@ def read_gds(path, layers, power_nets, macros, die):
             fail(f"{path} places {name} as {instance.cell.name} at {to_nm * db.Point(instance.trans.disp)}, "
                  f"the DEF as {master} at {origin}")
 
-    # Routing and pins
+    # Routing and pins, and the wires of highlighted nets on every metal
     signal = {}
     power = {}
     pins = db.Region()
+    wires = {group: db.Region() for group in highlight}
+    wired = {group: set() for group in highlight}
     named = 0
     pin_layers = [name for name in layers if name.endswith(".PIN")]
-    for name in sorted({*SIGNAL, *POWER_LAYERS, *pin_layers}):
+    metals = METAL_LAYERS if highlight else ()
+    for name in sorted({*SIGNAL, *POWER_LAYERS, *pin_layers, *metals}):
         signal[name] = db.Region()
         power[name] = db.Region()
         index = layout.find_layer(*layers[name])
@@ -239,6 +294,11 @@ def read_gds(path, layers, power_nets, macros, die):
                 continue
             named += 1
             polygon = shape.polygon.transformed(to_nm)
+            if name in metals:
+                for group, nets in highlight.items():
+                    if net in nets:
+                        wires[group].insert(polygon)
+                        wired[group].add(net)
             if net in power_nets:
                 power[name].insert(polygon)
             elif name in pin_layers:
@@ -254,7 +314,109 @@ def read_gds(path, layers, power_nets, macros, die):
         fail(f"{path} has no power straps on {', '.join(POWER_LAYERS)}")
     if pins.is_empty():
         fail(f"{path} has no signal pins on {', '.join(pin_layers)}")
-    return signal, power, pins
+    for group, nets in highlight.items():
+        bare = sorted(nets - wired[group])
+        if bare:
+            fail(f"{path} has no wires for {len(bare)} of the {len(nets)} {group} nets, such as {', '.join(bare[:5])}")
+    return signal, power, pins, wires
+
+
+def read_table(path, columns):
+    # Rows of a CSV list with # comment lines and a header
+    lines = [(number, line.strip()) for number, line in enumerate(Path(path).read_text().splitlines(), 1)
+             if line.strip() and not line.startswith("#")]
+    if not lines or lines[0][1].split(",") != columns:
+        fail(f"{path} does not begin with the header {','.join(columns)}")
+    rows = []
+    for number, line in lines[1:]:
+        fields = [field.strip() for field in line.split(",")]
+        if len(fields) != len(columns) or not all(fields):
+            fail(f"cannot read line {number} of {path}: {line}")
+        rows.append(dict(zip(columns, fields), line=number))
+    if not rows:
+        fail(f"{path} has no rows")
+    return rows
+
+
+def read_net_list(path, connections):
+    names = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        name = line.strip().replace("\\", "")
+        if not name or name.startswith("#"):
+            continue
+        if len(name.split()) > 1:
+            fail(f"cannot read line {number} of {path}: {line}")
+        if name not in connections:
+            fail(f"{path} line {number}: net {name} is not in the DEF")
+        names.add(name)
+    if not names:
+        fail(f"{path} names no nets")
+    return names
+
+
+def cell_box(name, components, cells, units):
+    master, place = components[name]
+    if place is None:
+        fail(f"{name} is not placed in the DEF")
+    if master not in cells:
+        fail(f"{name} is a {master}, which none of the LEFs has")
+    x, y, orientation = place
+    width, height = (round(value * units) for value in cells[master])
+    if ORIENTATIONS[orientation] % 2:
+        width, height = height, width
+    return x, y, width, height
+
+
+def read_spares(spare_list, used_list, components, connections, cells, units):
+    # Spare cells as (name, cluster, box in DEF units, used), and the names
+    # of the used ones by cluster
+    spares = {}
+    for row in read_table(spare_list, SPARE_COLUMNS):
+        name = row["name"]
+        if name not in components:
+            fail(f"{spare_list} line {row['line']}: spare {name} is not in the DEF")
+        x, y, width, height = cell_box(name, components, cells, units)
+        listed = (round(float(row["x_um"]) * units), round(float(row["y_um"]) * units))
+        if listed != (x, y):
+            fail(f"spare {name} is at ({x} {y}) in the DEF, at {listed} in {spare_list}")
+        spares[name] = [row["cluster"], db.Box(x, y, x + width, y + height), False]
+
+    used = {}
+    for row in read_table(used_list, USED_COLUMNS) if used_list else []:
+        name = row["spare"]
+        if name not in components:
+            fail(f"{used_list} line {row['line']}: spare {name} is not in the DEF")
+        if name not in spares:
+            fail(f"{used_list} line {row['line']}: {name} is not in {spare_list}")
+        if row["cluster"] != spares[name][0]:
+            fail(f"{used_list} line {row['line']}: {name} is in cluster {spares[name][0]}, not {row['cluster']}")
+        if row["master"] != components[name][0]:
+            fail(f"{used_list} line {row['line']}: {name} is a {components[name][0]} in the DEF, not {row['master']}")
+        net = row["net"].replace("\\", "")
+        if net not in connections:
+            fail(f"{used_list} line {row['line']}: net {net} is not in the DEF")
+        spares[name][2] = True
+        used[row["cluster"]] = used.get(row["cluster"], set()) | {name}
+    return [(name, *entry) for name, entry in spares.items()], used
+
+
+def read_trunk(components, connections, cells, units):
+    # Trunk nets are those on a trunk cell. A tap is a trunk net whose loads
+    # are all below the trunk, and its driver is the tap buffer.
+    trunk_nets = set()
+    taps = []
+    for net, pins in connections.items():
+        drivers = [instance for instance, pin in pins if TRUNK_CELL.match(instance) and pin == "Y"]
+        loads = [instance for instance, pin in pins if TRUNK_CELL.match(instance) and pin != "Y"]
+        if drivers or loads:
+            trunk_nets.add(net)
+        if drivers and not loads:
+            taps.append(cell_box(drivers[0], components, cells, units))
+    if not trunk_nets:
+        fail(f"the DEF has no cell named like {TRUNK_CELL.pattern}")
+    if not taps:
+        fail("the DEF's clk_core trunk has no taps")
+    return trunk_nets, taps
 
 
 def smooth(density, length, axis):
@@ -386,6 +548,17 @@ class Canvas:
         triangle = 1.0 * (index_rows + index_columns < legs)
         self.paint(triangle, colour, slice(top, top + legs), slice(left, left + legs))
 
+    def lines(self, region, width):
+        # Wires far narrower than a pixel, widened to about width pixels
+        grow = self.pixel * width // 2
+        return 1.0 * (self.coverage(region.sized(grow)) > 0.25)
+
+    def diamond(self, point, radius, colour):
+        row, column = round(self.row(point.y)), round(self.column(point.x))
+        index_rows, index_columns = np.ogrid[-radius:radius + 1, -radius:radius + 1]
+        shape = 1.0 * (abs(index_rows) + abs(index_columns) <= radius)
+        self.paint(shape, colour, slice(row - radius, row + radius + 1), slice(column - radius, column + radius + 1))
+
     def text(self, string, x, y, size, colour, anchor="left", vertical=False):
         mask = self.text_mask(string, size, vertical)
         height, width = mask.shape
@@ -494,12 +667,64 @@ def draw_macros(canvas, macros):
         canvas.text(master, (centre - shift).x, (centre - shift).y, 0, MACRO_EDGE, "centre", vertical)
 
 
-def legend_entries():
+def draw_spares(canvas, spares, used):
+    # A cluster is only a few pixels across, so it is drawn CLUSTER_SCALE
+    # times its size about its centre and set off from the routing by a
+    # white margin. Cells keep a pixel's gap where they are wide enough, and
+    # clusters with used spares are numbered.
+    clusters = {}
+    for name, cluster, box, is_used in spares:
+        clusters[cluster] = clusters.get(cluster, db.Box()) + box
+    grown = {}
+    for cluster, box in clusters.items():
+        magnify = db.ICplxTrans(CLUSTER_SCALE, 0, False, box.center() - box.center() * CLUSTER_SCALE)
+        margin = CLUSTER_MARGIN * canvas.pixel
+        grown[cluster] = (magnify, (magnify * box).enlarged(margin, margin))
+        canvas.fill(grown[cluster][1], PAGE)
+    for name, cluster, box, is_used in sorted(spares, key=lambda spare: spare[3]):
+        box = grown[cluster][0] * box
+        if box.width() > 2 * canvas.pixel:
+            box = db.Box(box.left, box.bottom, box.right - canvas.pixel, box.top)
+        if box.height() > 2 * canvas.pixel:
+            box = db.Box(box.left, box.bottom + canvas.pixel, box.right, box.top)
+        canvas.fill(box, SPARE_USED if is_used else SPARE)
+    for cluster, (_, box) in sorted(grown.items()):
+        canvas.outline(box, SPARE_EDGE)
+        if cluster in used:
+            height = canvas.text_mask(cluster, CLUSTER_FONT).shape[0]
+            canvas.text(cluster, box.center().x, box.top + (height // 2 + 2) * canvas.pixel, CLUSTER_FONT, SPARE_EDGE,
+                        "centre")
+
+
+def draw_taps(canvas, taps):
+    for box in taps:
+        canvas.diamond(box.center(), TAP_RADIUS, INK)
+        canvas.diamond(box.center(), TAP_RADIUS - 2, TAP)
+
+
+def draw_rerouted(canvas, wires):
+    canvas.paint(0.8 * canvas.lines(wires, HALO_WIDTH), PAGE)
+    canvas.paint(canvas.lines(wires, REROUTED_WIDTH), REROUTED)
+
+
+def legend_entries(spares, used, trunk_nets, taps, rerouted):
     entries = [("die", "die"), ("core", "core"), ("standard-cell rows", "rows"), ("placement blockage", "blockage"),
                ("macro, triangle at its origin corner", "macro"), ("I/O pin", "pin")]
     entries += [(f"{name} signal", name) for name in SIGNAL]
     entries.append((f"power, {POWER_LAYERS[0]} to {POWER_LAYERS[-1]}", "power"))
     entries.append((f"{LOCAL_LAYERS[0]} to {LOCAL_LAYERS[-1]} averaged over {LOCAL_SPAN:g} um", "note"))
+    if trunk_nets:
+        entries.append((f"clk_core trunk, {len(trunk_nets)} nets", "trunk"))
+        entries.append((f"trunk tap buffer, {len(taps)}", "tap"))
+    if spares:
+        count = len({spare[1] for spare in spares})
+        entries.append((f"spare cluster, {count}, drawn {CLUSTER_SCALE:g} times its size", "cluster"))
+        entries.append((f"unused spare cell, {sum(not spare[3] for spare in spares)}", "spare"))
+    if used:
+        count = sum(len(names) for names in used.values())
+        entries.append((f"used spare cell, {count} in {len(used)} numbered clusters", "used"))
+    if rerouted:
+        entries.append((f"rerouted net, {len(rerouted)}", "rerouted"))
     return entries
 
 
@@ -537,6 +762,20 @@ def draw_legend(canvas, x, y, titles, entries):
             canvas.text(label, x, y, LEGEND_FONT, INK)
             y -= line
             continue
+        elif kind == "trunk":
+            canvas.fill(db.Box(box.left, y - pixel, box.right, y + pixel), TRUNK)
+        elif kind == "tap":
+            canvas.diamond(box.center(), TAP_RADIUS, INK)
+            canvas.diamond(box.center(), TAP_RADIUS - 2, TAP)
+        elif kind == "cluster":
+            canvas.fill(box, PAGE)
+            canvas.fill(box.enlarged(-3 * pixel, -5 * pixel), SPARE)
+            canvas.outline(box, SPARE_EDGE)
+        elif kind in ("spare", "used"):
+            canvas.fill(box.enlarged(-3 * pixel, -5 * pixel), SPARE_USED if kind == "used" else SPARE)
+        elif kind == "rerouted":
+            canvas.fill(db.Box(box.left, y - 2 * pixel, box.right, y + 2 * pixel), PAGE)
+            canvas.fill(db.Box(box.left, y - pixel, box.right, y + pixel), REROUTED)
         else:
             canvas.fill(box, SIGNAL[kind], alpha=0.5)
         canvas.text(label, box.right + LEGEND_GAP * pixel, y, LEGEND_FONT, INK)
@@ -558,15 +797,30 @@ def main():
     parser.add_argument("--tech-tcl", required=True, help="tech.tcl of the flow, for the LEFs and the layer map")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--height", type=int, default=1200, help="picture height in pixels")
+    parser.add_argument("--trunk", action="store_true", help="draw the clk_core trunk's wires and tap buffers")
+    parser.add_argument("--spares", metavar="CSV", help="spare list, spares.csv, whose clusters are drawn")
+    parser.add_argument("--used-spares", metavar="CSV", help="used-spare list of an ECO, eco_spares.csv")
+    parser.add_argument("--rerouted", metavar="LIST", help="nets rerouted by an ECO, one a line")
     args = parser.parse_args()
+    if args.used_spares and not args.spares:
+        parser.error("--used-spares needs --spares")
 
-    for path in (args.gds, args.def_file, args.tech_tcl):
-        if not Path(path).is_file():
+    for path in (args.gds, args.def_file, args.tech_tcl, args.spares, args.used_spares, args.rerouted):
+        if path and not Path(path).is_file():
             fail(f"{path} not found")
     layer_map, lefs = tech_settings(args.tech_tcl)
     layers = read_layer_map(layer_map)
-    sites, blocks, directions = read_lefs(lefs)
-    design, units, die, rows, macros, blockages, power_nets = read_def(args.def_file, sites, blocks)
+    sites, blocks, cells, directions = read_lefs(lefs)
+    with_nets = bool(args.trunk or args.spares or args.rerouted)
+    design, units, die, rows, macros, blockages, power_nets, components, connections = read_def(
+        args.def_file, sites, blocks, with_nets)
+
+    # Lists checked against the DEF
+    spares, used = read_spares(args.spares, args.used_spares, components, connections, cells, units) \
+        if args.spares else ([], {})
+    trunk_nets, taps = read_trunk(components, connections, cells, units) if args.trunk else (set(), [])
+    rerouted = read_net_list(args.rerouted, connections) if args.rerouted else set()
+    highlight = {group: names for group, names in (("trunk", trunk_nets), ("rerouted", rerouted)) if names}
 
     # Everything is drawn in nm.
     to_nm = db.ICplxTrans(1000.0 / units)
@@ -575,7 +829,9 @@ def main():
     core = rows.bbox()
     macros = [(name, master, to_nm * box, to_nm * origin) for name, master, box, origin in macros]
     blockages = [to_nm * box for box in blockages]
-    signal, power, pins = read_gds(args.gds, layers, power_nets, macros, die)
+    spares = [(name, cluster, to_nm * box, is_used) for name, cluster, box, is_used in spares]
+    taps = [to_nm * db.Box(x, y, x + width, y + height) for x, y, width, height in taps]
+    signal, power, pins, wires = read_gds(args.gds, layers, power_nets, macros, die, highlight)
 
     # Page: the die with a margin, and a legend column to its right as wide as its text
     labels = Labels()
@@ -583,7 +839,7 @@ def main():
     pixel = math.ceil((die.height() + 2 * margin) / args.height)
     titles = [(design, 4), (f"die {die.width() / 1000:g} x {die.height() / 1000:g} um", 2),
               (f"core {core.width() / 1000:g} x {core.height() / 1000:g} um", 2)]
-    entries = legend_entries()
+    entries = legend_entries(spares, used, trunk_nets, taps, rerouted)
     widths = [labels.mask(text, size).shape[1] for text, size in titles]
     widths += [LEGEND_SWATCH + LEGEND_GAP + labels.mask(label, LEGEND_FONT).shape[1] for label, kind in entries]
     text_width = max(widths)
@@ -600,6 +856,14 @@ def main():
     canvas.outline(core, INK, dash=4)
     draw_pins(canvas, pins, die)
     draw_macros(canvas, macros)
+    if trunk_nets:
+        canvas.paint(canvas.lines(wires["trunk"], TRUNK_WIDTH), TRUNK)
+    if spares:
+        draw_spares(canvas, spares, used)
+    if trunk_nets:
+        draw_taps(canvas, taps)
+    if rerouted:
+        draw_rerouted(canvas, wires["rerouted"])
     draw_legend(canvas, die.right + margin + LEGEND_GAP * pixel, die.top - 10 * pixel, titles, entries)
 
     size = canvas.save(args.out)
