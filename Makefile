@@ -124,3 +124,4 @@ include flow/analysis.mk
 include flow/signoff.mk
 include flow/release.mk
 include flow/eco.mk
+include flow/eco_picture.mk
