@@ -572,7 +572,7 @@ class Canvas:
         mask = self.labels.mask(string, size)
         return np.rot90(mask) if vertical else mask
 
-    def save(self, path):
+    def save(self, path, source):
         # Channels are cut to 24 levels, which takes a quarter off the PNG.
         pixels = np.round(np.round(np.clip(self.image, 0, 1) * 23) * 255 / 23).astype(np.int16)
 
@@ -596,6 +596,7 @@ class Canvas:
 
         header = struct.pack(">IIBBBBB", self.width, self.height, 8, 2, 0, 0, 0)
         data = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
+        data += chunk(b"tEXt", b"Software\0scripts/gds_png.py") + chunk(b"tEXt", b"Source\0" + source.encode())
         data += chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
         Path(path).parent.mkdir(parents=True, exist_ok=True)
         Path(path).write_bytes(data)
@@ -866,7 +867,7 @@ def main():
         draw_rerouted(canvas, wires["rerouted"])
     draw_legend(canvas, die.right + margin + LEGEND_GAP * pixel, die.top - 10 * pixel, titles, entries)
 
-    size = canvas.save(args.out)
+    size = canvas.save(args.out, f"{Path(args.gds).name} and {Path(args.def_file).name}")
     print(f"gds_png: {args.out} {canvas.width} x {canvas.height} px, {size // 1024} kB, "
           f"{len(macros)} macros, {canvas.pixel / 1000:g} um per pixel")
 
