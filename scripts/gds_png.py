@@ -50,8 +50,8 @@ LEGEND_GAP = 8
 
 # Highlighted wires, spare clusters and taps, in pixels
 TRUNK_WIDTH = 2
-REROUTED_WIDTH = 2
-HALO_WIDTH = 4
+REROUTED_WIDTH = 1
+HALO_WIDTH = 3
 CLUSTER_MARGIN = 2
 CLUSTER_SCALE = 3
 CLUSTER_FONT = 0
@@ -314,11 +314,7 @@ def read_gds(path, layers, power_nets, macros, die, highlight):
         fail(f"{path} has no power straps on {', '.join(POWER_LAYERS)}")
     if pins.is_empty():
         fail(f"{path} has no signal pins on {', '.join(pin_layers)}")
-    for group, nets in highlight.items():
-        bare = sorted(nets - wired[group])
-        if bare:
-            fail(f"{path} has no wires for {len(bare)} of the {len(nets)} {group} nets, such as {', '.join(bare[:5])}")
-    return signal, power, pins, wires
+    return signal, power, pins, wires, wired
 
 
 def read_table(path, columns):
@@ -668,14 +664,15 @@ def draw_macros(canvas, macros):
         canvas.text(master, (centre - shift).x, (centre - shift).y, 0, MACRO_EDGE, "centre", vertical)
 
 
-def draw_spares(canvas, spares, used):
+def draw_spares(canvas, spares, used, which):
     # A cluster is only a few pixels across, so it is drawn CLUSTER_SCALE
     # times its size about its centre and set off from the routing by a
     # white margin. Cells keep a pixel's gap where they are wide enough, and
     # clusters with used spares are numbered.
     clusters = {}
     for name, cluster, box, is_used in spares:
-        clusters[cluster] = clusters.get(cluster, db.Box()) + box
+        if (cluster in used) == which:
+            clusters[cluster] = clusters.get(cluster, db.Box()) + box
     grown = {}
     for cluster, box in clusters.items():
         magnify = db.ICplxTrans(CLUSTER_SCALE, 0, False, box.center() - box.center() * CLUSTER_SCALE)
@@ -683,6 +680,8 @@ def draw_spares(canvas, spares, used):
         grown[cluster] = (magnify, (magnify * box).enlarged(margin, margin))
         canvas.fill(grown[cluster][1], PAGE)
     for name, cluster, box, is_used in sorted(spares, key=lambda spare: spare[3]):
+        if cluster not in grown:
+            continue
         box = grown[cluster][0] * box
         if box.width() > 2 * canvas.pixel:
             box = db.Box(box.left, box.bottom, box.right - canvas.pixel, box.top)
@@ -692,9 +691,11 @@ def draw_spares(canvas, spares, used):
     for cluster, (_, box) in sorted(grown.items()):
         canvas.outline(box, SPARE_EDGE)
         if cluster in used:
-            height = canvas.text_mask(cluster, CLUSTER_FONT).shape[0]
-            canvas.text(cluster, box.center().x, box.top + (height // 2 + 2) * canvas.pixel, CLUSTER_FONT, SPARE_EDGE,
-                        "centre")
+            height, width = canvas.text_mask(cluster, CLUSTER_FONT).shape
+            centre = db.Point(box.center().x, box.top + (height // 2 + 2) * canvas.pixel)
+            backing = db.Box(-width // 2 - 1, -height // 2 - 1, width // 2 + 2, height // 2 + 1)
+            canvas.fill(db.ICplxTrans(canvas.pixel, 0, False, centre - db.Point()) * backing, PAGE, alpha=0.8)
+            canvas.text(cluster, centre.x, centre.y, CLUSTER_FONT, SPARE_EDGE, "centre")
 
 
 def draw_taps(canvas, taps):
@@ -704,11 +705,11 @@ def draw_taps(canvas, taps):
 
 
 def draw_rerouted(canvas, wires):
-    canvas.paint(0.8 * canvas.lines(wires, HALO_WIDTH), PAGE)
+    canvas.paint(0.6 * canvas.lines(wires, HALO_WIDTH), PAGE)
     canvas.paint(canvas.lines(wires, REROUTED_WIDTH), REROUTED)
 
 
-def legend_entries(spares, used, trunk_nets, taps, rerouted):
+def legend_entries(spares, used, trunk_nets, taps, rerouted, unwired):
     entries = [("die", "die"), ("core", "core"), ("standard-cell rows", "rows"), ("placement blockage", "blockage"),
                ("macro, triangle at its origin corner", "macro"), ("I/O pin", "pin")]
     entries += [(f"{name} signal", name) for name in SIGNAL]
@@ -724,7 +725,9 @@ def legend_entries(spares, used, trunk_nets, taps, rerouted):
     if used:
         count = sum(len(names) for names in used.values())
         entries.append((f"used spare cell, {count} in {len(used)} numbered clusters", "used"))
-    if rerouted:
+    if rerouted and unwired:
+        entries.append((f"rerouted net, {len(rerouted) - unwired} drawn, {unwired} without wire", "rerouted"))
+    elif rerouted:
         entries.append((f"rerouted net, {len(rerouted)}", "rerouted"))
     return entries
 
@@ -832,7 +835,16 @@ def main():
     blockages = [to_nm * box for box in blockages]
     spares = [(name, cluster, to_nm * box, is_used) for name, cluster, box, is_used in spares]
     taps = [to_nm * db.Box(x, y, x + width, y + height) for x, y, width, height in taps]
-    signal, power, pins, wires = read_gds(args.gds, layers, power_nets, macros, die, highlight)
+    signal, power, pins, wires, wired = read_gds(args.gds, layers, power_nets, macros, die, highlight)
+
+    # An ECO can take every load off a net, such as a tie net whose spares
+    # were all used, and such a net keeps no wire.
+    for group, names in highlight.items():
+        bare = sorted(name for name in names - wired[group] if len(connections[name]) > 1)
+        if bare:
+            fail(f"{args.gds} has no wires for {len(bare)} of the {len(names)} {group} nets, "
+                 f"such as {', '.join(bare[:5])}")
+    unwired = len(rerouted - wired.get("rerouted", set()))
 
     # Page: the die with a margin, and a legend column to its right as wide as its text
     labels = Labels()
@@ -840,7 +852,7 @@ def main():
     pixel = math.ceil((die.height() + 2 * margin) / args.height)
     titles = [(design, 4), (f"die {die.width() / 1000:g} x {die.height() / 1000:g} um", 2),
               (f"core {core.width() / 1000:g} x {core.height() / 1000:g} um", 2)]
-    entries = legend_entries(spares, used, trunk_nets, taps, rerouted)
+    entries = legend_entries(spares, used, trunk_nets, taps, rerouted, unwired)
     widths = [labels.mask(text, size).shape[1] for text, size in titles]
     widths += [LEGEND_SWATCH + LEGEND_GAP + labels.mask(label, LEGEND_FONT).shape[1] for label, kind in entries]
     text_width = max(widths)
@@ -857,14 +869,19 @@ def main():
     canvas.outline(core, INK, dash=4)
     draw_pins(canvas, pins, die)
     draw_macros(canvas, macros)
+    # Rerouted nets go over every wire, macro and unused cluster. Clusters
+    # with used spares and the tap buffers are drawn last, because the new
+    # nets end on the former and would hide them.
     if trunk_nets:
         canvas.paint(canvas.lines(wires["trunk"], TRUNK_WIDTH), TRUNK)
     if spares:
-        draw_spares(canvas, spares, used)
-    if trunk_nets:
-        draw_taps(canvas, taps)
+        draw_spares(canvas, spares, used, False)
     if rerouted:
         draw_rerouted(canvas, wires["rerouted"])
+    if spares:
+        draw_spares(canvas, spares, used, True)
+    if trunk_nets:
+        draw_taps(canvas, taps)
     draw_legend(canvas, die.right + margin + LEGEND_GAP * pixel, die.top - 10 * pixel, titles, entries)
 
     size = canvas.save(args.out, f"{Path(args.gds).name} and {Path(args.def_file).name}")
