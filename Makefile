@@ -119,6 +119,7 @@ PNR_THREADS := $(THREADS)
 include flow/pnr.mk
 include flow/release.mk
 include flow/eco.mk
+include flow/eco_picture.mk
 include flow/backend.mk
 include flow/scan.mk
 include flow/views.mk
