@@ -567,3 +567,67 @@ got.
        widened by 0.6 um it left 13 shapes over 6 spares, and with a
        placement keep-out ring 3 over 1 (spares-02, settings left off);
        listed in signoff/pending
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 is revision 3 of the function (``CONTROL.EGRESS_HOLD`` and ``ID``
+revision 3) as a metal-only ECO on release 1.2's layout with its spare cells.
+The plan's section on it was read against the requirements, the rest of the
+plan, release 1.2's run record, the specification, the egress, packer,
+backlog and control RTL, the spare list and the scan records, and changed
+for each case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-35
+     - serious
+     - The backlog's ``tail`` counts down in every cycle without a stall,
+       and a hold keeps ``eg_valid`` low, so the estimate falls to zero
+       while eight messages queue. With eight 56-byte messages each split in
+       two beats, an event accepted two cycles after the clearing edge
+       leaves its first beat 18 cycles later with ``eg_ready`` high, against
+       the bound of 12.
+     - The hold enters the backlog estimate as a stall does (the tail's
+       AO21 and bit 0's XNOR take ``stall | hold_core``), and the latency
+       bound holds from the first event accepted after the clearing edge.
+     - BENCH_DR35
+   * - DR-36
+     - serious
+     - Gating the packer's message start straight from the control flop
+       puts the crossing inside a decision whose other inputs are local
+       ``clk_core`` flops and whose output drives the lanes' gate enables
+       with about 28 ps after the tree; the control flop launches 83 ps
+       later at SS from at least 56 um away, and no cell can be resized in
+       a metal-only change.
+     - A spare ``clk_core`` flop beside the packer samples the bit, and the
+       take is gated from it alone, on the disp_ready gate's inputs with
+       slack; one more sink and one more chain flop.
+     - RUN_DR36
+   * - DR-37
+     - moderate
+     - With ``eg_ready`` low and three messages already taken by the
+       packer, the hold's write response can come long before the last of
+       them starts, so no fixed count of core cycles after the response
+       bounds the last start.
+     - The specification bounds what may still start by the messages that
+       the packer has already taken, and gives the resume delay in core
+       cycles (interface, Egress hold).
+     - BENCH_DR37
+   * - DR-38
+     - moderate
+     - A used spare flop keeps the spare name, which the floorplan and scan
+       check and the shift simulation leave out, so its chain reads one
+       flop more than it holds and the shift simulation calls it broken;
+       its scan enable goes unchecked.
+     - The stitch and the scan checks read the committed list of used
+       spares and treat a used flop as an ordinary scan flop on its clock's
+       chain; unused spares stay off every chain.
+     - RUN_DR38

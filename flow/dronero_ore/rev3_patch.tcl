@@ -16,15 +16,24 @@
 #              (A1 | A2) & B & C, with B and C on its critical paths
 #   _83208_    the AO21 (A1 & A2) | stall of the backlog's tail register
 #   place9336/Y  stall (eg_valid & ~eg_ready), on the tail's bit 0 XNOR
-# The hold enters on the inputs with slack: disp_ready becomes
-# ((A1 | A2) & ~hold_core) & B & C with both A pins on one net, the AO21
-# (A1 & A2 | hold_core) | stall likewise, and bit 0's XNOR takes
-# ~(stall | hold_core). The other stall loads (ev_ready, the egress) keep the
-# port's stall, as the specification has it.
+# The hold enters on the inputs with slack, each through one AO22 beside
+# its gate: disp_ready becomes (A1 & ~hold_core | A2 & ~hold_core) & B & C
+# with both A pins on one net, the AO21 (A1 & A2 | hold_core) | stall
+# likewise, and bit 0's XNOR takes ~(stall | hold_core). The other stall
+# loads (ev_ready, the egress) keep the port's stall, as the specification
+# has it.
 
 # function, drive and pins of each gate
+# The core's gates come first, so that they take the spares nearest to the
+# packer and the backlog; the control logic has a 2.352 ns period.
 # CONTROL write: X = ~cmd_req & both halves held & write_addr == 0x008/4
 set eco_gates {
+  core_hold     SDFH  1 {D {gate hold_rep2}}
+  take_free     AO22  1 {A1 {inst _85723_ A1} A2 {gate core_hold} B1 {inst _85723_ A2} B2 {gate core_hold}}
+  hold_far      INV   4 {A {gate core_hold}}
+  hold_far2     BUF   4 {A {gate hold_far}}
+  tail_keep     AO22  1 {A1 {inst _83208_ A1} A2 {inst _83208_ A2} B1 {gate hold_far2} B2 {gate hold_far2}}
+  stall_held_n  NOR2  1 {A {inst place9336 Y} B {gate hold_far2}}
   w_addr_hi     NOR2  1 {A {inst _83026_ Y} B {reg u_ctrl.write_addr[1] QN}}
   w_addr_mid    NAND2 1 {A {reg u_ctrl.write_addr[3] QN} B {reg u_ctrl.write_addr[2] QN}}
   w_addr_low    NAND2 1 {A {reg u_ctrl.write_addr[0] QN} B {inst _83705_ Y}}
@@ -55,26 +64,18 @@ set eco_gates {
   r_sel_n       INV   1 {A {gate r_sel}}
   rresp_keep_n  OAI21 1 {A1 {gate r_sel_n} A2 {reg u_ctrl.read_addr[1] QN} B {old u_ctrl.axi_rresp[1] D}}
   rresp_next    INV   1 {A {gate rresp_keep_n}}
-  core_hold     SDFH  1 {D {gate hold_rep2}}
-  take_free_n   OAI21 1 {A1 {inst _85723_ A1} A2 {inst _85723_ A2} B {gate core_hold}}
-  take_free     INV   1 {A {gate take_free_n}}
-  hold_far      BUF   4 {A {gate core_hold}}
-  hold_far2     BUF   4 {A {gate hold_far}}
-  hold_core     INV   1 {A {gate hold_far2}}
-  tail_keep_n   AOI21 1 {A1 {inst _83208_ A1} A2 {inst _83208_ A2} B {gate hold_core}}
-  tail_keep     INV   1 {A {gate tail_keep_n}}
-  stall_held_n  NOR2  1 {A {inst place9336 Y} B {gate hold_core}}
 }
 
 # Places that the wiring decides rather than the neighbours: the core flop
 # beside the packer's take, and repeaters spread along the two long nets,
 # from the control flop to the core one and from there to the backlog
 set eco_anchors {
-  core_hold  {near take_free_n}
-  hold_far   {near core_hold}
-  hold_far2  {between core_hold tail_keep_n 0.5}
-  hold_rep1  {between hold core_hold 0.33}
-  hold_rep2  {between hold core_hold 0.67}
+  core_hold     {near take_free}
+  hold_far      {near core_hold}
+  hold_far2     {between core_hold tail_keep 0.5}
+  stall_held_n  {near tail_keep}
+  hold_rep1     {between hold core_hold 0.33}
+  hold_rep2     {between hold core_hold 0.67}
 }
 
 # clock of each patch flop
