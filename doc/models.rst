@@ -35,7 +35,32 @@ counters.
 ``event()`` also takes the 256-bit ``ev_data`` word or a dictionary of fields.
 ``write_register()`` and ``read_register()`` model the AXI4-Lite register file,
 with byte strobes on the RW registers and SLVERR for unmapped or wrong-direction
-accesses.
+accesses. ``CONTROL`` keeps bit 0 only, takes it only with ``axi_wstrb[0]`` set,
+and is cleared by ``reset_ctrl()`` and not by ``reset_core()``.
+
+The egress hold does not change any message, so ``event()`` ignores it. Its
+timing is kept apart in ``EgressHold``, which counts ``clk_core`` edges. Each
+``set()`` and ``clear()`` is given the edge at which the ``CONTROL`` write's
+``axi_bvalid`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - call
+     - answer
+   * - ``take(edge)``
+     - whether the packer may take a message: never from edge 2 after a set,
+       either way at edge 1, again from edge 2 after a clear
+   * - ``may_start(accepted, first_beat)``
+     - whether some allowed take lies between acceptance + 4 and first beat - 4,
+       so that a message accepted at edge -2 of a set or later cannot start
+       before edge 6 of the clear
+   * - ``resume_beat(clear_edge)``
+     - edge 6, the first beat of a message that waited in the dispatch queue
+   * - ``judged(accepted, first_beat)``
+     - whether the 12-cycle bound applies: not to an event accepted while the
+       bit is set or at the clearing edge, nor to an earlier one whose first
+       beat comes after edge 5 of the set, since its take may have been held
 
 Case files
 ~~~~~~~~~~
@@ -114,12 +139,16 @@ the zero bytes outside a beat, the ``ev_data`` and ``eg_side`` packing, the
 checksum end-around carry and the register file. We broke the model twice to
 see the tests fail: with ``s <= MSS`` in place of ``s < MSS`` in the segment rule
 four tests failed (``mss128``, ``mss2047`` and both ``test_segment_edges``), and
-with the checksum words taken little-endian four failed.
+with the checksum words taken little-endian four failed. The ``CONTROL`` and
+hold tests were seen to fail in the same way on broken copies of the model: the
+strobe ignored, ``CONTROL`` cleared by the core reset, bit 1 kept, the revision 2
+``ID``, no take at edge 1 of a set (three tests) and a take at edge 1 of a clear
+(two tests).
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-The model has no time. It says nothing about ``ev_ready``, latency, throughput,
+Apart from ``EgressHold``, the model has no time. It says nothing about ``ev_ready``, latency, throughput,
 the reset sweep or when a counter read may see an update, and it does not count
 ``STALLS``, which the testbench must count itself. Beats are returned in event
 order, so the testbench compares the sequence of beats, not their cycles.

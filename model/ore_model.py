@@ -18,9 +18,10 @@ RING_MASK = (1 << 21) - 1
 SHORT_LIMIT = 56
 
 # register map
-ID_VALUE = 0x4F524502
+ID_VALUE = 0x4F524503
 REG_ID = 0x000
 REG_CONFIG = 0x004
+REG_CONTROL = 0x008
 REG_LOAD_PROFILE = 0x010
 REG_LOAD_FIRM = 0x014
 REG_LOAD_SEQ = 0x018
@@ -40,6 +41,15 @@ COUNTER_ADDRESSES = {
     0x118: "REJECTS",
 }
 OKAY, SLVERR = 0, 2
+
+# egress hold, in clk_core edges
+FIRST_BEAT = 8
+TAKE_TO_FIRST_BEAT = 4
+EARLIEST_TAKE = FIRST_BEAT - TAKE_TO_FIRST_BEAT
+HOLD_LAST_TAKE = 1
+RESUME_TAKE = 2
+RESUME_FIRST_BEAT = RESUME_TAKE + TAKE_TO_FIRST_BEAT
+WRITE_RESPONSE_EARLIEST = 2
 
 
 @dataclass
@@ -249,6 +259,7 @@ class Model:
         self.counters = {name: 0 for name in COUNTER_ADDRESSES.values()}
 
     def reset_ctrl(self):
+        self.control = 0
         self.staging = {REG_LOAD_PROFILE: 0, REG_LOAD_FIRM: 0, REG_LOAD_SEQ: 0}
         self.read_back = {REG_READ_SEQ: 0, REG_READ_RING: 0, REG_READ_FILL: 0,
                           REG_READ_PROFILE: 0, REG_READ_FIRM: 0}
@@ -305,6 +316,10 @@ class Model:
 
     def write_register(self, address, data, strobe=0xF):
         address &= 0xFFC
+        if address == REG_CONTROL:
+            if strobe & 1:
+                self.control = data & 1
+            return OKAY
         if address in self.staging:
             mask = sum(0xFF << (8 * i) for i in range(4) if strobe >> i & 1)
             value = (self.staging[address] & ~mask) | (data & mask)
@@ -340,6 +355,8 @@ class Model:
             return ID_VALUE, OKAY
         if address == REG_CONFIG:
             return LANES | QUEUE_DEPTH << 8, OKAY
+        if address == REG_CONTROL:
+            return self.control, OKAY
         if address in self.staging:
             return self.staging[address], OKAY
         if address in self.read_back:
@@ -347,6 +364,55 @@ class Model:
         if address in COUNTER_ADDRESSES:
             return self.counters[COUNTER_ADDRESSES[address]], OKAY
         return 0, SLVERR
+
+
+class EgressHold:
+    """When the packer may take a message and when a message may start, given the CONTROL writes.
+
+    Edges are clk_core edges. A hold is set or cleared at the edge at which the
+    write's axi_bvalid rises. The model of the messages themselves is untimed and
+    does not change, since a held message leaves later with the same bytes.
+    """
+
+    def __init__(self):
+        self.spans = []
+
+    def set(self, edge):
+        if not self.spans or self.spans[-1][1] is not None:
+            self.spans.append([edge, None])
+
+    def clear(self, edge):
+        if self.spans and self.spans[-1][1] is None:
+            self.spans[-1][1] = edge
+
+    def take(self, edge):
+        """True when a take is allowed, False when forbidden, None when either is allowed."""
+        for set_edge, clear_edge in self.spans:
+            if clear_edge is not None and edge >= clear_edge + RESUME_TAKE:
+                continue
+            if edge >= set_edge + HOLD_LAST_TAKE + 1:
+                return False
+            if edge == set_edge + HOLD_LAST_TAKE:
+                return None
+        return True
+
+    def may_start(self, accepted, first_beat):
+        """Whether a message accepted at one edge may have its first beat at another."""
+        last = first_beat - TAKE_TO_FIRST_BEAT
+        return any(self.take(edge) is not False for edge in range(accepted + EARLIEST_TAKE, last + 1))
+
+    @staticmethod
+    def resume_beat(clear_edge):
+        """First beat of a message waiting in the dispatch queue, with the lanes free and eg_ready high."""
+        return clear_edge + RESUME_FIRST_BEAT
+
+    def judged(self, accepted, first_beat):
+        """Whether the latency bound applies, apart from its eg_ready and long-hint conditions."""
+        for set_edge, clear_edge in self.spans:
+            if (clear_edge is None or accepted <= clear_edge) and \
+                    first_beat > set_edge + HOLD_LAST_TAKE + TAKE_TO_FIRST_BEAT:
+                return False
+        return True
 
 
 # case files

@@ -166,7 +166,7 @@ def test_side_word_layout():
 
 def test_registers():
     model = om.Model()
-    assert model.read_register(0x000) == (0x4F524502, om.OKAY)
+    assert model.read_register(0x000) == (0x4F524503, om.OKAY)
     assert model.read_register(0x004) == (0x802, om.OKAY)
     assert model.write_register(0x000, 1) == om.SLVERR
     assert model.read_register(0x01C) == (0, om.SLVERR)
@@ -269,3 +269,93 @@ def test_rejects_wrap():
     model.counters["REJECTS"] = 0xFFFFFFFF
     model.event(om.Event(session=44, type=om.REJECT))
     assert model.read_register(0x118) == (0, om.OKAY)
+
+
+# CONTROL and the egress hold
+
+def test_control_register():
+    model = om.Model()
+    assert model.read_register(0x008) == (0, om.OKAY)
+    assert model.write_register(0x008, 0xFFFFFFFF) == om.OKAY
+    assert model.read_register(0x008) == (1, om.OKAY)
+    assert model.read_register(0x00B) == (1, om.OKAY)
+    assert model.write_register(0x008, 0xFFFFFFFE) == om.OKAY
+    assert model.read_register(0x008) == (0, om.OKAY)
+    assert model.write_register(0x00A, 0x80000001) == om.OKAY
+    assert model.read_register(0x008) == (1, om.OKAY)
+
+
+def test_control_strobes():
+    model = om.Model()
+    for strobe in (0b0000, 0b0010, 0b0100, 0b1000, 0b1110):
+        assert model.write_register(0x008, 0xFFFFFFFF, strobe=strobe) == om.OKAY
+        assert model.read_register(0x008) == (0, om.OKAY)
+    assert model.write_register(0x008, 1, strobe=0b0001) == om.OKAY
+    for strobe in (0b0000, 0b0010, 0b1110):
+        model.write_register(0x008, 0, strobe=strobe)
+        assert model.read_register(0x008) == (1, om.OKAY)
+    model.write_register(0x008, 0, strobe=0b0001)
+    assert model.read_register(0x008) == (0, om.OKAY)
+
+
+def test_control_resets():
+    model = om.Model()
+    model.write_register(0x008, 1)
+    model.reset_core()
+    assert model.read_register(0x008) == (1, om.OKAY)
+    model.reset_ctrl()
+    assert model.read_register(0x008) == (0, om.OKAY)
+
+
+def test_control_keeps_messages():
+    plain = om.Model()
+    held = om.Model()
+    held.write_register(0x008, 1)
+    for model in (plain, held):
+        model.load(9, 600, 1, 0x99, 5)
+    events = [om.Event(session=9, type=t, client_id=t + 1) for t in (om.FILL, om.ACK, om.REJECT, om.FILL)]
+    for event in events:
+        assert [b.side() for b in plain.event(event)] == [b.side() for b in held.event(event)]
+    assert plain.read(9) == held.read(9)
+
+
+def test_hold_takes():
+    hold = om.EgressHold()
+    hold.set(100)
+    assert hold.take(100) is True
+    assert hold.take(101) is None
+    assert hold.take(102) is False
+    assert hold.take(5000) is False
+    hold.clear(300)
+    assert hold.take(301) is False
+    assert hold.take(302) is True
+    assert om.WRITE_RESPONSE_EARLIEST == 2
+
+
+def test_hold_starts():
+    hold = om.EgressHold()
+    hold.set(100)
+    # a message taken at edge 1 may still start, one accepted later may not
+    assert hold.may_start(97, 105)
+    assert not hold.may_start(98, 106)
+    assert not hold.may_start(98, 250)
+    hold.clear(200)
+    assert not hold.may_start(98, 205)
+    assert hold.may_start(98, 206)
+    assert hold.may_start(50, 150)
+    assert om.EgressHold.resume_beat(200) == 206
+
+
+def test_hold_latency_scope():
+    hold = om.EgressHold()
+    hold.set(100)
+    hold.clear(200)
+    assert hold.judged(90, 98)
+    assert hold.judged(96, 105)
+    assert not hold.judged(97, 106)
+    assert not hold.judged(150, 210)
+    assert not hold.judged(200, 212)
+    assert hold.judged(201, 213)
+    hold.set(400)
+    assert not hold.judged(350, 420)
+    assert hold.judged(350, 358)
