@@ -152,6 +152,7 @@ module dronero_ore_tb;
   int latency_checked = 0;
   int accept_total = 0;
   int split_count = 0;
+  int last_transfer_edge = 0;
   int last_sum [SESSIONS];
   int maybe_applied = 0;
   int maybe_kept = 0;
@@ -176,10 +177,46 @@ module dronero_ore_tb;
   int axi_ready_percent = 50;
   bit axi_lag = 1'b0;
 
-  // staging registers as the bench wrote them
+  // staging registers and CONTROL as the bench wrote them
   logic [31:0] stage_value [3];
   logic [31:0] stage_before [3];
   int stage_changed [3];
+  logic hold_bit = 1'b0;
+  logic hold_before = 1'b0;
+  int hold_changed = -100;
+
+  // One span for each time CONTROL[0] is set. The packer takes nothing from edge 2 of the set
+  // until edge 2 of the clear, so a message accepted from edge -2 of the set on cannot start
+  // before free_edge (edge 6 of a clearing write). Once egress has been idle with eg_ready high
+  // after the take stopped, nothing taken is left, and no message may start before free_edge.
+  typedef struct {
+    int set_edge;
+    int clear_edge;
+    int free_edge;
+    int drained_edge;
+    int starts;
+  } hold_span_t;
+
+  localparam int NEVER = 32'h7FFF_FFFF;
+  localparam int HOLD_IDLE = 8;
+
+  hold_span_t hold_spans [$];
+  int hold_count = 0;
+  int release_timed = 0;
+  int hold_idle_run = 0;
+  int last_held_edge = -100000;
+
+  // first beat expected after a release, with a message waiting and the packer empty
+  int resume_from = -1;
+  int resume_edge = -1;
+  bit resume_exact = 1'b0;
+
+  // events accepted after the last release, as judged against the bound
+  int release_edge = -1;
+  int release_first_accept = -1;
+  int release_first_latency = -1;
+  int release_worst = 0;
+  int release_checked = 0;
 
   // write channel
   typedef struct {
@@ -409,6 +446,7 @@ module dronero_ore_tb;
   function automatic void on_beat(logic [511:0] data, logic [63:0] side);
     count_beats++;
     last_beat_edge = edge_index;
+    last_transfer_edge = edge_index;
     if (window_start >= 0 && edge_index >= window_start && edge_index < window_end) window_beats++;
     if (current_beat < 0) begin
       int latency;
@@ -420,8 +458,18 @@ module dronero_ore_tb;
       if (latency > latency_max) latency_max = latency;
       if (window_start >= 0 && current_event.accepted >= window_start && current_event.accepted < window_end
           && latency > window_latency) window_latency = latency;
-      if (current_event.bound && last_eg_low_edge < current_event.accepted && !core_in_reset) begin
+      hold_start(current_event.accepted, edge_index);
+      if (current_event.bound && last_eg_low_edge < current_event.accepted && !core_in_reset
+          && hold_judged(current_event.accepted, edge_index)) begin
         latency_checked++;
+        if (release_edge >= 0 && current_event.accepted > release_edge) begin
+          if (release_first_accept < 0) begin
+            release_first_accept = current_event.accepted;
+            release_first_latency = latency;
+          end
+          if (latency > release_worst) release_worst = latency;
+          release_checked++;
+        end
         if (latency > LATENCY_BOUND)
           fail($sformatf("latency %0d cycles for session %0d accepted at edge %0d (bound %0d)",
                          latency, event_session(current_event.data), current_event.accepted, LATENCY_BOUND));
@@ -485,6 +533,111 @@ module dronero_ore_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // egress hold
+
+  function automatic bit hold_open();
+    return hold_spans.size() > 0 && hold_spans[$].clear_edge < 0;
+  endfunction
+
+  function automatic void hold_set(int edge0);
+    hold_span_t span;
+    span.set_edge = edge0;
+    span.clear_edge = -1;
+    span.free_edge = NEVER;
+    span.drained_edge = -1;
+    span.starts = 0;
+    hold_count++;
+    hold_spans.push_back(span);
+    if (hold_spans.size() > 32) void'(hold_spans.pop_front());
+  endfunction
+
+  // a message waits for the release and the packer holds nothing
+  function automatic bit resume_ready(int from_edge);
+    int session;
+    if (core_in_reset || core_sweeping || current_beat >= 0 || eg_valid || accepted_q.size() == 0) return 1'b0;
+    if (hold_idle_run < HOLD_IDLE + edge_index - from_edge) return 1'b0;
+    if (accepted_q[0].accepted > from_edge - EARLIEST_TAKE) return 1'b0;
+    session = event_session(accepted_q[0].data);
+    if (ref_profile[session].mss == 0) return 1'b0;
+    foreach (open_commands[i]) begin
+      if (open_commands[i].session == session) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // clear_edge ends the span for the latency bound, and from_edge starts the resume check
+  function automatic void hold_clear(int clear_edge, int free_edge, int from_edge, int due_edge, bit exact);
+    hold_spans[$].clear_edge = clear_edge;
+    hold_spans[$].free_edge = free_edge;
+    resume_edge = -1;
+    if (resume_ready(from_edge)) begin
+      resume_from = from_edge;
+      resume_edge = due_edge;
+      resume_exact = exact;
+    end
+    release_edge = clear_edge;
+    release_first_accept = -1;
+    release_first_latency = -1;
+    release_worst = 0;
+    release_checked = 0;
+  endfunction
+
+  function automatic bit hold_judged(int accepted, int first_beat);
+    foreach (hold_spans[i]) begin
+      if ((hold_spans[i].clear_edge < 0 || accepted <= hold_spans[i].clear_edge)
+          && first_beat > hold_spans[i].set_edge + HOLD_LAST_TAKE + TAKE_TO_BEAT) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void hold_start(int accepted, int first_beat);
+    foreach (hold_spans[i]) begin
+      if (first_beat < hold_spans[i].set_edge || first_beat >= hold_spans[i].free_edge) continue;
+      if (accepted + EARLIEST_TAKE > hold_spans[i].set_edge + HOLD_LAST_TAKE)
+        fail($sformatf("message of session %0d accepted at edge %0d started at edge %0d, held since edge %0d",
+                       event_session(current_event.data), accepted, first_beat, hold_spans[i].set_edge));
+      else if (hold_spans[i].drained_edge >= 0)
+        fail($sformatf("message of session %0d started at edge %0d while held, after egress went idle at edge %0d",
+                       event_session(current_event.data), first_beat, hold_spans[i].drained_edge));
+      hold_spans[i].starts++;
+    end
+    if (resume_edge >= 0) begin
+      string due;
+      due = resume_exact ? "expected at" : "due by";
+      if (last_eg_low_edge < resume_from
+          && (resume_exact ? first_beat != resume_edge : first_beat > resume_edge))
+        fail($sformatf("first beat after the release at edge %0d came at edge %0d, %s edge %0d",
+                       resume_from, first_beat, due, resume_edge));
+      $display("released at edge %0d: first beat at edge %0d, %s edge %0d", resume_from, first_beat, due, resume_edge);
+      release_timed++;
+      resume_edge = -1;
+    end
+  endfunction
+
+  function automatic void hold_tick();
+    if (!eg_valid && eg_ready && !core_in_reset) hold_idle_run++;
+    else hold_idle_run = 0;
+    foreach (hold_spans[i]) begin
+      if (hold_spans[i].drained_edge < 0 && edge_index < hold_spans[i].free_edge
+          && hold_idle_run >= HOLD_IDLE && edge_index >= hold_spans[i].set_edge + HOLD_LAST_TAKE + HOLD_IDLE)
+        hold_spans[i].drained_edge = edge_index;
+    end
+    if (hold_open() || (hold_spans.size() > 0 && edge_index < hold_spans[$].free_edge)) begin
+      last_held_edge = edge_index;
+
+      // a message once started is sent whole, held or not
+      if (current_beat >= 0 && !core_in_reset && edge_index - last_transfer_edge > 20
+          && edge_index - last_eg_low_edge > 20)
+        fail($sformatf("message of session %0d stopped after beat %0d while held",
+                       event_session(current_event.data), current_beat));
+    end
+    if (resume_edge >= 0 && edge_index > resume_edge && last_eg_low_edge < resume_from && !core_in_reset) begin
+      fail($sformatf("no beat by edge %0d after the release at edge %0d", resume_edge, resume_from));
+      resume_edge = -1;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // AXI4-Lite master
 
   function automatic int stage_index(logic [11:0] addr);
@@ -513,7 +666,7 @@ module dronero_ore_tb;
     write_resp_seen = 1'b0;
     write_command = null;
     write_expect_any = 1'b0;
-    if (stage_index(write_now.addr) >= 0) write_expect = RESP_OKAY;
+    if (stage_index(write_now.addr) >= 0 || word == ADDR_CONTROL) write_expect = RESP_OKAY;
     else if (word == ADDR_COMMAND) begin
       command_record command;
       command = new();
@@ -607,6 +760,10 @@ module dronero_ore_tb;
         if (lanes == 0) lanes = int'(data[3:0]);
         else if (lanes != int'(data[3:0])) fail("CONFIG.LANES changed");
       end
+      ADDR_CONTROL: begin
+        if (data != {31'h0, hold_bit} && !(hold_changed >= ar_edge - 2 && data == {31'h0, hold_before}))
+          fail($sformatf("CONTROL reads %h, expected %h", data, {31'h0, hold_bit}));
+      end
       ADDR_LOAD_PROFILE, ADDR_LOAD_FIRM, ADDR_LOAD_SEQ: begin
         if (data != stage_value[index] && !(stage_changed[index] >= ar_edge - 2 && data == stage_before[index]))
           fail($sformatf("staging register %h reads %h, expected %h", word, data, stage_value[index]));
@@ -632,6 +789,26 @@ module dronero_ore_tb;
     read_resp[read_now.id] = resp;
     read_busy = 1'b0;
     read_progress_edge = edge_index;
+  endfunction
+
+  function automatic void control_written(logic value, int edge0);
+    if (value && !hold_bit) hold_set(edge0);
+    else if (!value && hold_bit) hold_clear(edge0, edge0 + RESUME_FIRST_BEAT, edge0, edge0 + RESUME_FIRST_BEAT, 1'b1);
+    hold_before = hold_bit;
+    hold_changed = edge0;
+    hold_bit = value;
+  endfunction
+
+  // Two synchronizer flops and a synchronous reset clear CONTROL by the third control edge after
+  // the pin falls, and the packer may then take from edge 2 as after a write. An earlier clear is
+  // not ruled out, so any message may start once the pin has fallen.
+  function automatic void control_reset();
+    int cleared;
+    cleared = (clk_ctrl ? edge_index + 1 : edge_index) + 4;
+    if (hold_bit) hold_clear(cleared, edge_index, edge_index, cleared + RESUME_FIRST_BEAT, 1'b0);
+    hold_before = 1'b0;
+    hold_changed = edge_index + AXI_RESET_REACH;
+    hold_bit = 1'b0;
   endfunction
 
   function automatic bit ready_pattern(int mode, logic current_value, int percent);
@@ -707,6 +884,9 @@ module dronero_ore_tb;
       end else if (!write_resp_seen) begin
         write_resp_seen = 1'b1;
         if (write_command != null) write_command.resp_edge = edge_index - 1;
+        // the write took effect at the control edge before this one, where axi_bvalid rose
+        if ({write_now.addr[11:2], 2'b00} == ADDR_CONTROL && write_now.strb[0])
+          control_written(write_now.data[0], edge_index - 2);
       end
       if (axi_bready && write_busy && write_issued) complete_write(axi_bresp);
     end
@@ -831,6 +1011,7 @@ module dronero_ore_tb;
         stage_before[i] = '0;
         stage_changed[i] = edge_index + AXI_RESET_REACH;
       end
+      control_reset();
       if (!read_unknown) read_source = null;
     end
     if (rst_ctrl_n && ctrl_in_reset) begin
@@ -916,6 +1097,7 @@ module dronero_ore_tb;
     prev_eg_data = eg_data;
     prev_eg_side = eg_side;
 
+    hold_tick();
     settle_commands();
     drain_dropped();
     if (accepted_q.size() == 0 && current_beat < 0) hint_suspended = 1'b0;
@@ -923,11 +1105,13 @@ module dronero_ore_tb;
     // progress
     if (accepted_q.size() == 0 && current_beat < 0) last_beat_edge = edge_index;
     if (!core_in_reset && !core_sweeping && (accepted_q.size() > 0 || current_beat >= 0)
-        && edge_index - last_beat_edge > 400 && edge_index - last_eg_low_edge > 400) begin
+        && edge_index - last_beat_edge > 400 && edge_index - last_eg_low_edge > 400
+        && edge_index - last_held_edge > 400) begin
       fail("no beat for 400 cycles with beats owed and eg_ready high");
       last_beat_edge = edge_index;
     end
-    if (!core_in_reset && !core_sweeping && ev_valid && edge_index - last_accept_edge > 3000) begin
+    if (!core_in_reset && !core_sweeping && ev_valid && edge_index - last_accept_edge > 3000
+        && edge_index - last_held_edge > 3000) begin
       fail("no event accepted for 3,000 cycles");
       last_accept_edge = edge_index;
     end
@@ -1121,14 +1305,17 @@ module dronero_ore_tb;
   endtask
 
   task automatic finish_test();
+    logic [31:0] value;
     wait_idle();
     reject_probe();
+    axi_read(ADDR_CONTROL, value);
     read_counters();
     wait_idle();
     if (source_q.size() > 0 || accepted_q.size() > 0 || current_beat >= 0) fail("events left unfinished");
     $display("FIGURE cycles %0d", edge_index);
     $display("checked %0d events against the latency bound, worst %0d cycles; %0d events, %0d beats",
              latency_checked, latency_max, accept_total, count_beats);
+    $display("egress hold set %0d times, %0d releases timed", hold_count, release_timed);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;

@@ -902,8 +902,13 @@
       axi_read(addr + 12'd2, value);
     end
 
+    // CONTROL, unmapped before revision 3, now answers OKAY and keeps bit 0
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    axi_read(ADDR_CONTROL, value);
+    axi_write(ADDR_CONTROL, 32'h0);
+
     // SLVERR: writes to read-only and unmapped, reads of COMMAND and unmapped
-    unmapped = '{12'h008, 12'h00C, 12'h034, 12'h0FC, 12'h11C, 12'h200, 12'h800, 12'hFFC};
+    unmapped = '{12'h00C, 12'h034, 12'h0FC, 12'h11C, 12'h200, 12'h800, 12'hFFC, 12'h038};
     read_only = '{ADDR_ID, ADDR_CONFIG, ADDR_READ_SEQ, ADDR_READ_RING, ADDR_READ_FILL, ADDR_READ_PROFILE,
                   ADDR_READ_FIRM, ADDR_EVENTS, ADDR_MESSAGES, ADDR_BEATS, ADDR_DROPPED, ADDR_STALLS, ADDR_REJECTS};
     foreach (unmapped[i]) begin
@@ -1097,6 +1102,12 @@
             logic [11:0] addr;
             addr = 12'($urandom_range(12'h11F)) & 12'hFFC;
             if (addr != ADDR_COMMAND) axi_write(addr, $urandom(), 4'($urandom_range(15)));
+
+            // a write that set the hold is undone after a while, so the events can drain
+            if (hold_bit) begin
+              step($urandom_range(80));
+              axi_write(ADDR_CONTROL, 32'h0);
+            end
           end
           3: read_session(active[$urandom_range(active.size() - 1)]);
           4: begin

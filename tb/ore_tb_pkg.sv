@@ -7,6 +7,7 @@ package ore_tb_pkg;
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
+  localparam logic [11:0] ADDR_CONTROL = 12'h008;
   localparam logic [11:0] ADDR_LOAD_PROFILE = 12'h010;
   localparam logic [11:0] ADDR_LOAD_FIRM = 12'h014;
   localparam logic [11:0] ADDR_LOAD_SEQ = 12'h018;
@@ -24,12 +25,18 @@ package ore_tb_pkg;
   localparam logic [11:0] ADDR_HINT_MISSES = 12'h114;
   localparam logic [11:0] ADDR_REJECTS = 12'h118;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F52_4502;
+  localparam logic [31:0] ID_VALUE = 32'h4F52_4503;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   localparam int LATENCY_BOUND = 12;
   localparam int TYPE_REJECT = 2;
+
+  // egress hold, in core edges from acceptance or from the edge at which a CONTROL write takes effect
+  localparam int EARLIEST_TAKE = 4;
+  localparam int HOLD_LAST_TAKE = 1;
+  localparam int TAKE_TO_BEAT = 4;
+  localparam int RESUME_FIRST_BEAT = 6;
 
   typedef struct packed {
     logic [31:0] seq;
