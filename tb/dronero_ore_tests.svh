@@ -186,6 +186,199 @@
   endfunction
 
   // ---------------------------------------------------------------------------
+  // egress hold
+
+  task automatic write_control(logic [31:0] data, logic [3:0] strb = 4'hF);
+    axi_write(ADDR_CONTROL, data, strb);
+  endtask
+
+  task automatic expect_control(logic expected, string when);
+    logic [31:0] value;
+    axi_read(ADDR_CONTROL, value);
+    if (value != {31'h0, expected}) fail($sformatf("CONTROL reads %h %s, expected %0d", value, when, expected));
+  endtask
+
+  // CONTROL by itself: bit 0 alone, taken only with wstrb[0], low address bits ignored
+  task automatic control_register_cases();
+    logic [31:0] patterns [6];
+    patterns = '{32'hFFFF_FFFE, 32'h0000_0001, 32'hAAAA_AAAB, 32'h5555_5554, 32'h8000_0001, 32'h0000_0002};
+    foreach (patterns[i]) begin
+      write_control(patterns[i]);
+      expect_control(patterns[i][0], $sformatf("after writing %h", patterns[i]));
+    end
+
+    write_control(32'h0);
+    for (int strb = 0; strb < 16; strb++) begin
+      if (strb[0]) continue;
+      write_control(32'hFFFF_FFFF, 4'(strb));
+      expect_control(1'b0, $sformatf("after writing ones with strobes %b", 4'(strb)));
+    end
+    write_control(32'h1, 4'b0001);
+    expect_control(1'b1, "after writing 1 with strobe 0001");
+    for (int strb = 0; strb < 16; strb++) begin
+      if (strb[0]) continue;
+      write_control(32'h0, 4'(strb));
+      expect_control(1'b1, $sformatf("after writing zero with strobes %b", 4'(strb)));
+    end
+    write_control(32'hFFFF_FFFE, 4'b0001);
+    expect_control(1'b0, "after writing FFFFFFFE with strobe 0001");
+
+    for (int offset = 1; offset < 4; offset++) begin
+      axi_write(ADDR_CONTROL + 12'(offset), 32'(offset % 2));
+      expect_control(1'(offset % 2), $sformatf("after writing %0d at byte %0d", offset % 2, offset));
+    end
+    write_control(32'h0);
+  endtask
+
+  // sessions of 1 to 4 beats, some splitting, for the hold in traffic
+  task automatic hold_sessions(ref int sessions [$]);
+    sessions.delete();
+    for (int b = 0; b < 8; b++) begin
+      for (int r = 0; r < 3; r++) sessions.push_back(spread_session(b, 140 + r));
+    end
+    foreach (sessions[i]) load_session(sessions[i], (i % 3 == 0) ? 130 : (i % 3 == 1) ? 300 : 2047, i % 4,
+                                      24'h401D00 + 24'(i), $urandom());
+  endtask
+
+  // hold set and cleared in traffic, with eg_ready high, toggling and random
+  task automatic hold_traffic();
+    int sessions [$];
+    int modes [3];
+    hold_sessions(sessions);
+    modes = '{READY_HIGH, READY_TOGGLE, READY_RANDOM};
+    eg_ready_percent = 60;
+    for (int k = 0; k < 12; k++) begin
+      eg_ready_mode = modes[k % 3];
+      for (int i = 0; i < 120; i++) push_event(sessions[$urandom_range(sessions.size() - 1)], random_type());
+      step(10 + 7 * k);
+      write_control(32'h1);
+      step(30 + 15 * k);
+      if (k % 4 == 1) read_counters();
+      write_control(32'h0);
+      $display("hold %0d in traffic, eg_ready mode %0d: %0d messages started while held", k, modes[k % 3],
+               hold_spans[$].starts);
+    end
+    eg_ready_mode = READY_HIGH;
+    wait_idle();
+  endtask
+
+  // eg_ready held low from before the setting write until after its response
+  task automatic hold_ready_low();
+    int sessions [$];
+    hold_sessions(sessions);
+    for (int k = 0; k < 8; k++) begin
+      int id;
+      eg_ready_mode = READY_HIGH;
+      for (int i = 0; i < 100; i++) push_event(sessions[$urandom_range(sessions.size() - 1)], random_type());
+      step(20 + k);
+      eg_ready_mode = READY_LOW;
+      step(k % 4);
+      id = write_start(ADDR_CONTROL, 32'h1);
+      wait_write(id);
+      step(3 * k);
+      if (hold_spans[$].starts != 0) fail("bench: a message started with eg_ready low");
+      eg_ready_mode = (k % 2) ? READY_TOGGLE : READY_HIGH;
+      step(40);
+      eg_ready_mode = READY_HIGH;
+      step(30);
+      if (current_beat >= 0) fail("a message taken before the hold was not sent whole");
+      $display("eg_ready low across the set %0d: %0d messages taken before it were sent", k, hold_spans[$].starts);
+      write_control(32'h0);
+    end
+    wait_idle();
+  endtask
+
+  // Split 56-byte fills held and released. Each takes the two beats counted for an event without
+  // the hint, so the backlog estimate has no slack when the hold ends. The estimate stops taking
+  // fills after a few, so in the last two rounds one-beat acks fill the queue while held and the
+  // fills follow the release.
+  task automatic hold_split_queue();
+    int sessions [$];
+    int short_sessions [$];
+    for (int r = 0; r < 6; r++) begin
+      for (int b = 0; b < 8; b++) sessions.push_back(spread_session(b, 200 + r));
+    end
+    for (int r = 0; r < 2; r++) begin
+      for (int b = 0; b < 8; b++) short_sessions.push_back(spread_session(b, 210 + r));
+    end
+    load_group(sessions, 600, 1);
+    load_group(short_sessions, 2047, 0);
+    eg_ready_mode = READY_HIGH;
+    for (int round = 0; round < 6; round++) begin
+      int accepted_at_set;
+      int owed;
+      foreach (sessions[i]) prime_beats(sessions[i], 1, 2);
+      wait_idle();
+      split_count = 0;
+
+      // on an idle block, with the fills already streaming, or behind a queue of acks
+      if (round == 0 || round >= 4) write_control(32'h1);
+      if (round >= 4) foreach (short_sessions[i]) push_event(short_sessions[i], 0);
+      foreach (sessions[i]) push_event(sessions[i], 1);
+      if (round > 0 && round < 4) begin
+        wait_accepts(4 * round);
+        write_control(32'h1);
+      end
+      accepted_at_set = accept_total;
+      step(100 + 100 * round);
+      if ((round == 0 || round >= 4) && accept_total == accepted_at_set)
+        fail("no event accepted while held on an idle block");
+      if (edge_index - last_accept_edge < 60) fail("events still accepted 60 cycles into the hold");
+      owed = 0;
+      foreach (accepted_q[i]) begin
+        if (ref_profile[event_session(accepted_q[i].data)].mss != 0) owed++;
+      end
+      read_counters();
+      write_control(32'h0);
+      wait_idle();
+      $display("split fills held %0d: %0d messages waited; first event after the release at edge %0d, latency %0d; worst %0d over %0d events",
+               round, owed, release_first_accept, release_first_latency, release_worst, release_checked);
+      if (split_count != sessions.size()) fail($sformatf("bench: %0d of %0d held fills split", split_count, sessions.size()));
+      if (release_checked < sessions.size() / 2) fail("too few events judged against the bound after the release");
+      if (release_first_latency > LATENCY_BOUND || release_worst > LATENCY_BOUND)
+        fail($sformatf("latency %0d after the release", release_worst));
+    end
+  endtask
+
+  // rst_core_n leaves the hold set: nothing starts after the sweep until it is cleared
+  task automatic hold_core_reset(int sessions [$]);
+    int beats_after_sweep;
+    eg_ready_mode = READY_HIGH;
+    for (int i = 0; i < 200; i++) push_event(sessions[$urandom_range(sessions.size() - 1)], random_type());
+    step(50);
+    write_control(32'h1);
+    step(30);
+    core_reset();
+    source_q.delete();
+    wait_sweep();
+    expect_control(1'b1, "after the core reset");
+    foreach (sessions[i]) begin
+      if (i % 4 == 0) load_session(sessions[i], 600, 1, 24'hC0EE60, $urandom());
+    end
+    beats_after_sweep = count_beats;
+    for (int i = 0; i < 40; i++) push_event(sessions[4 * $urandom_range(sessions.size() / 4 - 1)], random_type());
+    step(150);
+    if (count_beats != beats_after_sweep) fail("a beat left after the core reset with EGRESS_HOLD set");
+    write_control(32'h0);
+    wait_idle();
+  endtask
+
+  // rst_ctrl_n clears the hold and egress goes on
+  task automatic hold_ctrl_reset(int sessions [$]);
+    for (int k = 0; k < 6; k++) begin
+      eg_ready_mode = (k == 5) ? READY_TOGGLE : READY_HIGH;
+      for (int i = 0; i < 150; i++) push_event(sessions[$urandom_range(sessions.size() - 1)], random_type());
+      step(20 + k);
+      write_control(32'h1);
+      step(60 + 20 * k);
+      ctrl_reset(4 + k % 3);
+      expect_control(1'b0, "after the control reset");
+      eg_ready_mode = READY_HIGH;
+      wait_idle();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   task automatic test_workload();
     logic [31:0] value;
@@ -646,6 +839,10 @@
     wait_idle();
     $display("events checked against the bound after the first stall: %0d", latency_checked - checked_before);
     if (latency_checked - checked_before < 400) fail("too few events checked after the stall");
+
+    hold_traffic();
+    hold_ready_low();
+    hold_split_queue();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -716,6 +913,8 @@
       wait_idle();
       read_session(quiet);
     end
+
+    hold_core_reset(sessions);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -781,6 +980,8 @@
     source_q.delete();
     wait_idle();
     read_counters();
+
+    hold_ctrl_reset(sessions);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -906,6 +1107,7 @@
     axi_write(ADDR_CONTROL, 32'hFFFF_FFFF);
     axi_read(ADDR_CONTROL, value);
     axi_write(ADDR_CONTROL, 32'h0);
+    control_register_cases();
 
     // SLVERR: writes to read-only and unmapped, reads of COMMAND and unmapped
     unmapped = '{12'h00C, 12'h034, 12'h0FC, 12'h11C, 12'h200, 12'h800, 12'hFFC, 12'h038};
@@ -1134,6 +1336,36 @@
         ctrl_reset($urandom_range(4, 6));
         resolve_maybe();
       end
+    end
+    eg_ready_mode = READY_HIGH;
+    bready_mode = READY_HIGH;
+    rready_mode = READY_HIGH;
+    axi_lag = 1'b0;
+    wait_idle();
+
+    random_holds(active);
+  endtask
+
+  // holds at random times in random traffic, a few of them ended by the control reset
+  task automatic random_holds(int active [$]);
+    logic [31:0] value;
+    max_cycles = edge_index + 20000;
+    axi_lag = 1'b1;
+    for (int round = 0; round < 16; round++) begin
+      eg_ready_mode = $urandom_range(2) == 0 ? READY_RANDOM : READY_HIGH;
+      eg_ready_percent = $urandom_range(30, 95);
+      bready_mode = $urandom_range(1) ? READY_RANDOM : READY_HIGH;
+      rready_mode = $urandom_range(1) ? READY_RANDOM : READY_HIGH;
+      for (int i = 0; i < $urandom_range(60, 200); i++)
+        push_event(active[$urandom_range(active.size() - 1)], random_type(), $urandom_range(4) == 0 ? $urandom_range(3) : 0);
+      step($urandom_range(60));
+      axi_write(ADDR_CONTROL, $urandom() | 32'h1, 4'($urandom_range(15)) | 4'b0001);
+      step($urandom_range(150));
+      if ($urandom_range(1)) axi_read(ADDR_CONTROL, value);
+      if ($urandom_range(5) == 0) begin
+        ctrl_reset($urandom_range(4, 6));
+        resolve_maybe();
+      end else axi_write(ADDR_CONTROL, $urandom() & 32'hFFFF_FFFE, 4'($urandom_range(15)) | 4'b0001);
     end
     eg_ready_mode = READY_HIGH;
     bready_mode = READY_HIGH;
