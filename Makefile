@@ -26,7 +26,7 @@ CI_PLACED_DB ?= build/pnr/place.odb
 EARLY_OUT ?= build/signoff/early
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth check-vt model bench xcheck ci FORCE
+.PHONY: all tech synth check-vt model bench hold-mutants xcheck ci FORCE
 
 all: synth gds
 
@@ -85,6 +85,10 @@ model:
 BENCH_OUT ?= build/signoff/bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BENCH_OUT)
+
+# hand mutants of the egress hold, outside CI (about nine minutes at four threads)
+hold-mutants:
+	THREADS=$(THREADS) scripts/hold_mutants.sh
 
 xcheck:
 	scripts/xcheck.sh

@@ -334,6 +334,7 @@ Other targets:
 | `make check-spare-clock` | clock-net metal on M1 and M2 over spares, on a routed database given as `SPARES_DB` |
 | `make check-grid` | the grid's own check: no VDD shape on a VSS shape, a stack on every piece of rail, stack counts and the M3 to M7 track share |
 | `make bench` | the testbench under the sign-off command |
+| `make hold-mutants` | hand mutants of the egress hold (`scripts/hold_mutants.tsv`), each built with the testbench and run on every bench run; fails unless every one is caught (outside CI) |
 | `make model` | the two Murphi models and the funnel's formal proofs (outside CI) |
 | `make gds` | the whole layout of the current netlist in `build/pnr`: floorplan, grid, placement with the spare cells fixed, clock tree, global route, detailed route, timing ECO, fill, final database and GDS (`build/pnr/final.gds`) |
 | `make xcheck` | the four-state run: no control output is unknown after a reset |
