@@ -799,12 +799,13 @@ module dronero_ore_tb;
     hold_bit = value;
   endfunction
 
-  // Two synchronizer flops and a synchronous reset clear CONTROL by the third control edge after
-  // the pin falls, and the packer may then take from edge 2 as after a write. An earlier clear is
-  // not ruled out, so any message may start once the pin has fallen.
+  // The pin reaches the synchronizer within one core period, so the first control edge after this
+  // one catches it at the latest. Two flops and a synchronous reset clear CONTROL two control edges
+  // after that, and the packer may then take from edge 2 as after a write. An earlier clear is not
+  // ruled out, so any message may start once the pin has fallen.
   function automatic void control_reset();
     int cleared;
-    cleared = (clk_ctrl ? edge_index + 1 : edge_index) + 4;
+    cleared = (clk_ctrl ? edge_index + 1 : edge_index + 2) + 4;
     if (hold_bit) hold_clear(cleared, edge_index, edge_index, cleared + RESUME_FIRST_BEAT, 1'b0);
     hold_before = 1'b0;
     hold_changed = edge_index + AXI_RESET_REACH;

@@ -363,14 +363,14 @@
     wait_idle();
   endtask
 
-  // rst_ctrl_n clears the hold and egress goes on
+  // rst_ctrl_n clears the hold and egress goes on, the pin falling in either phase of clk_ctrl
   task automatic hold_ctrl_reset(int sessions [$]);
     for (int k = 0; k < 6; k++) begin
       eg_ready_mode = (k == 5) ? READY_TOGGLE : READY_HIGH;
       for (int i = 0; i < 150; i++) push_event(sessions[$urandom_range(sessions.size() - 1)], random_type());
       step(20 + k);
       write_control(32'h1);
-      step(60 + 20 * k);
+      step(60 + 20 * k + k % 2);
       ctrl_reset(4 + k % 3);
       expect_control(1'b0, "after the control reset");
       eg_ready_mode = READY_HIGH;
