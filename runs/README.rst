@@ -356,3 +356,14 @@ figure. Each run has a record of its own in this folder.
      - 0
      - -
      - spares-02.rst
+   * - bench-rev3
+     - 563042e
+     - testbench, coverage and mutants of revision 3 (egress hold), and 14
+       hand mutants of it, all caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-rev3.rst
