@@ -369,3 +369,14 @@ figure. Each run has a record of its own in this folder.
      - -
      - -
      - scan-checks-rev3.rst
+   * - bench-rev3
+     - 563042e
+     - testbench, coverage and mutants of revision 3 (egress hold), and 14
+       hand mutants of it, all caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-rev3.rst
