@@ -91,6 +91,6 @@ check-spares:
 	ECO_SPARES=$(ECO_SPARES) SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spares.tcl
 
 check-spare-clock:
-	SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spare_clock_metal.tcl
+	ECO_SPARES=$(ECO_SPARES) SPARES_DB=$(SPARES_DB) $(PNR_OPENROAD) scripts/check_spare_clock_metal.tcl
 
 pnr-force:

@@ -51,7 +51,7 @@ signoff:
 	    spares-patch "$(MAKE) check-spares SPARES_DB=$(ECO_DIR)/eco_placed.odb ECO_SPARES=$(ECO_LIST)" \
 	    spares-eco-route "$(MAKE) check-spares SPARES_DB=$(ECO_DIR)/route.odb ECO_SPARES=$(ECO_LIST)" \
 	    spares-final "$(MAKE) check-spares SPARES_DB=$(FINAL_DB) ECO_SPARES=$(ECO_LIST)" \
-	    spare-clock "$(MAKE) check-spare-clock SPARES_DB=$(FINAL_DB)" \
+	    spare-clock "$(MAKE) check-spare-clock SPARES_DB=$(FINAL_DB) ECO_SPARES=$(ECO_LIST)" \
 	    rc-fit "$(MAKE) rc-fit SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json" \
 	    stage-margins "$(MAKE) stage-margins" \
 	    clock-power "$(MAKE) clock-power BASELINE_SIGNOFF=$(SIGNOFF_OUT)" \

@@ -30,6 +30,37 @@ if {$spares == 0} {
   fail "no cell in $database matches $spare_pattern"
 }
 
+# Used spares
+# A used spare flop's own clock net reaches its CLK pin, so a shape of a net
+# that is on one of a used spare's pins does not count over that spare. The
+# list comes from ECO_SPARES (the ECO's used-spare list), if given.
+set own_nets [dict create]
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+  if {![file exists $::env(ECO_SPARES)]} {
+    fail "ECO_SPARES names no file: $::env(ECO_SPARES)"
+  }
+  set channel [open $::env(ECO_SPARES)]
+  set used 0
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match cluster,* $line]} {
+      continue
+    }
+    set name [lindex [split $line ,] 1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "used spare $name of $::env(ECO_SPARES) is not in $database"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set own_nets $name [[$iterm getNet] getName] 1
+      }
+    }
+    incr used
+  }
+  close $channel
+  puts "spare clock metal: [dict size $own_nets] used spares from $::env(ECO_SPARES); their own nets do not count over them"
+}
+
 # Clock nets
 # A net counts as a clock net if it is typed CLOCK or reaches a clock pin of
 # a cell. The spares' own tie nets reach their flops' clock pins and are
@@ -95,7 +126,8 @@ foreach net $clock_nets {
           }
           foreach inst [dict get $spare_tiles "$tx $ty"] {
             set box [$inst getBBox]
-            if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax]} {
+            if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax]
+                && ![dict exists $own_nets [$inst getName] [$net getName]]} {
               dict set over [$inst getName] 1
             }
           }
