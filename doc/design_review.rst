@@ -598,7 +598,13 @@ for each case below.
      - The hold enters the backlog estimate as a stall does (the tail's
        AO21 and bit 0's XNOR take ``stall | hold_core``), and the latency
        bound holds from the first event accepted after the clearing edge.
-     - BENCH_DR35
+     - the bench's egress_stall run: six rounds of split 56-byte messages
+       held and released, every event accepted after the clearing edge held
+       to 12 cycles (runs/bench-rev3.rst); with the backlog's hold term
+       removed, a hand mutant, the run fails at 13 cycles, and the split
+       case alone gave 18. Eight split messages cannot be queued under the
+       hold, since the estimate stops admitting them after five; the queue
+       is filled to eight with one-beat messages in two more rounds
    * - DR-36
      - serious
      - Gating the packer's message start straight from the control flop
@@ -610,7 +616,11 @@ for each case below.
      - A spare ``clk_core`` flop beside the packer samples the bit, and the
        take is gated from it alone, on the disp_ready gate's inputs with
        slack; one more sink and one more chain flop.
-     - RUN_DR36
+     - the release run's setup at SS (signoff-09): the worst paths are
+       release 1.2's own, +8.3 ps; the control-to-core crossing and the
+       gated take pass (runs/eco-05.rst shows the take at -68.2 ps when
+       gated after its gate, trial 1); our clock report with both new sinks
+       meets every target
    * - DR-37
      - moderate
      - With ``eg_ready`` low and three messages already taken by the
@@ -620,7 +630,10 @@ for each case below.
      - The specification bounds what may still start by the messages that
        the packer has already taken, and gives the resume delay in core
        cycles (interface, Egress hold).
-     - BENCH_DR37
+     - the bench's egress_stall run: eight holds with ``eg_ready`` low from
+       before the setting write until after its response; the hold monitor
+       in every run allows no start after edge 1 of a setting write but of
+       messages already taken (runs/bench-rev3.rst)
    * - DR-38
      - moderate
      - A used spare flop keeps the spare name, which the floorplan and scan
@@ -630,4 +643,9 @@ for each case below.
      - The stitch and the scan checks read the committed list of used
        spares and treat a used flop as an ordinary scan flop on its clock's
        chain; unused spares stay off every chain.
-     - RUN_DR38
+     - the floorplan and scan check and the shift simulation read the
+       used-spare list; on a copy of release 1.2's database with a spliced
+       spare flop both pass, and both fail with the flop off its chain or
+       its SE tied (runs/scan-checks-rev3.rst). On the release database
+       (signoff-09) both find ``spare_01_sdfh_0`` on chain 15 and
+       ``spare_30_sdfh_0`` on chain 11 and pass

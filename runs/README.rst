@@ -380,3 +380,15 @@ figure. Each run has a record of its own in this folder.
      - -
      - -
      - bench-rev3.rst
+   * - eco-05
+     - 447a72d
+     - three ECO trials of revision 3 on spare cells, on signoff-08's
+       database; the third passes sign-off's logic, timing, layout and
+       decks groups
+     - +8.3
+     - 0
+     - +4.1
+     - -
+     - 0
+     - 9,639
+     - eco-05.rst
