@@ -29,13 +29,23 @@ run_result() {
   fi
 }
 
+# The wrong-ID run counts as failed only on the ID read itself. A bench that
+# did not build or stopped early fails too, and must not pass this step.
+id_result() {
+  if grep -q '^CTRL FAIL at [0-9]*: read 000: got' "$1" && grep -q '^CTRL FAIL [0-9]* of [0-9]* checks' "$1"; then
+    echo fail
+  else
+    echo "no ID failure"
+  fi
+}
+
 # unit bench, and once with a wrong ID expected, which must fail
 verilator --binary --timing --threads 1 -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module ctrl_tb -Mdir "$out/unit" $unit_sources > "$out/unit_build.log" 2>&1
 timeout 120 "$out/unit/Vctrl_tb" > "$out/unit_verilator.log" 2>&1
 record unit_verilator "$(run_result "$out/unit_verilator.log")" pass
 timeout 120 "$out/unit/Vctrl_tb" +wrong_id > "$out/unit_wrong_id.log" 2>&1
-record unit_wrong_id "$(run_result "$out/unit_wrong_id.log")" fail
+record unit_wrong_id "$(id_result "$out/unit_wrong_id.log")" fail
 
 iverilog -g2012 -s ctrl_tb -o "$out/unit.vvp" $unit_sources > "$out/unit_icarus_build.log" 2>&1
 timeout 300 vvp -n "$out/unit.vvp" > "$out/unit_icarus.log" 2>&1

@@ -51,10 +51,11 @@ module ctrl_tb;
   logic [31:0] stalls;
   logic [31:0] hint_misses;
   logic [31:0] rejects;
+  logic        egress_hold;
 
   int errors = 0;
   int checks = 0;
-  logic [31:0] expected_id = 32'h4F52_4502;
+  logic [31:0] expected_id = 32'h4F52_4503;
 
   ore_ctrl u_ctrl (.*, .clk(clk_ctrl), .rst(rst_ctrl));
 
@@ -179,6 +180,27 @@ module ctrl_tb;
     end
   end
 
+  // The egress hold may change only at the clk_ctrl edge where a write response
+  // rises, which is when a CONTROL write takes effect, or in a control reset.
+  logic hold_before;
+  logic bvalid_before = 1'b0;
+
+  always @(posedge clk_ctrl) begin
+    #1;
+    if (egress_hold !== hold_before && !(axi_bvalid && !bvalid_before) && !rst_ctrl) begin
+      fail($sformatf("egress_hold went %b away from a write response", egress_hold));
+    end
+    hold_before = egress_hold;
+    bvalid_before = axi_bvalid;
+  end
+
+  task automatic expect_hold(input string when, input logic want);
+    checks++;
+    if (egress_hold !== want) begin
+      fail($sformatf("egress_hold %b %s, expected %b", egress_hold, when, want));
+    end
+  endtask
+
   // ready patterns: 0 held high, 1 toggling, 2 random
   int   ready_mode = 0;
   logic ready_phase = 1'b0;
@@ -290,8 +312,8 @@ module ctrl_tb;
 
   task automatic check_outputs_known(input string when);
     checks++;
-    if ((^{axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rdata, axi_rresp, cmd_req}) === 1'bx) begin
-      fail($sformatf("control output unknown %s: %b %b %b %b %b %b %h %b %b", when, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rdata, axi_rresp, cmd_req));
+    if ((^{axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rdata, axi_rresp, cmd_req, egress_hold}) === 1'bx) begin
+      fail($sformatf("control output unknown %s: %b %b %b %b %b %b %h %b %b %b", when, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rdata, axi_rresp, cmd_req, egress_hold));
     end
   endtask
 
@@ -433,6 +455,8 @@ module ctrl_tb;
     section("read-only registers and reset values");
     read_check(12'h000, expected_id, OKAY);
     read_check(12'h004, 32'h0000_0802, OKAY);
+    read_check(12'h008, 32'd0, OKAY);
+    expect_hold("after reset", 1'b0);
     read_check(12'h010, 32'd0, OKAY);
     read_check(12'h014, 32'd0, OKAY);
     read_check(12'h018, 32'd0, OKAY);
@@ -446,7 +470,6 @@ module ctrl_tb;
     // write-only and unmapped reads
     section("write-only and unmapped reads");
     read_check(12'h01C, 32'd0, SLVERR);
-    read_check(12'h008, 32'd0, SLVERR);
     read_check(12'h034, 32'd0, SLVERR);
     read_check(12'h0FC, 32'd0, SLVERR);
     read_check(12'h11C, 32'd0, SLVERR);
@@ -475,6 +498,25 @@ module ctrl_tb;
     read_check(12'h010, 32'h0003_0080, OKAY);
     write_ok(12'h010, 32'h0002_0580, 4'b0110, OKAY);
     read_check(12'h010, 32'h0002_0580, OKAY);
+
+    // CONTROL bit 0 with wstrb[0], OKAY both ways
+    section("CONTROL bit 0 with wstrb[0], OKAY both ways");
+    write_ok(12'h008, 32'hFFFF_FFFF, 4'hF, OKAY);
+    read_check(12'h008, 32'h0000_0001, OKAY);
+    expect_hold("after writing all ones", 1'b1);
+    write_ok(12'h008, 32'h0000_0000, 4'b1110, OKAY);
+    read_check(12'h008, 32'h0000_0001, OKAY);
+    write_ok(12'h008, 32'h0000_0000, 4'b0000, OKAY);
+    read_check(12'h00B, 32'h0000_0001, OKAY);
+    expect_hold("after writes without wstrb[0]", 1'b1);
+    write_ok(12'h00A, 32'hFFFF_FFFE, 4'b0001, OKAY);
+    read_check(12'h008, 32'd0, OKAY);
+    expect_hold("after clearing", 1'b0);
+    write_ok(12'h008, 32'h0000_0001, 4'b0001, OKAY);
+    read_check(12'h008, 32'h0000_0001, OKAY);
+    write_ok(12'h008, 32'hFFFF_FFFE, 4'hF, OKAY);
+    read_check(12'h008, 32'd0, OKAY);
+    expect_hold("after writing bit 0 low", 1'b0);
 
     // writes to read-only and unmapped addresses change nothing
     section("writes to read-only and unmapped addresses change nothing");
@@ -726,11 +768,16 @@ module ctrl_tb;
     expect32("rejects after writes", rejects, model_counts[6]);
     read_check(12'h118, model_counts[6], OKAY);
 
-    // control reset leaves the counters, core reset clears them
-    section("control reset leaves the counters, core reset clears them");
+    // control reset leaves the counters and clears CONTROL, core reset clears them and keeps CONTROL
+    section("control reset leaves the counters and clears CONTROL, core reset clears them and keeps CONTROL");
+    write_ok(12'h008, 32'h0000_0001, 4'h1, OKAY);
+    expect_hold("before control reset", 1'b1);
     data = events;
     reset_ctrl(4);
     expect32("events after control reset", events, data);
+    expect_hold("after control reset", 1'b0);
+    read_check(12'h008, 32'd0, OKAY);
+    write_ok(12'h008, 32'h0000_0001, 4'h1, OKAY);
     @(posedge clk_core);
     #100 rst_core = 1'b1;
     core_busy = 1'b1;
@@ -740,6 +787,8 @@ module ctrl_tb;
     for (int k = 0; k < 7; k++) begin
       expect32($sformatf("counter %0d after core reset", k), counter_value(k), 32'd0);
     end
+    expect_hold("after core reset", 1'b1);
+    read_check(12'h008, 32'h0000_0001, OKAY);
 
     // wrap at 2^32
     section("wrap at 2^32");

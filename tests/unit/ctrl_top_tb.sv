@@ -158,6 +158,14 @@ module ctrl_top_tb;
     end
   endtask
 
+  task automatic read_okay(input logic [11:0] addr, input logic [31:0] want);
+    read_check(addr, want);
+    checks++;
+    if (last_rresp !== OKAY) begin
+      fail($sformatf("read %03h: rresp %0d, expected %0d", addr, last_rresp, OKAY));
+    end
+  endtask
+
   task automatic wait_ready;
     while (!axi_awready) begin
       @(posedge clk_ctrl);
@@ -217,7 +225,8 @@ module ctrl_top_tb;
     end
     wait_ready;
     check_known("after the sweep");
-    read_check(12'h000, 32'h4F52_4502);
+    read_check(12'h000, 32'h4F52_4503);
+    read_okay(12'h008, 32'd0);
 
     // load session 100, then read it back
     write_ok(12'h010, {12'd0, 4'd1, 5'd0, 11'd1460}, OKAY);
@@ -270,7 +279,8 @@ module ctrl_top_tb;
     write_ok(12'h01C, 32'h8000_0064, OKAY);
     read_check(12'h02C, {12'd0, 4'd1, 5'd0, 11'd1460});
 
-    // core reset alone during a command answers SLVERR and closes the port
+    // core reset alone during a command answers SLVERR and closes the port, and keeps CONTROL
+    write_ok(12'h008, 32'h0000_0001, OKAY);
     write_ok(12'h010, {12'd0, 4'd2, 5'd0, 11'd536}, OKAY);
     fork
       write_ok(12'h01C, 32'd200, SLVERR);
@@ -285,12 +295,13 @@ module ctrl_top_tb;
     join
     check_known("after core reset");
     wait_ready;
+    read_okay(12'h008, 32'h0000_0001);
     read_check(12'h100, 32'd0);
     write_ok(12'h01C, 32'h8000_0064, OKAY);
     read_check(12'h020, 32'd0);
     read_check(12'h02C, 32'd0);
 
-    // control reset alone in the middle of a command, then the next command
+    // control reset alone in the middle of a command, which also clears CONTROL
     write_ok(12'h018, 32'd77, OKAY);
     axi_awvalid = 1'b1;
     axi_awaddr = 12'h01C;
@@ -309,6 +320,7 @@ module ctrl_top_tb;
       fail("response after control reset");
     end
     read_check(12'h018, 32'd0);
+    read_okay(12'h008, 32'd0);
 
     // the cut load of session 300 is either whole or absent
     write_ok(12'h01C, 32'h8000_012C, OKAY);
