@@ -14,6 +14,8 @@ module emit_tb;
   logic [511:0] eg_data;
   logic [63:0]  eg_side;
   logic         stall;
+  logic         egress_hold = 1'b0;
+  logic         hold_core;
   logic         count_beat;
   logic         count_message;
 
@@ -120,6 +122,11 @@ module emit_tb;
   int           beats_owed = 0;
   int           inject_at = -1;
   logic         exact_latency = 1'b1;
+  logic         hold_seen = 1'b0;
+  longint       last_take = -1;
+  logic         beat_waiting = 1'b0;
+  logic [511:0] waiting_data;
+  logic [63:0]  waiting_side;
 
   task automatic expect_beat(input dispatch_t d, input logic [1023:0] m, input int position, input int first_lane, input int count,
                              input logic seg_start, input logic seg_end);
@@ -222,7 +229,33 @@ module emit_tb;
       expect_message(disp);
       expected_first.push_back(cycle + 4);
       messages_taken++;
+      last_take = cycle;
     end
+
+    // Egress hold
+    // hold_core is the bit one core cycle late, and no message may be taken
+    // while it is high. Counted from the edge at which the bit changes, that
+    // allows a take at edge 1 after a set and none again before edge 2 after
+    // the clear.
+    if (!rst && hold_core !== hold_seen) begin
+      $display("ERROR cycle %0d: hold_core %b with the bit %b a cycle earlier", cycle, hold_core, hold_seen);
+      errors++;
+    end
+    if (disp_taken && (hold_core || hold_seen)) begin
+      $display("ERROR cycle %0d: message taken while held", cycle);
+      errors++;
+    end
+    hold_seen <= egress_hold;
+
+    // A beat on the port stays as it is until it is transferred
+    if (!rst && beat_waiting && !(eg_valid && eg_data === waiting_data && eg_side === waiting_side)) begin
+      $display("ERROR cycle %0d: beat withdrawn or changed before eg_ready", cycle);
+      errors++;
+    end
+    beat_waiting <= !rst && eg_valid && !eg_ready;
+    waiting_data <= eg_data;
+    waiting_side <= eg_side;
+
     if (!rst && eg_valid && eg_ready) begin
       beats_seen++;
       if (expected_data.size() == 0) begin
@@ -253,9 +286,9 @@ module emit_tb;
     end
     // Icarus misreads $isunknown of one wide concatenation, so each output is checked alone
     if (!rst && ($isunknown(disp_ready) || $isunknown(eg_valid) || $isunknown(eg_data) || $isunknown(eg_side)
-                 || $isunknown(stall) || $isunknown(count_beat) || $isunknown(count_message))) begin
-      $display("ERROR cycle %0d: unknown output, ready %b valid %b stall %b counts %b%b side %h", cycle,
-               disp_ready, eg_valid, stall, count_beat, count_message, eg_side);
+                 || $isunknown(stall) || $isunknown(count_beat) || $isunknown(count_message) || $isunknown(hold_core))) begin
+      $display("ERROR cycle %0d: unknown output, ready %b valid %b stall %b counts %b%b hold %b side %h", cycle,
+               disp_ready, eg_valid, stall, count_beat, count_message, hold_core, eg_side);
       errors++;
     end
   end
@@ -373,6 +406,54 @@ module emit_tb;
     $display("reset with port held: %0d messages, %0d beats, %0d errors", messages_taken, beats_seen, errors);
   endtask
 
+  // Egress hold set at a different point of a message stream in each round,
+  // kept until the taken messages have left, then cleared with a message
+  // waiting. Odd rounds hold with eg_ready random.
+  task automatic hold_cases(input int rounds);
+    int owed_at_sets;
+    owed_at_sets = 0;
+    for (int round = 0; round < rounds; round++) begin
+      int     taken_at_set;
+      longint clear_at;
+
+      ready_mode = (round % 2 == 0) ? 0 : 2;
+      exact_latency = (ready_mode == 0);
+      valid_percent = 100;
+      random_mix(60);
+      repeat (3 * round + 2) @(negedge clk);
+      egress_hold = 1'b1;
+      taken_at_set = messages_taken;
+      owed_at_sets += expected_data.size();
+      repeat (60) @(negedge clk);
+      if (messages_taken > taken_at_set + 1) begin
+        $display("ERROR round %0d: %0d messages taken after the set", round, messages_taken - taken_at_set);
+        errors++;
+      end
+      if (expected_data.size() != 0 || eg_valid) begin
+        $display("ERROR round %0d: %0d beats of taken messages still owed while held", round, expected_data.size());
+        errors++;
+      end
+      if (!disp_valid) begin
+        $display("ERROR round %0d: no message waiting at the clear", round);
+        errors++;
+      end
+
+      ready_mode = 0;
+      repeat (2) @(negedge clk);
+      exact_latency = 1'b1;
+      egress_hold = 1'b0;
+      clear_at = cycle;
+      repeat (2) @(negedge clk);
+      if (last_take != clear_at + 1) begin
+        $display("ERROR round %0d: first take after the clear at cycle %0d, expected %0d", round, last_take, clear_at + 1);
+        errors++;
+      end
+      drain();
+    end
+    $display("hold: %0d rounds, %0d beats owed at the sets, %0d messages, %0d beats, %0d errors", rounds, owed_at_sets,
+             messages_taken, beats_seen, errors);
+  endtask
+
   task automatic finish();
     $display("total: %0d messages, %0d beats, %0d errors", messages_taken, beats_seen, errors);
     if (errors == 0) begin
@@ -407,6 +488,7 @@ module emit_tb;
 
     // Short run for the four-state simulator
     if ($test$plusargs("short")) begin
+      hold_cases(2);
       reset_held();
       finish();
     end
@@ -442,6 +524,7 @@ module emit_tb;
       $display("ready mode %0d: %0d messages, %0d beats, %0d errors", mode, messages_taken, beats_seen, errors);
     end
 
+    hold_cases(8);
     reset_held();
     finish();
   end
