@@ -10,14 +10,18 @@ rtl="rtl/ore_pkg.sv rtl/ore_icg.sv rtl/ore_seq.sv rtl/ore_write_buffer.sv rtl/or
 models="tb/models/fakeram_256x64.v tb/models/fakeram7_2048x39.v tests/unit/seq_icg_model.v"
 status=0
 
+# A run fails only on the bench's own verdict. One that timed out or never
+# started gives none, which counts against it whatever was expected.
 check() {
   local name=$1
   local want=$2
   local log=$3
   if grep -q '^PASS' "$log" && ! grep -q '^FAIL' "$log"; then
     got=pass
-  else
+  elif grep -q '^FAIL: [0-9]* errors' "$log"; then
     got=fail
+  else
+    got="no verdict"
   fi
   echo "$name: $got (expected $want)"
   if [ "$got" != "$want" ]; then
