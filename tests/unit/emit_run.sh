@@ -31,7 +31,7 @@ status=0
 
 for name in lanes2 lanes1; do
   "$out/obj_$name/emit_tb" +verilator+seed+7 > "$out/run_$name.log" || true
-  grep -E '^(directed|rate|ready|hold|reset|total|ERROR)' "$out/run_$name.log" | head -n 20
+  grep -m 20 -E '^(directed|rate|ready|hold|reset|total|ERROR)' "$out/run_$name.log" || true
   grep -q '^PASS' "$out/run_$name.log" || status=1
 done
 
@@ -47,7 +47,7 @@ fi
 # Four-state run
 iverilog -g2012 -o "$out/emit_tb.vvp" "$root/rtl/ore_pkg.sv" $model $rtl $bench 2> "$out/build_icarus.log"
 vvp -n "$out/emit_tb.vvp" +short > "$out/run_icarus.log" || true
-grep -E '^(directed|hold|reset|total|ERROR)' "$out/run_icarus.log" | head -n 20
+grep -m 20 -E '^(directed|hold|reset|total|ERROR)' "$out/run_icarus.log" || true
 grep -q '^PASS' "$out/run_icarus.log" || status=1
 
 # Generic synthesis, with the clock gate cell as a black box from the library

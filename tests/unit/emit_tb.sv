@@ -408,10 +408,13 @@ module emit_tb;
 
   // Egress hold set at a different point of a message stream in each round,
   // kept until the taken messages have left, then cleared with a message
-  // waiting. Odd rounds hold with eg_ready random.
+  // waiting. Odd rounds set it with a beat waiting on the port and eg_ready
+  // held low, and go on with eg_ready random.
   task automatic hold_cases(input int rounds);
     int owed_at_sets;
+    int waiting_at_sets;
     owed_at_sets = 0;
+    waiting_at_sets = 0;
     for (int round = 0; round < rounds; round++) begin
       int     taken_at_set;
       longint clear_at;
@@ -421,10 +424,23 @@ module emit_tb;
       valid_percent = 100;
       random_mix(60);
       repeat (3 * round + 2) @(negedge clk);
+      if (round % 2 == 1) begin
+        force eg_ready = 1'b0;
+        repeat (2) @(negedge clk);
+        if (!eg_valid) begin
+          $display("ERROR round %0d: no beat waiting on the port at the set", round);
+          errors++;
+        end
+        waiting_at_sets++;
+      end
       egress_hold = 1'b1;
       taken_at_set = messages_taken;
       owed_at_sets += expected_data.size();
-      repeat (60) @(negedge clk);
+      repeat (8) @(negedge clk);
+      if (round % 2 == 1) begin
+        release eg_ready;
+      end
+      repeat (52) @(negedge clk);
       if (messages_taken > taken_at_set + 1) begin
         $display("ERROR round %0d: %0d messages taken after the set", round, messages_taken - taken_at_set);
         errors++;
@@ -445,13 +461,14 @@ module emit_tb;
       clear_at = cycle;
       repeat (2) @(negedge clk);
       if (last_take != clear_at + 1) begin
-        $display("ERROR round %0d: first take after the clear at cycle %0d, expected %0d", round, last_take, clear_at + 1);
+        $display("ERROR round %0d: take expected at cycle %0d, edge 2 of the clear, last take at cycle %0d", round,
+                 clear_at + 1, last_take);
         errors++;
       end
       drain();
     end
-    $display("hold: %0d rounds, %0d beats owed at the sets, %0d messages, %0d beats, %0d errors", rounds, owed_at_sets,
-             messages_taken, beats_seen, errors);
+    $display("hold: %0d rounds, %0d beats owed at the sets, %0d sets with a beat waiting on the port, %0d messages, %0d beats, %0d errors",
+             rounds, owed_at_sets, waiting_at_sets, messages_taken, beats_seen, errors);
   endtask
 
   task automatic finish();
