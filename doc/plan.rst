@@ -889,12 +889,13 @@ The proof is a miter of two packers fed by the same inputs. One has the
 original funnel. In the other, every fill byte of the edge branch (255 bytes
 over the eight stages) takes a free value in every cycle, which covers this
 mutant at any of the edge multiplexers and any other value of the constant.
-Every packer output (``disp_ready``, ``take``, ``sp_valid``, ``sp_data``,
-``sp_side`` and ``sp_ring_carry``) must match from the first clock edge on. The
-logic after the packer is the same in both designs, so equal packer outputs
-give equal ports. The clock gates use the behavioural model of the unit tests
-under ``multiclock``, and the clock is left free. The lane messages, the fill,
-split and segment-end fields, ``space`` and ``lane_busy`` are free as well.
+Every packer output (``hold_core``, ``disp_ready``, ``take``, ``sp_valid``,
+``sp_data``, ``sp_side`` and ``sp_ring_carry``) must match from the first clock
+edge on. The logic after the packer is the same in both designs, so equal
+packer outputs give equal ports. The clock gates use the behavioural model of
+the unit tests under ``multiclock``, and the clock is left free. The lane
+messages, the fill, split and segment-end fields, ``space``, ``lane_busy`` and
+the egress hold bit (one input shared by both packers) are free as well.
 Four assumptions remain.
 
 .. list-table::

@@ -6,6 +6,7 @@ module packer_miter
   input  logic                     rst,
   input  logic                     scan_en,
   input  logic                     space,
+  input  logic                     egress_hold,
   input  logic                     disp_valid,
   input  logic [10:0]              disp_session,
   input  logic [1:0]               disp_type,
@@ -25,12 +26,15 @@ module packer_miter
   logic [511:0]     gold_data, mutant_data;
   side_t            gold_side, mutant_side;
   logic             gold_carry, mutant_carry;
+  logic             gold_hold, mutant_hold;
 
   ore_packer u_gold (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .space(space),
+    .egress_hold(egress_hold),
+    .hold_core(gold_hold),
     .disp_valid(disp_valid),
     .disp_session(disp_session),
     .disp_type(disp_type),
@@ -55,6 +59,8 @@ module packer_miter
     .rst(rst),
     .scan_en(scan_en),
     .space(space),
+    .egress_hold(egress_hold),
+    .hold_core(mutant_hold),
     .disp_valid(disp_valid),
     .disp_session(disp_session),
     .disp_type(disp_type),
@@ -127,6 +133,7 @@ module packer_miter
   // Every packer output
   always_comb begin
     if (started) begin
+      assert (mutant_hold == gold_hold);
       assert (mutant_ready == gold_ready);
       assert (mutant_take == gold_take);
       assert (mutant_valid == gold_valid);
