@@ -380,3 +380,15 @@ figure. Each run has a record of its own in this folder.
      - -
      - -
      - bench-rev3.rst
+   * - units-rev3
+     - de9be7c, 452a569
+     - unit benches of ctrl, emit and seq, the packer and UP proofs and the
+       Murphi models on revision 3, before and after their update, and 16
+       bad copies (each fails)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - units-rev3.rst
