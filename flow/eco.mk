@@ -28,7 +28,7 @@ ECO_OPENROAD = $(ECO_ENV) openroad -exit -no_splash -threads $(PNR_THREADS)
 
 # Patch on spares
 $(eval $(call pnr_hash,patch,$(PNR_COMMON) flow/lib/spares.tcl flow/$(PNR_BLOCK)/spares.tcl flow/$(PNR_BLOCK)/spares.csv \
-  flow/lib/eco_spares.tcl scripts/scan_chains.tcl $(ECO_PATCH) $(ECO_LIST),$(ECO_DIR)))
+  flow/lib/eco_spares.tcl scripts/scan_chains.tcl scripts/eco_spares.tcl $(ECO_PATCH) $(ECO_LIST),$(ECO_DIR)))
 
 $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt &: $(START_DB) $(ECO_DIR)/patch.hash
 	$(call backend_run,patch,ECO_START=$(START_DB) ECO_PATCH=$(ECO_PATCH) ECO_LIST=$(ECO_LIST) \
