@@ -1,6 +1,6 @@
 name,figure,value
 dronero_ore,bench_beats_per_kcycle,1000
-dronero_ore,bench_cycles,8326
+dronero_ore,bench_cycles,8334
 dronero_ore,bench_events_per_kcycle,1000
 dronero_ore,bench_lanes,2
 dronero_ore,bench_latency_cycles,8
@@ -12,12 +12,12 @@ dronero_ore,die_area_um2,32838.4
 dronero_ore,event_rate_margin,0
 dronero_ore,excepted_endpoints,8
 dronero_ore,exceptions,6
-dronero_ore,hold_slack_ns,0.004144
+dronero_ore,hold_slack_ns,0.004087
 dronero_ore,max_delays_ns,1.176
 dronero_ore,outline_aspect,1.59639
 dronero_ore,period_ns,1.176
-dronero_ore,power_mw,79.4585
-dronero_ore,setup_slack_ns,0.00834
-dronero_ore,synth_cells,52984
-dronero_ore,timed_endpoints,55766
-dronero_ore,wire_length_um,647977
+dronero_ore,power_mw,79.4668
+dronero_ore,setup_slack_ns,0.008327
+dronero_ore,synth_cells,52899
+dronero_ore,timed_endpoints,55774
+dronero_ore,wire_length_um,649783
