@@ -9,27 +9,32 @@ beats with a ones'-complement sum for the offload block. It is one flat ASAP7
 block, `dronero_ore`, at 850 MHz, with eight 256x64 record SRAMs, one 2048x39
 profile SRAM and an AXI4-Lite control port.
 
-Release 1.2 (commit cf17d16) is the latest release and is signed off: its
-release run signoff-08 ended SIGNOFF PASS with the locked testbench judged.
-It is revision 2, the function of release 1.1, laid out anew by the whole
-flow from its RTL, with the project's own clock trunk, 61% less hold-cell
-area, 660 spare cells and a build that repeats byte for byte. The
-figures below come from that run unless another is named. Two of its
-targets stay open: clock metal over spare cells and the layer RC fit
-(signoff/pending).
+Release 1.3 (commit 62831ac) is the latest release and is signed off: its
+release run signoff-09 ended SIGNOFF PASS with `frozen`, `equiv` and `lock`
+judged. It is revision 3 of the function, which adds the egress hold
+(`CONTROL.EGRESS_HOLD` at 0x008, `ID` 0x4F524503), made as a metal-only ECO
+on release 1.2's layout with 36 of its spare cells: no cell was added,
+removed, resized or moved, and 98 nets were rerouted on M1 to M7. The
+figures below come from that run unless another is named. Two targets stay
+open from release 1.2's layout, which a metal-only change keeps: clock metal
+over spare cells and the layer RC fit (signoff/pending).
 
-![Dronero-ORE layout, release 1.2](doc/img/layout_release_1_2.png)
+![Dronero-ORE layout, release 1.3](doc/img/layout_release_1_3.png)
 
-The layout of release 1.2, drawn from its GDS and DEF by
-`scripts/gds_png.py` (`make picture` on signoff-08's build, commit cf17d16):
-the die and core outlines, each macro outlined and named with a mark at its
-origin corner, the standard-cell rows, the placement blockages, the pins as
-ticks on the die edge, and the signal metal M2 to M7 as muted density per
-layer, with the power straps faint. The die is 143.424 by 228.96 um: the two
-bank columns either side of the sequencer channel, the tall profile SRAM,
-and the packer on the east edge. Release 1.1's picture is
-`doc/img/layout_routed.png`; the drop maps of both rails are release 1.0's,
-`doc/img/drop_vdd.png` and `doc/img/drop_vss.png`.
+The layout of release 1.3, drawn from its GDS and DEF by
+`scripts/gds_png.py` (`make picture-eco` on signoff-09's build, commit
+62831ac): the die and core outlines, each macro outlined and named, the
+standard-cell rows, the pins as ticks on the die edge and the signal metal
+M2 to M7 as muted density per layer, with the clk_core trunk's wires in dark
+green and its 32 tap buffers as yellow marks, the 33 spare clusters (used
+cells orange, unused grey, clusters with used cells numbered) and the ECO's
+98 rerouted nets in magenta (two of them, tie nets left with no load, have
+no wire). The die is 143.424 by 228.96 um: the two bank
+columns either side of the sequencer channel, the tall profile SRAM, and the
+packer on the east edge. Release 1.2's picture is
+`doc/img/layout_release_1_2.png`, release 1.1's `doc/img/layout_routed.png`;
+the drop maps of both rails are release 1.0's, `doc/img/drop_vdd.png` and
+`doc/img/drop_vss.png`.
 
 ## Releases
 
@@ -37,22 +42,88 @@ Each release is named by its commit on main and stays buildable from it.
 
 | release | commit | what it contains | built by | sign-off | run |
 |---|---|---|---|---|---|
-| 1.2 (latest) | cf17d16 | revision 2 laid out anew by the whole flow: own clk_core trunk with taps, tree drivers sized at the tree stage and again on global-route wires, no leaf pads, hold repaired by class, scan chains ordered by clock arrival within a leaf, 660 spare cells in 33 clusters, placement without the mirroring pass | `make gds` and `make signoff` at cf17d16, no root or fixed path | SIGNOFF PASS | signoff-08 |
+| 1.3 (latest) | 62831ac | revision 3 (`CONTROL.EGRESS_HOLD`, `ID` revision 3) as a metal-only ECO on release 1.2's final database: 34 spare gates and 2 spare flops from 7 clusters, chosen by distance, the flops spliced into their clocks' nearest chains; one plain route round of 98 nets on M1 to M7 | `make gds` and `make signoff` at 62831ac, which rebuild release 1.2 from cf17d16 by its own flow in `build/release-1.2` (no root or fixed path) and run the ECO on it | SIGNOFF PASS | signoff-09 |
+| 1.2 | cf17d16 | revision 2 laid out anew by the whole flow: own clk_core trunk with taps, tree drivers sized at the tree stage and again on global-route wires, no leaf pads, hold repaired by class, scan chains ordered by clock arrival within a leaf, 660 spare cells in 33 clusters, placement without the mirroring pass | `make gds` and `make signoff` at cf17d16, no root or fixed path | SIGNOFF PASS | signoff-08 |
 | 1.1 | 0adacab | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database, routed as one plain round with every wire regular; timing models with early and late arcs | `make gds` and `make signoff` at 0adacab, which rebuild release 1.0 from 3ffa559 under a private mount | SIGNOFF PASS | signoff-07 |
 | 1.1 candidate | 8024678 | the same ECO with its route holding other wires as special wiring; not a release | `make signoff` at 8024678 | SIGNOFF FAIL (routing, drc) | signoff-06 |
 | 1.0 | 3ffa559 | the first release | `make gds` at 3ffa559 | SIGNOFF PASS | signoff-05 |
 
-Main after release 1.2 adds two block settings against clock metal over
-spare cells, both off (runs/spares-02.rst): a clean build of f583a3f gave
-release 1.2's databases byte for byte through global route. Release 1.2
-builds with no root, mount or fixed path: two clean builds of cf17d16 at
-eight threads gave the same databases byte for byte at every
-stage and GDS files that differ only in their date stamps
-(runs/signoff-08.rst). Building release 1.1 needs root or the capability to
-mount. Release 1.0 is
-rebuilt under a private mount at a fixed path because its placer mirrors cells
-in an order that follows memory addresses (runs/eco-03.rst). The ECO stages
-are in commit 0adacab only.
+Release 1.3 is built from release 1.2: `make gds` at 62831ac extracts
+commit cf17d16 with `git archive` into `build/release-1.2/src`, builds its
+layout there with its own make at eight threads, and runs the ECO on that
+final database. In the release run the rebuild matched signoff-08's build
+byte for byte at every stage but global route, whose database stores the
+same DEF and guides in another order, and the final database and its GDS
+(but for the GDS's date stamps) were the same (runs/release-1.3/
+compare_start.txt); a trial rebuild matched at every stage
+(`make compare-start`, runs/eco-05.rst). Release 1.2 builds at cf17d16 with no root, mount or fixed
+path: two clean builds at eight threads gave the same databases byte for
+byte at every stage and GDS files that differ only in their date stamps
+(runs/signoff-08.rst). Main after release 1.2 added two block settings
+against clock metal over spare cells, both off (runs/spares-02.rst); from
+release 1.3 on, `make layout-gds` lays the current netlist out by the whole
+flow, and `make gds` builds the ECO. Building release 1.1 needs root or the
+capability to mount. Release 1.0 is rebuilt under a private mount at a fixed
+path because its placer mirrors cells in an order that follows memory
+addresses (runs/eco-03.rst). Release 1.1's ECO stages are in commit 0adacab
+only.
+
+## Release 1.3
+
+* Commit 62831ac. `make signoff THREADS=8 SIGNOFF_ARGS=--record` ran once in
+  a clean clone of it, with the locked copy beside it and an empty build
+  folder, on 2026-12-27 from 08:49 to 11:00 UTC (runs/signoff-09.rst).
+* Verdict: `SIGNOFF PASS dronero_ore: 29 passed; not applicable: antenna,
+  rebuilt, levels, faults, record`, with `frozen`, `equiv` and `lock`
+  passed. `make signoff` itself ended with 21 of its 23 steps passed: the
+  count of clock metal over spare cells and the layer RC fit failed, as in
+  release 1.2, and both are listed in signoff/pending.
+* `make views` in the same clone built every hand-off view from the ECO's
+  database into `build/eco/views`, and each passed its check (models within
+  2.0 ps of flat timing at every corner; worst +0.7 ps at SS).
+* Function: revision 3 (doc/interface.rst, Egress hold). `CONTROL[0]` is a
+  `clk_ctrl` flop beside the control registers, cleared by `rst_ctrl_n`; a
+  `clk_core` flop beside the packer samples it, and that flop alone holds
+  back the packer's take; the hold keeps the backlog estimate from counting
+  down, as a stall does. Reads and writes of 0x008 answer OKAY. The bench
+  gained the hold's cases and a hold monitor in every run; 14 hand mutants
+  of the new logic are all caught (runs/bench-rev3.rst).
+* Layout: release 1.2's final database, rebuilt from cf17d16, with the
+  patch of `flow/dronero_ore/rev3_patch.tcl` mapped onto the nearest free
+  spare of each gate's function (`flow/lib/eco_spares.tcl`), listed by
+  cluster in `flow/dronero_ore/eco_spares.csv`: clusters 00 (11 used), 01
+  (11), 06 (8), 09 (1), 12 (1), 18 (1) and 30 (3). Spares under clock metal
+  on M1 or M2 were left out, so none of the 57 of the pending row is used.
+  The control flop is `spare_01_sdfh_0` on leaf `clknet_leaf_6_clk_ctrl`,
+  spliced into chain 15 (now 359 flops); the core flop is `spare_30_sdfh_0`
+  on leaf `clknet_leaf_13_clk_core_trunk_68_net`, spliced into chain 11.
+  The hold enters the packer's take and the backlog's tail on gate inputs
+  with slack, each through one AO22; the control flop reaches the core flop
+  through an INVx4 and two BUFx4 spares. The route is release 1.1's plain
+  round: the changed nets lose their wires, one detailed route runs over the
+  die, every wire stays regular, and no clock wire changed but on the two
+  leaf nets that gained a sink (runs/eco-05.rst).
+* Sign-off's `[frozen]` keeps ports, placement, base layers, pins, pin
+  order, outline, M8, V7, M9 and V8, and the clock tree but for the two used
+  spare flops, which are listed with their reason.
+
+| figure | target | release 1.2 (signoff-08, cf17d16) | release 1.3 (signoff-09, 62831ac) |
+|---|---|---|---|
+| sign-off's `frozen` | passes with the keep list; cells added, removed, resized and moved all 0 | not judged (a new layout) | passes; 0, 0, 0 and 0; 98 nets rerouted |
+| `equiv`, `rtl` | pass against revision 3 | pass against revision 2 | pass against revision 3 (12,687 registers, 619 outputs) |
+| spares | used count by cluster; unused ones unchanged at every ECO stage | 660, none used | 36 used in 7 clusters (00: 11, 01: 11, 06: 8, 09: 1, 12: 1, 18: 1, 30: 3); 558 unused and 66 tie cells unchanged at the patch, route and final stages |
+| setup and hold WNS, every corner and mode | 0 ps | +8.3 / +4.1 ps | +8.3 / +4.1 ps |
+| our clock report at SS | 60 ps at every tree pin; clk_core 350 and clk_ctrl 420 within 15 ps; skew 80 ps at every corner | 56.7 ps; 344.9, 428.0; skew 44.7, 34.0, 33.7 | 57.0 ps, 0 pins over; 345.2, 429.0; skew 44.9, 34.0, 33.7 |
+| drop, SLVT, DRC, LVS, routing | 3% per rail, 25%, clean | VDD 1.50%, VSS 1.39%; 0.5%; clean | VDD 1.50%, VSS 1.39%; 0.5%; clean |
+| bench figures and latency, bit clear | as release 1.2, and the new cases | 16 of 16, 8 cycles | 16 of 16, 8 cycles; the revision 3 cases pass |
+| scan | every chain shifts, the two used flops on their chains | 16 chains | 16 chains; chain 15 (clk_ctrl) 359 flops and chain 11 (clk_core) 824, each with its used flop |
+| `power_mw` at TT | given | 79.46 | 79.47 |
+
+Open at release: clock metal over spares (63 shapes over 57 spares of
+release 1.2's placement, none of them used; runs/spares-02.rst has the
+settings that would cut them in a new layout) and the layer RC fit
+(55.3% against 90%), both from release 1.2's layout; the trunk
+routes on M4 and M5 rather than M6 and M7.
 
 ## Release 1.2
 
@@ -246,41 +317,47 @@ but the insertion drift and detailed routing with it are not measured).
 
 ## Targets and measured results
 
-Figures are from the release 1.2 run (runs/signoff-08.rst, commit cf17d16)
+Figures are from the release 1.3 run (runs/signoff-09.rst, commit 62831ac)
 unless another run is named. SRAM figures rest on the typical-only macro
-models.
+models. Placement, size and utilization are release 1.2's, which the
+metal-only ECO keeps.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +8.3 (SS), +146.6 (TT), +200.4 (FF) ps; hold +24.9, +14.4, +4.1 ps; shift mode met | signoff-08, cf17d16 |
-| control clock | 2.352 ns | met in the same run | signoff-08, cf17d16 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-08, cf17d16 |
-| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 18.2 ps against 58.8 | signoff-08, cf17d16 |
-| insertion delay | 350 ps core, 420 ps control, at SS, within 15 ps | clk_core mean 344.9 ps and clk_ctrl 428.0 ps at SS (our clock report, extracted wires) | signoff-08, cf17d16 |
-| skew | 80 ps at every corner | core 44.7 (SS), 34.0 (TT), 33.7 (FF); control 8.3, 7.0, 7.1 | signoff-08, cf17d16 |
-| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin at SS | sign-off 42.3 ps; ours 56.7 ps at SS, no tree pin or sink over | signoff-08, cf17d16 |
+| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +8.3 (SS), +145.3 (TT), +200.3 (FF) ps; hold +24.9, +15.8, +4.1 ps; shift mode met | signoff-09, 62831ac |
+| control clock | 2.352 ns | met in the same run | signoff-09, 62831ac |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-09, 62831ac |
+| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 18.3 ps against 58.8 | signoff-09, 62831ac |
+| insertion delay | 350 ps core, 420 ps control, at SS, within 15 ps | clk_core mean 345.2 ps and clk_ctrl 429.0 ps at SS (our clock report, extracted wires) | signoff-09, 62831ac |
+| skew | 80 ps at every corner | core 44.9 (SS), 34.0 (TT), 33.7 (FF); control 8.5, 6.8, 7.1 | signoff-09, 62831ac |
+| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin at SS | sign-off 42.3 ps; ours 57.0 ps at SS, no tree pin or sink over | signoff-09, 62831ac |
 | starting utilization | 53% | 52.3% on the frozen outline (release 1.0) | signoff-05, 3ffa559 |
-| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596 | signoff-08, cf17d16 |
-| static IR drop | 3% per rail | VDD 1.50% (10.5 mV), VSS 1.39% | signoff-08, cf17d16 |
-| DRC, LVS, routing | no violation | LVS passes; routing 0 markers, DRC 0 judged markers | signoff-08, cf17d16 |
-| event to first beat | at most 12 cycles without backpressure | 8 | signoff-08, cf17d16 |
-| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-08, cf17d16 |
-| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-08, cf17d16 |
+| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596 | signoff-09, 62831ac |
+| static IR drop | 3% per rail | VDD 1.50% (10.5 mV), VSS 1.39% | signoff-09, 62831ac |
+| DRC, LVS, routing | no violation | LVS passes; routing 0 markers, DRC 0 judged markers | signoff-09, 62831ac |
+| metal-only change | no cell added, removed, resized or moved; M8, M9 and the grid kept | `frozen` passes: 0, 0, 0 and 0; 98 nets rerouted; the clock tree kept but for the two used spare flops | signoff-09, 62831ac |
+| equivalence | the final netlist against the revision 3 synthesis and RTL | `equiv` and `rtl` pass | signoff-09, 62831ac |
+| event to first beat | at most 12 cycles without backpressure | 8 | signoff-09, 62831ac |
+| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-09, 62831ac |
+| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-09, 62831ac |
 | size | about 54,000 placed instances at placement | 55,417 at placement (+2.6%), of which 660 spares; 60,597 in the final database | signoff-08, cf17d16 |
-| SLVT share | at most 25% of instances | 0.5% (330 of 60,588) | signoff-08, cf17d16 |
-| power | at most 87 mW at TT on sign-off's workload | 79.46 mW, of which clock 7.00, leakage 1.23, SRAMs 51.00 | signoff-08, cf17d16 |
-| spare cells | about 1% in about 30 clusters, no clock metal on M1 or M2 over one | 660 in 33 clusters, in place at every stage; 63 clock shapes over 57 spares (over) | signoff-08, cf17d16 |
-| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 55.3% (over); +13.7 ps against +8.3 ps (met) | signoff-08, cf17d16 |
-| stage margins | no endpoint that met its margin fails at sign-off | 175, 140 and 50 ps (place, tree, global route), met | signoff-08, cf17d16 |
-| repeatable build | two clean builds the same | every database byte for byte; GDS the same but for its date stamps | signoff-08, cf17d16 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, `lock` judged | signoff-08, cf17d16 |
+| SLVT share | at most 25% of instances | 0.5% (330 of 60,588) | signoff-09, 62831ac |
+| power | at most 87 mW at TT on sign-off's workload | 79.47 mW, of which clock 7.01, leakage 1.23, SRAMs 51.00 | signoff-09, 62831ac |
+| spare cells | about 1% in about 30 clusters, no clock metal on M1 or M2 over one | 660 in 33 clusters: 36 used in 7 clusters, 558 unused and 66 tie cells, in place at every stage; 63 clock shapes over 57 spares (over), none of them used | signoff-09, 62831ac |
+| scan | every chain shifts | 16 chains in 1,650 shift cycles, the two used flops on chains 15 and 11 | signoff-09, 62831ac |
+| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 55.3% (over); +13.3 ps against +8.3 ps (met) | signoff-09, 62831ac |
+| stage margins | no endpoint that met its margin fails at sign-off | 175, 140 and 50 ps (place, tree, global route; release 1.2's stages), met | signoff-09, 62831ac |
+| repeatable build | two clean builds the same | release 1.2's rebuild the same as signoff-08's build, every database byte for byte, GDS but for its date stamps | eco-05, 62831ac's flow |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, `frozen`, `equiv` and `lock` judged | signoff-09, 62831ac |
 
 ## RTL freeze
 
 The RTL was frozen at commit ceb7d22. From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
-message, and CI runs coverage with the bench and mutants. The only change
-since is revision 2 (commit 85c423f), the release 1.1 change.
+message, and CI runs coverage with the bench and mutants. The changes since
+are revision 2 (commit 85c423f), the release 1.1 change, and revision 3
+(commit ad867fc), the release 1.3 change, each a new revision of the
+interface specification.
 
 ## Documents
 
@@ -305,7 +382,8 @@ NumPy for the layout picture. Building release 1.1 at its commit unpacks
 release 1.0 with `git archive`, so it needs a clone with the history of main,
 and it builds release 1.0's layout under `unshare -m` and `setarch -R`
 (util-linux), which need root or the capability to mount. Release 1.2's build
-needs neither. Sign-off is the
+needs neither, and release 1.3's unpacks release 1.2 with `git archive` in
+the same way, so it needs a clone with main's history but no root. Sign-off is the
 installed `signoff` command; only its verdict SIGNOFF PASS counts as signed
 off.
 
@@ -332,26 +410,32 @@ Other targets:
 | `make place` | floorplan, grid, placement with the spare cells fixed, and placed timing |
 | `make spares-plan` | the spare cell list `flow/dronero_ore/spares.csv` from the grid database (committed; rerun when the grid changes) |
 | `make check-spares` | the spares of a database (`SPARES_STAGE=place` by default, or `SPARES_DB=file`) against the committed list and, when `ECO_SPARES` names one, the ECO's list of used spares: every spare at its place, master and orientation, an unused spare on its tie nets with its outputs open, a used spare on the nets that the list gives; with a list it counts used and unused spares by cluster |
-| `make check-eco-spares` | a metal-only ECO's list of used spares (`ECO_SPARES`, by default `flow/dronero_ore/eco_spares.csv`) against the spare list and the kit's masters: every spare listed with its master and cluster, every gate on a spare of its own function, one gate to a spare, every pin of the master listed once; it prints the used count by cluster |
+| `make check-eco-spares` | a metal-only ECO's list of used spares (`ECO_SPARES`, or `flow/dronero_ore/eco_spares.csv` when none is given) against the spare list and the kit's masters: every spare listed with its master and cluster, every gate on a spare of its own function, one gate to a spare, every pin of the master listed once; it prints the used count by cluster |
 | `make check-floorplan` | the floorplan and scan targets on `build/pnr/place.odb` (`PNR_CHECK_STAGE=final` for another stage, or `FLOORPLAN_DB=file` with its build's `regions.tcl` beside it): outline, keep-outs, macros, pins, every flop a scan flop on `scan_en` and on a chain of its own clock, unused spare flops on none; a used spare flop of `ECO_SPARES` is held as an ordinary scan flop |
 | `make scan-shift` | the shift simulation of every chain of `SCAN_SHIFT_DB` (by default `build/pnr/place.odb`), which must also find every used spare flop of `ECO_SPARES` on a chain and every other spare flop on none |
-| `make check-spare-clock` | clock-net metal on M1 and M2 over spares, on a routed database given as `SPARES_DB` |
+| `make check-spare-clock` | clock-net metal on M1 and M2 over spares, on a routed database given as `SPARES_DB`; with `ECO_SPARES`, a used spare's own nets do not count over it |
 | `make check-grid` | the grid's own check: no VDD shape on a VSS shape, a stack on every piece of rail, stack counts and the M3 to M7 track share |
 | `make bench` | the testbench under the sign-off command |
 | `make hold-mutants` | hand mutants of the egress hold (`scripts/hold_mutants.tsv`), each built with the testbench and run on every bench run; fails unless every one is caught (outside CI) |
 | `make model` | the two Murphi models and the funnel's formal proofs (outside CI) |
-| `make gds` | the whole layout of the current netlist in `build/pnr`: floorplan, grid, placement with the spare cells fixed, clock tree, global route, detailed route, timing ECO, fill, final database and GDS (`build/pnr/final.gds`) |
+| `make gds` | release 1.3's layout: release 1.2 rebuilt from cf17d16 (`make start`), then the ECO (`make eco-gds`) to `build/eco/final.gds` |
+| `make start` | release 1.2's final database rebuilt by its own flow from cf17d16 in `build/release-1.2` (`git archive`, eight threads) |
+| `make compare-start COMPARE_B=folder` | that rebuild against another build folder of release 1.2, as `make compare-builds` does |
+| `make eco-spares` | the used-spare list `flow/dronero_ore/eco_spares.csv` written anew from the start database and the patch `flow/dronero_ore/rev3_patch.tcl` (committed; the ECO's patch stage fails when the committed list differs) |
+| `make eco-patch`, `make eco-route`, `make eco-gds` | the ECO's stages in `build/eco`: the patch on spares, the plain route round of the changed nets, and the final database, DEF and GDS |
+| `make picture-eco` | the release 1.3 picture from `build/eco`: the trunk and taps, the spare clusters with used cells apart, and the rerouted nets |
+| `make layout-gds` | the whole layout of the current netlist in `build/pnr` by the full flow: floorplan, grid, placement with the spare cells fixed, clock tree, global route, detailed route, timing ECO, fill, final database and GDS (`build/pnr/final.gds`), as release 1.2 was built |
 | `make xcheck` | the four-state run: no control output is unknown after a reset |
-| `make check-size` | placed instances of `build/pnr/place.odb` against the size target, and the cells of `build/pnr/final.odb` by class |
-| `make final-clocks` | our clock report (insertion, skew and slew at every clock pin) on `build/pnr/final.odb` |
-| `make rc-fit`, `make stage-margins` | the layer RC fit and the stage margins on the databases in `build/pnr` |
-| `make views` | the hand-off views from `build/pnr/final.odb` in `build/pnr/views`, each read back and checked, with late and early timing models |
-| `make picture` | the floorplan picture from `build/pnr/final.gds` and `final.def` |
+| `make check-size` | placed instances of release 1.2's placement (`build/release-1.2/src/build/pnr/place.odb`) against the size target, and the cells of `build/eco/final.odb` by class |
+| `make final-clocks` | our clock report (insertion, skew and slew at every clock pin) on `build/eco/final.odb` |
+| `make rc-fit`, `make stage-margins` | the layer RC fit and the stage margins on release 1.2's stage databases and the ECO's final one |
+| `make views` | the hand-off views from `build/eco/final.odb` in `build/eco/views`, each read back and checked, with late and early timing models |
+| `make picture` | the floorplan picture from `build/pnr/final.gds` and `final.def` (a `make layout-gds` build) |
 | `make compare-builds COMPARE_B=folder` | two build folders (`COMPARE_A`, by default `build`) compared stage by stage: netlist, every database and the GDS byte for byte, differing databases by their DEF and guides, the GDS apart from its date stamps |
 | `make rc-fit-update` | carries the candidate layer RC of the last fit into the block's set-up (reruns the flow) |
 | `make baseline` | on a sign-off folder (`BASELINE_SIGNOFF`, by default `build/signoff/dronero_ore`) and the database that it judged (`BASELINE_DB`, by default `build/pnr/final.odb`): clock power by class (`make clock-power`), the hold-fix cells by the endpoint that they serve (`make hold-classes`) and our clock report at SS on sign-off's SPEF (`make baseline-clocks`), in `build/baseline` |
 | `make baseline-cases` | the clock power and hold-cell scripts on bad copies of that sign-off folder, each of which must fail |
-| `make signoff` | `make gds` from a clean checkout, the whole sign-off run on `build/pnr/final.{odb,gds}`, and our own checks: scan shift, four-state run, size, SLVT share, our clock report, floorplan and pins, the spares of every stage database (place, cts, groute, route, eco, final), clock metal over spares on the final database, the layer RC fit against the run's own `report.json`, and the stage margins; then clock power by class and hold-fix cells by class from the run's sign-off folder, as reports. Every step runs, and the target fails unless the verdict is SIGNOFF PASS and every step passes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | `make gds` from a clean checkout, the whole sign-off run on `build/eco/final.{odb,gds}` with `[frozen]` against release 1.2's final database, and our own checks: scan shift, four-state run, size, SLVT share, our clock report, floorplan and pins, the used-spare list, the spares of release 1.2's stage databases (place, cts, groute, route, eco, final) and of the ECO's (patch, route, final) with the used-spare list, clock metal over spares on the final database, the layer RC fit against the run's own `report.json`, and the stage margins; then clock power by class and hold-fix cells by class from the run's sign-off folder, as reports. Every step runs, and the target fails unless the verdict is SIGNOFF PASS and every step passes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
 committed files.
