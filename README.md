@@ -397,11 +397,9 @@ It runs the sign-off command's lock, design and bench checks, the Python
 tests (the models, the used-spare list check and the GDS comparison) and
 the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit 6d97f9c (release
-1.2's records, the two spare settings, both off, and the review mends),
-`.ci/run` with an empty HOME folder ended with both step groups passed (8
-steps) in 695 s; at 6f3c16b it took 748 s, and at 83f6c9c 975 s with two
-global routes of other trials beside it on the machine.
+check, and the spare check. On a fresh clone of commit 7a3faa4 (release
+1.3's records), `.ci/run` with an empty HOME folder ended with both step
+groups passed (8 steps) in 858 s, and at 9907d5d in 794 s.
 Other targets:
 
 | target | what it does |
