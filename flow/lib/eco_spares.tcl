@@ -187,58 +187,10 @@ foreach name $gate_names {
 
 # Spares that clock metal covers on M1 or M2
 # Their pins may be unreachable, so the patch leaves them out.
-set tile [dbu 2.0]
-set spare_tiles [dict create]
-foreach inst [$block getInsts] {
-  if {![is_spare $inst]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
-    for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
-      dict lappend spare_tiles "$tx $ty" $inst
-    }
-  }
-}
 set covered [dict create]
-set path_itr [odb::dbWirePathItr]
-set wire_path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  $path_itr begin [$net getWire]
-  while {[$path_itr getNextPath $wire_path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set layers [list [[$shape getTechLayer] getName]]
-      }
-      if {"M1" ni $layers && "M2" ni $layers} {
-        continue
-      }
-      for {set tx [expr {[$shape xMin] / $tile}]} {$tx <= [$shape xMax] / $tile} {incr tx} {
-        for {set ty [expr {[$shape yMin] / $tile}]} {$ty <= [$shape yMax] / $tile} {incr ty} {
-          if {![dict exists $spare_tiles "$tx $ty"]} {
-            continue
-          }
-          foreach inst [dict get $spare_tiles "$tx $ty"] {
-            set box [$inst getBBox]
-            if {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] \
-                && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]} {
-              dict set covered [$inst getName] 1
-            }
-          }
-        }
-      }
-    }
+foreach hit [dict get [spare_clock_hits $block [dict create]] hits] {
+  foreach name [lindex $hit end] {
+    dict set covered $name 1
   }
 }
 puts "eco spares: [dict size $covered] spares lie under clock metal on M1 or M2 and are left out"

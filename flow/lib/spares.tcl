@@ -344,3 +344,101 @@ proc spare_cluster_outlines {block} {
   }
   return $outlines
 }
+
+# Clock metal over spares
+# A net counts as a clock net if it is typed CLOCK or reaches a clock pin of
+# a cell; the spares' own tie nets reach their flops' clock pins and are left
+# out. Every shape of a routed clock net on M1 or M2 is matched against the
+# spares' outlines, but a net listed for a spare in own_nets (spare name to a
+# dict of net names: a used spare's own nets) does not count over it. The
+# result holds the routed clock nets, the shapes on M1 or M2, and each hit as
+# net, layers, box in dbu and the spare names under it.
+proc spare_clock_hits {block own_nets} {
+  set tile [dbu 2.0]
+  set spare_tiles [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
+      for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
+        dict lappend spare_tiles "$tx $ty" $inst
+      }
+    }
+  }
+
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [string match $::spare_pattern [$net getName]]} {
+      continue
+    }
+    set is_clock [expr {[$net getSigType] eq "CLOCK"}]
+    if {!$is_clock} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+          set is_clock 1
+          break
+        }
+      }
+    }
+    if {$is_clock} {
+      lappend clock_nets $net
+    }
+  }
+
+  set routed 0
+  set shapes 0
+  set hits {}
+  set path_itr [odb::dbWirePathItr]
+  set wire_path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net $clock_nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    incr routed
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $wire_path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        if {"M1" ni $layers && "M2" ni $layers} {
+          continue
+        }
+        incr shapes
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        set over [dict create]
+        for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+          for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+            if {![dict exists $spare_tiles "$tx $ty"]} {
+              continue
+            }
+            foreach inst [dict get $spare_tiles "$tx $ty"] {
+              set box [$inst getBBox]
+              if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax]
+                  && ![dict exists $own_nets [$inst getName] [$net getName]]} {
+                dict set over [$inst getName] 1
+              }
+            }
+          }
+        }
+        if {[dict size $over] > 0} {
+          lappend hits [list [$net getName] $layers $x0 $y0 $x1 $y1 [dict keys $over]]
+        }
+      }
+    }
+  }
+  return [dict create routed $routed shapes $shapes hits $hits]
+}
