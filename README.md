@@ -397,9 +397,10 @@ It runs the sign-off command's lock, design and bench checks, the Python
 tests (the models, the used-spare list check and the GDS comparison) and
 the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit 7a3faa4 (release
-1.3's records), `.ci/run` with an empty HOME folder ended with both step
-groups passed (8 steps) in 858 s, and at 9907d5d in 794 s.
+check, and the spare check. On a fresh clone of commit 31ef84f (the last
+change to a file other than the README), `.ci/run` with an empty HOME folder
+ended with both step groups passed (8 steps) in 849 s; at 7a3faa4 it took
+858 s and at 9907d5d 794 s.
 Other targets:
 
 | target | what it does |
