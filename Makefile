@@ -121,9 +121,6 @@ FORCE:
 
 PNR_THREADS := $(THREADS)
 include flow/pnr.mk
-include flow/release.mk
-include flow/eco.mk
-include flow/eco_picture.mk
 include flow/backend.mk
 include flow/scan.mk
 include flow/views.mk

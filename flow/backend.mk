@@ -54,15 +54,13 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/gds.hash
 	  -rd def_file=$(PNR_DIR)/final.def -rd top=$(PNR_BLOCK) -rd out_file=$@)
 
 # Stage targets
-.PHONY: cts clock-report route eco final layout-gds
+.PHONY: cts clock-report route eco final gds
 cts: $(PNR_DIR)/cts.odb $(PNR_DIR)/reports/cts/clock.passed
 clock-report: $(PNR_DIR)/reports/cts/clock.passed
 route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
 final: $(PNR_DIR)/final.odb
-# A whole layout of the current netlist by the full flow (release 1.2's way);
-# make gds builds release 1.3's ECO instead
-layout-gds: $(PNR_DIR)/final.gds
+gds: $(PNR_DIR)/final.gds
 
 # Floorplan picture for the README, from the final GDS and DEF
 .PHONY: picture

@@ -2,7 +2,8 @@
 #
 # The patch goes on spare cells (flow/lib/eco_spares.tcl), the new and
 # changed nets are routed in one plain round (flow/lib/eco_route.py), and the
-# routed database is the final one.
+# routed database is the final one. The build includes this file, with
+# flow/release.mk and flow/eco_picture.mk, only at release 1.3's commit.
 
 ECO_DIR := build/eco
 
@@ -37,7 +38,7 @@ $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_reroute.txt &: $(START_DB) $(ECO_DIR)/p
 	cp $(dir $(START_DB))regions.tcl $(ECO_DIR)/regions.tcl
 
 # The used-spare list, written anew from the start database and the patch
-.PHONY: eco-spares eco-patch eco-route eco-gds
+.PHONY: eco-spares eco-patch eco-route eco-gds check-eco-spares
 eco-spares: $(START_DB)
 	@mkdir -p $(ECO_DIR)
 	$(call backend_run,eco_spares,ECO_START=$(START_DB) ECO_PATCH=$(ECO_PATCH) ECO_LIST= \
@@ -67,6 +68,10 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(TECH_TCL) flow/lib/stream.py
 # The block's GDS is release 1.3's
 .PHONY: gds
 gds: eco-gds
+
+check-eco-spares:
+	python3 scripts/check_eco_spares.py --spares flow/$(PNR_BLOCK)/spares.csv \
+	  $(or $(ECO_SPARES),flow/$(PNR_BLOCK)/eco_spares.csv)
 
 eco-patch: $(ECO_DIR)/eco_placed.odb
 eco-route: $(ECO_DIR)/route.odb

@@ -48,7 +48,7 @@ $(PNR_DIR)/reports/%/passed: $(PNR_DIR)/%.odb $(PNR_DIR)/report.hash
 	touch $@
 
 .PHONY: floorplan grid place check-grid check-floorplan ci-place spares-plan check-spares check-spare-clock \
-  check-eco-spares pnr-force
+  pnr-force
 floorplan: $(PNR_DIR)/floorplan.odb
 grid: $(PNR_DIR)/grid.odb
 place: $(PNR_DIR)/reports/place/passed
@@ -57,16 +57,10 @@ check-grid: $(PNR_DIR)/grid.odb
 	GRID_DB=$< $(PNR_OPENROAD) scripts/check_grid.tcl
 
 # Spares used by a metal-only ECO
-# The ECO commits the spares that it uses as eco_spares.csv. The spare,
-# floorplan and scan shift checks read the list that ECO_SPARES names, which
-# make signoff gives for the ECO's databases. With none, as for release 1.2's
-# stages and a placement of the current netlist, every spare must be unused
-# and off the chains.
+# The spare, floorplan and scan shift checks read the used-spare list that
+# ECO_SPARES names. With none, as for every stage of a full layout, every
+# spare must be unused and off the chains.
 ECO_SPARES ?=
-
-check-eco-spares:
-	python3 scripts/check_eco_spares.py --spares flow/$(PNR_BLOCK)/spares.csv \
-	  $(or $(ECO_SPARES),flow/$(PNR_BLOCK)/eco_spares.csv)
 
 # FLOORPLAN_DB names a database of another folder, which must hold its
 # build's regions.tcl too.

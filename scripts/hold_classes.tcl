@@ -24,15 +24,11 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 
 # Hold cells
-# Hold repair (repair_hold in common.tcl, at the tree stage and in both
-# rounds at global route) leaves OpenROAD's names, hold<N>, and the ECO
-# patch names its delay cells eco_hold_<N>. The HB delay cells are freed for
-# those repairs alone, so one under any other name counts too. A cell under
-# a hold name may also be a buffer (33 are BUFx2 or BUFx4 in release 1.1);
-# any other master is an error.
+# Hold repair (at the tree stage and in both rounds at global route) leaves
+# OpenROAD's names, hold<N>, and the ECO patch of earlier releases named its
+# cells eco_hold_<N>. A cell under a hold name must be a buffer; any other
+# master is an error.
 set hold_cells {}
-set by_name 0
-set by_master 0
 set odd {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -43,19 +39,15 @@ foreach inst [$block getInsts] {
       continue
     }
     lappend hold_cells $inst
-    incr by_name
-  } elseif {$master in $delay_cells} {
-    lappend hold_cells $inst
-    incr by_master
   }
 }
 if {[llength $odd] > 0} {
-  fail "[llength $odd] cells named like hold cells are neither delay cells nor buffers: [lrange $odd 0 9]"
+  fail "[llength $odd] cells named like hold cells are not buffers: [lrange $odd 0 9]"
 }
 if {[llength $hold_cells] == 0} {
   fail "no hold cells in $::env(HOLD_DB)"
 }
-puts "hold cells: [llength $hold_cells] ($by_name by name, $by_master delay cells by master alone)"
+puts "hold cells: [llength $hold_cells]"
 set is_hold [dict create]
 foreach inst $hold_cells {
   dict set is_hold [$inst getName] 1

@@ -77,11 +77,13 @@ set trunk_hop_wire 85.0
 set trunk_keepout 1.0
 
 # post-tree repair
-# Hold drifted by up to 12 ps from global route to sign-off in the second
-# whole run, on paths with no cell to slow down (flop-to-flop scan stitches
-# and clk_core to clk_ctrl crossings), so the tree and global route both
-# repair to a 15 ps hold margin at every corner.
-set setup_margin 0
+# The setup margin is the worst loss from the tree to sign-off that the last
+# whole run measured (signoff-08) among endpoints within a fifth of the
+# period there. Hold drifted by up to 12 ps from global route to sign-off in
+# the second whole run, on paths with no cell to slow down (flop-to-flop scan
+# stitches and clk_core to clk_ctrl crossings), so the tree and global route
+# both repair to a 15 ps hold margin at every corner.
+set setup_margin 140
 set hold_margin 15
 set hold_buffer_percent 40
 
@@ -105,12 +107,9 @@ set crossing_hold_margin 30
 set groute_crossing_hold_margin 30
 
 # global-route repair
-# With the fitted layer values the drift from global route to sign-off on the
-# second whole run's databases has its 5th percentile at -9.7 ps and its worst
-# at -53.8 ps, so setup is repaired to 15 ps here and the tail is left to the
-# ECO stage. With the kit's values the margin was 40 ps on a 45 ps more
-# optimistic estimate.
-set groute_setup_margin 15
+# The worst loss from global route to sign-off among endpoints within a fifth
+# of the period, measured on the last whole run (signoff-08).
+set groute_setup_margin 50
 
 # Hold keeps the tree's 15 ps: at 25 ps the repair at global route found
 # 8,119 endpoints under the margin (447 at 15 ps) and had not finished its

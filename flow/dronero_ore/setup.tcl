@@ -52,6 +52,12 @@ set macro_columns [list $bank_master 55 $profile_master 217]
 set place_density 0.50
 set region_density_limit 0.60
 
+# Setup margins are the worst losses to sign-off that the last whole run
+# measured (release 1.2's layout, signoff-08) among endpoints within a fifth
+# of the period at each stage. The tree and global-route margins are set in
+# clock.tcl.
+set place_setup_margin 175
+
 # scan
 set scan_chains_by_clock {clk_core 15 clk_ctrl 1}
 set scan_chains [tcl::mathop::+ {*}[dict values $scan_chains_by_clock]]

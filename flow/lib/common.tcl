@@ -91,18 +91,6 @@ proc check_net_names {} {
   }
 }
 
-# Hold repair, with the delay cells freed for it alone
-proc repair_hold {args} {
-  global delay_cells
-  set cells [get_lib_cells -quiet [lmap cell $delay_cells {string cat */ $cell}]]
-  if {[llength $cells] == 0} {
-    fail "no delay cells among $delay_cells"
-  }
-  unset_dont_use $cells
-  repair_timing -hold {*}$args
-  set_dont_use $cells
-}
-
 # Hold repair with in-leaf scan-in pins at a margin of their own. A shift
 # path between flops of one clock leaf drifts far less than a data path, so
 # the other endpoints, shift paths between leaves included, are repaired
@@ -146,20 +134,20 @@ proc repair_hold_by_class {margin si_margin crossing_margin args} {
     set_false_path -hold -from [get_clocks $ctrl_clock]
     set_false_path -hold -to [get_clocks $core_clock]
     puts "hold repair: $core_clock to $ctrl_clock crossings to $crossing_margin ps"
-    repair_hold -hold_margin $crossing_margin {*}$args
+    repair_timing -hold -hold_margin $crossing_margin {*}$args
     unset_path_exceptions -hold -from [get_clocks $ctrl_clock]
     unset_path_exceptions -hold -to [get_clocks $core_clock]
   }
   set si_pins [in_leaf_si_pins]
   puts "hold repair: [llength $si_pins] scan-in pins fed from their own clock leaf"
   if {[llength $si_pins] == 0 || $si_margin >= $margin} {
-    repair_hold -hold_margin $margin {*}$args
+    repair_timing -hold -hold_margin $margin {*}$args
     return
   }
   set_false_path -hold -to $si_pins
-  repair_hold -hold_margin $margin {*}$args
+  repair_timing -hold -hold_margin $margin {*}$args
   unset_path_exceptions -hold -to $si_pins
-  repair_hold -hold_margin $si_margin {*}$args
+  repair_timing -hold -hold_margin $si_margin {*}$args
 }
 
 # A copy of a leaf driver on the same inputs, at location, driving a new

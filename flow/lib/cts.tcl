@@ -524,9 +524,9 @@ unset_timing_derate
 # skew_goal before the latest tap's gets a pad ahead of its input, by the
 # smallest pad cell, so one cell evens out a whole region.
 proc tap_means {} {
-  global tap_nets
+  global tap_nets core_clock
   set sums [dict create]
-  foreach item [sink_arrivals clk_core] {
+  foreach item [sink_arrivals $core_clock] {
     lassign $item pin arrival
     set net [[sta::sta_to_db_pin $pin] getNet]
     for {set depth 0} {$depth < 4 && [lsearch -exact $tap_nets $net] < 0} {incr depth} {
@@ -537,6 +537,9 @@ proc tap_means {} {
     if {[lsearch -exact $tap_nets $net] >= 0} {
       dict lappend sums [$net getName] $arrival
     }
+  }
+  if {[dict size $sums] == 0} {
+    fail "no sink of $core_clock is timed below a trunk tap"
   }
   return [dict map {name values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }

@@ -81,9 +81,14 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
 # first whole run found 11 ports that met logic directly.
 buffer_ports -inputs -outputs
 
-# Electrical repair
+# Electrical and setup repair
+# Clocks are still ideal here, so the margin covers what the tree and the
+# routed wires take later.
 estimate_parasitics -placement
 repair_design
+puts [format "place: setup WNS %.1f ps before repair" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
+puts [format "place: setup WNS %.1f ps after repair to a %d ps margin" [expr {1e12 * [sta::worst_slack_cmd max]}] $place_setup_margin]
 global_connect
 
 # Legalization

@@ -222,9 +222,6 @@ lappend lines "set tie_lo TIELOx1_ASAP7_75t_$primary_tag"
 lappend lines "set tie_lo_pin L"
 lappend lines "set tap_cell TAPCELL_ASAP7_75t_$primary_tag"
 lappend lines "set hold_buffer BUFx2_ASAP7_75t_$primary_tag"
-lappend lines "# The HB delay cells fall under the platform's *xp* pattern. Hold repair alone"
-lappend lines "# may use them: one takes the place of about three BUFx2 on an SRAM input."
-lappend lines "set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}"
 set fill_cells {}
 foreach cell [config_value FILL_CELLS_T] {
     lappend fill_cells ${cell}$primary_tag
