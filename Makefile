@@ -110,7 +110,7 @@ ci:
 	    spares "$(MAKE) check-spares SPARES_DB=$(CI_PLACED_DB)" > $(CI_FLOW_LOG) 2>&1 & flow=$$!; \
 	scripts/ci_steps.sh \
 	    bench "$(MAKE) bench" \
-	    pytest "python3 -m pytest -q tests/" \
+	    pytest "python3 -m pytest -q tests/ --ignore=tests/eco" \
 	    xcheck "scripts/xcheck.sh"; \
 	checks=$$?; \
 	wait $$flow; flow_status=$$?; \

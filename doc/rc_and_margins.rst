@@ -182,13 +182,23 @@ stages, and from each stage to sign-off, ``stage_margins.csv`` gives the
 mean, the 5th and 95th percentiles and the worst drift over the endpoints
 timed at every stage.
 
-A stage's margin is its worst loss to sign-off, rounded up to 5 ps. An
+A stage's margin is its worst loss to sign-off among the endpoints whose
+slack at the stage is under a fifth of the period, rounded up to 5 ps. An
 endpoint with at least that much slack at the stage then cannot fail at
-sign-off on the run that was measured. The check applies this rule to each
-stage, and fails if any endpoint meets the stage's margin and has negative
-slack at sign-off. ``STAGE_MARGINS=place=PS,cts=PS,groute=PS`` checks a
-run against margins set beforehand, which is how the margins of one run are
-held against the next.
+sign-off on the run that was measured. The flow repairs setup to these
+margins at placement (``place_setup_margin`` in the block's ``setup.tcl``),
+after the tree (``setup_margin`` in ``clock.tcl``) and at global route
+(``groute_setup_margin``), with the values that the last whole run measured,
+so they are fixed before the run that they serve.
+
+The check reads those settings and judges the run against them. It fails if
+an endpoint that meets a stage's margin has negative slack at sign-off, as
+the requirement states, and also if an endpoint under a fifth of the period
+at a stage loses more than that stage's margin by sign-off, since an
+endpoint exactly at the margin would then have failed. It reports the
+margins that the run's own drift gives and how many endpoints each stage's
+repair left under its margin. ``STAGE_MARGINS=place=PS,cts=PS,groute=PS``
+checks other margins in place of the settings'.
 
 Note that the drift from placement to the tree includes the tree's repair,
 which improves the endpoints that fail after the tree. The margins therefore
@@ -253,8 +263,8 @@ judged endpoints whose slack at the stage is under the measured run's own
 margin plus the FF delay of one repair cell, rounded up to 5 ps, and the
 largest over the three corners. An endpoint that the repair lifted sits in
 that window, because a repair stops as soon as the margin is met and its
-last cell overshoots by at most its own delay (``--repair-step``, 45 ps for
-HB4xp67_ASAP7_75t_R at FF). The setup rule's window, a fifth of the period,
+last cell overshoots by at most its own delay (``--repair-step``, about 16
+ps for BUFx2_ASAP7_75t_R at FF). The setup rule's window, a fifth of the period,
 takes in nearly every endpoint, and long paths that lose to the setup repair
 after the stage then set the margin (160 ps at the tree in hold-01). The
 script also prints the setup rule's figure, the hold rule by class, the
@@ -272,9 +282,10 @@ margins, and ``HOLD_SPEF_DIR`` for sign-off's SPEF folder.
 Hold cells
 ~~~~~~~~~~
 
-The repair inserts one kind of cell in a run. It takes the freed buffer of
-the least leaky threshold voltage with the most hold delay per area, so with
-``delay_cells`` as they are it uses HB4xp67_ASAP7_75t_R throughout.
+The repair inserts one kind of cell in a run, a buffer that the kit's
+don't-use list permits. It takes the least leaky threshold voltage with the
+most hold delay per area, which is BUFx2_ASAP7_75t_R. The HB delay cells fall
+under the list's ``*xp*_ASAP7*`` pattern, and the flow never frees them.
 
 ``make hold-cells`` reads a routed database with sign-off's SPEF at each
 corner (``scripts/hold_cell_loads.tcl``) and writes the input slew, load and

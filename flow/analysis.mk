@@ -11,13 +11,15 @@ MARGIN_PLACE_DB ?= $(PNR_DIR)/place.odb
 MARGIN_CTS_DB ?= $(PNR_DIR)/cts.odb
 LAYER_RC := flow/$(PNR_BLOCK)/layer_rc.tcl
 
-# STAGE_MARGINS (place=PS,cts=PS,groute=PS) checks given margins in place of
-# the derived ones. A sign-off SPEF (RC_SPEF) replaces our own extraction, and a whole run's
+# The stage margins checked are the ones that the flow repairs to, from the
+# block's settings; STAGE_MARGINS (place=PS,cts=PS,groute=PS) checks others.
+# A sign-off SPEF (RC_SPEF) replaces our own extraction, and a whole run's
 # report.json (SIGNOFF_REPORT) gives the sign-off WNS in place of our session.
 RC_SPEF ?=
 RC_SOURCE = $(if $(RC_SPEF),sign-off ($(RC_SPEF)),OpenROAD with the platform's rcx rules)
 SIGNOFF_REPORT ?=
 STAGE_MARGINS ?=
+STAGE_SETTINGS := flow/$(PNR_BLOCK)/setup.tcl flow/$(PNR_BLOCK)/clock.tcl
 
 ANALYSIS_ENV = BLOCK=$(PNR_BLOCK) BLOCK_DIR=flow/$(PNR_BLOCK) PNR_DIR=$(ANALYSIS_DIR) \
   TECH_TCL=$(TECH_TCL) SDC=$(PNR_SDC)
@@ -85,9 +87,11 @@ $(ANALYSIS_DIR)/rc_check.passed: $(ANALYSIS_DIR)/estimated.spef $(ANALYSIS_DIR)/
 	  --report $(ANALYSIS_DIR)/rc_check.rpt
 	touch $@
 
-$(ANALYSIS_DIR)/stage_margins.passed: $(foreach stage,place cts groute signoff,$(ANALYSIS_DIR)/$(stage)_slack.csv) scripts/stage_margins.py
+$(ANALYSIS_DIR)/stage_margins.passed: $(foreach stage,place cts groute signoff,$(ANALYSIS_DIR)/$(stage)_slack.csv) scripts/stage_margins.py \
+    $(STAGE_SETTINGS)
 	rm -f $@
-	python3 scripts/stage_margins.py --dir $(ANALYSIS_DIR) --margins "$(STAGE_MARGINS)" > $(ANALYSIS_DIR)/stage_margins.rpt; \
+	python3 scripts/stage_margins.py --dir $(ANALYSIS_DIR) --settings $(STAGE_SETTINGS) --margins "$(STAGE_MARGINS)" \
+	  > $(ANALYSIS_DIR)/stage_margins.rpt; \
 	  status=$$?; cat $(ANALYSIS_DIR)/stage_margins.rpt; exit $$status
 	touch $@
 

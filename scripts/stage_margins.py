@@ -42,8 +42,10 @@ def statistics(drift):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="folder with STAGE_slack.csv for every stage")
+    parser.add_argument("--settings", nargs="*", default=[],
+                        help="the block's flow settings (setup.tcl, clock.tcl), whose stage margins are checked")
     parser.add_argument("--margins", default="",
-                        help="margins to check, as place=PS,cts=PS,groute=PS; default: the ones derived here")
+                        help="margins to check in place of the settings', as place=PS,cts=PS,groute=PS")
     args = parser.parse_args()
 
     folder = Path(args.dir)
@@ -82,7 +84,7 @@ def main():
     for row in rows:
         row["margin"] = derived.get(row["from"], "") if row["to"] == "signoff" else ""
 
-    margins = dict(derived)
+    margins = flow_margins(args.settings) if args.settings else {}
     if args.margins:
         try:
             for item in args.margins.split(","):
@@ -93,6 +95,10 @@ def main():
         except ValueError:
             print(f"FAIL: margins '{args.margins}' are not place=PS,cts=PS,groute=PS")
             return 1
+    missing = [stage for stage in derived if stage not in margins]
+    if missing:
+        print(f"FAIL: no margin given for {', '.join(missing)}")
+        return 1
 
     with open(folder / "stage_margins.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
@@ -122,18 +128,51 @@ def main():
             print(f"  {drift[i]:8.1f}  {endpoints[i]}")
     print("worst slack by stage: " + ", ".join(f"{s} {table[:, i].min():.1f}" for i, s in enumerate(STAGES)))
 
-    # An endpoint that meets a stage's margin must not fail at sign-off.
+    # An endpoint that meets a stage's margin must not fail at sign-off, and
+    # the margin must cover this run's own worst loss among the endpoints
+    # near-critical at the stage, so that an endpoint exactly at the margin
+    # would have passed too.
     final = table[:, STAGES.index("signoff")]
     failures = 0
     for stage in STAGES[:-1]:
         margin = margins[stage]
-        held = table[:, STAGES.index(stage)] >= margin
-        broken = [(endpoints[i], table[i, STAGES.index(stage)], final[i]) for i in np.flatnonzero(held & (final < 0))]
-        print(f"{stage} margin {margin:.0f} ps: {int(held.sum())} endpoints meet it, {len(broken)} of them fail at sign-off")
+        column = table[:, STAGES.index(stage)]
+        held = column >= margin
+        broken = [(endpoints[i], column[i], final[i]) for i in np.flatnonzero(held & (final < 0))]
+        near = column < WINDOW_PS
+        uncovered = [(endpoints[i], column[i], final[i]) for i in np.flatnonzero(near & (final - column < -margin))]
+        print(f"{stage} margin {margin:.0f} ps (this run's drift gives {derived[stage]:.0f}): {int(held.sum())} endpoints"
+              f" meet it, {len(broken)} of them fail at sign-off; {int((~held).sum())} are under it at the stage;"
+              f" {len(uncovered)} near-critical endpoints lose more than it")
         for name, before, after in sorted(broken, key=lambda item: item[2])[:10]:
             print(f"FAIL: {name} has {before:.1f} ps at {stage} and {after:.1f} ps at sign-off")
-        failures += len(broken)
+        for name, before, after in sorted(uncovered, key=lambda item: item[2] - item[1])[:10]:
+            print(f"FAIL: {name} loses {before - after:.1f} ps from {stage} ({before:.1f} ps) to sign-off ({after:.1f} ps),"
+                  f" more than the {margin:.0f} ps margin")
+        failures += len(broken) + len(uncovered)
     return 1 if failures else 0
+
+
+def flow_margins(paths):
+    """Stage margins as the flow's settings set them."""
+    names = {"place": "place_setup_margin", "cts": "setup_margin", "groute": "groute_setup_margin"}
+    values = {}
+    for path in paths:
+        if not Path(path).is_file():
+            raise SystemExit(f"FAIL: settings file {path} not found")
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) == 3 and words[0] == "set" and words[1] in names.values():
+                try:
+                    values[words[1]] = float(words[2])
+                except ValueError:
+                    raise SystemExit(f"FAIL: {path}: unparsed margin line '{line}'")
+    margins = {}
+    for stage, name in names.items():
+        if name not in values:
+            raise SystemExit(f"FAIL: {name} is not set in {' '.join(paths)}")
+        margins[stage] = values[name]
+    return margins
 
 
 if __name__ == "__main__":
