@@ -350,7 +350,8 @@ The checksum adds the 16-bit words ``{byte 2i, byte 2i+1}`` for i = 0 to 31,
 with byte 2i in the upper half, with end-around carry. It is not
 complemented, and a beat of all-zero words gives 0x0000.
 
-Beats leave in event order, and the beats of one message are consecutive.
+Beats leave in event order. The beats of one message leave in consecutive
+cycles while ``eg_ready`` is high, and the egress may be idle between messages.
 
 Latency and throughput
 ----------------------
@@ -371,9 +372,10 @@ cycles after its acceptance, provided that
 This holds for any mix of lengths, splits, banks and sessions, and in the first
 cycle after a stall of ``eg_ready`` ends. An event with the long hint may cost
 up to three cycles of ``ev_ready`` low after it. An event whose message is
-longer than 56 bytes without the hint is counted in ``HINT_MISSES``; the bound
-may then fail for the following events until the block next leaves
-``ev_ready`` low or idle long enough to absorb the extra beats.
+longer than 56 bytes without the hint is counted in ``HINT_MISSES``, and the
+bound may then fail for the events accepted in the four cycles after it. That
+window grows by one cycle if the event waits at IN, and by one cycle if it was
+accepted while the event ahead of it waited there.
 
 Backpressure
 ------------
@@ -447,7 +449,7 @@ and in revision 3 they answer OKAY.
    * - 0x01C
      - ``COMMAND``
      - WO
-     - [10:0] session, [31] 0 load, 1 read
+     - [10:0] session, [31] 0 load, 1 read; bits 30:11 are ignored
    * - 0x020
      - ``READ_SEQ``
      - RO
@@ -527,16 +529,17 @@ write to ``CONTROL`` takes effect, which is the edge at which its
   bit stays set; it may still take one at edge 1. The write response is
   transferred at edge 2 at the earliest, so once it has been transferred, the
   messages that may still start on egress are exactly those that the packer
-  has already taken. Each of them is sent whole, whatever ``eg_ready`` does,
-  and the bit never changes a beat that is on the port: once ``eg_valid`` is
-  high it stays high until the beat is transferred, as always.
-- While the bit is set, events are still accepted until the buffers ahead of
-  egress fill, and ``ev_ready`` then falls as it does when ``eg_ready`` is
-  held low. Nothing is lost, reordered or changed: the messages that wait
-  leave later, in event order, with the same bytes, sequence numbers and ring
-  offsets that they would have had without the hold. The counters count as
-  usual; ``STALLS`` counts only cycles with ``eg_valid`` high and
-  ``eg_ready`` low, so a held cycle with ``eg_valid`` low is not a stall.
+  has already taken, at most five. Each of them is sent whole, whatever
+  ``eg_ready`` does, and the bit never changes a beat that is on the port:
+  once ``eg_valid`` is high it stays high until the beat is transferred, as
+  always.
+- With the bit set, events are still accepted while the backlog estimate and
+  the buffers ahead of egress allow. Nothing is lost, reordered or changed:
+  the messages that wait leave later, in event order, with the same bytes,
+  sequence numbers and ring offsets that they would have had without the hold.
+  The counters count as usual; ``STALLS`` counts only cycles with
+  ``eg_valid`` high and ``eg_ready`` low, so a held cycle with ``eg_valid``
+  low is not a stall.
 - Clearing the bit. The packer may take a message again from edge 2. With a
   message waiting in the dispatch queue, the packer's lanes free and
   ``eg_ready`` high, that message's first beat is transferred at edge 6, the
@@ -545,8 +548,9 @@ write to ``CONTROL`` takes effect, which is the edge at which its
   which the hold keeps messages back, as for a cycle that waits on
   ``eg_ready``. The latency bound under Latency and throughput therefore
   holds for every event accepted after edge 0 of the clearing write, with the
-  same conditions; an event accepted while the bit is set, or at edge 0 of the
-  clearing write, has no latency bound.
+  same conditions. An event accepted while the bit is set, or at edge 0 of the
+  clearing write, has no latency bound, nor has an event whose message the
+  packer has not taken by edge 1 of the setting write.
 - ``rst_ctrl_n`` clears the bit, so a control reset lets egress go on, as
   clearing it by a write does. ``rst_core_n`` leaves the bit as it is: the
   core samples it again from the first cycle after its own reset.
@@ -568,14 +572,16 @@ the strobes.
   session, and still writes its dialect, firm ID and record.
 - A read (bit 31 set) copies the session's record and profile into the
   ``READ_*`` registers, which hold them until the next read. A read cut by a
-  control reset leaves them at zero.
+  control reset leaves them at zero, and a read answered with SLVERR leaves
+  them as they were.
 
 A command enters the core pipeline as a slot of its own between two events.
-Events accepted before the ``COMMAND`` write's address and data handshakes see
-the state before the command. Events accepted after the first cycle in which
-its ``axi_bvalid`` is high see the state after it. Events accepted in between see one or the other, the order
-being free, but each event sees one whole record and profile. A read returns
-the record as left by every event ahead of it.
+Events accepted at or before the later of the ``COMMAND`` write's address and
+data handshakes see the state before the command, and events accepted at or
+after the ``clk_ctrl`` edge at which its ``axi_bvalid`` rises see the state
+after it. Events accepted in between see one or the other, the order being
+free, but each event sees one whole record and profile. A read returns the
+record as left by every event ahead of it.
 
 Counter reads
 ~~~~~~~~~~~~~
@@ -606,8 +612,8 @@ cycle counts below assume.
        core cycles, with ``ev_ready`` low
    * - ``rst_ctrl_n``
      - 4 ``clk_ctrl`` cycles
-     - the AXI4-Lite slave, its staging registers, the ``READ_*`` registers and
-       ``CONTROL``
+     - the AXI4-Lite slave, its staging registers (``LOAD_PROFILE``,
+       ``LOAD_FIRM``, ``LOAD_SEQ``), the ``READ_*`` registers and ``CONTROL``
 
 A reset of the core domain alone
 
@@ -620,7 +626,9 @@ A reset of the core domain alone
 
 A reset of the control domain alone leaves event traffic running. A command
 that the core has already taken completes in the core, and one it has not yet
-taken is dropped whole. No response is sent for either.
+taken is dropped whole. No response is sent for either. After ``rst_ctrl_n``
+goes low, the three AXI4-Lite readies, ``axi_bvalid`` and ``axi_rvalid`` are
+low from the fourth ``clk_ctrl`` edge.
 
 The AXI4-Lite port accepts nothing (``axi_awready``, ``axi_wready`` and
 ``axi_arready`` low) while either domain is in reset or the sweep runs. After
