@@ -62,9 +62,7 @@ because every crossing runs from a flop to a flop:
 
 - control to core: ``u_ctrl.cmd_req``, the command word ``u_ctrl.cmd`` and,
   from revision 3, the egress hold ``u_ctrl.egress_hold``, which one flop
-  beside the packer, ``u_emit.u_packer.hold_core``, samples every core cycle
-  (in release 1.3's layout these are the spare flops ``spare_01_sdfh_0`` and
-  ``spare_29_sdfh_1``),
+  beside the packer, ``u_emit.u_packer.hold_core``, samples every core cycle,
 - core to control: the counters in ``u_counters``, ``u_seq.cmd_ack``,
   ``u_seq.sweep_active`` (the busy signal) and ``u_seq.read_record`` and
   ``read_profile``.

@@ -19,16 +19,17 @@ corner of 350 ps on ``clk_core`` and 420 ps on ``clk_ctrl`` so that the
 neighbours can balance against them. The figures of the current run are in the
 README.
 
-Each mean lands within 25 ps of its target, and our clock report fails a tree
+Each mean lands within 15 ps of its target, and our clock report fails a tree
 outside that window. The neighbours can absorb the window for three reasons.
 The port budgets in the SDC count from the tree's measured mean arrival, not
 from the target, so the block's own port timing does not move with it. The
 hand-off Liberty carries the measured insertion of the routed tree on each
 clock pin, so the gateway balances its tree against the real figure of the
 release, and the window only bounds how far that figure can move between
-runs. Finally, 25 ps is less than the 35 ps setup uncertainty that the port
-budgets already set aside, and less than the 59 ps (5% of the core period)
-that sign-off allows between port registers of one clock.
+runs. Finally, even a move from one edge of the window to the other (30 ps)
+is less than the 35 ps setup uncertainty that the port budgets already set
+aside, and less than the 59 ps (5% of the core period) that sign-off allows
+between port registers of one clock.
 
 In shift mode both clock pins carry the same 100 MHz tester clock.
 
