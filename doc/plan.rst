@@ -797,8 +797,10 @@ and every figure that rests on them is an estimate.
 Repair margins
 ~~~~~~~~~~~~~~
 
-Each stage repairs to a margin taken from the drift that the whole runs
-measured from that stage to sign-off.
+Each stage repairs setup to the worst loss to sign-off that the last whole
+run measured among the endpoints under 235 ps (a fifth of the period) at
+that stage, so the margins are fixed before the run that they serve. Hold
+margins come from the hold drift in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -806,29 +808,36 @@ measured from that stage to sign-off.
    * - stage
      - margin
      - derived from
+   * - placement
+     - setup 175 ps
+     - the worst loss from placement to sign-off on release 1.2's layout
+       (signoff-08); clocks are still ideal here
    * - tree
-     - setup 0, hold 15 ps at SS, TT and FF
-     - hold drifted by up to 12 ps from global route to sign-off in the second
+     - setup 140 ps, hold 15 ps at SS, TT and FF
+     - the worst setup loss from the tree to sign-off on the same run; hold
+       drifted by up to 12 ps from global route to sign-off in the second
        whole run, on flop-to-flop paths with no cell to slow down
    * - global route
-     - setup 15 ps, hold 15 ps, slew and capacitance 30%
-     - with the fitted layer capacitance the setup drift to sign-off has its
-       5th percentile at -9.7 ps; a 25 ps hold margin found 8,119 endpoints
-       and did not finish, and 20% of slew left four pins 2% over
+     - setup 50 ps, hold 15 ps, slew and capacitance 30%
+     - the worst setup loss from global route to sign-off on the same run; a
+       25 ps hold margin found 8,119 endpoints and did not finish, and 20% of
+       slew left four pins 2% over
    * - ECO
      - setup 5 ps, hold 3 ps, 10 ps setup guard on a slower cell
-     - the tail left by global route (-37.5 to -53.5 ps of setup on the routed
-       wires in the last runs) is met by threshold-voltage swaps
+     - the tail that the routed wires leave is met by threshold-voltage swaps
    * - ECO leakage recovery
      - a cell moves to RVT only if the setup slack through it stays above
        45 ps at SS
      - the global-route stage margin of the release 1.1 run (40 ps) plus the
        ECO setup margin; no endpoint may fall under the ECO margins
    * - stage-margin check
-     - the worst loss to sign-off among endpoints under 235 ps (a fifth of the
-       period) at each stage
-     - endpoints with more slack can lose more and still pass; the check fails
-       any endpoint that met its margin and misses at sign-off
+     - the settings above, judged on the run
+     - fails an endpoint that met its margin and misses at sign-off, and a
+       near-critical endpoint that loses more than its stage's margin
+
+Hold repair inserts buffers that the kit's don't-use list permits
+(BUFx2_ASAP7_75t_R). The HB delay cells would need fewer than half as many cells
+for the same delay, but the list bars them.
 
 Verification
 ------------

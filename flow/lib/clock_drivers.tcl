@@ -64,7 +64,8 @@ proc distance_dbu {a b} {
 # Drivers of clock nets over goal take the next size of driver_sizes, for up
 # to three rounds. One already at the largest size gets a copy beside it
 # that takes half its loads, the half farther from it. A driver whose master
-# is not in the list (a clone, a pad) is left as it is. Each round runs the
+# is not in the list (a clone, a pad), or a largest one with a single load,
+# is left as it is. Each round runs the
 # begin script before its changes and the finish script after them; the
 # finish script estimates the parasitics again. Returns the count of drivers
 # changed.
@@ -94,6 +95,10 @@ proc size_clock_drivers {goal label {begin {}} {finish {estimate_parasitics -pla
             lappend points [concat [center_of [$iterm getInst]] [list $iterm]]
           }
         }
+        if {[llength $points] < 2} {
+          lappend left "[$net getName] ([[$driver getMaster] getName], one load)"
+          continue
+        }
         lassign [split_by_location $points 2] first second
         lassign [center_of $driver] x y
         set far [expr {[distance_dbu [centroid_dbu $first] [list $x $y]] > [distance_dbu [centroid_dbu $second] [list $x $y]] ? $first : $second}]
@@ -111,7 +116,7 @@ proc size_clock_drivers {goal label {begin {}} {finish {estimate_parasitics -pla
     uplevel #0 $finish
     puts "$label: driver sizes round $round, [llength $over] clock nets over $goal ps, $resized drivers resized or split"
     if {[llength $left] > 0} {
-      puts "$label: drivers not in the size list: [join $left {, }]"
+      puts "$label: drivers left as they are: [join $left {, }]"
     }
     incr changed $resized
     if {$resized == 0} {
