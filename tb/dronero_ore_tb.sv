@@ -118,6 +118,7 @@ module dronero_ore_tb;
   typedef struct {
     logic [255:0] data;
     int accepted;
+    int after_stall;
     bit bound;
   } accepted_t;
 
@@ -150,6 +151,8 @@ module dronero_ore_tb;
   int window_latency = 0;
   int latency_max = 0;
   int latency_checked = 0;
+  int latency_misses = 0;
+  int last_miss_accepted = -1;
   int accept_total = 0;
   int split_count = 0;
   int last_transfer_edge = 0;
@@ -217,6 +220,12 @@ module dronero_ore_tb;
   int release_first_latency = -1;
   int release_worst = 0;
   int release_checked = 0;
+
+  // judged events accepted in the first two cycles after a stall or after a clearing write
+  int stall_end_checked = 0;
+  int stall_end_worst = 0;
+  int clear_end_checked = 0;
+  int clear_end_worst = 0;
 
   // write channel
   typedef struct {
@@ -469,10 +478,21 @@ module dronero_ore_tb;
           end
           if (latency > release_worst) release_worst = latency;
           release_checked++;
+          if (current_event.accepted <= release_edge + 2) begin
+            clear_end_checked++;
+            if (latency > clear_end_worst) clear_end_worst = latency;
+          end
         end
-        if (latency > LATENCY_BOUND)
+        if (current_event.after_stall <= 2) begin
+          stall_end_checked++;
+          if (latency > stall_end_worst) stall_end_worst = latency;
+        end
+        if (latency > LATENCY_BOUND) begin
+          latency_misses++;
+          last_miss_accepted = current_event.accepted;
           fail($sformatf("latency %0d cycles for session %0d accepted at edge %0d (bound %0d)",
                          latency, event_session(current_event.data), current_event.accepted, LATENCY_BOUND));
+        end
       end
     end
     if (data != current.data[current_beat] || side != current.side[current_beat]) begin
@@ -520,6 +540,7 @@ module dronero_ore_tb;
 
     event_item.data = data;
     event_item.accepted = edge_index;
+    event_item.after_stall = edge_index - last_eg_low_edge;
     event_item.bound = !hint_suspended;
     if (profile.mss == 0) count_dropped++;
     else begin
@@ -1316,6 +1337,8 @@ module dronero_ore_tb;
     $display("FIGURE cycles %0d", edge_index);
     $display("checked %0d events against the latency bound, worst %0d cycles; %0d events, %0d beats",
              latency_checked, latency_max, accept_total, count_beats);
+    $display("judged in the first two cycles after a stall: %0d events, worst %0d cycles; after a clearing write: %0d events, worst %0d cycles",
+             stall_end_checked, stall_end_worst, clear_end_checked, clear_end_worst);
     $display("egress hold set %0d times, %0d releases timed", hold_count, release_timed);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
