@@ -3,6 +3,10 @@
   // ---------------------------------------------------------------------------
   // shared steps
 
+  // A latency group stops taking new cases after this many misses, so that the groups after it
+  // still run before the bench stops at 20 errors
+  localparam int GROUP_MISSES = 6;
+
   function automatic int random_type();
     return $urandom_range(3);
   endfunction
@@ -794,6 +798,142 @@
     wait_idle();
   endtask
 
+  // Sessions of the stall-end sequence. Moving one to another bank shifts the acceptance
+  // times that the stalls are placed against.
+  typedef struct {
+    int lead [2];
+    int short_ack;
+    int split_fill [2];
+    int split_ack;
+    int lane_zero [3];
+    int last_ack;
+  } stall_sessions_t;
+
+  task automatic stall_end_sessions(output stall_sessions_t sessions);
+    sessions.lead = '{spread_session(2, 71), spread_session(3, 71)};
+    sessions.short_ack = spread_session(1, 70);
+    sessions.split_fill = '{spread_session(2, 70), spread_session(7, 70)};
+    sessions.split_ack = spread_session(3, 70);
+    for (int i = 0; i < 3; i++) sessions.lane_zero[i] = spread_session(4 + i, 70);
+    sessions.last_ack = spread_session(0, 71);
+
+    // 40 and 48-byte messages in one beat, 128 bytes at lane 0 in two, splits at an MSS of 136 and 140
+    load_session(sessions.lead[0], 1024, 3, 24'h5E0D02, $urandom());
+    load_session(sessions.lead[1], 136, 3, 24'h5E0D03, $urandom());
+    load_session(sessions.short_ack, 2047, 0, 24'h5E0D04, $urandom());
+    load_session(sessions.split_fill[0], 136, 3, 24'h5E0D05, $urandom());
+    load_session(sessions.split_fill[1], 140, 3, 24'h5E0D05, $urandom());
+    load_session(sessions.split_ack, 136, 1, 24'h5E0D06, $urandom());
+    foreach (sessions.lane_zero[i]) load_session(sessions.lane_zero[i], 1024, 3, 24'h5E0D07, $urandom());
+    load_session(sessions.last_ack, 2047, 1, 24'h5E0D08, $urandom());
+  endtask
+
+  // The first stall catches a message of the lead on the port and the next in the skid entry
+  // while the 40-byte message behind it is updated. The six long and split messages after it
+  // are all updated by the end of the second stall, so the estimate is exact for the 48-byte
+  // acknowledgment accepted just after it.
+  task automatic stall_end_sequence(stall_sessions_t sessions, int lead_beats, int lead_gap, int fill_gap,
+                                    int first_offset, int first_length, int second_offset, int second_length);
+    int base;
+    prime_beats(sessions.lead[lead_beats - 2], 0, lead_beats);
+    prime_beats(sessions.split_fill[0], 1, 3);
+    prime_beats(sessions.split_ack, 0, 2);
+    foreach (sessions.lane_zero[i]) prime_beats(sessions.lane_zero[i], 0, 2);
+    prime_beats(sessions.split_fill[1], 1, 3);
+    prime_beats(sessions.last_ack, 0, 1);
+    wait_idle();
+
+    base = accept_total;
+    push_event(sessions.lead[lead_beats - 2], 0);
+    push_event(sessions.short_ack, 0, lead_gap);
+    push_event(sessions.split_fill[0], 1, fill_gap);
+    push_event(sessions.split_ack, 0);
+    foreach (sessions.lane_zero[i]) push_event(sessions.lane_zero[i], 0);
+    push_event(sessions.split_fill[1], 1);
+    push_event(sessions.last_ack, 0);
+
+    while (accept_total < base + 2) step();
+    step(first_offset);
+    eg_ready_mode = READY_LOW;
+    step(first_length);
+    eg_ready_mode = READY_HIGH;
+    while (accept_total < base + 7) step();
+    step(second_offset);
+    eg_ready_mode = READY_LOW;
+    step(second_length);
+    eg_ready_mode = READY_HIGH;
+    wait_idle();
+  endtask
+
+  // Stall-end latency
+  task automatic stall_end_cases();
+    stall_sessions_t sessions;
+    int variants [4][3];
+    int cases;
+    int checked_before;
+    int misses_before;
+    stall_end_sessions(sessions);
+    eg_ready_mode = READY_HIGH;
+    checked_before = stall_end_checked;
+    misses_before = latency_misses;
+    cases = 0;
+
+    // lead beats, cycles before the 40-byte message and cycles before the split fill
+    variants = '{'{2, 4, 0}, '{2, 1, 2}, '{3, 1, 2}, '{3, 5, 0}};
+    foreach (variants[v]) begin
+      for (int first_offset = 0; first_offset <= 4; first_offset++)
+        for (int first_length = 2; first_length <= 4; first_length++)
+          for (int second_offset = 0; second_offset <= 1; second_offset++)
+            for (int second_length = 5; second_length <= 7; second_length++) begin
+              if (latency_misses - misses_before >= GROUP_MISSES) continue;
+              stall_end_sequence(sessions, variants[v][0], variants[v][1], variants[v][2], first_offset, first_length,
+                                 second_offset, second_length);
+              cases++;
+            end
+    end
+    $display("stall-end sequences: %0d cases, %0d events judged in the first two cycles after a stall, %0d over the bound",
+             cases, stall_end_checked - checked_before, latency_misses - misses_before);
+    if (latency_misses == misses_before && stall_end_checked - checked_before < cases / 4)
+      fail("too few events judged just after the second stall");
+  endtask
+
+  // One stall as in the sequence above, then a stream of split 128-byte fills with eg_ready high
+  task automatic stall_then_split_stream();
+    stall_sessions_t sessions;
+    int stream [$];
+    int group_before;
+    stall_end_sessions(sessions);
+    for (int b = 0; b < 8; b++) stream.push_back(spread_session(b, 72));
+    foreach (stream[i]) load_session(stream[i], 129 + i, 3, 24'h5E0D10, $urandom());
+    group_before = latency_misses;
+    for (int first_offset = 0; first_offset <= 2 && latency_misses - group_before < GROUP_MISSES; first_offset++) begin
+      int base;
+      int misses_before;
+      int stall_end;
+      prime_beats(sessions.lead[0], 0, 2);
+      foreach (stream[i]) prime_beats(stream[i], 1, 3);
+      wait_idle();
+      misses_before = latency_misses;
+      last_miss_accepted = -1;
+      split_count = 0;
+      base = accept_total;
+      push_event(sessions.lead[0], 0);
+      push_event(sessions.short_ack, 0, 4);
+      for (int i = 0; i < 240; i++) push_event(stream[i % 8], 1);
+      while (accept_total < base + 2) step();
+      step(first_offset);
+      eg_ready_mode = READY_LOW;
+      step(3);
+      eg_ready_mode = READY_HIGH;
+      stall_end = edge_index - 1;
+      wait_idle();
+      $display("split stream after a stall at offset %0d: %0d of 240 fills split, %0d events over the bound, the last accepted %0d cycles after the stall",
+               first_offset, split_count, latency_misses - misses_before,
+               last_miss_accepted < 0 ? 0 : last_miss_accepted - stall_end);
+      if (split_count < 200) fail($sformatf("bench: only %0d of 240 stream fills split", split_count));
+    end
+  endtask
+
   task automatic test_ready_toggle();
     int sessions [$];
     for (int b = 0; b < 8; b++) begin
@@ -809,6 +949,10 @@
     bready_mode = READY_HIGH;
     rready_mode = READY_HIGH;
     axi_lag = 1'b0;
+    wait_idle();
+
+    stall_then_split_stream();
+    stall_end_cases();
   endtask
 
   // ---------------------------------------------------------------------------
