@@ -344,6 +344,91 @@
     end
   endtask
 
+  // Latency just after a clearing write
+  // Long two-beat messages wait in the dispatch queue while held. The events accepted from
+  // edge 1 of the clear are held to the bound like any other.
+  task automatic hold_clear_cases();
+    int sessions [$];
+    int cases;
+    int checked_before;
+    int misses_before;
+    for (int b = 0; b < 8; b++) sessions.push_back(spread_session(b, 110));
+    for (int i = 0; i < 4; i++) load_session(sessions[i], 1024, 3, 24'hC1EA03, $urandom());
+    for (int i = 4; i < 8; i++) load_session(sessions[i], 2000, 2, 24'hC1EA02, $urandom());
+    eg_ready_mode = READY_HIGH;
+    checked_before = clear_end_checked;
+    misses_before = latency_misses;
+    cases = 0;
+    for (int offset = 0; offset <= 5; offset++) begin
+      for (int held = 2; held <= 8; held++) begin
+        if (latency_misses - misses_before >= GROUP_MISSES) continue;
+        wait_idle();
+        for (int i = 0; i < 16; i++) push_event(sessions[i % 8], (i % 8 < 4) ? 1 : 0);
+        step(offset);
+        write_control(32'h1);
+        step(held);
+        write_control(32'h0);
+        cases++;
+      end
+    end
+    wait_idle();
+    $display("hold cleared with long messages queued: %0d cases, %0d events judged at edges 1 and 2 of the clear, %0d over the bound",
+             cases, clear_end_checked - checked_before, latency_misses - misses_before);
+    if (latency_misses == misses_before && clear_end_checked == checked_before)
+      fail("no event judged at edge 1 or 2 of a clearing write");
+  endtask
+
+  // The same with eg_ready low from the set until after the clear, a message taken before the
+  // set on the port and 11 beats waiting. The 48-byte acknowledgment is offered in the cycle
+  // eg_ready rises.
+  task automatic hold_clear_stalled();
+    int queued [$];
+    int lead;
+    int split_fill;
+    int last_ack;
+    int cases;
+    int judged;
+    int misses_before;
+    for (int b = 0; b < 4; b++) queued.push_back(spread_session(b, 110));
+    split_fill = spread_session(0, 111);
+    last_ack = spread_session(1, 111);
+    lead = spread_session(2, 111);
+    load_session(split_fill, 136, 3, 24'hC1EA04, $urandom());
+    load_session(last_ack, 2047, 1, 24'hC1EA05, $urandom());
+    load_session(lead, 1024, 3, 24'hC1EA06, $urandom());
+    misses_before = latency_misses;
+    cases = 0;
+    judged = 0;
+    for (int offset = 5; offset >= 0; offset--)
+      for (int low_after = 0; low_after <= 1; low_after++)
+        for (int held = 8; held <= 12; held += 4)
+          for (int high_after = 0; high_after <= 6; high_after += 2) begin
+            if (latency_misses - misses_before >= GROUP_MISSES) continue;
+            eg_ready_mode = READY_HIGH;
+            prime_beats(split_fill, 1, 3);
+            wait_idle();
+            push_event(lead, 1);
+            push_event(split_fill, 1);
+            foreach (queued[i]) push_event(queued[i], 1);
+            step(offset);
+            write_control(32'h1);
+            step(low_after);
+            eg_ready_mode = READY_LOW;
+            step(held);
+            write_control(32'h0);
+            step(high_after);
+            eg_ready_mode = READY_HIGH;
+            push_event(last_ack, 0);
+            wait_idle();
+            if (release_checked > 0) judged++;
+            cases++;
+          end
+    $display("hold cleared under a stall: %0d cases, %0d with events judged after the clear, %0d over the bound",
+             cases, judged, latency_misses - misses_before);
+    if (judged < cases)
+      fail($sformatf("no event judged after the clear in %0d of %0d cases under a stall", cases - judged, cases));
+  endtask
+
   // rst_core_n leaves the hold set: nothing starts after the sweep until it is cleared
   task automatic hold_core_reset(int sessions [$]);
     int beats_after_sweep;
@@ -987,6 +1072,8 @@
     hold_traffic();
     hold_ready_low();
     hold_split_queue();
+    hold_clear_cases();
+    hold_clear_stalled();
   endtask
 
   // ---------------------------------------------------------------------------
