@@ -26,7 +26,7 @@ CI_PLACED_DB ?= build/pnr/place.odb
 EARLY_OUT ?= build/signoff/early
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth check-vt model bench hold-mutants xcheck ci FORCE
+.PHONY: all tech synth check-vt model bench bench-lanes1 hold-mutants xcheck ci FORCE
 
 all: synth gds
 
@@ -85,6 +85,10 @@ model:
 BENCH_OUT ?= build/signoff/bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BENCH_OUT)
+
+# the bench on a one-lane copy of the RTL, outside CI (about a minute at four threads)
+bench-lanes1:
+	THREADS=$(THREADS) scripts/bench_lanes1.sh
 
 # hand mutants of the egress hold, outside CI (about nine minutes at four threads)
 hold-mutants:

@@ -415,6 +415,7 @@ Other targets:
 | `make check-spare-clock` | clock-net metal on M1 and M2 over spares, on a routed database given as `SPARES_DB`; with `ECO_SPARES`, a used spare's own nets do not count over it |
 | `make check-grid` | the grid's own check: no VDD shape on a VSS shape, a stack on every piece of rail, stack counts and the M3 to M7 track share |
 | `make bench` | the testbench under the sign-off command |
+| `make bench-lanes1` | the testbench built on a copy of the RTL with `LANES` = 1 and run on every bench run but same_session, whose check of one session accepted exactly five cycles apart needs two lanes (outside CI) |
 | `make hold-mutants` | hand mutants of the egress hold (`scripts/hold_mutants.tsv`), each built with the testbench and run on every bench run; fails unless every one is caught (outside CI) |
 | `make model` | the two Murphi models and the funnel's formal proofs (outside CI) |
 | `make gds` | release 1.3's layout: release 1.2 rebuilt from cf17d16 (`make start`), then the ECO (`make eco-gds`) to `build/eco/final.gds` |
