@@ -416,3 +416,16 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 9,639
      - signoff-09.rst
+   * - bench-latency
+     - a10d0cc
+     - testbench cases for the latency bound just after a stall and after a
+       clearing write; on the RTL of ad867fc ready_toggle and egress_stall
+       fail with 13-cycle latencies, and both pass on a scratch change of
+       the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-latency.rst
