@@ -200,6 +200,20 @@ Mutants
 The mutant check needs every run to pass with no mutant on, so no mutant was
 judged.
 
+Pending list
+------------
+
+The two failing runs and the mutant check stand on the sign-off's pending
+list until the RTL meets the bound, each row naming what fails under it. The
+same run with those rows (``--out build/signoff/pending-check``) gives::
+
+    OPEN  bench        14 of 16 items passed, 120 s
+    OPEN  mutants      0 of 1 items passed, 122 s
+    SIGNOFF PARTIAL dronero_ore (not signed off): 2 passed; open: bench, mutants; ...
+
+The rows must go in the same change as the RTL that passes them, since a row
+under which nothing fails must be removed.
+
 Not run or not checked
 ----------------------
 
