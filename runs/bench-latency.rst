@@ -200,6 +200,11 @@ Mutants
 The mutant check needs every run to pass with no mutant on, so no mutant was
 judged.
 
+In a clone of the branch under ``build/`` with the scratch RTL of both steps,
+the same command caught 30 of 30 drawn and 20 of 20 control mutants (1 and 3
+proved equivalent), as bench-rev3 did, and every bench run passed. It ended
+FAIL only on the three pending rows below, under which nothing failed there.
+
 Pending list
 ------------
 
@@ -219,7 +224,7 @@ Not run or not checked
 
 - Coverage, the gate-level runs and ``make hold-mutants`` were not run with the
   new cases.
-- No mutant score exists for this bench, for the reason above.
+- The mutant score above is on the scratch RTL, not on a committed one.
 - The RTL's own mend had not been committed when this record was written, so
   the cases have passed only on the scratch changes above.
 - The sequences were placed against the acceptance times of the current RTL.
