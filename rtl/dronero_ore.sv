@@ -57,6 +57,7 @@ module dronero_ore
   dispatch_t disp;
   logic      disp_ready;
   logic      stall;
+  logic      egress_space;
   logic      egress_hold;
   logic      hold_core;
 
@@ -112,6 +113,7 @@ module dronero_ore
     .disp(disp),
     .disp_ready(disp_ready),
     .stall(stall),
+    .egress_space(egress_space),
     .egress_hold(hold_core),
     .count_event(count_event),
     .count_dropped(count_dropped),
@@ -131,6 +133,7 @@ module dronero_ore
     .eg_data(eg_data),
     .eg_side(eg_side),
     .stall(stall),
+    .space(egress_space),
     .egress_hold(egress_hold),
     .hold_core(hold_core),
     .count_beat(count_beat),

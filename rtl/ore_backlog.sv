@@ -10,6 +10,7 @@ module ore_backlog
   input  logic       clk,
   input  logic       rst,
   input  logic       stall,
+  input  logic       space,
   input  logic       egress_hold,
   input  logic       hold,
   input  logic       up_message,
@@ -35,7 +36,10 @@ module ore_backlog
 
   // Earliest first beat, in cycles from now, for an event in each place. An
   // event accepted next cycle may send its first beat at cycle 9 and must send
-  // it by cycle 13, so everything ahead of it has to be gone by cycle 12.
+  // it by cycle 13, so everything ahead of it has to be gone by cycle 12. A
+  // message at UP starts a cycle later while the skid entry is full, because
+  // the packer takes nothing then and the entry empties at this edge at the
+  // earliest.
   localparam logic [5:0] START_UP = 6'd4;
   localparam logic [5:0] START_MX = 6'd5;
   localparam logic [5:0] START_RD = 6'd6;
@@ -80,6 +84,7 @@ module ore_backlog
   endfunction
 
   logic [5:0] tail;
+  logic [5:0] up_floor;
   logic [5:0] tail_floor;
   logic [5:0] tail_up;
   logic [5:0] tail_next;
@@ -100,7 +105,8 @@ module ore_backlog
   assign second_part = up_length - up_cut;
   assign beats = 3'd1 + 3'(first_part > 9'd64) + 3'(first_part > 9'd128) + (up_split ? 3'd1 + 3'(second_part > 8'd64) : 3'd0);
   assign up_beats = (beats < MIN_BEATS) ? MIN_BEATS : beats;
-  assign tail_floor = (tail >= START_UP) ? tail : START_UP - 6'd1;
+  assign up_floor = space ? START_UP - 6'd1 : START_UP;
+  assign tail_floor = (tail > up_floor) ? tail : up_floor;
   assign tail_up = up_message ? tail_floor + 6'(up_beats) : tail;
 
   // Events between MX and IN

@@ -18,13 +18,13 @@ module ore_emit
   output logic [511:0] eg_data,
   output logic [63:0]  eg_side,
   output logic         stall,
+  output logic         space,
   input  logic         egress_hold,
   output logic         hold_core,
   output logic         count_beat,
   output logic         count_message
 );
 
-  logic                     space;
   logic [LANES-1:0]         take;
   logic [LANES-1:0]         lane_busy;
   logic [LANES-1:0][1023:0] lane_message;

@@ -14,6 +14,7 @@ module emit_tb;
   logic [511:0] eg_data;
   logic [63:0]  eg_side;
   logic         stall;
+  logic         space;
   logic         egress_hold = 1'b0;
   logic         hold_core;
   logic         count_beat;
@@ -286,7 +287,8 @@ module emit_tb;
     end
     // Icarus misreads $isunknown of one wide concatenation, so each output is checked alone
     if (!rst && ($isunknown(disp_ready) || $isunknown(eg_valid) || $isunknown(eg_data) || $isunknown(eg_side)
-                 || $isunknown(stall) || $isunknown(count_beat) || $isunknown(count_message) || $isunknown(hold_core))) begin
+                 || $isunknown(stall) || $isunknown(space) || $isunknown(count_beat) || $isunknown(count_message)
+                 || $isunknown(hold_core))) begin
       $display("ERROR cycle %0d: unknown output, ready %b valid %b stall %b counts %b%b hold %b side %h", cycle,
                disp_ready, eg_valid, stall, count_beat, count_message, hold_core, eg_side);
       errors++;

@@ -18,6 +18,7 @@ module ore_seq_tb;
   dispatch_t   disp;
   logic        disp_ready = 1'b1;
   logic        stall = 1'b0;
+  logic        egress_space = 1'b1;
   logic        egress_hold = 1'b0;
   logic        count_event;
   logic        count_dropped;
@@ -43,6 +44,7 @@ module ore_seq_tb;
     .disp(disp),
     .disp_ready(disp_ready),
     .stall(stall),
+    .egress_space(egress_space),
     .egress_hold(egress_hold),
     .count_event(count_event),
     .count_dropped(count_dropped),
