@@ -63,15 +63,20 @@ because every crossing runs from a flop to a flop:
 - control to core: ``u_ctrl.cmd_req``, the command word ``u_ctrl.cmd`` and,
   from revision 3, the egress hold ``u_ctrl.egress_hold``, which one flop
   beside the packer, ``u_emit.u_packer.hold_core``, samples every core cycle,
+  and which the backlog estimate also reads, into ``u_seq.ev_ready`` and the
+  tail register ``u_seq.admission.tail``,
 - core to control: the counters in ``u_counters``, ``u_seq.cmd_ack``,
   ``u_seq.sweep_active`` (the busy signal) and ``u_seq.read_record`` and
   ``read_profile``.
 
 The command uses a level handshake (``cmd_req`` held until the write finishes,
 ``cmd_ack`` held until ``cmd_req`` falls), so neither side depends on which
-core edge sees a change. The egress hold is a level that software
-changes seldom, and only the sampling flop reads it, so the packer's take and
-the backlog estimate see one value in each core cycle. No input port reaches a flop of the other clock
+core edge sees a change. The egress hold is a level that software changes
+seldom. The packer's take reads only the sampling flop. The backlog estimate
+reads the flop for the current cycle and the bit itself for the next one,
+which is the value the flop takes at the next core edge. The bit changes only
+at a ``clk_ctrl`` edge, which is also a ``clk_core`` edge, so every core cycle
+sees one value of it. No input port reaches a flop of the other clock
 combinationally, no flop reaches an output of the other clock, and no path runs
 from an input to an output.
 

@@ -2,7 +2,8 @@
 // We keep one register, tail, the cycles until the last beat of every message
 // past UP has left with eg_ready high, and extend it each cycle through the
 // events still before UP, each counted at its most beats and never ahead of its
-// own earliest first beat. The room outputs say whether an event accepted next
+// own earliest first beat. A cycle that waits on eg_ready or on the egress hold
+// counts nothing down. The room outputs say whether an event accepted next
 // cycle would meet the bound, for each case that only arrives late in the cycle.
 module ore_backlog
   import ore_pkg::*;
@@ -11,8 +12,9 @@ module ore_backlog
   input  logic       rst,
   input  logic       stall,
   input  logic       space,
+  input  logic       hold_core,
   input  logic       egress_hold,
-  input  logic       hold,
+  input  logic       in_wait,
   input  logic       up_message,
   input  logic [2:0] up_lane,
   input  logic [7:0] up_length,
@@ -94,6 +96,11 @@ module ore_backlog
   logic [2:0] up_beats;
   logic [5:0] base;
   logic [2:0] late;
+  logic [5:0] last_run;
+  logic [5:0] last_stop;
+  logic       last_held;
+  logic [5:0] tail_run;
+  logic [5:0] tail_stop;
   span_t      span_rd;
   span_t      span_in [2];
   span_t      span_none [2];
@@ -141,18 +148,30 @@ module ore_backlog
   assign base = up_message ? tail_floor : tail;
   assign late = up_message ? up_beats : 3'd0;
 
-  assign room_none_run = hold ? fits(span_none[1], base, late, LAST_BEAT) : fits(span_none[0], base, late, LAST_BEAT);
-  assign room_plain_run = hold ? fits(span_plain[1], base, late, LAST_BEAT) : fits(span_plain[0], base, late, LAST_BEAT);
-  assign room_hint_run = hold ? fits(span_hint[1], base, late, LAST_BEAT) : fits(span_hint[0], base, late, LAST_BEAT);
-  assign room_none_stop = hold ? fits(span_none[1], base, late, LAST_BEAT - 6'd1) : fits(span_none[0], base, late, LAST_BEAT - 6'd1);
-  assign room_plain_stop = hold ? fits(span_plain[1], base, late, LAST_BEAT - 6'd1) : fits(span_plain[0], base, late, LAST_BEAT - 6'd1);
-  assign room_hint_stop = hold ? fits(span_hint[1], base, late, LAST_BEAT - 6'd1) : fits(span_hint[0], base, late, LAST_BEAT - 6'd1);
+  // Held cycles
+  // A held cycle delays the queue as a stalled one does. hold_core covers this
+  // cycle, and egress_hold, the CONTROL bit that hold_core samples next, the
+  // following one. The clocks are related, so reading the bit here is an
+  // ordinary path of one core period. A stall in the last held cycle costs one
+  // more, because the skid entry that it fills holds back the first take after
+  // the clear.
+  assign last_held = hold_core & ~egress_hold;
+  assign last_run = LAST_BEAT - 6'(hold_core) - 6'(egress_hold);
+  assign last_stop = LAST_BEAT - 6'd1 - 6'(hold_core | egress_hold);
+
+  assign room_none_run = in_wait ? fits(span_none[1], base, late, last_run) : fits(span_none[0], base, late, last_run);
+  assign room_plain_run = in_wait ? fits(span_plain[1], base, late, last_run) : fits(span_plain[0], base, late, last_run);
+  assign room_hint_run = in_wait ? fits(span_hint[1], base, late, last_run) : fits(span_hint[0], base, late, last_run);
+  assign room_none_stop = in_wait ? fits(span_none[1], base, late, last_stop) : fits(span_none[0], base, late, last_stop);
+  assign room_plain_stop = in_wait ? fits(span_plain[1], base, late, last_stop) : fits(span_plain[0], base, late, last_stop);
+  assign room_hint_stop = in_wait ? fits(span_hint[1], base, late, last_stop) : fits(span_hint[0], base, late, last_stop);
 
   // Tail register
   // stall comes straight from eg_ready and only selects between two values
-  // worked out from registered state. While the egress hold keeps new
-  // messages back, the estimate counts no cycle down, as under a stall.
-  assign tail_next = (stall | egress_hold) ? tail_up : ((tail_up == 6'd0) ? 6'd0 : tail_up - 6'd1);
+  // worked out from registered state.
+  assign tail_stop = tail_up + 6'(last_held);
+  assign tail_run = hold_core ? tail_up : ((tail_up == 6'd0) ? 6'd0 : tail_up - 6'd1);
+  assign tail_next = stall ? tail_stop : tail_run;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -19,6 +19,7 @@ module ore_seq_tb;
   logic        disp_ready = 1'b1;
   logic        stall = 1'b0;
   logic        egress_space = 1'b1;
+  logic        hold_core = 1'b0;
   logic        egress_hold = 1'b0;
   logic        count_event;
   logic        count_dropped;
@@ -45,6 +46,7 @@ module ore_seq_tb;
     .disp_ready(disp_ready),
     .stall(stall),
     .egress_space(egress_space),
+    .hold_core(hold_core),
     .egress_hold(egress_hold),
     .count_event(count_event),
     .count_dropped(count_dropped),
