@@ -86,6 +86,35 @@ module ore_seq_tb;
   int        from_wb = 0;
   int        from_copy = 0;
 
+  // Egress model state
+  logic      egress_model = 1'b0;
+  logic      eg_ready = 1'b1;
+  logic      force_low = 1'b0;
+  int        model_pending = 0;
+  int        model_tag = -1;
+  logic      sp_full = 1'b0;
+  int        sp_tag = -1;
+  logic      ck_full = 1'b0;
+  int        ck_tag = -1;
+  logic      port_full = 1'b0;
+  int        port_tag = -1;
+  logic      skid_full = 1'b0;
+  int        skid_tag = -1;
+  logic      took = 1'b0;
+  int        took_beats = 0;
+  int        took_tag = -1;
+  int        last_low = -1;
+  int        set_edge [$];
+  int        clear_edge [$];
+  int        judged = 0;
+  int        judged_most = 0;
+  int        stalled_cycles = 0;
+  int        held_cycles = 0;
+  logic      model_done = 1'b0;
+  int        model_events = 8000;
+  logic      model_hold = 1'b0;
+  logic      lane_busy = 1'b0;
+
   task automatic fail(input string text);
     errors++;
     if (errors <= 10 || (errors % 1000 == 0))
@@ -153,6 +182,7 @@ module ore_seq_tb;
         void'(beat_ready.pop_front());
         void'(beat_accept.pop_front());
       end
+      took = 1'b0;
       if (ev_valid && ev_ready)
         model_event(event_t'(ev_data));
       if (dut.take_command)
@@ -168,7 +198,10 @@ module ore_seq_tb;
                  front.seq, front.ring, front.fill, front.cut, front.split, front.seg_end));
           void'(expected.pop_front());
           messages++;
-          queue_beats(disp, accept_cycle.pop_front());
+          took = 1'b1;
+          took_tag = accept_cycle.pop_front();
+          took_beats = message_beats(disp);
+          queue_beats(disp, took_tag);
         end
       end
       if (count_dropped)
@@ -190,20 +223,142 @@ module ore_seq_tb;
       end
       if (32'(dut.buffer_count[dut.in_bank]) > most_buffered)
         most_buffered = 32'(dut.buffer_count[dut.in_bank]);
+      if (egress_model)
+        egress_step();
     end
   end
 
   // Egress stand-in: the first beat can leave four edges after the lanes take
   // the message, and one beat leaves per cycle.
-  task automatic queue_beats(input dispatch_t message, input int accepted_at);
+  function automatic int message_beats(input dispatch_t message);
     int first_part;
     int second_part;
     first_part = (int'(message.fill[2:0]) + int'(message.cut) + 63) / 64;
     second_part = message.split ? (int'(message.length) - int'(message.cut) + 63) / 64 : 0;
-    for (int k = 0; k < first_part + second_part; k++) begin
+    return first_part + second_part;
+  endfunction
+
+  task automatic queue_beats(input dispatch_t message, input int accepted_at);
+    for (int k = 0; k < message_beats(message); k++) begin
       beat_ready.push_back(cycles + 4);
       beat_accept.push_back(k == 0 ? accepted_at : -1);
     end
+  endtask
+
+  // Egress model
+  // The packer takes a message when the skid entry is empty, hold_core is low
+  // and at most the last beat of the previous one is still to be cut, and cuts
+  // a beat per cycle while the entry is empty. SP and CK follow it, and the
+  // port register and its skid entry behave as in ore_egress, so a take at
+  // edge n gives a first beat at edge n+4 with eg_ready high. A first beat is
+  // judged against the bound when eg_ready was high from the acceptance on
+  // and no set of the hold could have kept it back.
+  function automatic logic hold_judged(input int accepted, input int first_beat);
+    for (int i = 0; i < set_edge.size(); i++) begin
+      if ((clear_edge[i] < 0 || accepted <= clear_edge[i]) && first_beat > set_edge[i] + 5)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic egress_step();
+    logic space;
+    logic cut;
+    int   cut_tag;
+    logic push;
+    logic port_free;
+
+    space = !skid_full;
+    if (!eg_ready)
+      last_low = cycles;
+    if (stall)
+      stalled_cycles++;
+    if (hold_core)
+      held_cycles++;
+
+    // Port and skid entry
+    if (port_full && eg_ready && port_tag >= 0) begin
+      if (last_low < port_tag && hold_judged(port_tag, cycles)) begin
+        judged++;
+        if (cycles - port_tag > judged_most)
+          judged_most = cycles - port_tag;
+        if (cycles - port_tag > 12)
+          fail($sformatf("first beat %0d cycles after acceptance at edge %0d, with stalls or the hold", cycles - port_tag, port_tag));
+      end
+    end
+    push = space && ck_full;
+    port_free = !port_full || eg_ready;
+    if (port_free)
+      port_tag = skid_full ? skid_tag : ck_tag;
+    if (space && !port_free)
+      skid_tag = ck_tag;
+    port_full = skid_full || push || (port_full && !eg_ready);
+    skid_full = skid_full ? !eg_ready : (push && !port_free);
+
+    // Packer, SP and CK
+    cut = space && model_pending > 0;
+    cut_tag = cut ? model_tag : -1;
+    if (space) begin
+      ck_full = sp_full;
+      ck_tag = sp_tag;
+      sp_full = cut;
+      sp_tag = cut_tag;
+    end
+    if (took) begin
+      model_pending = took_beats;
+      model_tag = took_tag;
+    end else if (cut) begin
+      model_pending--;
+      model_tag = -1;
+    end
+    model_hold = egress_hold;
+    lane_busy = took;
+  endtask
+
+  // Inputs for the next cycle, from the model and from eg_ready
+  int stall_left = 0;
+  int stall_percent = 3;
+  int stall_longest = 8;
+
+  always @(negedge clk) begin
+    if (egress_model) begin
+      if (stall_left > 0) begin
+        stall_left--;
+        eg_ready = 1'b0;
+      end else if ($urandom % 100 < stall_percent) begin
+        stall_left = $urandom % stall_longest;
+        eg_ready = 1'b0;
+      end else begin
+        eg_ready = 1'b1;
+      end
+      if (force_low)
+        eg_ready = 1'b0;
+      stall = port_full && !eg_ready;
+      egress_space = !skid_full;
+      hold_core = model_hold;
+      disp_ready = !skid_full && model_pending <= 1 && !model_hold && !(LANES == 1 && lane_busy);
+    end
+  end
+
+  // Egress hold
+  // The bit is set for up to 30 cycles at a time. Half of the sets come with
+  // eg_ready low from before the set, and half of those keep it low over the
+  // clear, so that the skid entry is full when the hold ends.
+  task automatic hold_round();
+    logic low_at_set;
+    idle(10 + $urandom % 60);
+    low_at_set = ($urandom % 2 == 0);
+    force_low = low_at_set;
+    egress_hold = 1'b1;
+    set_edge.push_back(cycles);
+    clear_edge.push_back(-1);
+    idle($urandom % 30);
+    if (!low_at_set || $urandom % 2 == 0)
+      force_low = 1'b0;
+    egress_hold = 1'b0;
+    clear_edge[clear_edge.size() - 1] = cycles;
+    idle($urandom % 6);
+    force_low = 1'b0;
   endtask
 
   // Buffer overflow
@@ -338,8 +493,8 @@ module ore_seq_tb;
   int start_accepted;
   logic random_phase = 1'b0;
 
-  // Forwarding paths or the backlog test disabled on request, to show that
-  // the cases catch them
+  // Forwarding paths, the backlog test or its stall and hold terms disabled on
+  // request, to show that the cases catch them
   initial begin
     if ($test$plusargs("mutate_up"))
       force dut.rd_from_up = 1'b0;
@@ -354,6 +509,14 @@ module ore_seq_tb;
       force dut.room_plain = 1'b1;
       force dut.room_hint = 1'b1;
     end
+    if ($test$plusargs("mutate_floor"))
+      force dut.admission.up_floor = 6'd3;
+    if ($test$plusargs("mutate_held")) begin
+      force dut.admission.last_run = 6'd12;
+      force dut.admission.last_stop = 6'd11;
+    end
+    if ($test$plusargs("mutate_restart"))
+      force dut.admission.last_held = 1'b0;
   end
 
   initial begin
@@ -512,6 +675,48 @@ module ore_seq_tb;
     settle();
     $display("mixed: longest latency %0d cycles", latency_most);
     latency_check = 1'b0;
+
+    // Stalls and the egress hold, against the egress model
+    for (int s = 0; s < 16; s++)
+      load(800 + s, (s % 2 == 0) ? 128 + s : 128 + 120 * s, s % 4, s);
+    settle();
+    start_accepted = accepted;
+    egress_model = 1'b1;
+    stall_percent = 10;
+    stall_longest = 4;
+    void'($value$plusargs("model_events=%d", model_events));
+    for (int k = 0; k < model_events / 2; k++) begin
+      send(800 + $urandom % 16, $urandom % 4);
+      if ($urandom % 2 == 0)
+        idle($urandom % 4);
+    end
+    stall_percent = 3;
+    stall_longest = 8;
+    fork
+      begin
+        for (int k = 0; k < model_events; k++) begin
+          send(800 + $urandom % 16, $urandom % 4);
+          if ($urandom % 4 == 0)
+            idle($urandom % 6);
+        end
+        model_done = 1'b1;
+      end
+      begin
+        while (!model_done)
+          hold_round();
+      end
+    join
+    idle(200);
+    if (expected.size() != 0 || model_pending != 0 || port_full)
+      fail("messages still owed after the stall and hold phase");
+    egress_model = 1'b0;
+    eg_ready = 1'b1;
+    disp_ready = 1'b1;
+    stall = 1'b0;
+    egress_space = 1'b1;
+    hold_core = 1'b0;
+    $display("stalls and hold: %0d events, %0d sets, %0d stalled and %0d held cycles, %0d first beats judged, longest %0d cycles",
+             accepted - start_accepted, set_edge.size(), stalled_cycles, held_cycles, judged, judged_most);
 
     // Random traffic with commands and lane backpressure
     random_phase = 1'b1;
