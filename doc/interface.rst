@@ -544,9 +544,16 @@ write to ``CONTROL`` takes effect, which is the edge at which its
   message waiting in the dispatch queue, the packer's lanes free and
   ``eg_ready`` high, that message's first beat is transferred at edge 6, the
   same four edges after its take as any message.
-- The backlog estimate under Backpressure does not count down a cycle in
-  which the hold keeps messages back, as for a cycle that waits on
-  ``eg_ready``. The latency bound under Latency and throughput therefore
+- The backlog estimate under Backpressure treats a cycle in which the packer
+  may take no message (one that ends at an edge from edge 2 of the setting
+  write to edge 1 of the clearing write) as a cycle in which a beat waits on
+  ``eg_ready``. Such a cycle does not reduce the estimate, and the decision on
+  ``ev_ready`` in each cycle counts that cycle and the next one when they are
+  held, so that in the cycle that ends at edge 0 of the clearing write it
+  allows for two held cycles. When a beat waits on ``eg_ready`` low at edge 1
+  of the clearing write, the estimate adds one more cycle, because the skid
+  entry ahead of the port can then hold a beat and keep back the first take
+  after the clear. The latency bound under Latency and throughput therefore
   holds for every event accepted after edge 0 of the clearing write, with the
   same conditions. An event accepted while the bit is set, or at edge 0 of the
   clearing write, has no latency bound, nor has an event whose message the

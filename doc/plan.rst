@@ -178,27 +178,55 @@ The latency target is 12 cycles from acceptance to the first beat with
 ``eg_ready`` high. The pipeline takes 8, so at most four cycles of extra beats
 may lie ahead of an accepted event. We keep an estimate of the egress backlog:
 the cycle at which the last beat already owed would be transferred, with
-``eg_ready`` high from now on. Messages past UP count their real beats. Events
-still between acceptance and UP count two beats each, or four with the long
-hint, because an unhinted message of up to 56 bytes takes two beats at most
-(one split). No event's beats are placed before its own earliest first beat, 8
-cycles after its acceptance. ``ev_ready`` is high only when everything ahead of
-the next event is gone by its cycle 12. A cycle in which a beat waits on
-``eg_ready`` low does not reduce the estimate, and the current cycle's stall
-selects between two precomputed values of the next ``ev_ready``. With
-``LANES`` = 1 the lane takes a message every other cycle, so the estimate counts
-at least two cycles for each message.
+``eg_ready`` high from now on. Messages past UP count their real beats, and a
+single register, the tail, holds their last beat. Events still between
+acceptance and UP count two beats each, or four with the long hint, because an
+unhinted message of up to 56 bytes takes two beats at most (one split). They
+are counted afresh in every cycle from the stage they are in, and no event's
+beats are placed before its own earliest first beat, 8 cycles after its
+acceptance. An event whose beats were counted ahead of that point would pull
+the events behind it earlier than the pipeline allows. ``ev_ready`` is high
+only when everything ahead of the next event is gone by its cycle 12. With
+``LANES`` = 1 the lane takes a message every other cycle, so the estimate
+counts at least two cycles for each message.
 
-A first version counted one beat per unhinted event and kept a single count.
-The testbench showed 13 and 14 cycles with it: the stall reached the estimate a
-cycle late, and a correction downwards at UP pulled later events earlier than
-the pipeline allows.
+A cycle in which a beat waits on ``eg_ready`` low does not reduce the
+estimate. The current cycle's stall selects between two precomputed values of
+the next ``ev_ready`` and of the tail, because a registered copy of it would
+reach the estimate a cycle late. The skid entry costs the queue one more
+cycle. The packer takes a message only while the entry is empty, and the entry
+empties at the first edge with ``eg_ready`` high, so a message that reaches UP
+while the entry is full is taken one edge later than one that finds it empty.
+Its earliest first beat is then five cycles after UP rather than four. The
+beats already cut do not lose that cycle, because the port sends the skid
+entry's beat while the packer waits.
 
 For example, four 40-byte messages accepted at edges 0 to 3 that all split take
 eight beats, at edges 8 to 15. An acknowledgment accepted at edge 4 has its
 first beat at edge 16, exactly 12 cycles later. An event offered at edge 5 would
 have to wait for the acknowledgment too, counted at two beats until its UP, so
 ``ev_ready`` is low at edge 5 and rises once the estimate allows it.
+
+The egress hold enters the estimate as a stall does. A cycle in which
+``hold_core`` keeps the packer from taking does not reduce the tail, and the
+next ``ev_ready`` allows for this cycle when ``hold_core`` is high and for the
+next one when the ``CONTROL`` bit, which ``hold_core`` samples next, is set.
+The decision in the cycle that ends at edge 0 of the clearing write is for an
+event accepted at edge 1, so it counts the two held cycles still ahead. A
+message kept back by the hold was placed behind the beats owed when it reached
+UP, with at least the same cycles ahead as a message taken at once, and those
+cycles do not run down while it waits. The skid entry can still fill under a
+stall that starts after that, and the message then starts a cycle later than
+it was placed, so a stall in the last held cycle adds one cycle to the tail
+and to that cycle's decision.
+
+For example, four hinted 128-byte messages of two beats each that reach UP
+under the hold on an idle block take the tail to 11 (the first of them placed
+four cycles after its UP, the other three behind it), and the tail holds 11
+until the hold ends. With the clearing write at edge 0 they are taken from edge 2 and leave
+at edges 6 to 13. In the cycle that ends at edge 0, 11 and the two held cycles
+give 13, so ``ev_ready`` is low at edge 1. One cycle later the count is 12, and
+an event accepted at edge 2 has its first beat at edge 14, 12 cycles after it.
 
 The long hint reaches the ``ev_ready`` flop in the cycle of acceptance through a
 small mux. Without it, four 128-byte messages accepted before UP sees the first
