@@ -429,3 +429,15 @@ figure. Each run has a record of its own in this folder.
      - -
      - -
      - bench-latency.rst
+   * - latency-rev3
+     - 1dbde87, d2d6e5c
+     - the backlog estimate's fix for stalls and the egress hold: random
+       bench of the block, unit benches, testbench, hand mutants (14 of 16
+       caught) and synthesis
+     - +277.9 (synthesis, ideal clocks)
+     - 0
+     - -
+     - -
+     - -
+     - 7,396
+     - latency-rev3.rst
