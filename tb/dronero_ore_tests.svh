@@ -429,6 +429,68 @@
       fail($sformatf("no event judged after the clear in %0d of %0d cases under a stall", cases - judged, cases));
   endtask
 
+  // The same queue with the stall ending at any edge from -3 to 11 of the clear. The clear's
+  // edge 0 is seen only at its response, so eg_ready rises a set number of cycles after the
+  // clearing write starts, which is 3 cycles before its edge 0. The 48-byte acknowledgment is
+  // offered as eg_ready rises, or four of them wait from the start of the write.
+  task automatic hold_clear_stall_end();
+    int queued [$];
+    int lead;
+    int split_fill;
+    int last_ack;
+    int cases;
+    int expected;
+    int judged;
+    int misses_before;
+    for (int b = 0; b < 4; b++) queued.push_back(spread_session(b, 110));
+    split_fill = spread_session(0, 111);
+    last_ack = spread_session(1, 111);
+    lead = spread_session(2, 111);
+    misses_before = latency_misses;
+    cases = 0;
+    expected = 0;
+    judged = 0;
+    for (int offset = 1; offset <= 5; offset++)
+      for (int waiting = 0; waiting <= 1; waiting++)
+        for (int rise = 0; rise <= 14; rise++) begin
+          int id;
+          if (latency_misses - misses_before >= GROUP_MISSES) continue;
+          eg_ready_mode = READY_HIGH;
+          prime_beats(split_fill, 1, 3);
+          wait_idle();
+          push_event(lead, 1);
+          push_event(split_fill, 1);
+          foreach (queued[i]) push_event(queued[i], 1);
+          step(offset);
+          write_control(32'h1);
+          eg_ready_mode = READY_LOW;
+          step(6);
+          id = write_start(ADDR_CONTROL, 32'h0);
+          if (waiting) for (int i = 0; i < 4; i++) push_event(last_ack, 0);
+          for (int k = 0; k <= 16; k++) begin
+            if (k == rise) begin
+              eg_ready_mode = READY_HIGH;
+              if (!waiting) push_event(last_ack, 0);
+            end
+            step();
+          end
+          wait_write(id);
+          wait_idle();
+
+          // an acknowledgment offered from edge 1 of the clear on is always judged
+          if (!waiting && rise >= 4) begin
+            expected++;
+            if (release_checked > 0) judged++;
+          end
+          cases++;
+        end
+    $display("hold cleared with the stall ending near it: %0d cases, %0d over the bound",
+             cases, latency_misses - misses_before);
+    if (judged < expected)
+      fail($sformatf("acknowledgment not judged after the clear in %0d of %0d cases with the stall ending near it",
+                     expected - judged, expected));
+  endtask
+
   // rst_core_n leaves the hold set: nothing starts after the sweep until it is cleared
   task automatic hold_core_reset(int sessions [$]);
     int beats_after_sweep;
@@ -1074,6 +1136,7 @@
     hold_split_queue();
     hold_clear_cases();
     hold_clear_stalled();
+    hold_clear_stall_end();
   endtask
 
   // ---------------------------------------------------------------------------
