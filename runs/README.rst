@@ -417,11 +417,11 @@ figure. Each run has a record of its own in this folder.
      - 9,639
      - signoff-09.rst
    * - bench-latency
-     - a10d0cc
+     - a10d0cc, 9d2be40
      - testbench cases for the latency bound just after a stall and after a
        clearing write; on the RTL of ad867fc ready_toggle and egress_stall
-       fail with 13-cycle latencies, and both pass on a scratch change of
-       the RTL
+       fail with 13 and 14-cycle latencies, and with the RTL of 2214221
+       every run passes and 30 of 30 and 20 of 20 mutants are caught
      - -
      - -
      - -
