@@ -417,10 +417,10 @@ figure. Each run has a record of its own in this folder.
      - 9,639
      - signoff-09.rst
    * - bench-latency
-     - a10d0cc, 9d2be40
+     - 479d983, b399888
      - testbench cases for the latency bound just after a stall and after a
        clearing write; on the RTL of ad867fc ready_toggle and egress_stall
-       fail with 13 and 14-cycle latencies, and with the RTL of 2214221
+       fail with 13 and 14-cycle latencies, and with the RTL of b7191bc
        every run passes and 30 of 30 and 20 of 20 mutants are caught
      - -
      - -
@@ -430,7 +430,7 @@ figure. Each run has a record of its own in this folder.
      - -
      - bench-latency.rst
    * - latency-rev3
-     - 1dbde87, d2d6e5c
+     - 1dbde87, 34d3738
      - the backlog estimate's fix for stalls and the egress hold: random
        bench of the block, unit benches, testbench, hand mutants (14 of 16
        caught) and synthesis
@@ -441,3 +441,15 @@ figure. Each run has a record of its own in this folder.
      - -
      - 7,396
      - latency-rev3.rst
+   * - trial-02
+     - 1961ad4, 734e69a
+     - whole flow with permitted hold cells and the stage setup margins on
+       release 1.3's RTL; sign-off passes but for ``record``; the stage
+       margin check passes
+     - +43.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,730
+     - trial-02.rst

@@ -9,7 +9,7 @@ extends the same bound to every event accepted after edge 0 of a clearing
 write. Two sequences were known to break it by one cycle on the RTL of
 revision 3. This record covers the cases we added to the top-level testbench
 for them, their results on the current RTL (that of ad867fc) and on the RTL
-that mends the estimate (2214221 on the rtl branch). The bench is at 9d2be40,
+that mends the estimate (b7191bc on the rtl branch). The bench is at b399888,
 and everything ran with Verilator 5.046 at four threads.
 
 How the bench judges
@@ -104,7 +104,7 @@ one naming a missing bench file.
 Current RTL
 -----------
 
-At a10d0cc, before the last group and the pending rows,
+At 479d983, before the last group and the pending rows,
 ``signoff run signoff/dronero_ore.toml -j 4 --only lock,design,bench --out
 build/signoff/bench-before`` gave::
 
@@ -115,7 +115,7 @@ build/signoff/bench-before`` gave::
             fail run/test=egress_stall: BENCH FAIL edge 23247: latency 13 cycles for session 885 accepted at edge 23234 (bound 12), ...
     SIGNOFF FAIL dronero_ore (not signed off): 2 passed; failed: bench; ...
 
-At 9d2be40 the same command (``--out build/signoff/bench-before-final``) ends
+At b399888 the same command (``--out build/signoff/bench-before-final``) ends
 OPEN on the same two runs, which the pending list below names. The other ten
 runs pass. From the two failing runs' logs::
 
@@ -176,11 +176,11 @@ the egress had drained during the last two held cycles.
 Mended RTL
 ----------
 
-The rtl branch mends the estimate in two commits: b22b788 floors a message at
-UP one cycle later while the skid entry is full, and 2214221 counts the held
+The rtl branch mends the estimate in two commits: 0025fe9 floors a message at
+UP one cycle later while the skid entry is full, and b7191bc counts the held
 cycles in the admission test and adds a cycle for a stall over the last held
 cycle. We merged the branch into a clone of this one under ``build/`` without
-committing, once at each commit and once at d2d6e5c (the same RTL as 2214221
+committing, once at each commit and once at 34d3738 (the same RTL as b7191bc
 with the specification's text), and ran the sign-off's design and bench
 checks there.
 
@@ -197,19 +197,19 @@ checks there.
      - fail (6 misses in each group)
      - pass
      - ready_toggle and egress_stall fail
-   * - b22b788
+   * - 0025fe9
      - pass (0 of 360 stall-end and 0 of 720 stream events over the bound)
      - fail (as the current RTL)
      - pass
      - ready_toggle passes, egress_stall fails
-   * - 2214221
+   * - b7191bc
      - pass
      - pass (0 of 42, 96 and 150 cases over the bound)
      - pass
      - all 11 runs pass
 
 With the three pending rows taken out, as the merge must do, the clone at
-d2d6e5c gave::
+34d3738 gave::
 
     PASS  design       14 of 14 items passed, 8 s
     PASS  bench        16 of 16 items passed, 107 s
@@ -220,7 +220,7 @@ proved equivalent), as bench-rev3 did. With the rows left in, the merge
 fails on each of them, because nothing fails under it.
 
 We also built four of the hand mutants of ``scripts/hold_mutants.tsv`` at
-2214221, one at a time, and ran the 12 runs on each in turn (the script itself
+b7191bc, one at a time, and ran the 12 runs on each in turn (the script itself
 starts all 12 runs at once, more than the four threads we had).
 
 .. list-table::
@@ -246,7 +246,7 @@ starts all 12 runs at once, more than the four threads we had).
      - egress_stall: ``latency 13 cycles for session 889 accepted at edge
        25892 (bound 12)``
 
-Before 2214221 existed, we had checked the cases on two scratch changes of
+Before b7191bc existed, we had checked the cases on two scratch changes of
 ``rtl/`` under ``build/``, never committed: a floor of ``START_UP + 1`` while
 the skid entry is full, then the held cycles counted in the admission test
 with three cycles added to the tail in the last held cycle. Every run passed
@@ -256,14 +256,14 @@ Mutants on the current RTL
 --------------------------
 
 ``signoff run signoff/dronero_ore.toml -j 4 --only lock,design,bench,mutants
---out build/signoff/mutants`` at 9d2be40 gave::
+--out build/signoff/mutants`` at b399888 gave::
 
     OPEN  bench        14 of 16 items passed, 115 s
     OPEN  mutants      0 of 1 items passed, 117 s
             error run: with no mutant on, run test=ready_toggle of dronero_ore_tb does not pass on the RTL as Yosys reads it: BENCH FAIL edge 9136: latency 13 cycles for session 579 accepted at edge 9123 (bound 12), ...
 
 The mutant check needs every run to pass with no mutant on, so on the current
-RTL no mutant was judged. At a10d0cc, before the pending rows, the same
+RTL no mutant was judged. At 479d983, before the pending rows, the same
 command ended FAIL on the bench and ERROR on the mutants for the same reason.
 
 Pending list
@@ -284,7 +284,7 @@ Not run or not checked
 - The sequences were placed against the acceptance times of the current RTL.
   On an RTL that accepts at other times they still run and are judged, but
   they may no longer sit at the edge of the estimate.
-- The commit message of 2214221 says that one trial of the mend left a
+- The commit message of b7191bc says that one trial of the mend left a
   13-cycle first beat with a stall over edge 1 of the clear and an event
   accepted at edge 2. The last group covers stalls ending there, but that
   trial's RTL was not available, so we could not see the group fail on it.

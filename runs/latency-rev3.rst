@@ -14,7 +14,7 @@ cost one more cycle, since the skid entry it fills keeps back the first take
 after the clear, while the messages kept back by the hold had been given their
 floor with the entry empty.
 
-The fix is in ``ore_backlog`` (commits b22b788 and 229efab). The floor at UP
+The fix is in ``ore_backlog`` (commits 0025fe9 and b7191bc). The floor at UP
 is ``START_UP`` rather than ``START_UP - 1`` while the skid entry is full,
 from the registered ``space`` flag that ``ore_emit`` now brings out. The run
 candidate of the admission test allows one cycle for ``hold_core`` and one
@@ -24,8 +24,8 @@ one cycle, and one more while either is set. A stall in the last held cycle
 adds one cycle to the tail. Three cycles added to the tail in the last held
 cycle, with no term in that cycle's decision, were also tried and still
 failed. We found no lag of the same kind for the events before
-UP or in the one-lane count. 38a065f adds an egress model phase to the
-sequencer unit bench, and d2d6e5c brings the interface specification and the
+UP or in the one-lane count. 3840c08 adds an egress model phase to the
+sequencer unit bench, and 34d3738 brings the interface specification and the
 plan to the estimate as built.
 
 Runs
@@ -59,19 +59,19 @@ cycles for each setting.
      - 1
      - 12 (worst 13), 89
      - 265 (worst 14), 2,282
-   * - b22b788, floor only
+   * - 0025fe9, floor only
      - 2
      - 0, 0
      - 670 (worst 14), 7,079
-   * - b22b788, floor only
+   * - 0025fe9, floor only
      - 1
      - 0, 0
      - 40 (worst 14), 197
-   * - 229efab
+   * - b7191bc
      - 2
      - 0 of 2,813,508 first beats, 0 of 6,597,828 tails
      - 0 of 3,302,715, 0 of 7,639,673
-   * - 229efab
+   * - b7191bc
      - 1
      - 0 of 2,401,499, 0 of 6,966,341
      - 0 of 2,822,668, 0 of 7,961,999
@@ -92,7 +92,7 @@ the same before and after.
 
    * - check
      - before (1dbde87)
-     - after (d2d6e5c)
+     - after (34d3738)
    * - ``signoff run signoff/dronero_ore.toml -j 4 --only lock,design,bench``
      - design and bench PASS, 12 of 12 runs (lock not run on the exported tree)
      - lock, design and bench PASS, 12 of 12 runs, 1,000 events and 1,000
