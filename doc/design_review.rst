@@ -595,9 +595,9 @@ for each case below.
        two beats, an event accepted two cycles after the clearing edge
        leaves its first beat 18 cycles later with ``eg_ready`` high, against
        the bound of 12.
-     - The hold enters the backlog estimate as a stall does (the tail's
-       AO21 and bit 0's XNOR take ``stall | hold_core``), and the latency
-       bound holds from the first event accepted after the clearing edge.
+     - The hold enters the backlog estimate as a stall does, and the
+       admission test counts the held cycles (DR-40), so the latency bound
+       holds from the first event accepted after the clearing edge.
      - the bench's egress_stall run: six rounds of split 56-byte messages
        held and released, every event accepted after the clearing edge held
        to 12 cycles (runs/bench-rev3.rst); with the backlog's hold term
@@ -649,3 +649,36 @@ for each case below.
        its SE tied (runs/scan-checks-rev3.rst). On the release database
        (signoff-09) both find ``spare_01_sdfh_0`` on chain 15 and
        ``spare_30_sdfh_0`` on chain 11 and pass
+   * - DR-39
+     - serious
+     - The estimate floors a message at UP at four cycles ahead whatever
+       the egress does, but the packer takes a message only while the skid
+       entry is empty, and the entry empties only at the edge at which
+       ``eg_ready`` is high again. After a stall that leaves a beat in the
+       skid entry, the estimate stays one cycle short for as long as the
+       egress stays busy, and an event accepted in that time leaves its
+       first beat 13 cycles later with ``eg_ready`` high.
+     - A message at UP is placed one cycle later while the skid entry is
+       full; the entry's flag is registered, so ``eg_ready`` still only
+       selects between values worked out from registered state.
+     - the bench's ready_toggle run: a stall that catches a beat in the
+       skid entry, then split fills and a stall-end sequence (363 cases);
+       on release 1.3's RTL events take 13 cycles, and with the mend every
+       event meets 12 (runs/bench-latency.rst, runs/latency-rev3.rst)
+   * - DR-40
+     - serious
+     - The admission test picks its limits by the stall alone, while the
+       sampling flop of the egress hold is still set in the two cycles that
+       end at edges 0 and 1 of the clearing write, so the decision for an
+       event accepted at edge 1 counts both held cycles as draining. With
+       ``eg_ready`` low over the hold, the restart after the clear is not
+       counted either.
+     - The admission test counts a held cycle as a stalled one, one for the
+       sampling flop and one more while the control bit is set, and a stall
+       over the last held cycle adds one cycle to the tail and to that
+       cycle's decision.
+     - the bench's egress_stall run: the clear with long messages queued
+       (42 cases), under a stall (96) and with the stall ending anywhere
+       from edge -3 to 11 of the clear (150); on release 1.3's RTL events
+       take 13 and 14 cycles, and with the mend every event accepted after
+       edge 0 meets 12 (runs/bench-latency.rst)
