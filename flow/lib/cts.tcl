@@ -59,6 +59,18 @@ if {[llength $gates] == 0} {
   fail "no $gate_master instances match $gate_pattern"
 }
 
+# The tree builder drops one of two sinks at the same place and leaves its
+# clock pin unconnected, and a clone at its cluster's centroid can land on
+# another clone or a register. Each clone therefore takes a place of its own,
+# a site to the right of any place already taken.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    dict set taken [join [$inst getLocation] ,] 1
+  }
+}
+
 set clone_count 0
 set gated_nets {}
 set clone_type [$db findMaster $clone_master]
@@ -100,6 +112,10 @@ foreach gate $gates {
     }
     set x [expr {round([tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 0}]] / double([llength $cluster]))}]
     set y [expr {round([tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 1}]] / double([llength $cluster]))}]
+    while {[dict exists $taken $x,$y]} {
+      incr x $site_width
+    }
+    dict set taken $x,$y 1
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
     incr index
@@ -412,6 +428,14 @@ global_connect
 foreach net $gated_nets {
   cts::set_skip_clock_nets $net
 }
+set tap_sinks {}
+foreach net [concat $tap_nets [list [[$block findBTerm $ctrl_clock] getNet]]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tap_sinks $iterm
+    }
+  }
+}
 clock_tree_synthesis \
   -buf_list $tree_buffers \
   -root_buf $root_buffer \
@@ -424,6 +448,10 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets \
   -clk_nets [concat [lmap net $tap_nets {$net getName}] [[[$block findBTerm $ctrl_clock] getNet] getName]]
+set dropped [lmap iterm $tap_sinks {expr {[$iterm getNet] eq "NULL" ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+if {[llength $dropped] > 0} {
+  fail "the tree builder left [llength $dropped] clock pins unconnected: [lrange $dropped 0 9]"
+}
 
 # SRAM clock pins onto the register tree
 # Each macro goes on the ungated leaf net whose driver is nearest its pin.
