@@ -147,9 +147,12 @@ to 9 times and not in every seed.
 Not run or not checked
 ----------------------
 
-- The two new hand mutants survive every run of the top-level testbench,
-  which has no case for either defect, so ``make hold-mutants`` fails until
-  it has.
+- The two new hand mutants survived every run of the top-level testbench
+  of this branch, which had no case for either defect. With the testbench
+  cases of run record bench-latency (main at 5dd0fe1, the egress_stall run
+  taking b399888's third group for its later mutants), ``make hold-mutants
+  THREADS=3`` caught 16 of 16: ``backlog_hold_lag_lost`` and
+  ``backlog_restart_lost`` each fail egress_stall with a 13-cycle latency.
 - A stall over the end of a hold with held messages and a beat on the port
   was not reproduced as a directed run. The random bench's settings with
   stalls placed near the clears cover that case.
