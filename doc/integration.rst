@@ -160,9 +160,8 @@ Scan
 ----
 
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are on
-``clk_core`` with 822 to 824 flops each, and chain 15 holds the 359 flops of
-``clk_ctrl`` (release 1.3; its ECO put one used spare flop into chain 11 and
-one into chain 15). Every scan flop inverts, so a chain of odd length returns its
+``clk_core`` with 823 or 824 flops each, and chain 15 holds the 359 flops of
+``clk_ctrl`` (the release 1.4 candidate). Every scan flop inverts, so a chain of odd length returns its
 input inverted. ``scan_en`` also enables every clock gate, so shift clocks
 every flop. Keep ``scan_en`` low in functional use.
 
@@ -170,8 +169,7 @@ Hand-off views
 --------------
 
 The block goes to the chip as one set of files, which ``make views`` builds
-from the final routed database into ``build/eco/views/`` (release 1.3's
-ECO database). Each view is
+from the final routed database into ``build/pnr/views/``. Each view is
 written in an OpenROAD session of its own, and each corner's timing models in
 a session that holds only that corner's Liberty. With several corners loaded
 at once, the fast models would be written with the slow delays and would hide

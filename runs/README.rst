@@ -453,3 +453,15 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 9,730
      - trial-02.rst
+   * - signoff-10
+     - ad4b0b7
+     - the release 1.4 candidate's run: whole flow from an empty build
+       folder; sign-off fails on one hold endpoint at FF (-0.8 ps); our
+       clock report finds 2 register pins over 60 ps at SS
+     - +32.6
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - -
+     - signoff-10.rst
