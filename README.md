@@ -9,29 +9,30 @@ beats with a ones'-complement sum for the offload block. It is one flat ASAP7
 block, `dronero_ore`, at 850 MHz, with eight 256x64 record SRAMs, one 2048x39
 profile SRAM and an AXI4-Lite control port.
 
-Release 1.3 (commit 62831ac) is the latest release and is signed off: its
-release run signoff-09 ended SIGNOFF PASS with `frozen`, `equiv` and `lock`
-judged. It is revision 3 of the function, which adds the egress hold
-(`CONTROL.EGRESS_HOLD` at 0x008, `ID` 0x4F524503), made as a metal-only ECO
-on release 1.2's layout with 36 of its spare cells: no cell was added,
-removed, resized or moved, and 98 nets were rerouted on M1 to M7. The
-figures below come from that run unless another is named. Two targets stay
-open from release 1.2's layout, which a metal-only change keeps: clock metal
-over spare cells and the layer RC fit (signoff/pending).
+Release 1.3 (commit 62831ac) is the latest signed-off release. Main holds
+the release 1.4 candidate (commit ad4b0b7): revision 3 with the backlog
+estimate mended, so that the 12-cycle latency bound also holds just after a
+stall of `eg_ready` and just after `CONTROL.EGRESS_HOLD` is cleared, laid out
+anew by the whole flow, with hold repaired by buffers that the kit's
+don't-use list permits and setup repaired at each stage to the margin that
+the last whole run measured. Its release run signoff-10 ended SIGNOFF FAIL
+on one hold endpoint: `ev_data[255]` to `u_seq.skid_data[255]` misses by
+0.8 ps at FF in both modes, and every other check of the sign-off command
+passed. That miss is listed in signoff/pending, so the candidate is not
+signed off. The figures below come from signoff-10 unless another run is
+named. Clock metal over spare cells and the layer RC fit stay open as well
+(signoff/pending).
 
-![Dronero-ORE layout, release 1.3](doc/img/layout_release_1_3.png)
+![Dronero-ORE layout, release 1.4 candidate](doc/img/layout_release_1_4.png)
 
-The layout of release 1.3, drawn from its GDS and DEF by
-`scripts/gds_png.py` (`make picture-eco` on signoff-09's build, commit
-62831ac): the die and core outlines, each macro outlined and named, the
+The layout of the release 1.4 candidate, drawn from its GDS and DEF by
+`scripts/gds_png.py` (`make picture` on signoff-10's build, commit
+ad4b0b7): the die and core outlines, each macro outlined and named, the
 standard-cell rows, the pins as ticks on the die edge and the signal metal
-M2 to M7 as muted density per layer, with the clk_core trunk's wires in dark
-green and its 32 tap buffers as yellow marks, the 33 spare clusters (used
-cells orange, unused grey, clusters with used cells numbered) and the ECO's
-98 rerouted nets in magenta (two of them, tie nets left with no load, have
-no wire). The die is 143.424 by 228.96 um: the two bank
-columns either side of the sequencer channel, the tall profile SRAM, and the
-packer on the east edge. Release 1.2's picture is
+M2 to M7 as muted density per layer. The die is 143.424 by 228.96 um: the
+two bank columns either side of the sequencer channel, the tall profile
+SRAM, and the packer on the east edge. Release 1.3's picture is
+`doc/img/layout_release_1_3.png`, release 1.2's
 `doc/img/layout_release_1_2.png`, release 1.1's `doc/img/layout_routed.png`;
 the drop maps of both rails are release 1.0's, `doc/img/drop_vdd.png` and
 `doc/img/drop_vss.png`.
@@ -42,31 +43,93 @@ Each release is named by its commit on main and stays buildable from it.
 
 | release | commit | what it contains | built by | sign-off | run |
 |---|---|---|---|---|---|
+| 1.4 candidate | ad4b0b7 | revision 3 with the backlog estimate mended (a message at UP one cycle later while the egress skid entry is full; held cycles counted in the admission test), laid out anew by the whole flow: hold repaired with permitted buffers only, setup repaired to 175, 140 and 50 ps at placement, tree and global route | `make gds` and `make signoff` at ad4b0b7, no root or fixed path; not a release | SIGNOFF FAIL (slack: one hold endpoint, -0.8 ps at FF) | signoff-10 |
 | 1.3 (latest) | 62831ac | revision 3 (`CONTROL.EGRESS_HOLD`, `ID` revision 3) as a metal-only ECO on release 1.2's final database: 34 spare gates and 2 spare flops from 7 clusters, chosen by distance, the flops spliced into their clocks' nearest chains; one plain route round of 98 nets on M1 to M7 | `make gds` and `make signoff` at 62831ac, which rebuild release 1.2 from cf17d16 by its own flow in `build/release-1.2` (no root or fixed path) and run the ECO on it | SIGNOFF PASS | signoff-09 |
 | 1.2 | cf17d16 | revision 2 laid out anew by the whole flow: own clk_core trunk with taps, tree drivers sized at the tree stage and again on global-route wires, no leaf pads, hold repaired by class, scan chains ordered by clock arrival within a leaf, 660 spare cells in 33 clusters, placement without the mirroring pass | `make gds` and `make signoff` at cf17d16, no root or fixed path | SIGNOFF PASS | signoff-08 |
 | 1.1 | 0adacab | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database, routed as one plain round with every wire regular; timing models with early and late arcs | `make gds` and `make signoff` at 0adacab, which rebuild release 1.0 from 3ffa559 under a private mount | SIGNOFF PASS | signoff-07 |
 | 1.1 candidate | 8024678 | the same ECO with its route holding other wires as special wiring; not a release | `make signoff` at 8024678 | SIGNOFF FAIL (routing, drc) | signoff-06 |
 | 1.0 | 3ffa559 | the first release | `make gds` at 3ffa559 | SIGNOFF PASS | signoff-05 |
 
-Release 1.3 is built from release 1.2: `make gds` at 62831ac extracts
+The release 1.4 candidate is built from its own commit by the whole flow,
+as release 1.2 was. Release 1.3 is built from release 1.2: `make gds` at 62831ac extracts
 commit cf17d16 with `git archive` into `build/release-1.2/src`, builds its
 layout there with its own make at eight threads, and runs the ECO on that
 final database. In the release run the rebuild matched signoff-08's build
 byte for byte at every stage but global route, whose database stores the
 same DEF and guides in another order, and the final database and its GDS
 (but for the GDS's date stamps) were the same (runs/release-1.3/
-compare_start.txt); a trial rebuild matched at every stage
-(`make compare-start`, runs/eco-05.rst). Release 1.2 builds at cf17d16 with no root, mount or fixed
-path: two clean builds at eight threads gave the same databases byte for
-byte at every stage and GDS files that differ only in their date stamps
-(runs/signoff-08.rst). Main after release 1.2 added two block settings
-against clock metal over spare cells, both off (runs/spares-02.rst); from
-release 1.3 on, `make layout-gds` lays the current netlist out by the whole
-flow, and `make gds` builds the ECO. Building release 1.1 needs root or the
-capability to mount. Release 1.0 is rebuilt under a private mount at a fixed
-path because its placer mirrors cells in an order that follows memory
-addresses (runs/eco-03.rst). Release 1.1's ECO stages are in commit 0adacab
-only.
+compare_start.txt). Release 1.3's ECO files stay in the tree at main, but
+only its commit builds with them (Building and testing). Release 1.2 builds
+at cf17d16 with no root, mount or fixed path: two clean builds at eight
+threads gave the same databases byte for byte at every stage and GDS files
+that differ only in their date stamps (runs/signoff-08.rst). Building
+release 1.1 needs root or the capability to mount. Release 1.0 is rebuilt
+under a private mount at a fixed path because its placer mirrors cells in an
+order that follows memory addresses (runs/eco-03.rst). Release 1.1's ECO
+stages are in commit 0adacab only.
+
+## Release 1.4 candidate
+
+* Commit ad4b0b7. `make signoff THREADS=8 SIGNOFF_ARGS=--record` ran once in
+  a clean clone of it, with the locked copy beside it and an empty build
+  folder, on 2026-12-27 from 21:22 UTC; the sign-off command ended at 23:50
+  (runs/signoff-10.rst).
+* Verdict: `SIGNOFF FAIL dronero_ore (not signed off): 27 passed; failed:
+  slack; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+  with `lock` judged. The slack check's one miss is hold at FF, -0.8 ps on
+  `ev_data[255]` to `u_seq.skid_data[255]`, in func and shift; setup is
+  +32.6 ps at SS. Our own checks on the same build: the scan shift, size,
+  SLVT share, insertion and skew and the stage margins pass; our clock
+  report fails on 2 register clock pins at SS (64.2 and 60.3 ps against
+  60); clock metal over spares and the layer RC fit fail as before.
+* Function: revision 3 as in release 1.3, with the backlog estimate mended
+  (doc/interface.rst, Latency and throughput and Egress hold; doc/plan.rst,
+  Backpressure and latency). A message at UP is placed one cycle later while
+  the egress skid entry is full, since the packer takes nothing until that
+  entry empties at the edge at which `eg_ready` is high again. The admission
+  test counts a held cycle as a stalled one, one for the sampling flop and
+  one more while the control bit is set, and a stall over the last held
+  cycle adds one cycle, because the skid entry that it fills holds back the
+  first take after the clear. The backlog estimate now reads the control bit
+  itself as well as the sampling flop, a timed path between the related
+  clocks (doc/constraints.rst). The ID register keeps 0x4F524503. The bench
+  gained stall-end cases in `ready_toggle` and clearing-write cases in
+  `egress_stall`, which fail on release 1.3's RTL with 13 and 14-cycle
+  latencies and pass on the mended one (runs/bench-latency.rst); the
+  sequencer unit bench holds the estimate to the bound under stalls and the
+  hold (runs/latency-rev3.rst).
+* Flow: hold repair uses only buffers that the kit's don't-use list permits
+  (BUFx2_ASAP7_75t_R, 5,250 in the final database); the HB delay cells, which the list's
+  `*xp*_ASAP7*` bars, are no longer freed. Setup is repaired at placement
+  to 175 ps, after the tree to 140 ps and at global route to 50 ps, the worst
+  losses to sign-off that release 1.2's layout measured (signoff-08), and
+  the stage margin check judges the run against those settings. The tree
+  stage's tap balancing takes the block's `core_clock`, so the flow library
+  names no clock of this block. Each gate clone takes a place of its own,
+  since the tree builder dropped one of two sinks at the same place.
+  Detailed routing took 67 minutes, against 31 for release 1.2; the extra
+  hold buffers at the SRAM pins are the likely cause (runs/trial-02.rst).
+* The hold miss: the path is the port, one RVT port buffer and the wire, so
+  the timing ECO's flavour swaps had no cell to slow, and the ECO inserts
+  none. It met the port class's 15 ps margin at global route and lost more
+  than that in detailed routing (runs/signoff-10.rst).
+
+| figure | target | release 1.3 (signoff-09, 62831ac) | release 1.4 candidate (signoff-10, ad4b0b7) |
+|---|---|---|---|
+| latency just after a stall and after the hold is cleared | 12 cycles | 13 and 14 cycles in the new cases (bench-latency) | 12 at most in every case; bench 16 of 16 |
+| hold cells | permitted by the kit's don't-use list | 3,069 HB4xp67_ASAP7_75t_R, 99% of its hold cells (barred) | 5,250 BUFx2_ASAP7_75t_R |
+| setup and hold WNS, every corner and mode | 0 ps | +8.3 / +4.1 ps | +32.6 / -0.8 ps (one endpoint at FF) |
+| stage margins | repaired to and checked against margins fixed before the run | 0, 15 ps repaired; check against the run's own margins | 175, 140 and 50 ps repaired; this run's drift gives 145, 90 and 40 ps |
+| our clock report at SS | 60 ps at every clock pin; clk_core 350 and clk_ctrl 420 within 15 ps | 57.0 ps; 345.2, 429.0 | 64.2 ps on 2 pins; 353.5, 428.8; skew 40.3, 31.3, 28.1 |
+| SLVT share | 25% | 0.5% | 7.0% |
+| `power_mw` at TT | at most 87 mW | 79.47 | 79.42 (clock 6.41, leakage 1.28) |
+| cell area without macros | given | 9,639 um2 | 9,755 um2 |
+| drop, DRC, LVS, routing | 3% per rail, clean | VDD 1.50%, VSS 1.39%; clean | VDD 1.50%, VSS 1.39%; clean |
+
+Open: the hold miss above (pending `slack`), clock metal over spares (41 shapes over 44 spares; the cut and
+ring settings of runs/spares-02.rst stay off, since this change takes in
+nothing but the items above) and the layer RC fit (55.7% against 90%); our clock report's 2 register pins over 60 ps at SS (pending `clock_pin_slew`); the trunk
+routes on M4 and M5 rather than M6 and M7.
 
 ## Release 1.3
 
@@ -317,47 +380,49 @@ but the insertion drift and detailed routing with it are not measured).
 
 ## Targets and measured results
 
-Figures are from the release 1.3 run (runs/signoff-09.rst, commit 62831ac)
-unless another run is named. SRAM figures rest on the typical-only macro
-models. Placement, size and utilization are release 1.2's, which the
-metal-only ECO keeps.
+Figures are from the release 1.4 candidate's run (runs/signoff-10.rst,
+commit ad4b0b7) unless another run is named. Figures marked "ours" come from
+our own scripts on that run's build (our extraction where sign-off's SPEF is
+not read). SRAM figures rest on the typical-only macro models.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +8.3 (SS), +145.3 (TT), +200.3 (FF) ps; hold +24.9, +15.8, +4.1 ps; shift mode met | signoff-09, 62831ac |
-| control clock | 2.352 ns | met in the same run | signoff-09, 62831ac |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-09, 62831ac |
-| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 18.3 ps against 58.8 | signoff-09, 62831ac |
-| insertion delay | 350 ps core, 420 ps control, at SS, within 15 ps | clk_core mean 345.2 ps and clk_ctrl 429.0 ps at SS (our clock report, extracted wires) | signoff-09, 62831ac |
-| skew | 80 ps at every corner | core 44.9 (SS), 34.0 (TT), 33.7 (FF); control 8.5, 6.8, 7.1 | signoff-09, 62831ac |
-| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin at SS | sign-off 42.3 ps; ours 57.0 ps at SS, no tree pin or sink over | signoff-09, 62831ac |
+| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +32.6 (SS), +202.9 (TT), +254.6 (FF) ps; hold +0.2, +1.2, -0.8 (one endpoint, pending `slack`) ps; shift mode met for setup, hold -0.8 ps at FF on the same endpoint | signoff-10, ad4b0b7 |
+| control clock | 2.352 ns | met in the same run | signoff-10, ad4b0b7 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-10, ad4b0b7 |
+| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 16.4 ps against 58.8 | signoff-10, ad4b0b7 |
+| insertion delay | 350 ps core, 420 ps control, at SS, within 15 ps | clk_core mean 353.5 ps and clk_ctrl 428.8 ps at SS (ours, extracted wires) | signoff-10, ad4b0b7 |
+| skew | 80 ps at every corner | core 40.3 (SS), 31.3 (TT), 28.1 (FF); control 6.5, 6.3, 6.5 (ours) | signoff-10, ad4b0b7 |
+| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin at SS | sign-off 48.8 ps (passes); ours 64.2 ps at SS on 2 of 12,356 clk_core register pins (over, pending `clock_pin_slew`), every tree pin and every pin at TT and FF under 60 | signoff-10, ad4b0b7 |
 | starting utilization | 53% | 52.3% on the frozen outline (release 1.0) | signoff-05, 3ffa559 |
-| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596 | signoff-09, 62831ac |
-| static IR drop | 3% per rail | VDD 1.50% (10.5 mV), VSS 1.39% | signoff-09, 62831ac |
-| DRC, LVS, routing | no violation | LVS passes; routing 0 markers, DRC 0 judged markers | signoff-09, 62831ac |
-| metal-only change | no cell added, removed, resized or moved; M8, M9 and the grid kept | `frozen` passes: 0, 0, 0 and 0; 98 nets rerouted; the clock tree kept but for the two used spare flops | signoff-09, 62831ac |
-| equivalence | the final netlist against the revision 3 synthesis and RTL | `equiv` and `rtl` pass | signoff-09, 62831ac |
-| event to first beat | at most 12 cycles without backpressure | 8 | signoff-09, 62831ac |
-| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-09, 62831ac |
-| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-09, 62831ac |
-| size | about 54,000 placed instances at placement | 55,417 at placement (+2.6%), of which 660 spares; 60,597 in the final database | signoff-08, cf17d16 |
-| SLVT share | at most 25% of instances | 0.5% (330 of 60,588) | signoff-09, 62831ac |
-| power | at most 87 mW at TT on sign-off's workload | 79.47 mW, of which clock 7.01, leakage 1.23, SRAMs 51.00 | signoff-09, 62831ac |
-| spare cells | about 1% in about 30 clusters, no clock metal on M1 or M2 over one | 660 in 33 clusters: 36 used in 7 clusters, 558 unused and 66 tie cells, in place at every stage; 63 clock shapes over 57 spares (over), none of them used | signoff-09, 62831ac |
-| scan | every chain shifts | 16 chains in 1,650 shift cycles, the two used flops on chains 15 and 11 | signoff-09, 62831ac |
-| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 55.3% (over); +13.3 ps against +8.3 ps (met) | signoff-09, 62831ac |
-| stage margins | no endpoint that met its margin fails at sign-off | 175, 140 and 50 ps (place, tree, global route; release 1.2's stages), met | signoff-09, 62831ac |
-| repeatable build | two clean builds the same | release 1.2's rebuild the same as signoff-08's build, every database byte for byte, GDS but for its date stamps | eco-05, 62831ac's flow |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, `frozen`, `equiv` and `lock` judged | signoff-09, 62831ac |
+| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596 | signoff-10, ad4b0b7 |
+| static IR drop | 3% per rail | VDD 1.50% (10.5 mV), VSS 1.39% (9.8 mV) | signoff-10, ad4b0b7 |
+| DRC, LVS, routing | no violation | LVS passes; routing 0 markers, DRC 0 judged markers | signoff-10, ad4b0b7 |
+| equivalence | the final netlist against the synthesis and RTL | `equiv` and `rtl` pass | signoff-10, ad4b0b7 |
+| event to first beat | at most 12 cycles without backpressure, also just after a stall and after the hold is cleared | 8 cycles in the workload; the stall-end and clearing-write cases meet 12 | signoff-10, ad4b0b7 |
+| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-10, ad4b0b7 |
+| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-10, ad4b0b7 |
+| size | about 54,000 placed instances at placement | 55,548 at placement (+2.9%), of which 660 spares; 62,697 in the final database (ours) | signoff-10, ad4b0b7 |
+| SLVT share | at most 25% of instances | 7.0% (4,410 of 62,688), most from the placement stage's setup repair (ours) | signoff-10, ad4b0b7 |
+| hold cells | only cells that the kit's don't-use list permits | 5,250 BUFx2_ASAP7_75t_R, no HB delay cell (ours) | signoff-10, ad4b0b7 |
+| power | at most 87 mW at TT on sign-off's workload | 79.42 mW, of which clock 6.41, leakage 1.28 | signoff-10, ad4b0b7 |
+| spare cells | about 1% in about 30 clusters, no clock metal on M1 or M2 over one | 660 in 33 clusters, in place at every stage; 41 clock shapes over 44 spares (over, pending `spare_clock_metal`) | signoff-10, ad4b0b7 |
+| scan | every chain shifts | 16 chains in 1,650 shift cycles (ours) | signoff-10, ad4b0b7 |
+| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 55.7% (over, pending `rc_fit`); +48.1 ps against +32.6 ps on our session (met) | signoff-10, ad4b0b7 |
+| stage margins | each stage repairs to a margin from the measured drift, fixed before the run; no endpoint that met its placement margin fails at sign-off | the flow's 175, 140 and 50 ps (placement, tree, global route, from signoff-08) cover this run's drift, which gives 145, 90 and 40 ps; no endpoint that met a margin fails; the repairs left 1,008, 1,312 and 0 endpoints under their margins (ours, our extraction at sign-off) | signoff-10, ad4b0b7 |
+| repeatable build | two clean builds the same | placement of the first attempt (7a55f18) and of the run the same to its slacks (-106.5 and +133.7 ps); not compared byte for byte | signoff-10, ad4b0b7 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, `slack` failed on the one hold endpoint; `lock` judged | signoff-10, ad4b0b7 |
 
 ## RTL freeze
 
 The RTL was frozen at commit ceb7d22. From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
 message, and CI runs coverage with the bench and mutants. The changes since
-are revision 2 (commit 85c423f), the release 1.1 change, and revision 3
+are revision 2 (commit 85c423f), the release 1.1 change, revision 3
 (commit ad867fc), the release 1.3 change, each a new revision of the
-interface specification.
+interface specification, and the mend of the backlog estimate (commits
+0025fe9 and b7191bc), the release 1.4 change, whose reason is the two
+testbench cases that failed before it.
 
 ## Documents
 
@@ -383,7 +448,8 @@ release 1.0 with `git archive`, so it needs a clone with the history of main,
 and it builds release 1.0's layout under `unshare -m` and `setarch -R`
 (util-linux), which need root or the capability to mount. Release 1.2's build
 needs neither, and release 1.3's unpacks release 1.2 with `git archive` in
-the same way, so it needs a clone with main's history but no root. Sign-off is the
+the same way, so it needs a clone with main's history but no root. Release
+1.4 builds from its own commit alone. Sign-off is the
 installed `signoff` command; only its verdict SIGNOFF PASS counts as signed
 off.
 
@@ -394,13 +460,14 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design and bench checks, the Python
-tests (the models, the used-spare list check and the GDS comparison) and
+tests (the models, the stage margin check and the GDS comparison) and
 the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit 31ef84f (the last
-change to a file other than the README), `.ci/run` with an empty HOME folder
-ended with both step groups passed (8 steps) in 849 s; at 7a3faa4 it took
-858 s and at 9907d5d 794 s.
+check, and the spare check. On a fresh clone of commit fc2115c, `.ci/run`
+with an empty HOME folder ended with both step groups passed (8 steps) in
+1,834 s, on a machine that was routing the release 1.4 candidate at the same
+time; on an idle machine it took 849 s at 31ef84f. The commits after fc2115c
+change documents, run records, the layout picture and signoff/pending only.
 Other targets:
 
 | target | what it does |
@@ -409,7 +476,6 @@ Other targets:
 | `make place` | floorplan, grid, placement with the spare cells fixed, and placed timing |
 | `make spares-plan` | the spare cell list `flow/dronero_ore/spares.csv` from the grid database (committed; rerun when the grid changes) |
 | `make check-spares` | the spares of a database (`SPARES_STAGE=place` by default, or `SPARES_DB=file`) against the committed list and, when `ECO_SPARES` names one, the ECO's list of used spares: every spare at its place, master and orientation, an unused spare on its tie nets with its outputs open, a used spare on the nets that the list gives; with a list it counts used and unused spares by cluster |
-| `make check-eco-spares` | a metal-only ECO's list of used spares (`ECO_SPARES`, or `flow/dronero_ore/eco_spares.csv` when none is given) against the spare list and the kit's masters: every spare listed with its master and cluster, every gate on a spare of its own function, one gate to a spare, every pin of the master listed once; it prints the used count by cluster |
 | `make check-floorplan` | the floorplan and scan targets on `build/pnr/place.odb` (`PNR_CHECK_STAGE=final` for another stage, or `FLOORPLAN_DB=file` with its build's `regions.tcl` beside it): outline, keep-outs, macros, pins, every flop a scan flop on `scan_en` and on a chain of its own clock, unused spare flops on none; a used spare flop of `ECO_SPARES` is held as an ordinary scan flop |
 | `make scan-shift` | the shift simulation of every chain of `SCAN_SHIFT_DB` (by default `build/pnr/place.odb`), which must also find every used spare flop of `ECO_SPARES` on a chain and every other spare flop on none |
 | `make check-spare-clock` | clock-net metal on M1 and M2 over spares, on a routed database given as `SPARES_DB`; with `ECO_SPARES`, a used spare's own nets do not count over it |
@@ -418,24 +484,28 @@ Other targets:
 | `make bench-lanes1` | the testbench built on a copy of the RTL with `LANES` = 1 and run on every bench run but same_session, whose check of one session accepted exactly five cycles apart needs two lanes (outside CI) |
 | `make hold-mutants` | hand mutants of the egress hold (`scripts/hold_mutants.tsv`), each built with the testbench and run on every bench run; fails unless every one is caught (outside CI) |
 | `make model` | the two Murphi models and the funnel's formal proofs (outside CI) |
-| `make gds` | release 1.3's layout: release 1.2 rebuilt from cf17d16 (`make start`), then the ECO (`make eco-gds`) to `build/eco/final.gds` |
-| `make start` | release 1.2's final database rebuilt by its own flow from cf17d16 in `build/release-1.2` (`git archive`, eight threads) |
-| `make compare-start COMPARE_B=folder` | that rebuild against another build folder of release 1.2, as `make compare-builds` does |
-| `make eco-spares` | the used-spare list `flow/dronero_ore/eco_spares.csv` written anew from the start database and the patch `flow/dronero_ore/rev3_patch.tcl` (committed; the ECO's patch stage fails when the committed list differs) |
-| `make eco-patch`, `make eco-route`, `make eco-gds` | the ECO's stages in `build/eco`: the patch on spares, the plain route round of the changed nets, and the final database, DEF and GDS |
-| `make picture-eco` | the release 1.3 picture from `build/eco`: the trunk and taps, the spare clusters with used cells apart, and the rerouted nets |
-| `make layout-gds` | the whole layout of the current netlist in `build/pnr` by the full flow: floorplan, grid, placement with the spare cells fixed, clock tree, global route, detailed route, timing ECO, fill, final database and GDS (`build/pnr/final.gds`), as release 1.2 was built |
+| `make gds` | the whole layout of the current netlist in `build/pnr`: floorplan, grid, placement with the spare cells fixed and setup repaired to the placement margin, clock tree, global route, detailed route, timing ECO, fill, final database and GDS (`build/pnr/final.gds`) |
 | `make xcheck` | the four-state run: no control output is unknown after a reset |
-| `make check-size` | placed instances of release 1.2's placement (`build/release-1.2/src/build/pnr/place.odb`) against the size target, and the cells of `build/eco/final.odb` by class |
-| `make final-clocks` | our clock report (insertion, skew and slew at every clock pin) on `build/eco/final.odb` |
-| `make rc-fit`, `make stage-margins` | the layer RC fit and the stage margins on release 1.2's stage databases and the ECO's final one |
-| `make views` | the hand-off views from `build/eco/final.odb` in `build/eco/views`, each read back and checked, with late and early timing models |
-| `make picture` | the floorplan picture from `build/pnr/final.gds` and `final.def` (a `make layout-gds` build) |
+| `make check-size` | placed instances of `build/pnr/place.odb` against the size target, and the cells of `build/pnr/final.odb` by class |
+| `make final-clocks` | our clock report (insertion, skew and slew at every clock pin) on `build/pnr/final.odb` |
+| `make rc-fit`, `make stage-margins` | the layer RC fit, and the stage margins that the flow's settings give (`place_setup_margin`, `setup_margin`, `groute_setup_margin`) judged on the run's stage databases and its final one (`STAGE_MARGINS=place=PS,cts=PS,groute=PS` for others) |
+| `make views` | the hand-off views from `build/pnr/final.odb` in `build/pnr/views`, each read back and checked, with late and early timing models, one session a corner |
+| `make picture` | the floorplan picture from `build/pnr/final.gds` and `final.def` |
 | `make compare-builds COMPARE_B=folder` | two build folders (`COMPARE_A`, by default `build`) compared stage by stage: netlist, every database and the GDS byte for byte, differing databases by their DEF and guides, the GDS apart from its date stamps |
 | `make rc-fit-update` | carries the candidate layer RC of the last fit into the block's set-up (reruns the flow) |
 | `make baseline` | on a sign-off folder (`BASELINE_SIGNOFF`, by default `build/signoff/dronero_ore`) and the database that it judged (`BASELINE_DB`, by default `build/pnr/final.odb`): clock power by class (`make clock-power`), the hold-fix cells by the endpoint that they serve (`make hold-classes`) and our clock report at SS on sign-off's SPEF (`make baseline-clocks`), in `build/baseline` |
 | `make baseline-cases` | the clock power and hold-cell scripts on bad copies of that sign-off folder, each of which must fail |
-| `make signoff` | `make gds` from a clean checkout, the whole sign-off run on `build/eco/final.{odb,gds}` with `[frozen]` against release 1.2's final database, and our own checks: scan shift, four-state run, size, SLVT share, our clock report, floorplan and pins, the used-spare list, the spares of release 1.2's stage databases (place, cts, groute, route, eco, final) and of the ECO's (patch, route, final) with the used-spare list, clock metal over spares on the final database, the layer RC fit against the run's own `report.json`, and the stage margins; then clock power by class and hold-fix cells by class from the run's sign-off folder, as reports. Every step runs, and the target fails unless the verdict is SIGNOFF PASS and every step passes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | `make gds` from a clean checkout, the whole sign-off run on `build/pnr/final.{odb,gds}`, and our own checks: scan shift, four-state run, size, SLVT share, our clock report, floorplan and pins, the spares of every stage database (place, cts, groute, route, eco, final), clock metal over spares on the final database, the layer RC fit against the run's own `report.json`, and the stage margins against the flow's settings; then clock power by class and hold-fix cells by class from the run's sign-off folder, as reports. Every step runs, and the target fails unless the verdict is SIGNOFF PASS and every step passes. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+
+Release 1.3's ECO and its start (`make start`, `make compare-start`,
+`make eco-spares`, `make eco-patch`, `make eco-route`, `make eco-gds`,
+`make picture-eco`, `make check-eco-spares`) run at commit 62831ac. Their
+files stay in the tree outside the build and CI: `flow/eco.mk`,
+`flow/release.mk`, `flow/eco_picture.mk`, `flow/lib/eco_spares.tcl`,
+`flow/lib/eco_route.py`, `flow/lib/eco_final.tcl`,
+`flow/dronero_ore/rev3_patch.tcl`, `flow/dronero_ore/eco_spares.csv`,
+`flow/dronero_ore/eco_route.tcl`, `scripts/check_eco_spares.py`,
+`scripts/eco_logic.py` and `tests/eco`.
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
 committed files.
