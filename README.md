@@ -81,7 +81,9 @@ stages are in commit 0adacab only.
   +32.6 ps at SS. Our own checks on the same build: the scan shift, size,
   SLVT share, insertion and skew and the stage margins pass; our clock
   report fails on 2 register clock pins at SS (64.2 and 60.3 ps against
-  60); clock metal over spares and the layer RC fit fail as before.
+  60); clock metal over spares and the layer RC fit fail as before. `make
+  views` was not run on the candidate, and `make signoff`'s clock power and
+  hold-cell reports were not read for this record.
 * Function: revision 3 as in release 1.3, with the backlog estimate mended
   (doc/interface.rst, Latency and throughput and Egress hold; doc/plan.rst,
   Backpressure and latency). A message at UP is placed one cycle later while
