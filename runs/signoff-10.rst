@@ -134,6 +134,12 @@ folders):
     cts margin 140 ps (this run's drift gives 90): 25430 endpoints meet it, 0 of them fail at sign-off; 1312 are under it at the stage; 0 near-critical endpoints lose more than it
     groute margin 50 ps (this run's drift gives 40): 26742 endpoints meet it, 0 of them fail at sign-off; 0 are under it at the stage; 0 near-critical endpoints lose more than it
 
+``make signoff``'s own steps on the same build passed the scan shift, the
+four-state run, size, SLVT, the floorplan and pin check and the spare check
+at all six stages, and failed our clock report and the spare clock-metal
+count, as above; its layer RC fit, stage margin, clock power and hold-cell
+steps had not ended when this record was written.
+
 The stage margins hold: the margins that release 1.2's run measured cover
 this run's drift at every stage. The placement repair took setup at SS from
 -106.5 to +133.7 ps, mostly by Vt swaps, which is why SLVT went from 0.5% to

@@ -78,8 +78,9 @@ stages are in commit 0adacab only.
   slack; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
   with `lock` judged. The slack check's one miss is hold at FF, -0.8 ps on
   `ev_data[255]` to `u_seq.skid_data[255]`, in func and shift; setup is
-  +32.6 ps at SS. Our own checks on the same build: the scan shift, size,
-  SLVT share, insertion and skew and the stage margins pass; our clock
+  +32.6 ps at SS. Our own checks on the same build: the scan shift, four-state
+  run, size, SLVT share, floorplan and pins, the spares at every stage,
+  insertion and skew and the stage margins pass; our clock
   report fails on 2 register clock pins at SS (64.2 and 60.3 ps against
   60); clock metal over spares and the layer RC fit fail as before. `make
   views` was not run on the candidate, and `make signoff`'s clock power and
