@@ -448,7 +448,12 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets \
   -clk_nets [concat [lmap net $tap_nets {$net getName}] [[[$block findBTerm $ctrl_clock] getNet] getName]]
-set dropped [lmap iterm $tap_sinks {expr {[$iterm getNet] eq "NULL" ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+set dropped {}
+foreach iterm $tap_sinks {
+  if {[$iterm getNet] eq "NULL"} {
+    lappend dropped "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
 if {[llength $dropped] > 0} {
   fail "the tree builder left [llength $dropped] clock pins unconnected: [lrange $dropped 0 9]"
 }
