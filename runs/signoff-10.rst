@@ -137,8 +137,13 @@ folders):
 ``make signoff``'s own steps on the same build passed the scan shift, the
 four-state run, size, SLVT, the floorplan and pin check and the spare check
 at all six stages, and failed our clock report and the spare clock-metal
-count, as above; its layer RC fit, stage margin, clock power and hold-cell
-steps had not ended when this record was written.
+count, as above (``make signoff`` therefore fails on at least four steps:
+signoff, clocks, spare-clock and, from our parallel session, rc-fit). When
+the session stopped, its rc-fit step was still extracting
+(``scripts/rc_fit.tcl`` with RC_STEP=extract), and its stage-margin, clock
+power and hold-cell steps had not started, so ``make signoff`` did not end.
+The layer RC fit and stage margin figures below come from our own sessions
+of the same make targets on the same build, in ``build/analysis-own``.
 
 The stage margins hold: the margins that release 1.2's run measured cover
 this run's drift at every stage. The placement repair took setup at SS from

@@ -83,8 +83,11 @@ stages are in commit 0adacab only.
   insertion and skew and the stage margins pass; our clock
   report fails on 2 register clock pins at SS (64.2 and 60.3 ps against
   60); clock metal over spares and the layer RC fit fail as before. `make
-  views` was not run on the candidate, and `make signoff`'s clock power and
-  hold-cell reports were not read for this record.
+  views` was not run on the candidate. `make signoff` did not end: its
+  rc-fit step was still extracting when the session stopped, and its stage
+  margin, clock power and hold-cell steps had not started; the RC fit and
+  stage margin figures come from our own runs of the same targets on the
+  same build.
 * Function: revision 3 as in release 1.3, with the backlog estimate mended
   (doc/interface.rst, Latency and throughput and Egress hold; doc/plan.rst,
   Backpressure and latency). A message at UP is placed one cycle later while
@@ -411,7 +414,7 @@ not read). SRAM figures rest on the typical-only macro models.
 | power | at most 87 mW at TT on sign-off's workload | 79.42 mW, of which clock 6.41, leakage 1.28 | signoff-10, ad4b0b7 |
 | spare cells | about 1% in about 30 clusters, no clock metal on M1 or M2 over one | 660 in 33 clusters, in place at every stage; 41 clock shapes over 44 spares (over, pending `spare_clock_metal`) | signoff-10, ad4b0b7 |
 | scan | every chain shifts | 16 chains in 1,650 shift cycles (ours) | signoff-10, ad4b0b7 |
-| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 55.7% (over, pending `rc_fit`); +48.1 ps against +32.6 ps on our session (met) | signoff-10, ad4b0b7 |
+| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 55.7% (over, pending `rc_fit`); +48.1 ps against +32.6 ps on our session (met) (ours) | signoff-10, ad4b0b7 |
 | stage margins | each stage repairs to a margin from the measured drift, fixed before the run; no endpoint that met its placement margin fails at sign-off | the flow's 175, 140 and 50 ps (placement, tree, global route, from signoff-08) cover this run's drift, which gives 145, 90 and 40 ps; no endpoint that met a margin fails; the repairs left 1,008, 1,312 and 0 endpoints under their margins (ours, our extraction at sign-off) | signoff-10, ad4b0b7 |
 | repeatable build | two clean builds the same | placement of the first attempt (7a55f18) and of the run the same to its slacks (-106.5 and +133.7 ps); not compared byte for byte | signoff-10, ad4b0b7 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, `slack` failed on the one hold endpoint; `lock` judged | signoff-10, ad4b0b7 |
