@@ -469,11 +469,12 @@ It runs the sign-off command's lock, design and bench checks, the Python
 tests (the models, the stage margin check and the GDS comparison) and
 the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit fc2115c, `.ci/run`
-with an empty HOME folder ended with both step groups passed (8 steps) in
-1,834 s, on a machine that was routing the release 1.4 candidate at the same
-time; on an idle machine it took 849 s at 31ef84f. The commits after fc2115c
-change documents, run records, the layout picture and signoff/pending only.
+check, and the spare check. On a fresh clone of commit 127d0dd (the last
+change to a file other than the README), `.ci/run` with an empty HOME folder
+ended with both step groups passed (8 steps) in 943 s, while the candidate's
+`make signoff` was still extracting beside it; at fc2115c it took 1,834 s
+beside the candidate's detailed route, and 849 s on an idle machine at
+31ef84f.
 Other targets:
 
 | target | what it does |
