@@ -373,9 +373,13 @@ the Makefile, and then gets every make target listed below.
        place, which ``make spares-plan`` writes from the grid database and the
        placement stage builds
    * - ``flow/BLOCK/eco.tcl``
-     - the timing ECO's setup and hold margins, its setup guard on a hold
+     - the timing ECO's clock-pin slew limit, setup and hold margins, its
+       hold buffer with its gain and setup cost, its setup guard on a hold
        fix and the setup margin above which leakage recovery moves cells to
        RVT
+   * - ``flow/BLOCK/eco_route.tcl``
+     - the ECO route's gcell scale and its number of detailed-route
+       iterations
    * - ``flow/BLOCK/layer_rc.tcl``
      - fitted layer capacitance for the global-route estimate, written by
        ``make rc-fit`` (optional)

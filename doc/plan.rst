@@ -851,8 +851,17 @@ margins come from the hold drift in the same way.
        25 ps hold margin found 8,119 endpoints and did not finish, and 20% of
        slew left four pins 2% over
    * - ECO
-     - setup 5 ps, hold 3 ps, 10 ps setup guard on a slower cell
-     - the tail that the routed wires leave is met by threshold-voltage swaps
+     - clock-pin slew 58 ps at SS; setup 5 ps, hold 3 ps, 10 ps setup guard
+       on a slower cell or a hold buffer
+     - the tail that the routed wires leave is met by threshold-voltage swaps:
+       a clock driver whose pins are over 58 ps at SS moves to a faster
+       flavour (our clock report's limit is 60 ps), a cell on a failing setup
+       path to a faster one and a cell on a failing hold path to a slower one;
+       an endpoint that no swap mends, such as a port path through its port
+       buffer, gets BUFx2_ASAP7_75t_R ahead of its pin, placed on a free site
+       with every other cell locked and routed by the ECO's route, and the
+       ECO's check fails if such an endpoint still misses hold on the
+       extracted wires
    * - ECO leakage recovery
      - a cell moves to RVT only if the setup slack through it stays above
        45 ps at SS

@@ -20,7 +20,7 @@ proc counted {inst} {
 # Classes by the names that the flow's steps give their cells
 set classes {
   {clock tree buffers}       {^clkbuf_|^clkload|_trunk_[0-9]+$|_pad_[0-9]+$|_skew_[0-9]+_[0-9]+$|_clock$}
-  {hold buffers}             {^hold[0-9]+$}
+  {hold buffers}             {^(hold|eco_hold_)[0-9]+$}
   {placement repair}         {^place[0-9]+$}
   {tree and route repair}    {^(load_slew|wire|rebuffer|split|gate_clone|max_cap|max_length|fanout)[0-9]+$}
   {port buffers}             {^(input|output)[0-9]+$}

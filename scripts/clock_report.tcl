@@ -3,6 +3,7 @@
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
 source $root/flow/lib/common.tcl
+source $root/flow/lib/clock_pins.tcl
 source $block_dir/clock.tcl
 
 # Targets can be tightened from the environment, to see the report fail.
@@ -83,44 +84,15 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
       lappend sram_pins [get_pins [$inst getName]/$sram_clock_pin]
     }
   }
-  # Every input pin on the clock network, from the port through buffers,
-  # inverters and gates' clock pins to the sinks
-  proc network_pins {clock} {
-    set pins {}
-    set queue [get_nets [[[[ord::get_db_block] findBTerm $clock] getNet] getName]]
-    set seen [dict create]
-    while {[llength $queue] > 0} {
-      set queue [lassign $queue net]
-      if {[dict exists $seen [get_full_name $net]]} {
-        continue
-      }
-      dict set seen [get_full_name $net] 1
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        lappend pins $pin
-        set cell [get_cells -of_objects $pin]
-        if {[regexp {^(BUF|INV|CKINV|ICG)} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] in {A CLK}} {
-          foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-            foreach next [get_nets -quiet -of_objects $output] {
-              if {$next ne "NULL"} {
-                lappend queue $next
-              }
-            }
-          }
-        }
-      }
-    }
-    return $pins
-  }
-
-  # Every network pin goes in the pin table. A tree pin is the input that
-  # network_pins follows through a buffer, inverter or gate.
+  # Every network pin goes in the pin table; clock_network_pins says which
+  # are tree pins.
   set table [open $prefix.clock_${corner}_pins.csv w]
   puts $table "clock,corner,pin,master,kind,slew_ps,x_um,y_um"
   foreach clock [dict keys $insertion_target] {
     set worst_slew 0.0
     set worst_pin none
     set slews {}
-    foreach pin [network_pins $clock] {
+    foreach pin [clock_network_pins $clock] {
       set slew [get_property $pin slew_max]
       if {![string is double -strict $slew]} {
         continue
@@ -130,7 +102,7 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
         set worst_pin [get_full_name $pin]
       }
       set master [get_property [get_cells -of_objects $pin] ref_name]
-      set kind [expr {[regexp {^(BUF|INV|CKINV|ICG)} $master] && [get_property $pin lib_pin_name] in {A CLK} ? "tree" : "sink"}]
+      set kind [clock_pin_kind $pin]
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       set location [expr {$found ? [format "%.2f,%.2f" [um $x] [um $y]] : ","}]
       puts $table [format "%s,%s,%s,%s,%s,%.1f,%s" $clock $corner [get_full_name $pin] $master $kind $slew $location]

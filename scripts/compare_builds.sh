@@ -33,7 +33,7 @@ case $? in
   1) echo "DIFFERENT   synth/dronero_ore.v" >> "$report"; status=1 ;;
 esac
 
-for stage in floorplan grid place cts groute route eco_setup eco_leakage eco final; do
+for stage in floorplan grid place cts groute route eco_clock eco_setup eco_leakage eco_hold eco_routed eco final; do
   same_bytes "$a/pnr/$stage.odb" "$b/pnr/$stage.odb"
   result=$?
   if [ $result -eq 2 ]; then

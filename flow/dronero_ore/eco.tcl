@@ -4,6 +4,24 @@
 set eco_setup_margin 5
 set eco_hold_margin 3
 
+# Our clock report holds every clock pin to 60 ps; the ECO moves the driver
+# of a pin over this limit at SS to a faster flavour. 2 ps under the report's
+# limit, since the report reads the same extraction and the swap's own
+# change of the driver's input capacitance moves the upstream slews by a
+# fraction of a ps.
+set eco_clock_slew_limit 58
+
+# Hold buffer of the ECO: the kit permits it, and RVT gives the most delay.
+# An endpoint gets as many as its hold margin needs at the gain below, if its
+# setup slack keeps the guard after the cost below for each. On the release
+# 1.4 candidate's routed database one buffer ahead of a flop's D pin gained
+# 15.3 and 11.9 ps of hold at FF and cost 27.3 ps of setup at SS, routed
+# (runs/eco-hold-01.rst); the gain is taken low, so that an endpoint gets
+# one buffer too many rather than one too few, and the cost high.
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_buffer_gain 8
+set eco_hold_buffer_cost 30
+
 # A hold fix may not take a path's setup slack below this guard at any
 # corner. For a delay cell the extracted wires can cost a few ps more than the
 # estimate that the repair sees; a slower flavour of a cell changes no wire.

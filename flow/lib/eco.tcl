@@ -1,17 +1,26 @@
-# Timing ECO on the routed database, by threshold-voltage swaps
+# Timing ECO on the routed database
 #
-# ECO_STEP=setup reads route.odb with the slow corner alone, swaps cells on
-# failing setup paths to a faster flavour of the same cell and writes
-# eco_setup.odb; ECO_STEP=leakage reads that at every corner, moves cells
-# with ample setup slack to RVT and writes eco_leakage.odb; ECO_STEP=hold
-# reads that, swaps a cell of each failing hold path to a slower flavour and
-# writes eco.odb. The flavours of a cell share its outline and pins, so no
-# wire changes and the routing stays as it is.
+# ECO_STEP=clock reads route.odb with the slow corner alone and moves the
+# driver of each clock pin over the ECO's clock slew limit to a faster
+# flavour of the same cell, writing eco_clock.odb; ECO_STEP=setup reads that
+# with the slow corner alone, swaps cells on failing setup paths to a faster
+# flavour of the same cell and writes eco_setup.odb; ECO_STEP=leakage reads
+# that at every corner, moves cells with ample setup slack to RVT and writes
+# eco_leakage.odb; ECO_STEP=hold reads that, swaps a cell of each failing
+# hold path to a slower flavour, and puts a permitted hold buffer ahead of
+# each endpoint that the swaps leave under the hold margin, writing
+# eco_hold.odb and the lists that the ECO's route (flow/lib/eco_route.py)
+# reads; ECO_STEP=check reads the routed result at every corner, reports
+# its slack, fails on an endpoint with hold buffers that still misses hold,
+# and hands it on as eco.odb. The flavours of a cell share its outline and
+# pins, so a swap changes no wire; only the hold buffers' nets are routed.
 #
-# A reroute of the changed nets did not work on this database. The
-# incremental global router stops with GRT-0703 (no segment at a pin
-# position) at the first change, and after a full global route the detailed
-# router routed every net again over the old wires (889,497 violations).
+# The swaps leave the wires as they are, since a reroute of every changed
+# net did not work on this database: the incremental global router stops
+# with GRT-0703 (no segment at a pin position) at the first change, and
+# after a full global route the detailed router routed every net again over
+# the old wires (889,497 violations). The ECO's route keeps every wire but
+# the hold buffers' nets and any that the router must rework.
 
 source [file dirname [info script]]/common.tcl
 set step $::env(ECO_STEP)
@@ -34,10 +43,12 @@ if {[info exists ::env(ECO_LEAKAGE_MARGIN)]} {
 # Hold is repaired at every corner in one session, so that a slower cell is
 # also judged for setup at SS.
 switch -- $step {
-  setup   { set corners {ss}; set input route; set output eco_setup }
+  clock   { set corners {ss}; set input route; set output eco_clock }
+  setup   { set corners {ss}; set input eco_clock; set output eco_setup }
   leakage { set corners {ss tt ff}; set input eco_setup; set output eco_leakage }
-  hold    { set corners {ss tt ff}; set input eco_leakage; set output eco }
-  default { fail "ECO_STEP must be setup, leakage or hold, not '$step'" }
+  hold    { set corners {ss tt ff}; set input eco_leakage; set output eco_hold }
+  check   { set corners {ss tt ff}; set input eco_routed; set output eco }
+  default { fail "ECO_STEP must be clock, setup, leakage, hold or check, not '$step'" }
 }
 set corner [join $corners +]
 
@@ -77,11 +88,14 @@ if {![file exists $out_dir/$input.odb]} {
 }
 
 # Runs body on a copy of database in a session of its own and writes output
-proc database_session {name database body output} {
+proc database_session {name database body output {libs {}}} {
   global tech_lef cell_lefs macro_lefs report_dir
   set channel [open $report_dir/$name.tcl w]
   foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
     puts $channel [list read_lef $lef]
+  }
+  foreach lib $libs {
+    puts $channel [list read_liberty $lib]
   }
   puts $channel [list read_db $database]
   puts $channel {set block [ord::get_db_block]}
@@ -97,7 +111,7 @@ proc database_session {name database body output} {
 # signal 11), even once the guides are cleared. So a session of its own
 # writes a copy without them. Nothing after this stage reads guides.
 set database $out_dir/$input.odb
-if {$step eq "setup"} {
+if {$step eq "clock"} {
   set database $out_dir/eco_input.odb
   database_session strip_guides $out_dir/$input.odb {foreach net [$block getNets] { $net clearGuides }} $database
 }
@@ -176,6 +190,93 @@ proc slower_master {master} {
 
 set db [ord::get_db]
 
+# Clock-pin slew
+# Our clock report holds every pin of the clock network to 60 ps at every
+# corner, and SS gives the slowest slews. Where a pin is over the ECO's clock
+# slew limit, the cell that drives its net moves to a faster flavour of the
+# same cell (RVT to LVT to SLVT), pass by pass, until no pin is over or no
+# driver of one can move. A gate clone counts as the RTL wrapper's clock gate
+# that it copies, so the bar on new clock gates (ICG* in the don't-use list)
+# does not keep it from changing flavour; every other master must be
+# permitted.
+proc clock_faster_master {master} {
+  global db dont_use
+  set name [$master getName]
+  foreach {from to} {_R _L _L _SL} {
+    if {![string match *75t$from $name]} {
+      continue
+    }
+    set other_name [regsub "75t$from\$" $name "75t$to"]
+    set other [$db findMaster $other_name]
+    foreach pattern $dont_use {
+      if {$pattern ne "ICG*" && [string match $pattern $other_name]} {
+        set other NULL
+      }
+    }
+    if {$other ne "NULL"} {
+      return $other
+    }
+  }
+  return NULL
+}
+
+# Pins of the clock network over the limit, as a list of {slew pin}, the
+# worst first
+proc clock_pins_over {limit} {
+  global insertion_target
+  set over {}
+  foreach clock [dict keys $insertion_target] {
+    foreach pin [clock_network_pins $clock] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $limit} {
+        lappend over [list $slew [get_full_name $pin]]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 0 $over]
+}
+
+proc clock_over_line {label over} {
+  global eco_clock_slew_limit
+  return [format "eco clock: %s, %d clock pins over %.1f ps at SS%s" $label [llength $over] $eco_clock_slew_limit \
+    [expr {[llength $over] ? [format ", worst %.1f ps at %s" {*}[lindex $over 0]] : ""}]]
+}
+
+set clock_lines {}
+if {$step eq "clock"} {
+  source $block_dir/clock.tcl
+  source [file dirname [info script]]/clock_pins.tcl
+  set over [clock_pins_over $eco_clock_slew_limit]
+  lappend clock_lines [clock_over_line before $over]
+  for {set pass 1} {$pass <= 5 && [llength $over] > 0} {incr pass} {
+    set drivers [dict create]
+    foreach item $over {
+      set pin [get_pins [lindex $item 1]]
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        dict set drivers [$inst getName] $inst
+      }
+    }
+    set moved 0
+    dict for {name inst} $drivers {
+      set faster [clock_faster_master [$inst getMaster]]
+      if {$faster ne "NULL"} {
+        lappend clock_lines "eco clock: pass $pass, $name from [[$inst getMaster] getName] to [$faster getName]"
+        $inst swapMaster $faster
+        incr moved
+      }
+    }
+    set over [clock_pins_over $eco_clock_slew_limit]
+    if {$moved == 0} {
+      break
+    }
+  }
+  lappend clock_lines [clock_over_line after $over]
+  foreach line $clock_lines {
+    puts $line
+  }
+}
+
 # A hold miss moves one cell of its path to a slower flavour (SLVT to LVT
 # to RVT): the cell whose output has the most setup slack, if that is more
 # than the guard. The launching flop counts too, since many hold paths have
@@ -222,6 +323,45 @@ if {$step eq "hold"} {
     if {$moved == 0} {
       break
     }
+  }
+}
+
+# Hold buffers
+# An endpoint that the swaps leave under the hold margin, at any corner,
+# gets a chain of the ECO's hold buffer ahead of its pin, as many as the
+# margin needs at the buffer's gain at FF, if the setup slack at the pin
+# keeps the guard after the buffers' cost at SS. A port and its port buffer,
+# the usual case, have no cell that a swap can slow. The buffers go in in
+# the session that writes the database, after the swaps; the ECO's route
+# draws their nets and ECO_STEP=check judges them on extracted wires. An
+# endpoint without setup room for the buffers, or on a port, is listed and
+# left as it is.
+set inserts {}
+set insert_lines {}
+if {$step eq "hold"} {
+  set paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 2000 -endpoint_path_count 1]
+  set endpoints [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
+  foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend insert_lines "eco hold: left $name, a port"
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]} {
+      fail "eco hold: $name has no timed hold or setup slack"
+    }
+    set count [expr {int(ceil(($eco_hold_margin - $hold) / $eco_hold_buffer_gain))}]
+    if {$setup - $count * $eco_hold_buffer_cost < $eco_hold_setup_guard} {
+      lappend insert_lines [format "eco hold: left %s, hold %.1f ps, setup %.1f ps, no setup room for %d buffers" $name $hold $setup $count]
+      continue
+    }
+    lappend inserts $name $count
+    lappend insert_lines [format "eco hold: %d x %s ahead of %s, hold %.1f ps, setup %.1f ps before" $count $eco_hold_buffer $name $hold $setup]
+  }
+  foreach line $insert_lines {
+    puts $line
   }
 }
 
@@ -624,14 +764,46 @@ if {$step eq "leakage"} {
   }
 }
 
+# The check: every endpoint that got hold buffers must meet hold on the
+# extracted wires of the ECO's route.
+set check_lines {}
+set missed 0
+if {$step eq "check"} {
+  set listing [open $out_dir/eco_hold_endpoints.txt]
+  set checked [lsearch -all -inline -not -exact [split [read $listing] \n] ""]
+  close $listing
+  foreach name $checked {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      fail "$name, an endpoint that got hold buffers, is not in the routed database"
+    }
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]} {
+      fail "$name has no timed hold or setup slack after the ECO's route"
+    }
+    lappend check_lines [format "eco check: %s hold %.1f ps, setup %.1f ps after the route" $name $hold $setup]
+    if {$hold < 0} {
+      incr missed
+    }
+  }
+  lappend check_lines "eco check: [llength $checked] endpoints with hold buffers, $missed still missing hold"
+  foreach line $check_lines {
+    puts $line
+  }
+}
+
 set channel [open $report_dir/summary.txt w]
 puts $channel $before
 puts $channel $after
-foreach line $leakage_lines {
+foreach line [concat $clock_lines $leakage_lines $insert_lines $check_lines] {
   puts $channel $line
 }
 puts $channel "eco $step: $swapped cells swapped to another threshold voltage"
 close $channel
+if {$missed > 0} {
+  fail "eco check: $missed endpoints with hold buffers still miss hold"
+}
 
 # Database
 # A session that has extracted must not write the database: the extractor
@@ -644,4 +816,80 @@ set apply_swaps {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
 }
-database_session apply $database [join [list [list set swaps $swaps] $apply_swaps] \n] $out_dir/$output.odb
+
+# Hold buffers go in after the swaps, in that session, each at the place of
+# the pin that it drives; detailed placement then finds it a free site while
+# every other cell is locked, and the session fails if another cell moved.
+# The nets whose pins changed, the new cells and their endpoints are listed
+# for the ECO's route and the check. The session reads the SS views, which
+# insert_buffer needs.
+set apply_inserts {
+  set new_cells {}
+  set reroute {}
+  set endpoints {}
+  foreach {name count} $inserts {
+    lappend endpoints $name
+    set load [get_pins $name]
+    lappend reroute [get_full_name [get_nets -of_objects $load]]
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    if {!$found} {
+      error "no place for $name"
+    }
+    # insert_buffer appends a number of its own to the names that it is given.
+    for {set i 0} {$i < $count} {incr i} {
+      set made [insert_buffer -buffer_cell $hold_buffer -load_pins $load -buffer_name eco_hold_ \
+        -net_name eco_hold_net_ -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+      set made [get_full_name $made]
+      if {![regexp {^eco_hold_\d+$} $made] || [$block findInst $made] eq "NULL"} {
+        error "insert_buffer made no hold buffer ahead of [get_full_name $load], but '$made'"
+      }
+      lappend new_cells $made
+      lappend reroute [get_full_name [get_nets -of_objects $load]]
+      set load [get_pins $made/A]
+    }
+  }
+  set kept [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $new_cells} {
+      continue
+    }
+    set status [$inst getPlacementStatus]
+    dict set kept [$inst getName] [list $status [$inst getLocation] [$inst getOrient]]
+    if {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  if {[llength $new_cells] > 0} {
+    detailed_placement
+  }
+  set moved {}
+  dict for {name place} $kept {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus [lindex $place 0]
+    if {[list [$inst getLocation] [$inst getOrient]] ne [lrange $place 1 2]} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved] > 0} {
+    error "legalising the hold buffers moved [llength $moved] other cells: [lrange $moved 0 9]"
+  }
+  foreach {file names} [list eco_hold_cells.txt $new_cells eco_hold_reroute.txt [lsort -unique $reroute] \
+      eco_hold_endpoints.txt $endpoints] {
+    set listing [open $out_dir/$file w]
+    foreach name $names {
+      puts $listing $name
+    }
+    close $listing
+  }
+  foreach name $new_cells {
+    set inst [$block findInst $name]
+    puts "eco hold: $name [[$inst getMaster] getName] at [$inst getLocation] on [get_full_name [get_nets -of_objects [get_pins $name/Y]]]"
+  }
+}
+if {$step eq "hold"} {
+  set body [join [list [list set swaps $swaps] $apply_swaps [list set inserts $inserts] [list set hold_buffer $eco_hold_buffer] \
+    [list set out_dir $out_dir] $apply_inserts] \n]
+  database_session apply $database $body $out_dir/$output.odb [concat $libs_ss $macro_libs]
+} else {
+  database_session apply $database [join [list [list set swaps $swaps] $apply_swaps] \n] $out_dir/$output.odb
+}

@@ -1,5 +1,10 @@
 # Route of an ECO on a routed database (openroad -python): the plain round
 #
+# The nets to route are listed in ECO_REROUTE_LIST and the cells that the
+# ECO placed in ECO_NEW_CELLS; the result is written to ECO_ROUTE_OUTPUT.
+# The defaults are release 1.3's spare-cell ECO (flow/eco.mk). With nothing
+# to route, the input is handed on unchanged.
+#
 # Every wire stays a regular wire, which the detailed router checks with the
 # technology's rules: the new and changed nets lose their wires, global
 # route draws their guides, and one detailed route runs over the whole die.
@@ -22,6 +27,7 @@
 
 import os
 import re
+import shutil
 import sys
 
 import odb
@@ -35,6 +41,19 @@ threads = int(os.environ["ECO_ROUTE_THREADS"])
 # point), with the nets that it named added to the route
 retry = os.environ.get("ECO_ROUTE_RETRY", "0") == "1"
 access_list = os.path.join(report_dir, "access_nets.txt")
+reroute_list = os.environ.get("ECO_REROUTE_LIST", os.path.join(out_dir, "eco_reroute.txt"))
+new_cells_list = os.environ.get("ECO_NEW_CELLS", os.path.join(out_dir, "reports", "eco_spares", "used.txt"))
+output = os.environ.get("ECO_ROUTE_OUTPUT", os.path.join(out_dir, "route.odb"))
+
+with open(reroute_list) as listing:
+    reroute = {name for name in listing.read().split() if name}
+if not reroute and not retry:
+    shutil.copyfile(os.environ["ECO_INPUT"], output)
+    summary = f"eco route: nothing to route; {output} is {os.environ['ECO_INPUT']}"
+    print(summary, flush=True)
+    with open(os.path.join(report_dir, "summary.txt"), "w") as listing:
+        listing.write(summary + "\n")
+    sys.exit(0)
 
 tech = Tech()
 design = Design(tech)
@@ -64,8 +83,6 @@ iterations = int(tcl("set eco_route_iterations"))
 gcell_scale = int(tcl("set eco_gcell_scale"))
 tcl("set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer")
 
-with open(os.path.join(out_dir, "eco_reroute.txt")) as listing:
-    reroute = {name for name in listing.read().split() if name}
 if retry:
     with open(access_list) as listing:
         reroute |= {name for name in listing.read().split() if name}
@@ -112,16 +129,17 @@ def encoding(net):
     return hash(tuple((wire.getOpcode(index), wire.getData(index)) for index in range(wire.count())))
 
 
-# Wires over used spares
-# A used spare sits under wires routed when its pins were tied, so signal
-# nets with M1 or M2 metal over it join the route, so that its pins can be
-# reached. The patch step uses no spare under clock metal on M1 or M2; the
-# step fails if one is found there.
+# Wires over new cells
+# A used spare sits under wires routed when its pins were tied, and an
+# inserted buffer may land under wires routed over a free site, so signal
+# nets with M1 or M2 metal over a new cell join the route, so that its pins
+# can be reached. Clock wires are not rerouted, so the step fails if clock
+# metal on M1 or M2 lies over a new cell.
 grid = 2000
-with open(os.path.join(out_dir, "reports", "eco_spares", "used.txt")) as listing:
+with open(new_cells_list) as listing:
     new_cells = [block.findInst(name) for name in listing.read().split() if name]
 if None in new_cells:
-    fail("a used spare of the patch step is not in the database")
+    fail(f"a cell listed in {new_cells_list} is not in the database")
 cells_by_tile = {}
 for inst in new_cells:
     box = inst.getBBox()
@@ -157,12 +175,12 @@ for net in block.getNets():
         continue
     if over_new_cell(wire):
         (clock_over_cells if is_clock(net) else over_cells).add(net.getName())
-print(f"eco route: {len(over_cells)} signal nets with M1 or M2 metal over the {len(new_cells)} used spares join the "
+print(f"eco route: {len(over_cells)} signal nets with M1 or M2 metal over the {len(new_cells)} new cells join the "
       f"route", flush=True)
 with open(os.path.join(report_dir, "over_new_cells.txt"), "w") as listing:
     listing.write("".join(f"{name}\n" for name in sorted(over_cells)))
 if clock_over_cells:
-    fail(f"{len(clock_over_cells)} clock nets have M1 or M2 metal over a used spare: {' '.join(sorted(clock_over_cells))}")
+    fail(f"{len(clock_over_cells)} clock nets have M1 or M2 metal over a new cell: {' '.join(sorted(clock_over_cells))}")
 reroute |= over_cells
 
 # Wires before
@@ -312,4 +330,4 @@ if unrouted or clock_changed:
     tcl(f"write_db {out_dir}/eco_routed.failed.odb")
     fail(f"the ECO's route left {len(unrouted)} nets without wire and changed {len(clock_changed)} clock wires: "
          f"{' '.join((unrouted + clock_changed)[:10])}")
-tcl(f"write_db {out_dir}/route.odb")
+tcl(f"write_db {output}")
