@@ -465,3 +465,15 @@ figure. Each run has a record of its own in this folder.
      - 0
      - -
      - signoff-10.rst
+   * - eco-hold-01
+     - e80dcb1
+     - the timing ECO's clock step and hold buffers on signoff-10's routed
+       database; sign-off's slack, routing, clocks and drc checks pass
+       (hold met); a trial, not a release
+     - +32.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - -
+     - eco-hold-01.rst
