@@ -682,3 +682,26 @@ for each case below.
        from edge -3 to 11 of the clear (150); on release 1.3's RTL events
        take 13 and 14 cycles, and with the mend every event accepted after
        edge 0 meets 12 (runs/bench-latency.rst)
+   * - DR-41
+     - serious
+     - With hold repaired only by permitted buffers, a port path whose
+       only cell is its RVT port buffer can lose its global-route hold
+       margin in detailed routing, and the timing ECO's flavour swaps have
+       no cell to slow (the candidate's run: ``ev_data[255]`` to
+       ``u_seq.skid_data[255]``, -0.8 ps at FF). A gate clone that drives
+       registers spread over 33 um gives 64.2 ps at their clock pins at SS,
+       which the tree's driver sizing leaves, since the clone is already the
+       largest of its kind.
+     - The timing ECO puts BUFx2_ASAP7_75t_R ahead of each endpoint that the
+       swaps leave under the hold margin, if its setup slack keeps the
+       guard, places it with every other cell locked and routes its nets
+       with every other wire kept; a check step fails if such an endpoint
+       still misses hold on extracted wires. A clock step moves the driver
+       of any clock pin over 58 ps at SS to a faster flavour of the same
+       cell, a gate clone included: it stays the RTL wrapper's gate with the
+       same outline and pins, which the bar on ICG* in the don't-use list
+       is meant to keep.
+     - the release run (signoff-11): hold +9.4 ps at FF, sign-off's slack,
+       routing and drc checks pass, our clock report's worst pin 57.9 ps at
+       SS; the check step failed on the database without the buffers
+       (runs/eco-hold-01.rst)

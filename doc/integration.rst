@@ -161,7 +161,7 @@ Scan
 
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are on
 ``clk_core`` with 823 or 824 flops each, and chain 15 holds the 359 flops of
-``clk_ctrl`` (the release 1.4 candidate). Every scan flop inverts, so a chain of odd length returns its
+``clk_ctrl`` (release 1.4). Every scan flop inverts, so a chain of odd length returns its
 input inverted. ``scan_en`` also enables every clock gate, so shift clocks
 every flop. Keep ``scan_en`` low in functional use.
 

@@ -477,3 +477,15 @@ figure. Each run has a record of its own in this folder.
      - 0
      - -
      - eco-hold-01.rst
+   * - signoff-11
+     - 7b71502
+     - release 1.4's run: the candidate's database to detailed route, byte
+       for byte, with the timing ECO's clock step and hold buffers;
+       SIGNOFF PASS; our clock report passes (57.9 ps at SS)
+     - +32.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 9,755
+     - signoff-11.rst

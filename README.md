@@ -9,25 +9,23 @@ beats with a ones'-complement sum for the offload block. It is one flat ASAP7
 block, `dronero_ore`, at 850 MHz, with eight 256x64 record SRAMs, one 2048x39
 profile SRAM and an AXI4-Lite control port.
 
-Release 1.3 (commit 62831ac) is the latest signed-off release. Main holds
-the release 1.4 candidate (commit ad4b0b7): revision 3 with the backlog
-estimate mended, so that the 12-cycle latency bound also holds just after a
-stall of `eg_ready` and just after `CONTROL.EGRESS_HOLD` is cleared, laid out
-anew by the whole flow, with hold repaired by buffers that the kit's
-don't-use list permits and setup repaired at each stage to the margin that
-the last whole run measured. Its release run signoff-10 ended SIGNOFF FAIL
-on one hold endpoint: `ev_data[255]` to `u_seq.skid_data[255]` misses by
-0.8 ps at FF in both modes, and every other check of the sign-off command
-passed. That miss is listed in signoff/pending, so the candidate is not
-signed off. The figures below come from signoff-10 unless another run is
-named. Clock metal over spare cells and the layer RC fit stay open as well
+Release 1.4 (commit 7b71502) is the latest signed-off release: revision 3
+with the backlog estimate mended, so that the 12-cycle latency bound also
+holds just after a stall of `eg_ready` and just after
+`CONTROL.EGRESS_HOLD` is cleared, laid out anew by the whole flow, with hold
+repaired by buffers that the kit's don't-use list permits, setup repaired at
+each stage to the margin that the last whole run measured, and a timing ECO
+that mends clock-pin slew by faster flavours of the clock drivers and the
+last hold misses by hold buffers. Its release run signoff-11 ended SIGNOFF
+PASS. The figures below come from signoff-11 unless another run is named.
+Clock metal over spare cells and the layer RC fit stay open
 (signoff/pending).
 
-![Dronero-ORE layout, release 1.4 candidate](doc/img/layout_release_1_4.png)
+![Dronero-ORE layout, release 1.4](doc/img/layout_release_1_4.png)
 
-The layout of the release 1.4 candidate, drawn from its GDS and DEF by
-`scripts/gds_png.py` (`make picture` on signoff-10's build, commit
-ad4b0b7): the die and core outlines, each macro outlined and named, the
+The layout of release 1.4, drawn from its GDS and DEF by
+`scripts/gds_png.py` (the command of `make picture`, on signoff-11's build,
+commit 7b71502): the die and core outlines, each macro outlined and named, the
 standard-cell rows, the pins as ticks on the die edge and the signal metal
 M2 to M7 as muted density per layer. The die is 143.424 by 228.96 um: the
 two bank columns either side of the sequencer channel, the tall profile
@@ -43,15 +41,20 @@ Each release is named by its commit on main and stays buildable from it.
 
 | release | commit | what it contains | built by | sign-off | run |
 |---|---|---|---|---|---|
+| 1.4 (latest) | 7b71502 | the 1.4 candidate's design and flow, with a timing ECO that moves the drivers of clock pins over 58 ps at SS to a faster flavour and puts a permitted hold buffer ahead of each endpoint that no swap mends, routed by the ECO's route | `make gds` and `make signoff` at 7b71502, no root or fixed path | SIGNOFF PASS | signoff-11 |
 | 1.4 candidate | ad4b0b7 | revision 3 with the backlog estimate mended (a message at UP one cycle later while the egress skid entry is full; held cycles counted in the admission test), laid out anew by the whole flow: hold repaired with permitted buffers only, setup repaired to 175, 140 and 50 ps at placement, tree and global route | `make gds` and `make signoff` at ad4b0b7, no root or fixed path; not a release | SIGNOFF FAIL (slack: one hold endpoint, -0.8 ps at FF) | signoff-10 |
-| 1.3 (latest) | 62831ac | revision 3 (`CONTROL.EGRESS_HOLD`, `ID` revision 3) as a metal-only ECO on release 1.2's final database: 34 spare gates and 2 spare flops from 7 clusters, chosen by distance, the flops spliced into their clocks' nearest chains; one plain route round of 98 nets on M1 to M7 | `make gds` and `make signoff` at 62831ac, which rebuild release 1.2 from cf17d16 by its own flow in `build/release-1.2` (no root or fixed path) and run the ECO on it | SIGNOFF PASS | signoff-09 |
+| 1.3 | 62831ac | revision 3 (`CONTROL.EGRESS_HOLD`, `ID` revision 3) as a metal-only ECO on release 1.2's final database: 34 spare gates and 2 spare flops from 7 clusters, chosen by distance, the flops spliced into their clocks' nearest chains; one plain route round of 98 nets on M1 to M7 | `make gds` and `make signoff` at 62831ac, which rebuild release 1.2 from cf17d16 by its own flow in `build/release-1.2` (no root or fixed path) and run the ECO on it | SIGNOFF PASS | signoff-09 |
 | 1.2 | cf17d16 | revision 2 laid out anew by the whole flow: own clk_core trunk with taps, tree drivers sized at the tree stage and again on global-route wires, no leaf pads, hold repaired by class, scan chains ordered by clock arrival within a leaf, 660 spare cells in 33 clusters, placement without the mirroring pass | `make gds` and `make signoff` at cf17d16, no root or fixed path | SIGNOFF PASS | signoff-08 |
 | 1.1 | 0adacab | `REJECTS` at 0x118 and `ID` revision 2, as an ECO on release 1.0's final database, routed as one plain round with every wire regular; timing models with early and late arcs | `make gds` and `make signoff` at 0adacab, which rebuild release 1.0 from 3ffa559 under a private mount | SIGNOFF PASS | signoff-07 |
 | 1.1 candidate | 8024678 | the same ECO with its route holding other wires as special wiring; not a release | `make signoff` at 8024678 | SIGNOFF FAIL (routing, drc) | signoff-06 |
 | 1.0 | 3ffa559 | the first release | `make gds` at 3ffa559 | SIGNOFF PASS | signoff-05 |
 
-The release 1.4 candidate is built from its own commit by the whole flow,
-as release 1.2 was. Release 1.3 is built from release 1.2: `make gds` at 62831ac extracts
+Release 1.4 is built from its own commit by the whole flow, as release 1.2
+was, and so was its candidate. The release run's database matched the
+candidate's run (signoff-10) byte for byte at the floorplan, placement, tree
+and detailed-route stages, with the same synthesis netlist; its
+global-route database differs in storage order, as release 1.3's rebuild
+found (runs/signoff-11.rst). Release 1.3 is built from release 1.2: `make gds` at 62831ac extracts
 commit cf17d16 with `git archive` into `build/release-1.2/src`, builds its
 layout there with its own make at eight threads, and runs the ECO on that
 final database. In the release run the rebuild matched signoff-08's build
@@ -68,26 +71,28 @@ under a private mount at a fixed path because its placer mirrors cells in an
 order that follows memory addresses (runs/eco-03.rst). Release 1.1's ECO
 stages are in commit 0adacab only.
 
-## Release 1.4 candidate
+## Release 1.4
 
-* Commit ad4b0b7. `make signoff THREADS=8 SIGNOFF_ARGS=--record` ran once in
-  a clean clone of it, with the locked copy beside it and an empty build
-  folder, on 2026-12-27 from 21:22 UTC; the sign-off command ended at 23:50
-  (runs/signoff-10.rst).
-* Verdict: `SIGNOFF FAIL dronero_ore (not signed off): 27 passed; failed:
-  slack; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
-  with `lock` judged. The slack check's one miss is hold at FF, -0.8 ps on
-  `ev_data[255]` to `u_seq.skid_data[255]`, in func and shift; setup is
-  +32.6 ps at SS. Our own checks on the same build: the scan shift, four-state
-  run, size, SLVT share, floorplan and pins, the spares at every stage,
-  insertion and skew and the stage margins pass; our clock
-  report fails on 2 register clock pins at SS (64.2 and 60.3 ps against
-  60); clock metal over spares and the layer RC fit fail as before. `make
-  views` was not run on the candidate. `make signoff` did not end: its
-  rc-fit step was still extracting when the session stopped, and its stage
-  margin, clock power and hold-cell steps had not started; the RC fit and
-  stage margin figures come from our own runs of the same targets on the
-  same build.
+* Commit 7b71502. In a clean clone with the locked copy beside it and an
+  empty build folder, `make route THREADS=8` ran at a1d492e from 00:41 UTC
+  on 2026-12-28, while the timing ECO below was being written; at 02:39 the
+  clone was brought to 7b71502, which changes no input of any stage up to
+  detailed routing, and `make signoff THREADS=8 SIGNOFF_ARGS=--record` ran
+  there. The flow reruns a stage when its inputs' content changes, so it
+  went on from the timing ECO; the sign-off command ended at 03:31
+  (runs/signoff-11.rst).
+* Verdict: `SIGNOFF PASS dronero_ore: 28 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record`, with `lock` judged. Setup WNS
+  +32.6 ps at SS; hold WNS +9.4 ps at FF, +16.7 at TT and +24.6 at SS, in
+  both modes. `make signoff`'s own steps passed the scan shift (16 chains,
+  1,650 cycles), the four-state run, size, SLVT, our clock report (worst
+  clock pin 57.9 ps at SS), the floorplan and pin check, the spares at
+  every stage, the stage margins, the clock power and the hold-cell
+  classes, and failed the two listed in signoff/pending: clock metal over
+  spare cells and the layer RC fit. `make views` in the same clone built
+  every hand-off view, one corner in each session, and each passed its
+  check (models within 2.0 ps of flat timing at every corner; worst
+  +0.5 ps at SS).
 * Function: revision 3 as in release 1.3, with the backlog estimate mended
   (doc/interface.rst, Latency and throughput and Egress hold; doc/plan.rst,
   Backpressure and latency). A message at UP is placed one cycle later while
@@ -105,37 +110,53 @@ stages are in commit 0adacab only.
   sequencer unit bench holds the estimate to the bound under stalls and the
   hold (runs/latency-rev3.rst).
 * Flow: hold repair uses only buffers that the kit's don't-use list permits
-  (BUFx2_ASAP7_75t_R, 5,250 in the final database); the HB delay cells, which the list's
-  `*xp*_ASAP7*` bars, are no longer freed. Setup is repaired at placement
-  to 175 ps, after the tree to 140 ps and at global route to 50 ps, the worst
-  losses to sign-off that release 1.2's layout measured (signoff-08), and
-  the stage margin check judges the run against those settings. The tree
-  stage's tap balancing takes the block's `core_clock`, so the flow library
-  names no clock of this block. Each gate clone takes a place of its own,
-  since the tree builder dropped one of two sinks at the same place.
-  Detailed routing took 67 minutes, against 31 for release 1.2; the extra
-  hold buffers at the SRAM pins are the likely cause (runs/trial-02.rst).
-* The hold miss: the path is the port, one RVT port buffer and the wire, so
-  the timing ECO's flavour swaps had no cell to slow, and the ECO inserts
-  none. It met the port class's 15 ps margin at global route and lost more
-  than that in detailed routing (runs/signoff-10.rst).
+  (BUFx2_ASAP7_75t_R, 5,252 in the final database); the HB delay cells,
+  which the list's `*xp*_ASAP7*` bars, are no longer freed. Setup is
+  repaired at placement to 175 ps, after the tree to 140 ps and at global
+  route to 50 ps, the worst losses to sign-off that release 1.2's layout
+  measured (signoff-08), and the stage margin check judges the run against
+  those settings. The tree stage's tap balancing takes the block's
+  `core_clock`, so the flow library names no clock of this block. Each gate
+  clone takes a place of its own, since the tree builder dropped one of two
+  sinks at the same place.
+* Timing ECO (doc/plan.rst, the ECO row of the stage margins): a clock step
+  moves the driver of any clock pin over 58 ps at SS to a faster flavour of
+  the same cell, and the hold step puts BUFx2_ASAP7_75t_R ahead of each
+  endpoint that no flavour swap mends, placed on a free site with every
+  other cell locked; the ECO's route draws the changed nets with every other
+  wire kept, and a check step fails if such an endpoint still misses hold on
+  extracted wires (seen to fail on the database without the buffers,
+  runs/eco-hold-01.rst). In this run the two dispatch-queue gate clones
+  `u_seq.queue.slot[4].gate.u_cell_leaf20` and `slot[0]`'s moved from
+  ICGx5_ASAP7_75t_L to ICGx5_ASAP7_75t_SL, and two hold buffers went ahead
+  of `u_seq.skid_data[255]` (hold -3.5 to +11.8 ps at FF on our extraction)
+  and `u_ctrl.last_ring[10]` (+1.8 to +13.7 ps); the route took 9 nets,
+  changed no other wire and ended with no marker in 13.5 minutes.
+* The candidate (ad4b0b7, signoff-10) is the same design and flow without
+  the ECO's clock step and hold buffers. It missed hold by 0.8 ps at FF on
+  `ev_data[255]` to `u_seq.skid_data[255]`, a port and one RVT port buffer
+  with no cell that a swap could slow, and our clock report found 2 register
+  clock pins over 60 ps at SS behind the slot 4 gate clone.
+* Detailed routing took 66 minutes (peak 28.6 GB), against 31 for release
+  1.2; the extra hold buffers at the SRAM pins are the likely cause, not
+  mapped (runs/trial-02.rst). The ECO's route peaked at 18.8 GB.
 
-| figure | target | release 1.3 (signoff-09, 62831ac) | release 1.4 candidate (signoff-10, ad4b0b7) |
-|---|---|---|---|
-| latency just after a stall and after the hold is cleared | 12 cycles | 13 and 14 cycles in the new cases (bench-latency) | 12 at most in every case; bench 16 of 16 |
-| hold cells | permitted by the kit's don't-use list | 3,069 HB4xp67_ASAP7_75t_R, 99% of its hold cells (barred) | 5,250 BUFx2_ASAP7_75t_R |
-| setup and hold WNS, every corner and mode | 0 ps | +8.3 / +4.1 ps | +32.6 / -0.8 ps (one endpoint at FF) |
-| stage margins | repaired to and checked against margins fixed before the run | 0, 15 ps repaired; check against the run's own margins | 175, 140 and 50 ps repaired; this run's drift gives 145, 90 and 40 ps |
-| our clock report at SS | 60 ps at every clock pin; clk_core 350 and clk_ctrl 420 within 15 ps | 57.0 ps; 345.2, 429.0 | 64.2 ps on 2 pins; 353.5, 428.8; skew 40.3, 31.3, 28.1 |
-| SLVT share | 25% | 0.5% | 7.0% |
-| `power_mw` at TT | at most 87 mW | 79.47 | 79.42 (clock 6.41, leakage 1.28) |
-| cell area without macros | given | 9,639 um2 | 9,755 um2 |
-| drop, DRC, LVS, routing | 3% per rail, clean | VDD 1.50%, VSS 1.39%; clean | VDD 1.50%, VSS 1.39%; clean |
+| figure | target | release 1.3 (signoff-09, 62831ac) | 1.4 candidate (signoff-10, ad4b0b7) | release 1.4 (signoff-11, 7b71502) |
+|---|---|---|---|---|
+| latency just after a stall and after the hold is cleared | 12 cycles | 13 and 14 cycles in the new cases (bench-latency) | 12 at most in every case; bench 16 of 16 | the same RTL; bench 16 of 16 |
+| hold cells | permitted by the kit's don't-use list | 3,069 HB4xp67_ASAP7_75t_R, 99% of its hold cells (barred) | 5,250 BUFx2_ASAP7_75t_R | 5,252 BUFx2_ASAP7_75t_R |
+| setup and hold WNS, every corner and mode | 0 ps | +8.3 / +4.1 ps | +32.6 / -0.8 ps (one endpoint at FF) | +32.6 / +9.4 ps |
+| stage margins | repaired to and checked against margins fixed before the run | 0, 15 ps repaired; check against the run's own margins | 175, 140 and 50 ps repaired; this run's drift gives 145, 90 and 40 ps | the same database to detailed route: 175, 140 and 50 ps; drift 145, 90 and 40 ps; no endpoint that met a margin fails |
+| our clock report at SS | 60 ps at every clock pin; clk_core 350 and clk_ctrl 420 within 15 ps | 57.0 ps; 345.2, 429.0 | 64.2 ps on 2 pins; 353.5, 428.8; skew 40.3, 31.3, 28.1 | 57.9 ps, 0 pins over; 353.5, 428.8; skew 40.3, 31.3, 28.1 |
+| SLVT share | 25% | 0.5% | 7.0% | 7.0% |
+| `power_mw` at TT | at most 87 mW | 79.47 | 79.42 (clock 6.41, leakage 1.28) | 79.42 (clock 6.41, leakage 1.28) |
+| cell area without macros | given | 9,639 um2 | 9,755 um2 | 9,755 um2 |
+| drop, DRC, LVS, routing | 3% per rail, clean | VDD 1.50%, VSS 1.39%; clean | VDD 1.50%, VSS 1.39%; clean | VDD 1.50%, VSS 1.39%; clean |
 
-Open: the hold miss above (pending `slack`), clock metal over spares (41 shapes over 44 spares; the cut and
-ring settings of runs/spares-02.rst stay off, since this change takes in
-nothing but the items above) and the layer RC fit (55.7% against 90%); our clock report's 2 register pins over 60 ps at SS (pending `clock_pin_slew`); the trunk
-routes on M4 and M5 rather than M6 and M7.
+Open at release: clock metal over spares (41 shapes over 44 spares, as the candidate; the cut and ring
+settings of runs/spares-02.rst stay off, since this change takes in nothing
+but its own items) and the layer RC fit (55.7% against 90%; global-route WNS within 15.5 ps of sign-off), both in
+signoff/pending; the trunk routes on M4 and M5 rather than M6 and M7.
 
 ## Release 1.3
 
@@ -386,38 +407,38 @@ but the insertion drift and detailed routing with it are not measured).
 
 ## Targets and measured results
 
-Figures are from the release 1.4 candidate's run (runs/signoff-10.rst,
-commit ad4b0b7) unless another run is named. Figures marked "ours" come from
+Figures are from release 1.4's run (runs/signoff-11.rst, commit 7b71502)
+unless another run is named. Figures marked "ours" come from
 our own scripts on that run's build (our extraction where sign-off's SPEF is
 not read). SRAM figures rest on the typical-only macro models.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +32.6 (SS), +202.9 (TT), +254.6 (FF) ps; hold +0.2, +1.2, -0.8 (one endpoint, pending `slack`) ps; shift mode met for setup, hold -0.8 ps at FF on the same endpoint | signoff-10, ad4b0b7 |
-| control clock | 2.352 ns | met in the same run | signoff-10, ad4b0b7 |
-| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-10, ad4b0b7 |
-| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 16.4 ps against 58.8 | signoff-10, ad4b0b7 |
-| insertion delay | 350 ps core, 420 ps control, at SS, within 15 ps | clk_core mean 353.5 ps and clk_ctrl 428.8 ps at SS (ours, extracted wires) | signoff-10, ad4b0b7 |
-| skew | 80 ps at every corner | core 40.3 (SS), 31.3 (TT), 28.1 (FF); control 6.5, 6.3, 6.5 (ours) | signoff-10, ad4b0b7 |
-| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin at SS | sign-off 48.8 ps (passes); ours 64.2 ps at SS on 2 of 12,356 clk_core register pins (over, pending `clock_pin_slew`), every tree pin and every pin at TT and FF under 60 | signoff-10, ad4b0b7 |
+| core clock | 1.176 ns at SS 0.63 V 100 C, 5% OCV | setup WNS +32.6 (SS), +203.1 (TT), +254.7 (FF) ps; hold +24.6, +16.7, +9.4 ps; shift mode met for setup and hold (hold +9.4 ps at FF) | signoff-11, 7b71502 |
+| control clock | 2.352 ns | met in the same run | signoff-11, 7b71502 |
+| setup and hold uncertainty | 35 ps, 10 ps | in the SDC; sign-off's sdc check passes | signoff-11, 7b71502 |
+| port budgets | 590 ps events, 470 ps egress, 1,290 ps AXI4-Lite | in the SDC through `at_mean_arrival`; port skew 16.4 ps against 58.8 | signoff-11, 7b71502 |
+| insertion delay | 350 ps core, 420 ps control, at SS, within 15 ps | clk_core mean 353.5 ps and clk_ctrl 428.8 ps at SS (ours, extracted wires) | signoff-11, 7b71502 |
+| skew | 80 ps at every corner | core 40.3 (SS), 31.3 (TT), 28.1 (FF); control 6.5, 6.3, 6.5 (ours) | signoff-11, 7b71502 |
+| clock-pin slew | sign-off: 60 ps at TT on sinks; ours: 60 ps at every clock pin at SS | sign-off 45.5 ps (passes); ours 57.9 ps at SS, no pin over 60 at any corner, after the timing ECO moved two gate clones to SLVT | signoff-11, 7b71502 |
 | starting utilization | 53% | 52.3% on the frozen outline (release 1.0) | signoff-05, 3ffa559 |
-| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596 | signoff-10, ad4b0b7 |
-| static IR drop | 3% per rail | VDD 1.50% (10.5 mV), VSS 1.39% (9.8 mV) | signoff-10, ad4b0b7 |
-| DRC, LVS, routing | no violation | LVS passes; routing 0 markers, DRC 0 judged markers | signoff-10, ad4b0b7 |
-| equivalence | the final netlist against the synthesis and RTL | `equiv` and `rtl` pass | signoff-10, ad4b0b7 |
-| event to first beat | at most 12 cycles without backpressure, also just after a stall and after the hold is cleared | 8 cycles in the workload; the stall-end and clearing-write cases meet 12 | signoff-10, ad4b0b7 |
-| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-10, ad4b0b7 |
-| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-10, ad4b0b7 |
-| size | about 54,000 placed instances at placement | 55,548 at placement (+2.9%), of which 660 spares; 62,697 in the final database (ours) | signoff-10, ad4b0b7 |
-| SLVT share | at most 25% of instances | 7.0% (4,410 of 62,688), most from the placement stage's setup repair (ours) | signoff-10, ad4b0b7 |
-| hold cells | only cells that the kit's don't-use list permits | 5,250 BUFx2_ASAP7_75t_R, no HB delay cell (ours) | signoff-10, ad4b0b7 |
-| power | at most 87 mW at TT on sign-off's workload | 79.42 mW, of which clock 6.41, leakage 1.28 | signoff-10, ad4b0b7 |
-| spare cells | about 1% in about 30 clusters, no clock metal on M1 or M2 over one | 660 in 33 clusters, in place at every stage; 41 clock shapes over 44 spares (over, pending `spare_clock_metal`) | signoff-10, ad4b0b7 |
-| scan | every chain shifts | 16 chains in 1,650 shift cycles (ours) | signoff-10, ad4b0b7 |
-| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 55.7% (over, pending `rc_fit`); +48.1 ps against +32.6 ps on our session (met) (ours) | signoff-10, ad4b0b7 |
-| stage margins | each stage repairs to a margin from the measured drift, fixed before the run; no endpoint that met its placement margin fails at sign-off | the flow's 175, 140 and 50 ps (placement, tree, global route, from signoff-08) cover this run's drift, which gives 145, 90 and 40 ps; no endpoint that met a margin fails; the repairs left 1,008, 1,312 and 0 endpoints under their margins (ours, our extraction at sign-off) | signoff-10, ad4b0b7 |
-| repeatable build | two clean builds the same | placement of the first attempt (7a55f18) and of the run the same to its slacks (-106.5 and +133.7 ps); not compared byte for byte | signoff-10, ad4b0b7 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, `slack` failed on the one hold endpoint; `lock` judged | signoff-10, ad4b0b7 |
+| outline | fixed at RTL freeze: 32,500 to 33,000 um2, aspect 1.55 to 1.65 | 143.424 x 228.96 um, 32,838 um2, aspect 1.596 | signoff-11, 7b71502 |
+| static IR drop | 3% per rail | VDD 1.50% (10.5 mV), VSS 1.39% (9.8 mV) | signoff-11, 7b71502 |
+| DRC, LVS, routing | no violation | LVS passes; routing 0 markers, DRC 0 judged markers | signoff-11, 7b71502 |
+| equivalence | the final netlist against the synthesis and RTL | `equiv` and `rtl` pass | signoff-11, 7b71502 |
+| event to first beat | at most 12 cycles without backpressure, also just after a stall and after the hold is cleared | 8 cycles in the workload; the stall-end and clearing-write cases meet 12 | signoff-11, 7b71502 |
+| event rate | 1,000 per 1,000 cycles with two lanes | 1,000 | signoff-11, 7b71502 |
+| egress beat rate | 1,000 per 1,000 cycles | 1,000 | signoff-11, 7b71502 |
+| size | about 54,000 placed instances at placement | 55,548 at placement (+2.9%), of which 660 spares; 62,699 in the final database (ours) | signoff-11, 7b71502 |
+| SLVT share | at most 25% of instances | 7.0% (4,412 of 62,690), most from the placement stage's setup repair (ours) | signoff-11, 7b71502 |
+| hold cells | only cells that the kit's don't-use list permits | 5,252 BUFx2_ASAP7_75t_R, 2 of them from the timing ECO, no HB delay cell (ours) | signoff-11, 7b71502 |
+| power | at most 87 mW at TT on sign-off's workload | 79.42 mW, of which clock 6.41, leakage 1.28 | signoff-11, 7b71502 |
+| spare cells | about 1% in about 30 clusters, no clock metal on M1 or M2 over one | 660 in 33 clusters, in place at every stage; 41 clock shapes over 44 spares (over, pending `spare_clock_metal`) | signoff-11, 7b71502 |
+| scan | every chain shifts | 16 chains in 1,650 shift cycles (ours) | signoff-11, 7b71502 |
+| layer RC fit | 90% of nets over 20 um within 10%; global-route WNS within 25 ps of sign-off | 55.7% (over, pending `rc_fit`); +48.1 ps against +32.6 ps on our session (met) (ours) | signoff-11, 7b71502 |
+| stage margins | each stage repairs to a margin from the measured drift, fixed before the run; no endpoint that met its placement margin fails at sign-off | the flow's 175, 140 and 50 ps (placement, tree, global route, from signoff-08) cover this run's drift, which gives 145, 90 and 40 ps; no endpoint that met a margin fails; the repairs left 1,008, 1,312 and 0 endpoints under their margins (ours, our extraction at sign-off) | signoff-11, 7b71502 |
+| repeatable build | two clean builds the same | the release run and the candidate's run (signoff-10) the same byte for byte at the synthesis netlist and the floorplan, placement, tree and detailed-route databases; global route the same but for storage order | signoff-11, 7b71502 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed; `lock` judged | signoff-11, 7b71502 |
 
 ## RTL freeze
 
@@ -469,12 +490,11 @@ It runs the sign-off command's lock, design and bench checks, the Python
 tests (the models, the stage margin check and the GDS comparison) and
 the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit 127d0dd (the last
-change to a file other than the README), `.ci/run` with an empty HOME folder
-ended with both step groups passed (8 steps) in 943 s, while the candidate's
-`make signoff` was still extracting beside it; at fc2115c it took 1,834 s
-beside the candidate's detailed route, and 849 s on an idle machine at
-31ef84f.
+check, and the spare check. On a fresh clone of commit 2ed8864 (release
+1.4's flow with its first run record), `.ci/run` with an empty HOME folder
+ended with both step groups passed (8 steps) in 1,068 s, while release 1.4's
+sign-off command ran beside it at lower priority; at 127d0dd it took 943 s
+beside the candidate's extraction, and 849 s on an idle machine at 31ef84f.
 Other targets:
 
 | target | what it does |
