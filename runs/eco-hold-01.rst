@@ -148,3 +148,17 @@ Files
 ``runs/eco-hold-01/``: the summaries of the clock, hold, route and check
 steps, the check step's output on the database without the buffers, and the
 sign-off command's verdict lines, each copied from the run's files.
+
+Net names
+---------
+
+A second run of the hold step on the same input with the hold margin raised
+to 12 ps (``ECO_HOLD_MARGIN=12``, a scratch build folder) put 173 buffers
+ahead of 170 endpoints and listed 343 nets to reroute, 4 of them with
+brackets in their names (``u_emit.sp_data\[230\]`` among them). The
+database keeps such a name with its brackets escaped: ``findNet`` on
+``u_emit.sp_data[230]``, the timing name that the step first wrote, returns
+nothing, and on ``u_emit.sp_data\[230\]`` finds the net. The step now lists
+each net by its database name and fails if one of them is not found; in
+this run all 343 were found. The release's two buffers touch no bracketed
+net, so its lists are the same either way. The scratch run was not routed.

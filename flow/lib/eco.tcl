@@ -820,9 +820,10 @@ set apply_swaps {
 # Hold buffers go in after the swaps, in that session, each at the place of
 # the pin that it drives; detailed placement then finds it a free site while
 # every other cell is locked, and the session fails if another cell moved.
-# The nets whose pins changed, the new cells and their endpoints are listed
-# for the ECO's route and the check. The session reads the SS views, which
-# insert_buffer needs.
+# The nets whose pins changed (by their database names, which escape the
+# brackets that timing names show plainly), the new cells and their
+# endpoints are listed for the ECO's route and the check. The session reads
+# the SS views, which insert_buffer needs.
 set apply_inserts {
   set new_cells {}
   set reroute {}
@@ -830,7 +831,7 @@ set apply_inserts {
   foreach {name count} $inserts {
     lappend endpoints $name
     set load [get_pins $name]
-    lappend reroute [get_full_name [get_nets -of_objects $load]]
+    lappend reroute [[[sta::sta_to_db_pin $load] getNet] getName]
     lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
     if {!$found} {
       error "no place for $name"
@@ -844,7 +845,7 @@ set apply_inserts {
         error "insert_buffer made no hold buffer ahead of [get_full_name $load], but '$made'"
       }
       lappend new_cells $made
-      lappend reroute [get_full_name [get_nets -of_objects $load]]
+      lappend reroute [[[sta::sta_to_db_pin $load] getNet] getName]
       set load [get_pins $made/A]
     }
   }
@@ -872,6 +873,11 @@ set apply_inserts {
   }
   if {[llength $moved] > 0} {
     error "legalising the hold buffers moved [llength $moved] other cells: [lrange $moved 0 9]"
+  }
+  foreach name $reroute {
+    if {[$block findNet $name] eq "NULL"} {
+      error "net $name to reroute is not in the database"
+    }
   }
   foreach {file names} [list eco_hold_cells.txt $new_cells eco_hold_reroute.txt [lsort -unique $reroute] \
       eco_hold_endpoints.txt $endpoints] {
