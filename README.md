@@ -496,11 +496,11 @@ It runs the sign-off command's lock, design and bench checks, the Python
 tests (the models, the stage margin check and the GDS comparison) and
 the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit 2ed8864 (release
-1.4's flow with its first run record), `.ci/run` with an empty HOME folder
-ended with both step groups passed (8 steps) in 1,068 s, while release 1.4's
-sign-off command ran beside it at lower priority; at 127d0dd it took 943 s
-beside the candidate's extraction, and 849 s on an idle machine at 31ef84f.
+check, and the spare check. On a fresh clone of commit 9541ba5 (release
+1.4's records), `.ci/run` with an empty HOME folder ended with both step
+groups passed (8 steps) in 918 s on an otherwise idle machine; at 2ed8864 it
+took 1,068 s beside release 1.4's sign-off command. The commits after
+9541ba5 change the timing ECO, which CI does not run, and the documents.
 Other targets:
 
 | target | what it does |
