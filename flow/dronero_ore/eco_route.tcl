@@ -5,5 +5,7 @@
 set eco_gcell_scale 2
 
 # Each iteration of the ECO's detailed route sweeps the whole die, so a route
-# that keeps a few violations stops after this many and fails the stage.
+# that keeps a few violations stops after this many. The step reports the
+# router's markers left and does not judge them; sign-off's routing and drc
+# checks judge the route.
 set eco_route_iterations 12

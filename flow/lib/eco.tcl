@@ -160,7 +160,8 @@ foreach inst [$block getInsts] {
 # The next flavour of a master in the given order, or NULL. The resizer's own
 # vt_swap move crashes on a routed database (addDirtyNet, signal 11), so the
 # swaps below are made here.
-proc flavour_master {master order} {
+# Don't-use patterns named in exempt do not bar the flavour.
+proc flavour_master {master order {exempt {}}} {
   global db dont_use
   set name [$master getName]
   foreach {from to} $order {
@@ -168,7 +169,7 @@ proc flavour_master {master order} {
       set other_name [regsub "75t$from\$" $name "75t$to"]
       set other [$db findMaster $other_name]
       foreach pattern $dont_use {
-        if {[string match $pattern $other_name]} {
+        if {$pattern ni $exempt && [string match $pattern $other_name]} {
           set other NULL
         }
       }
@@ -200,24 +201,7 @@ set db [ord::get_db]
 # does not keep it from changing flavour; every other master must be
 # permitted.
 proc clock_faster_master {master} {
-  global db dont_use
-  set name [$master getName]
-  foreach {from to} {_R _L _L _SL} {
-    if {![string match *75t$from $name]} {
-      continue
-    }
-    set other_name [regsub "75t$from\$" $name "75t$to"]
-    set other [$db findMaster $other_name]
-    foreach pattern $dont_use {
-      if {$pattern ne "ICG*" && [string match $pattern $other_name]} {
-        set other NULL
-      }
-    }
-    if {$other ne "NULL"} {
-      return $other
-    }
-  }
-  return NULL
+  return [flavour_master $master {_R _L _L _SL} {ICG*}]
 }
 
 # Pins of the clock network over the limit, as a list of {slew pin}, the
@@ -892,10 +876,13 @@ set apply_inserts {
     puts "eco hold: $name [[$inst getMaster] getName] at [$inst getLocation] on [get_full_name [get_nets -of_objects [get_pins $name/Y]]]"
   }
 }
+# The check changes nothing, so it hands its input on as it is.
 if {$step eq "hold"} {
   set body [join [list [list set swaps $swaps] $apply_swaps [list set inserts $inserts] [list set hold_buffer $eco_hold_buffer] \
     [list set out_dir $out_dir] $apply_inserts] \n]
   database_session apply $database $body $out_dir/$output.odb [concat $libs_ss $macro_libs]
+} elseif {$step eq "check"} {
+  file copy -force $database $out_dir/$output.odb
 } else {
   database_session apply $database [join [list [list set swaps $swaps] $apply_swaps] \n] $out_dir/$output.odb
 }
