@@ -407,8 +407,7 @@ figure. Each run has a record of its own in this folder.
    * - signoff-09
      - 62831ac
      - release 1.3: release 1.2 rebuilt from cf17d16 and the revision 3
-       ECO on spares, signed off (SIGNOFF PASS, frozen, equiv and lock
-       judged)
+       ECO on spares, SIGNOFF PASS (frozen, equiv and lock judged)
      - +8.3
      - 0
      - +4.1

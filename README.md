@@ -9,17 +9,17 @@ beats with a ones'-complement sum for the offload block. It is one flat ASAP7
 block, `dronero_ore`, at 850 MHz, with eight 256x64 record SRAMs, one 2048x39
 profile SRAM and an AXI4-Lite control port.
 
-Release 1.4 (commit 7b71502) is the latest signed-off release: revision 3
-with the backlog estimate mended, so that the 12-cycle latency bound also
-holds just after a stall of `eg_ready` and just after
+Release 1.4 (commit 7b71502) is the latest release. It is not signed off:
+its release run signoff-11 ended SIGNOFF PASS, and make signoff's own layer
+RC fit and spare clock-metal steps fail, as listed in signoff/pending. It is
+revision 3 with the backlog estimate mended, so that the 12-cycle latency
+bound also holds just after a stall of `eg_ready` and just after
 `CONTROL.EGRESS_HOLD` is cleared, laid out anew by the whole flow, with hold
 repaired by buffers that the kit's don't-use list permits, setup repaired at
 each stage to the margin that the last whole run measured, and a timing ECO
 that mends clock-pin slew by faster flavours of the clock drivers and the
-last hold misses by hold buffers. Its release run signoff-11 ended SIGNOFF
-PASS. The figures below come from signoff-11 unless another run is named.
-Clock metal over spare cells and the layer RC fit stay open
-(signoff/pending).
+last hold misses by hold buffers. The figures below come from signoff-11
+unless another run is named.
 
 ![Dronero-ORE layout, release 1.4](doc/img/layout_release_1_4.png)
 
