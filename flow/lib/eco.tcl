@@ -806,16 +806,20 @@ set apply_swaps {
 # every other cell is locked, and the session fails if another cell moved.
 # The nets whose pins changed (by their database names, which escape the
 # brackets that timing names show plainly), the new cells and their
-# endpoints are listed for the ECO's route and the check. The session reads
+# endpoints are listed for the ECO's route and the check; the ECO's route
+# fails on a listed net that the database does not hold. The session reads
 # the SS views, which insert_buffer needs.
 set apply_inserts {
+  proc db_net_name {pin} {
+    return [[[sta::sta_to_db_pin $pin] getNet] getName]
+  }
   set new_cells {}
   set reroute {}
   set endpoints {}
   foreach {name count} $inserts {
     lappend endpoints $name
     set load [get_pins $name]
-    lappend reroute [[[sta::sta_to_db_pin $load] getNet] getName]
+    lappend reroute [db_net_name $load]
     lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
     if {!$found} {
       error "no place for $name"
@@ -829,7 +833,7 @@ set apply_inserts {
         error "insert_buffer made no hold buffer ahead of [get_full_name $load], but '$made'"
       }
       lappend new_cells $made
-      lappend reroute [[[sta::sta_to_db_pin $load] getNet] getName]
+      lappend reroute [db_net_name $load]
       set load [get_pins $made/A]
     }
   }
@@ -858,11 +862,6 @@ set apply_inserts {
   if {[llength $moved] > 0} {
     error "legalising the hold buffers moved [llength $moved] other cells: [lrange $moved 0 9]"
   }
-  foreach name $reroute {
-    if {[$block findNet $name] eq "NULL"} {
-      error "net $name to reroute is not in the database"
-    }
-  }
   foreach {file names} [list eco_hold_cells.txt $new_cells eco_hold_reroute.txt [lsort -unique $reroute] \
       eco_hold_endpoints.txt $endpoints] {
     set listing [open $out_dir/$file w]
@@ -876,12 +875,12 @@ set apply_inserts {
     puts "eco hold: $name [[$inst getMaster] getName] at [$inst getLocation] on [get_full_name [get_nets -of_objects [get_pins $name/Y]]]"
   }
 }
-# The check changes nothing, so it hands its input on as it is.
 if {$step eq "hold"} {
   set body [join [list [list set swaps $swaps] $apply_swaps [list set inserts $inserts] [list set hold_buffer $eco_hold_buffer] \
     [list set out_dir $out_dir] $apply_inserts] \n]
   database_session apply $database $body $out_dir/$output.odb [concat $libs_ss $macro_libs]
 } elseif {$step eq "check"} {
+  # The check changes nothing, so it hands its input on as it is.
   file copy -force $database $out_dir/$output.odb
 } else {
   database_session apply $database [join [list [list set swaps $swaps] $apply_swaps] \n] $out_dir/$output.odb
