@@ -158,7 +158,18 @@ ahead of 170 endpoints and listed 343 nets to reroute, 4 of them with
 brackets in their names (``u_emit.sp_data\[230\]`` among them). The
 database keeps such a name with its brackets escaped: ``findNet`` on
 ``u_emit.sp_data[230]``, the timing name that the step first wrote, returns
-nothing, and on ``u_emit.sp_data\[230\]`` finds the net. The step now lists
-each net by its database name and fails if one of them is not found; in
-this run all 343 were found. The release's two buffers touch no bracketed
-net, so its lists are the same either way. The scratch run was not routed.
+nothing, and on ``u_emit.sp_data\[230\]`` finds the net. The step lists
+each net by its database name (commit 37d50da); the ECO's route fails on a
+listed net that the database does not hold. The release's two buffers touch
+no bracketed net, so its lists are the same either way. The scratch run was
+not routed.
+
+After commit f6e8b88 (behaviour unchanged: the hold step names the nets by
+one procedure and no longer looks each one up again, since the route does),
+the hold step ran again on the same input at 3 ps and at 12 ps, in scratch
+build folders at 14 threads: ``eco_hold.odb``, ``eco_hold_cells.txt``,
+``eco_hold_endpoints.txt`` and ``eco_hold_reroute.txt`` were the same bytes
+as the earlier runs' at each margin. The ECO's route (flow/lib/eco_route.py),
+given a list that holds ``u_emit.sp_data[230]`` by its timing name, stopped
+before routing with ``ERROR: net u_emit.sp_data[230] to route is not in the
+database``.

@@ -132,16 +132,18 @@ stages are in commit 0adacab only.
   of `u_seq.skid_data[255]` (hold -3.5 to +11.8 ps at FF on our extraction)
   and `u_ctrl.last_ring[10]` (+1.8 to +13.7 ps); the route took 9 nets,
   changed no other wire and ended with no marker in 13.5 minutes.
-* Main after 7b71502 changes the timing ECO twice. The hold step lists the
-  nets to reroute by their database names, which escape brackets, where it
-  wrote their timing names, which would have stopped the ECO's route on a
+* Main after 7b71502 changes the timing ECO three times. The hold step lists
+  the nets to reroute by their database names, which escape brackets, where
+  it wrote their timing names, which would have stopped the ECO's route on a
   net such as `u_emit.sp_data[230]` (commit 37d50da, runs/eco-hold-01.rst);
   release 1.4's two buffers touch no such net, so the step lists the same
-  nets on its database. Commit f5b8274 changes no behaviour: the clock step
-  uses the ECO's one flavour procedure and the check step copies its input
-  on; rerun on the trial build, the clock step wrote the same database byte
-  for byte and the check step gave the same figures. Main's flow was not run
-  through again.
+  nets on its database. Commits f5b8274 and f6e8b88 change no behaviour: the
+  clock step uses the ECO's one flavour procedure, the check step copies its
+  input on, and the hold step names the nets by one procedure and leaves the
+  lookup of each listed net to the ECO's route. Rerun on the trial build,
+  the clock step wrote the same database byte for byte, the check step gave
+  the same figures, and the hold step wrote the same database and lists at
+  the 3 and 12 ps margins. Main's flow was not run through again.
 * The candidate (ad4b0b7, signoff-10) is the same design and flow without
   the ECO's clock step and hold buffers. It missed hold by 0.8 ps at FF on
   `ev_data[255]` to `u_seq.skid_data[255]`, a port and one RVT port buffer
