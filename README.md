@@ -502,11 +502,10 @@ It runs the sign-off command's lock, design and bench checks, the Python
 tests (the models, the stage margin check and the GDS comparison) and
 the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit 216445f,
+check, and the spare check. On a fresh clone of commit 2d5595e,
 `.ci/run` with an empty HOME folder ended with both step groups passed (8
-steps) in 931 s on an otherwise idle machine; at 9541ba5 it took 918 s, and
-at 2ed8864 1,068 s beside release 1.4's sign-off command. The commit after
-216445f changes this paragraph only.
+steps) in 919 s on an otherwise idle machine; at d2d16ee it took 872 s and
+at 216445f 931 s. The commit after 2d5595e changes this paragraph only.
 Other targets:
 
 | target | what it does |
