@@ -90,7 +90,7 @@ bench:
 bench-lanes1:
 	THREADS=$(THREADS) scripts/bench_lanes1.sh
 
-# hand mutants of the egress hold, outside CI (about nine minutes at four threads)
+# hand mutants of the egress hold and of the backlog estimate, outside CI (about nine minutes at four threads)
 hold-mutants:
 	THREADS=$(THREADS) scripts/hold_mutants.sh
 

@@ -397,7 +397,12 @@ Backpressure
 
 ``ev_ready`` may also be low while the dispatch queue could not take the events
 in flight. The testbench holds the block to the latency bound and the
-throughput, not to the exact cycles of ``ev_ready``.
+throughput, not to the exact cycles of ``ev_ready``, with one exception at two
+lanes. When only the estimate can refuse an event, because no event was
+accepted in the last 8 cycles, fewer than 7 are owed, and no reset, command or
+hold is in the way, an event refused in the cycle before its acceptance has
+its first beat exactly 12 cycles after acceptance. An earlier beat would mean
+that the block refused an event that met the bound.
 
 Control registers
 -----------------

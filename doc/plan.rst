@@ -905,7 +905,8 @@ engineer who did not write the RTL, and has twelve runs.
    * - ``ready_toggle``
      - every beat and response exactly once (DR-5)
    * - ``egress_stall``
-     - the backlog after a stall drains (DR-15)
+     - the backlog after a stall drains (DR-15), and an event that the
+       estimate alone refused is taken as soon as it meets the bound
    * - ``core_reset``, ``ctrl_reset``, ``both_resets``
      - each reset alone, in mid-traffic, at its minimum length, together, in
        each cycle of a transfer between the clocks (DR-6)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Hand mutants of the egress hold against every bench run: scripts/hold_mutants.sh [LIST]
+# Hand mutants of the egress hold and of the backlog estimate against every bench run: scripts/hold_mutants.sh [LIST]
 set -u
 cd "$(dirname "$0")/.."
 

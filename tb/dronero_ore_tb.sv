@@ -19,6 +19,9 @@ module dronero_ore_tb;
   localparam int CLASSIFY_LAG = 8;
   localparam int SWEEP_CYCLES = 2048;
 
+  // dispatch queue entries
+  localparam int DISPATCH_DEPTH = 8;
+
   // ports
   logic         clk_core = 1'b0;
   logic         clk_ctrl = 1'b0;
@@ -120,6 +123,7 @@ module dronero_ore_tb;
     int accepted;
     int after_stall;
     bit bound;
+    bit backlog_refused;
   } accepted_t;
 
   accepted_t accepted_q [$];
@@ -130,6 +134,7 @@ module dronero_ore_tb;
   int last_eg_low_edge = -1;
   int last_beat_edge = 0;
   int last_accept_edge = 0;
+  int last_empty_edge = 0;
 
   // counts as the block should see them
   int unsigned count_events = 0;
@@ -226,6 +231,10 @@ module dronero_ore_tb;
   int stall_end_worst = 0;
   int clear_end_checked = 0;
   int clear_end_worst = 0;
+
+  // events accepted just after a refusal that only the backlog estimate explains
+  int backlog_refusal_edge = -1;
+  int backlog_judged = 0;
 
   // write channel
   typedef struct {
@@ -493,6 +502,15 @@ module dronero_ore_tb;
           fail($sformatf("latency %0d cycles for session %0d accepted at edge %0d (bound %0d)",
                          latency, event_session(current_event.data), current_event.accepted, LATENCY_BOUND));
         end
+
+        // Refused by an exact estimate in the cycle before, so the last owed beat leaves at edge
+        // accepted + 11 or later and the first beat cannot come before the bound.
+        if (current_event.backlog_refused && last_eg_low_edge < current_event.accepted - 1) begin
+          backlog_judged++;
+          if (latency < LATENCY_BOUND)
+            fail($sformatf("latency %0d cycles for session %0d accepted at edge %0d after a refusal by the backlog estimate alone, expected %0d",
+                           latency, event_session(current_event.data), current_event.accepted, LATENCY_BOUND));
+        end
       end
     end
     if (data != current.data[current_beat] || side != current.side[current_beat]) begin
@@ -512,6 +530,19 @@ module dronero_ore_tb;
       count_messages++;
       current_beat = -1;
     end
+  endfunction
+
+  // By the interface specification's Backpressure section, only the backlog estimate can hold
+  // ev_ready low here, and it counts real beats. Every owed record is updated CLASSIFY_LAG edges
+  // after the last acceptance, and the dispatch queue has room for the owed events, the next one
+  // and a spare entry. A hold may leave an extra cycle in the estimate until egress runs empty.
+  // Only two lanes are judged, because with one lane the egress idles between short messages and
+  // the beats counted no longer give the cycle of the last one.
+  function automatic bit backlog_exact();
+    return lanes == 2 && powered_up && !core_in_reset && !core_sweeping
+           && edge_index - last_accept_edge > CLASSIFY_LAG
+           && accepted_q.size() < DISPATCH_DEPTH - 1 && !write_busy && write_q.size() == 0
+           && open_commands.size() == 0 && !hold_bit && last_empty_edge > last_held_edge;
   endfunction
 
   function automatic void on_accept(logic [255:0] data);
@@ -542,6 +573,7 @@ module dronero_ore_tb;
     event_item.accepted = edge_index;
     event_item.after_stall = edge_index - last_eg_low_edge;
     event_item.bound = !hint_suspended;
+    event_item.backlog_refused = backlog_refusal_edge == edge_index - 1;
     if (profile.mss == 0) count_dropped++;
     else begin
       if (event_type(data) == TYPE_REJECT) count_rejects++;
@@ -1101,6 +1133,7 @@ module dronero_ore_tb;
     end
 
     // core transfers at the coming edge
+    if (ev_valid && !ev_ready && backlog_exact()) backlog_refusal_edge = edge_index;
     if (eg_valid && !eg_ready && !core_in_reset) count_stalls++;
     if (!eg_ready) last_eg_low_edge = edge_index;
     // the state before the first reset acts is not judged
@@ -1125,7 +1158,10 @@ module dronero_ore_tb;
     if (accepted_q.size() == 0 && current_beat < 0) hint_suspended = 1'b0;
 
     // progress
-    if (accepted_q.size() == 0 && current_beat < 0) last_beat_edge = edge_index;
+    if (accepted_q.size() == 0 && current_beat < 0) begin
+      last_beat_edge = edge_index;
+      last_empty_edge = edge_index;
+    end
     if (!core_in_reset && !core_sweeping && (accepted_q.size() > 0 || current_beat >= 0)
         && edge_index - last_beat_edge > 400 && edge_index - last_eg_low_edge > 400
         && edge_index - last_held_edge > 400) begin
@@ -1340,6 +1376,7 @@ module dronero_ore_tb;
     $display("judged in the first two cycles after a stall: %0d events, worst %0d cycles; after a clearing write: %0d events, worst %0d cycles",
              stall_end_checked, stall_end_worst, clear_end_checked, clear_end_worst);
     $display("egress hold set %0d times, %0d releases timed", hold_count, release_timed);
+    $display("accepted just after a refusal by the backlog estimate alone: %0d events judged", backlog_judged);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;

@@ -1102,6 +1102,58 @@
     stall_end_cases();
   endtask
 
+  // Drain after a stall
+  // Hinted 128-byte messages of 3 or 4 beats are accepted during a stall while the estimate
+  // allows, and their records are updated before eg_ready rises. The acknowledgment offered
+  // around the rise, or the long event that the stall left waiting, is then refused until the
+  // last owed beat is 11 cycles away, so its first beat comes exactly at the bound.
+  task automatic backlog_drain_cases();
+    logic [31:0] value;
+    int long_sessions [5];
+    int mss_list [5];
+    int ack;
+    int beats [6][5];
+    int cases;
+    int judged_before;
+
+    // lane count from CONFIG, since the check judges with two lanes only
+    axi_read(ADDR_CONFIG, value);
+    if (lanes != 1 && lanes != 2) fail($sformatf("bench: CONFIG gave %0d lanes", lanes));
+    mss_list = '{169, 155, 137, 203, 181};
+    foreach (long_sessions[i]) begin
+      long_sessions[i] = spread_session(i, 120);
+      load_session(long_sessions[i], mss_list[i], 3, 24'hDA1003, $urandom());
+    end
+    ack = spread_session(5, 120);
+    load_session(ack, 2047, 0, 24'hDA1000, $urandom());
+
+    // beats of each long message, 0 for none
+    beats = '{'{3, 3, 3, 4, 0}, '{3, 3, 4, 4, 0}, '{3, 4, 4, 4, 0}, '{4, 3, 4, 4, 0}, '{4, 4, 3, 3, 0},
+              '{3, 3, 4, 3, 4}};
+    eg_ready_mode = READY_HIGH;
+    judged_before = backlog_judged;
+    cases = 0;
+    foreach (beats[v])
+      for (int offset = -4; offset <= 3; offset++) begin
+        foreach (long_sessions[i]) if (beats[v][i] > 0) prime_beats(long_sessions[i], 0, beats[v][i]);
+        wait_idle();
+        eg_ready_mode = READY_LOW;
+        foreach (long_sessions[i]) if (beats[v][i] > 0) push_event(long_sessions[i], 0);
+        step(30);
+        for (int k = -4; k <= 3; k++) begin
+          if (k == 0) eg_ready_mode = READY_HIGH;
+          if (k == offset) push_event(ack, 0);
+          step();
+        end
+        wait_idle();
+        cases++;
+      end
+    $display("drain after a stall, LANES %0d: %0d cases, %0d events judged after a refusal by the backlog estimate alone",
+             lanes, cases, backlog_judged - judged_before);
+    if (lanes == 2 && backlog_judged - judged_before < cases / 2)
+      fail("too few events judged after a refusal by the backlog estimate alone");
+  endtask
+
   // ---------------------------------------------------------------------------
 
   task automatic test_egress_stall();
@@ -1131,6 +1183,7 @@
     $display("events checked against the bound after the first stall: %0d", latency_checked - checked_before);
     if (latency_checked - checked_before < 400) fail("too few events checked after the stall");
 
+    backlog_drain_cases();
     hold_traffic();
     hold_ready_low();
     hold_split_queue();

@@ -49,6 +49,12 @@ Each release is named by its commit on main and stays buildable from it.
 | 1.1 candidate | 8024678 | the same ECO with its route holding other wires as special wiring; not a release | `make signoff` at 8024678 | SIGNOFF FAIL (routing, drc) | signoff-06 |
 | 1.0 | 3ffa559 | the first release | `make gds` at 3ffa559 | SIGNOFF PASS | signoff-05 |
 
+Main after release 1.4 changes only the testbench and its documents: an event
+that the backlog estimate alone refused must have its first beat exactly at
+the 12-cycle bound, which catches an estimate that counts beats for empty
+pipeline places (runs/bench-admission.rst). The design and its figures are
+release 1.4's.
+
 Release 1.4 is built from its own commit by the whole flow, as release 1.2
 was, and so was its candidate. The release run's database matched the
 candidate's run (signoff-10) byte for byte at the floorplan, placement, tree
@@ -520,7 +526,7 @@ Other targets:
 | `make check-grid` | the grid's own check: no VDD shape on a VSS shape, a stack on every piece of rail, stack counts and the M3 to M7 track share |
 | `make bench` | the testbench under the sign-off command |
 | `make bench-lanes1` | the testbench built on a copy of the RTL with `LANES` = 1 and run on every bench run but same_session, whose check of one session accepted exactly five cycles apart needs two lanes (outside CI) |
-| `make hold-mutants` | hand mutants of the egress hold (`scripts/hold_mutants.tsv`), each built with the testbench and run on every bench run; fails unless every one is caught (outside CI) |
+| `make hold-mutants` | hand mutants of the egress hold and of the backlog estimate (`scripts/hold_mutants.tsv`), each built with the testbench and run on every bench run; fails unless every one is caught (outside CI) |
 | `make model` | the two Murphi models and the funnel's formal proofs (outside CI) |
 | `make gds` | the whole layout of the current netlist in `build/pnr`: floorplan, grid, placement with the spare cells fixed and setup repaired to the placement margin, clock tree, global route, detailed route, timing ECO, fill, final database and GDS (`build/pnr/final.gds`) |
 | `make xcheck` | the four-state run: no control output is unknown after a reset |
