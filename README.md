@@ -508,10 +508,11 @@ It runs the sign-off command's lock, design and bench checks, the Python
 tests (the models, the stage margin check and the GDS comparison) and
 the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit 2d5595e,
+check, and the spare check. On a fresh clone of commit 1d0db9f,
 `.ci/run` with an empty HOME folder ended with both step groups passed (8
-steps) in 919 s on an otherwise idle machine; at d2d16ee it took 872 s and
-at 216445f 931 s. The commit after 2d5595e changes this paragraph only.
+steps) in 680 s; at 2d5595e it took 919 s and at d2d16ee 872 s, on an
+otherwise idle machine. The commit after 1d0db9f changes this paragraph
+only.
 Other targets:
 
 | target | what it does |
