@@ -401,7 +401,8 @@ throughput, not to the exact cycles of ``ev_ready``, with one exception at two
 lanes. When only the estimate can refuse an event, because no event was
 accepted in the last 8 cycles, fewer than 7 are owed, and no reset, command or
 hold is in the way, an event refused in the cycle before its acceptance has
-its first beat exactly 12 cycles after acceptance. An earlier beat would mean
+its first beat exactly 12 cycles after acceptance, with ``eg_ready`` high from
+the refusal to that beat. An earlier beat would mean
 that the block refused an event that met the bound.
 
 Control registers

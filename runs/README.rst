@@ -489,7 +489,7 @@ figure. Each run has a record of its own in this folder.
      - 9,755
      - signoff-11.rst
    * - bench-admission
-     - 4489b34, with the bench change that adds this row
+     - 1d0db9f
      - testbench only: an event that the backlog estimate alone refused must
        have its first beat at the bound; 39 events judged, the estimate fault
        in ``most_beats`` caught, 17 of 17 hand mutants caught

@@ -48,8 +48,9 @@ threads):
        edge 7020 after a refusal by the backlog estimate alone, expected 12``
      - pass
 
-``make hold-mutants`` with the fault added as ``backlog_empty_place`` caught
-17 of 17. ``signoff run --only lock,design,bench`` passed lock, design and bench
+``scripts/hold_mutants.sh`` (the command of ``make hold-mutants``, at 8
+threads) on commit 1d0db9f, with the fault added as ``backlog_empty_place``,
+caught 17 of 17. ``signoff run --only lock,design,bench`` passed lock, design and bench
 (12 runs). The one-lane bench (``make bench-lanes1``) passes every run.
 
 Not checked
@@ -64,3 +65,5 @@ Not checked
 - The guards that fail the run when too few cases are judged, or when
   ``CONFIG`` gives no lane count, were not seen to fail.
 - The check needs one queue entry more than the events owed and the next one.
+- The check takes the dispatch queue depth, 8, from the specification. The
+  bench checks ``CONFIG``'s queue-depth field only for a value other than 0.

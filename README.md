@@ -49,11 +49,12 @@ Each release is named by its commit on main and stays buildable from it.
 | 1.1 candidate | 8024678 | the same ECO with its route holding other wires as special wiring; not a release | `make signoff` at 8024678 | SIGNOFF FAIL (routing, drc) | signoff-06 |
 | 1.0 | 3ffa559 | the first release | `make gds` at 3ffa559 | SIGNOFF PASS | signoff-05 |
 
-Main after release 1.4 changes only the testbench and its documents: an event
-that the backlog estimate alone refused must have its first beat exactly at
-the 12-cycle bound, which catches an estimate that counts beats for empty
-pipeline places (runs/bench-admission.rst). The design and its figures are
-release 1.4's.
+Besides the timing ECO changes listed under Release 1.4, main after release
+1.4 changes the testbench, its hand-mutant list and their documents (commit
+1d0db9f): an event that the backlog estimate alone refused must have its first
+beat exactly at the 12-cycle bound, which catches an estimate that counts
+beats for empty pipeline places (runs/bench-admission.rst). The RTL and the
+figures are release 1.4's.
 
 Release 1.4 is built from its own commit by the whole flow, as release 1.2
 was, and so was its candidate. The release run's database matched the
