@@ -512,8 +512,7 @@ checks, `signoff run --early` on the placed database, the floorplan and scan
 check, and the spare check. On a fresh clone of commit 1d0db9f,
 `.ci/run` with an empty HOME folder ended with both step groups passed (8
 steps) in 680 s; at 2d5595e it took 919 s and at d2d16ee 872 s, on an
-otherwise idle machine. The commit after 1d0db9f changes this paragraph
-only.
+otherwise idle machine. The commits after 1d0db9f change documents only.
 Other targets:
 
 | target | what it does |
