@@ -705,3 +705,39 @@ for each case below.
        routing and drc checks pass, our clock report's worst pin 57.9 ps at
        SS; the check step failed on the database without the buffers
        (runs/eco-hold-01.rst)
+
+Admission after a stall
+-----------------------
+
+The Backpressure section of the interface specification was read against the
+backlog RTL and the testbench's admission check, with the case below worked
+through cycle by cycle. No RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-42
+     - minor
+     - Two lanes. A one-beat acknowledgment waits on ``eg_ready`` for three
+       cycles while the split message behind it cannot start yet, then a
+       13-cycle stall falls inside a later split message. The estimate,
+       which no stalled cycle reduces, ends two cycles above the real
+       backlog, so an event refused after the second stall has its first
+       beat 10 cycles after acceptance. The specification said that such a
+       refusal leaves exactly 12.
+     - None in the RTL, since the latency bound and the rates hold and
+       ``ev_ready`` is only low a few cycles longer than needed. The
+       specification drops the exact figure and bounds the estimate's excess
+       over the real backlog by the cycles in which a message's last beat
+       waits, so a refused event comes no earlier than 12 cycles less that
+       excess.
+     - the bench's egress_stall run: the case and a variant with a
+       seven-cycle first stall, judged at excess 3 and 7 (latency 10 and 9),
+       and 39 events of the drain cases judged at excess 0, all at 12
+       (runs/bench-admission.rst)

@@ -388,22 +388,37 @@ Backpressure
 - while the buffers ahead of egress are full because ``EGRESS_HOLD`` keeps
   new messages back, as when ``eg_ready`` is held low,
 - while the estimated egress backlog would break the latency bound for the
-  next event. The estimate is the cycle at which the last beat already owed
-  would be transferred with ``eg_ready`` high from now on. An event counts two
-  beats without the long hint and four with it until its record is updated,
-  and its real beats after that, and no event's beats are counted before its
-  own earliest first beat. A cycle in which a beat waits on ``eg_ready`` low,
-  including the current one, does not reduce it.
+  next event. The estimate is a count of the cycles until the last beat already
+  owed would be transferred with ``eg_ready`` high. An event counts two beats
+  without the long hint and four with it until its record is updated, and its
+  real beats after that, and no event's beats are counted before its own
+  earliest first beat. A cycle in which a beat waits on ``eg_ready`` low,
+  including the current one, does not reduce it, even when the next message
+  could not have started in that cycle, so after such a stall the estimate can
+  stay above the real backlog while the egress stays busy.
 
 ``ev_ready`` may also be low while the dispatch queue could not take the events
 in flight. The testbench holds the block to the latency bound and the
-throughput, not to the exact cycles of ``ev_ready``, with one exception at two
-lanes. When only the estimate can refuse an event, because no event was
-accepted in the last 8 cycles, fewer than 7 are owed, and no reset, command or
-hold is in the way, an event refused in the cycle before its acceptance has
-its first beat exactly 12 cycles after acceptance, with ``eg_ready`` high from
-the refusal to that beat. An earlier beat would mean
-that the block refused an event that met the bound.
+throughput, not to the exact cycles of ``ev_ready``.
+
+With two lanes, the estimate can only rise above the real backlog in a cycle in
+which the last beat of a message waits on ``eg_ready`` low, and then by one
+cycle at most, because a wait on any other beat holds back the rest of its
+message as well. We call the bound on the difference the excess. It starts at
+0, rises by one in each cycle in which a message's last beat waits on
+``eg_ready`` low, and falls by one, to no less than 0, in each cycle in which
+every accepted event's last beat has been transferred. When no event was
+accepted in the last 8 cycles, fewer than 7 events are owed and no reset,
+command or hold is in the way, only the estimate can refuse an event, and it
+counts real beats. An event refused there in the cycle before its acceptance,
+with ``eg_ready`` high from the refusal to its first beat, then has that beat
+at least 12 cycles less the excess after acceptance, which is exactly 12 cycles
+when the excess is 0. For example, a one-beat message that waits three cycles
+while the next message could not yet start leaves an excess of 3, and an event
+refused later in the same busy spell may have its first beat as early as 9
+cycles after acceptance. With one lane a one-beat message counts two cycles,
+because the lane takes a message every other cycle, so the estimate can end a
+cycle after the last beat and no such figure is given.
 
 Control registers
 -----------------

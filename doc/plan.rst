@@ -906,7 +906,8 @@ engineer who did not write the RTL, and has twelve runs.
      - every beat and response exactly once (DR-5)
    * - ``egress_stall``
      - the backlog after a stall drains (DR-15), and an event that the
-       estimate alone refused is taken as soon as it meets the bound
+       estimate alone refused comes no earlier than the estimate's excess
+       allows (DR-42)
    * - ``core_reset``, ``ctrl_reset``, ``both_resets``
      - each reset alone, in mid-traffic, at its minimum length, together, in
        each cycle of a transfer between the clocks (DR-6)

@@ -490,9 +490,11 @@ figure. Each run has a record of its own in this folder.
      - signoff-11.rst
    * - bench-admission
      - 1d0db9f
-     - testbench only: an event that the backlog estimate alone refused must
-       have its first beat at the bound; 39 events judged, the estimate fault
-       in ``most_beats`` caught, 17 of 17 hand mutants caught
+     - testbench only: an event that the backlog estimate alone refused
+       comes no earlier than the bound less the estimate's excess (the
+       first check's exact bound failed on the unchanged RTL after a stall
+       on a last beat); 41 events judged, 39 at excess 0, all at 12; the
+       estimate fault in ``most_beats`` caught, 17 of 17 hand mutants caught
      - -
      - -
      - -

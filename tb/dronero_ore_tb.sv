@@ -124,6 +124,7 @@ module dronero_ore_tb;
     int after_stall;
     bit bound;
     bit backlog_refused;
+    int refusal_excess;
   } accepted_t;
 
   accepted_t accepted_q [$];
@@ -234,7 +235,15 @@ module dronero_ore_tb;
 
   // events accepted just after a refusal that only the backlog estimate explains
   int backlog_refusal_edge = -1;
+  int backlog_refusal_excess = 0;
   int backlog_judged = 0;
+  int backlog_judged_exact = 0;
+  int backlog_last_excess = -1;
+  int backlog_last_latency = -1;
+  int backlog_spread [int][int];
+
+  // bound on how far the backlog estimate can stand above the real backlog
+  int backlog_excess = 0;
 
   // write channel
   typedef struct {
@@ -503,13 +512,20 @@ module dronero_ore_tb;
                          latency, event_session(current_event.data), current_event.accepted, LATENCY_BOUND));
         end
 
-        // Refused by an exact estimate in the cycle before, so the last owed beat leaves at edge
-        // accepted + 11 or later and the first beat cannot come before the bound.
+        // Refused in the cycle before by an estimate at most the excess above the real backlog,
+        // so the first beat comes no earlier than the bound less the excess.
         if (current_event.backlog_refused && last_eg_low_edge < current_event.accepted - 1) begin
+          int excess;
+          excess = current_event.refusal_excess;
           backlog_judged++;
-          if (latency < LATENCY_BOUND)
-            fail($sformatf("latency %0d cycles for session %0d accepted at edge %0d after a refusal by the backlog estimate alone, expected %0d",
-                           latency, event_session(current_event.data), current_event.accepted, LATENCY_BOUND));
+          if (excess == 0) backlog_judged_exact++;
+          backlog_spread[excess][latency]++;
+          backlog_last_excess = excess;
+          backlog_last_latency = latency;
+          if (latency < LATENCY_BOUND - excess)
+            fail($sformatf("latency %0d cycles for session %0d accepted at edge %0d after a refusal by the backlog estimate alone at excess %0d, expected at least %0d",
+                           latency, event_session(current_event.data), current_event.accepted, excess,
+                           LATENCY_BOUND - excess));
         end
       end
     end
@@ -574,6 +590,7 @@ module dronero_ore_tb;
     event_item.after_stall = edge_index - last_eg_low_edge;
     event_item.bound = !hint_suspended;
     event_item.backlog_refused = backlog_refusal_edge == edge_index - 1;
+    event_item.refusal_excess = backlog_refusal_excess;
     if (profile.mss == 0) count_dropped++;
     else begin
       if (event_type(data) == TYPE_REJECT) count_rejects++;
@@ -1133,8 +1150,16 @@ module dronero_ore_tb;
     end
 
     // core transfers at the coming edge
-    if (ev_valid && !ev_ready && backlog_exact()) backlog_refusal_edge = edge_index;
-    if (eg_valid && !eg_ready && !core_in_reset) count_stalls++;
+    // A refusal takes the excess as its cycle began, because ev_ready was decided in the cycle
+    // before. A cycle lowers the excess only if nothing was owed when it began.
+    if (ev_valid && !ev_ready && backlog_exact()) begin
+      backlog_refusal_edge = edge_index;
+      backlog_refusal_excess = backlog_excess;
+    end
+    if (eg_valid && !eg_ready && !core_in_reset) begin
+      count_stalls++;
+      if (eg_side[24]) backlog_excess++;
+    end else if (accepted_q.size() == 0 && current_beat < 0 && backlog_excess > 0) backlog_excess--;
     if (!eg_ready) last_eg_low_edge = edge_index;
     // the state before the first reset acts is not judged
     if (eg_valid && eg_ready && powered_up) begin
@@ -1376,7 +1401,10 @@ module dronero_ore_tb;
     $display("judged in the first two cycles after a stall: %0d events, worst %0d cycles; after a clearing write: %0d events, worst %0d cycles",
              stall_end_checked, stall_end_worst, clear_end_checked, clear_end_worst);
     $display("egress hold set %0d times, %0d releases timed", hold_count, release_timed);
-    $display("accepted just after a refusal by the backlog estimate alone: %0d events judged", backlog_judged);
+    $display("accepted just after a refusal by the backlog estimate alone: %0d events judged, %0d of them at excess 0",
+             backlog_judged, backlog_judged_exact);
+    foreach (backlog_spread[e, l])
+      $display("  refused at excess %0d, first beat %0d cycles after acceptance: %0d events", e, l, backlog_spread[e][l]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;

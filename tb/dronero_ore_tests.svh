@@ -1106,7 +1106,8 @@
   // Hinted 128-byte messages of 3 or 4 beats are accepted during a stall while the estimate
   // allows, and their records are updated before eg_ready rises. The acknowledgment offered
   // around the rise, or the long event that the stall left waiting, is then refused until the
-  // last owed beat is 11 cycles away, so its first beat comes exactly at the bound.
+  // last owed beat is 11 cycles away, so its first beat comes exactly at the bound. The stall
+  // holds the first beat of a message, never a last one, so it adds nothing to the excess.
   task automatic backlog_drain_cases();
     logic [31:0] value;
     int long_sessions [5];
@@ -1115,6 +1116,7 @@
     int beats [6][5];
     int cases;
     int judged_before;
+    int exact_before;
 
     // lane count from CONFIG, since the check judges with two lanes only
     axi_read(ADDR_CONFIG, value);
@@ -1131,7 +1133,12 @@
     beats = '{'{3, 3, 3, 4, 0}, '{3, 3, 4, 4, 0}, '{3, 4, 4, 4, 0}, '{4, 3, 4, 4, 0}, '{4, 4, 3, 3, 0},
               '{3, 3, 4, 3, 4}};
     eg_ready_mode = READY_HIGH;
+
+    // The stalls earlier in the run leave an excess that only idle cycles wear off. The cases
+    // wait for it to reach 0, because a case judged above 0 lets an early first beat pass.
+    while (backlog_excess > 0) step();
     judged_before = backlog_judged;
+    exact_before = backlog_judged_exact;
     cases = 0;
     foreach (beats[v])
       for (int offset = -4; offset <= 3; offset++) begin
@@ -1148,10 +1155,77 @@
         wait_idle();
         cases++;
       end
-    $display("drain after a stall, LANES %0d: %0d cases, %0d events judged after a refusal by the backlog estimate alone",
-             lanes, cases, backlog_judged - judged_before);
-    if (lanes == 2 && backlog_judged - judged_before < cases / 2)
-      fail("too few events judged after a refusal by the backlog estimate alone");
+    $display("drain after a stall, LANES %0d: %0d cases, %0d events judged after a refusal by the backlog estimate alone, %0d of them at excess 0",
+             lanes, cases, backlog_judged - judged_before, backlog_judged_exact - exact_before);
+    if (lanes == 2 && backlog_judged_exact - exact_before < cases / 2)
+      fail("too few events judged at excess 0 after a refusal by the backlog estimate alone");
+  endtask
+
+  // A one-beat acknowledgment waits on eg_ready from edge 8 after its acceptance while the split
+  // 128-byte message behind it cannot start yet, so every stalled cycle adds one to the excess.
+  // A second stall from edge 19 holds a beat inside a split message, and an event refused after
+  // it ends may then have its first beat before the bound, by the excess at most.
+  task automatic backlog_excess_case(int short_session, int long_sessions [6], int long_gap, int first_length);
+    int base;
+    int start;
+    int judged_before;
+    foreach (long_sessions[i]) prime_beats(long_sessions[i], 0, 3);
+    prime_beats(short_session, 0, 1);
+    wait_idle();
+    judged_before = backlog_judged;
+
+    // acknowledgment, six split messages and a 48-byte fill
+    base = accept_total;
+    push_event(short_session, 0);
+    push_event(long_sessions[0], 0, long_gap);
+    push_event(long_sessions[1], 0);
+    push_event(long_sessions[2], 0);
+    push_event(long_sessions[3], 0);
+    push_event(long_sessions[4], 0, 2);
+    push_event(long_sessions[5], 0, 2);
+    push_event(short_session, 1);
+    while (accept_total == base) step();
+    start = last_accept_edge;
+
+    // stalls counted from the acknowledgment's acceptance
+    while (edge_index < start + 8) step();
+    eg_ready_mode = READY_LOW;
+    step(first_length);
+    eg_ready_mode = READY_HIGH;
+    while (edge_index < start + 19) step();
+    eg_ready_mode = READY_LOW;
+    step(13);
+    eg_ready_mode = READY_HIGH;
+    wait_idle();
+
+    if (lanes != 2) begin
+      $display("stall of %0d cycles on a last beat, LANES %0d: not judged", first_length, lanes);
+    end else if (backlog_judged == judged_before) begin
+      fail("bench: no event judged after the stall on a last beat");
+    end else begin
+      $display("stall of %0d cycles on a last beat at edge %0d: judged at excess %0d, first beat %0d cycles after acceptance",
+               first_length, start + 8, backlog_last_excess, backlog_last_latency);
+      if (backlog_last_excess != first_length)
+        fail($sformatf("bench: the event judged after the stall on a last beat had excess %0d, expected %0d",
+                       backlog_last_excess, first_length));
+    end
+  endtask
+
+  // Drain after a stall on a last beat
+  // The split message behind the acknowledgment is offered at edge 3, or at edge 7 with a
+  // longer stall.
+  task automatic backlog_excess_cases();
+    int short_session;
+    int long_sessions [6];
+    short_session = spread_session(0, 121);
+    load_session(short_session, 2047, 0, 24'hDA1100, $urandom());
+    foreach (long_sessions[i]) begin
+      long_sessions[i] = spread_session(i + 1, 121);
+      load_session(long_sessions[i], 129, 3, 24'hDA1103, $urandom());
+    end
+    eg_ready_mode = READY_HIGH;
+    backlog_excess_case(short_session, long_sessions, 2, 3);
+    backlog_excess_case(short_session, long_sessions, 6, 7);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1184,6 +1258,7 @@
     if (latency_checked - checked_before < 400) fail("too few events checked after the stall");
 
     backlog_drain_cases();
+    backlog_excess_cases();
     hold_traffic();
     hold_ready_low();
     hold_split_queue();

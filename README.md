@@ -50,11 +50,15 @@ Each release is named by its commit on main and stays buildable from it.
 | 1.0 | 3ffa559 | the first release | `make gds` at 3ffa559 | SIGNOFF PASS | signoff-05 |
 
 Besides the timing ECO changes listed under Release 1.4, main after release
-1.4 changes the testbench, its hand-mutant list and their documents (commit
-1d0db9f): an event that the backlog estimate alone refused must have its first
-beat exactly at the 12-cycle bound, which catches an estimate that counts
-beats for empty pipeline places (runs/bench-admission.rst). The RTL and the
-figures are release 1.4's.
+1.4 changes the testbench, its hand-mutant list and their documents (commits
+1d0db9f and NEWCOMMIT). An event that the backlog estimate alone refused must
+have its first beat no earlier than 12 cycles less the estimate's excess over
+the real backlog, which the Backpressure section of the interface
+specification bounds by the cycles in which a message's last beat waits on
+`eg_ready`. The check catches an estimate that counts beats for empty pipeline
+places. Its first version demanded exactly 12 cycles, which the unchanged RTL
+breaks after a stall on a last beat (runs/bench-admission.rst). The RTL and
+the figures are release 1.4's.
 
 Release 1.4 is built from its own commit by the whole flow, as release 1.2
 was, and so was its candidate. The release run's database matched the
