@@ -489,7 +489,7 @@ figure. Each run has a record of its own in this folder.
      - 9,755
      - signoff-11.rst
    * - bench-admission
-     - 1d0db9f
+     - 1d0db9f, 4a9fc8e
      - testbench only: an event that the backlog estimate alone refused
        comes no earlier than the bound less the estimate's excess (the
        first check's exact bound failed on the unchanged RTL after a stall

@@ -61,7 +61,9 @@ stall.
 Results
 -------
 
-Bench runs on Verilator. The unchanged RTL is release 1.4's.
+Bench runs on Verilator. The first row runs the two new cases under the check
+of 1d0db9f, the others the bench at commit 4a9fc8e. The unchanged RTL is
+release 1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +91,8 @@ event. ``signoff run --only lock,design,bench`` passed (bench 16 of 16,
 12 runs). The one-lane bench (``make bench-lanes1``) passes every run, and
 its drain and excess cases report that they judge nothing at one lane.
 ``scripts/hold_mutants.sh`` (the command of ``make hold-mutants``) at 8
-threads caught 17 of 17 in 11 minutes, ``backlog_empty_place`` only in
-egress_stall and only by this check.
+threads on commit 4a9fc8e caught 17 of 17 in about 12 minutes,
+``backlog_empty_place`` only in egress_stall and only by this check.
 
 The random run, at seeds 1 to 20, judges no event, because its AXI traffic,
 its holds and a lane count that it reads from ``CONFIG`` only by chance keep
