@@ -548,13 +548,17 @@ module dronero_ore_tb;
     end
   endfunction
 
+  function automatic bit nothing_owed();
+    return accepted_q.size() == 0 && current_beat < 0;
+  endfunction
+
   // By the interface specification's Backpressure section, only the backlog estimate can hold
   // ev_ready low here, and it counts real beats. Every owed record is updated CLASSIFY_LAG edges
   // after the last acceptance, and the dispatch queue has room for the owed events, the next one
   // and a spare entry. A hold may leave an extra cycle in the estimate until egress runs empty.
-  // Only two lanes are judged, because with one lane the egress idles between short messages and
-  // the beats counted no longer give the cycle of the last one.
-  function automatic bit backlog_exact();
+  // Only two lanes are judged, because with one lane a one-beat message counts two cycles and the
+  // estimate can end a cycle after the last beat.
+  function automatic bit backlog_window();
     return lanes == 2 && powered_up && !core_in_reset && !core_sweeping
            && edge_index - last_accept_edge > CLASSIFY_LAG
            && accepted_q.size() < DISPATCH_DEPTH - 1 && !write_busy && write_q.size() == 0
@@ -1152,14 +1156,14 @@ module dronero_ore_tb;
     // core transfers at the coming edge
     // A refusal takes the excess as its cycle began, because ev_ready was decided in the cycle
     // before. A cycle lowers the excess only if nothing was owed when it began.
-    if (ev_valid && !ev_ready && backlog_exact()) begin
+    if (ev_valid && !ev_ready && backlog_window()) begin
       backlog_refusal_edge = edge_index;
       backlog_refusal_excess = backlog_excess;
     end
     if (eg_valid && !eg_ready && !core_in_reset) begin
       count_stalls++;
       if (eg_side[24]) backlog_excess++;
-    end else if (accepted_q.size() == 0 && current_beat < 0 && backlog_excess > 0) backlog_excess--;
+    end else if (nothing_owed() && backlog_excess > 0) backlog_excess--;
     if (!eg_ready) last_eg_low_edge = edge_index;
     // the state before the first reset acts is not judged
     if (eg_valid && eg_ready && powered_up) begin
@@ -1180,10 +1184,10 @@ module dronero_ore_tb;
     hold_tick();
     settle_commands();
     drain_dropped();
-    if (accepted_q.size() == 0 && current_beat < 0) hint_suspended = 1'b0;
+    if (nothing_owed()) hint_suspended = 1'b0;
 
     // progress
-    if (accepted_q.size() == 0 && current_beat < 0) begin
+    if (nothing_owed()) begin
       last_beat_edge = edge_index;
       last_empty_edge = edge_index;
     end
@@ -1342,7 +1346,7 @@ module dronero_ore_tb;
   endfunction
 
   function automatic bit block_idle();
-    return source_q.size() == 0 && !ev_valid && accepted_q.size() == 0 && current_beat < 0 && !write_busy
+    return source_q.size() == 0 && !ev_valid && nothing_owed() && !write_busy
            && !read_busy && write_q.size() == 0 && read_q.size() == 0;
   endfunction
 
