@@ -51,7 +51,8 @@ Each release is named by its commit on main and stays buildable from it.
 
 Besides the timing ECO changes listed under Release 1.4, main after release
 1.4 changes the testbench, its hand-mutant list and their documents (commits
-1d0db9f and 4a9fc8e). An event that the backlog estimate alone refused must
+1d0db9f, 4a9fc8e and fc47833, the last a tidy-up with every run's log
+unchanged). An event that the backlog estimate alone refused must
 have its first beat no earlier than 12 cycles less the estimate's excess over
 the real backlog, which the Backpressure section of the interface
 specification bounds by the cycles in which a message's last beat waits on
@@ -513,11 +514,11 @@ It runs the sign-off command's lock, design and bench checks, the Python
 tests (the models, the stage margin check and the GDS comparison) and
 the four-state run beside the flow through global placement with its own
 checks, `signoff run --early` on the placed database, the floorplan and scan
-check, and the spare check. On a fresh clone of commit 4a9fc8e,
+check, and the spare check. On a fresh clone of commit fc47833,
 `.ci/run` with an empty HOME folder ended with both step groups passed (8
-steps) in 609 s; at 1d0db9f it took 680 s, at 2d5595e 919 s and at d2d16ee
-872 s, on an otherwise idle machine. The commits after 4a9fc8e change
-documents only.
+steps) in 596 s; at 4a9fc8e it took 609 s, at 1d0db9f 680 s, at 2d5595e
+919 s and at d2d16ee 872 s, on an otherwise idle machine. The commits after
+fc47833 change documents only.
 Other targets:
 
 | target | what it does |
